@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second reading
+of the plan later added six more cases (S1 to S6). Every finding below held
+for the plan as written, and the plan and :doc:`specification` now carry the
+fix. No requirement was eased.
+
+The last column names the testbench run (``+test=...``) and vector case, the
+model test, or the flow run that covers the finding. Runs are described in
+:doc:`verification`.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With e = (A - T)/A and g_b = 1 - s_b e, T = 0.6, M = (0.2, 0.8) and
+       s = (1.5, 0.5) leave a composite of 0.72 at the peak, 1.6 dB over T.
+     - high
+     - The divisor is s0 M0 + s1 M1, so the composite at an accepted peak is
+       exactly T whatever the split. e is capped at 1 / max(s0, s1).
+     - ``+test=directed`` (cases r1_split_b0 and r1_split_b1, k held at +21
+       and -21, every accepted peak checked against T); model test of the
+       composite at k = 0, +21 and -21
+   * - R2
+     - The split compared absolute energy margins. Band 1 at -10 dB with
+       equal 5% limits settled at s0 = 1.52 with band 0 at 4.85% EVM.
+     - high
+     - The decision is the sign of (L0 S0 - E0) S1 - (L1 S1 - E1) S0 on
+       normalised mantissas. The loop is 12 of the 14 cycles allowed.
+     - ``+test=split`` (case r2_weak_band, within one step of k = 0 over 100
+       blocks); model test of each step's direction against L_b - E_b/S_b in
+       floating point
+   * - R3
+     - Overlapping windows were summed. Peaks of 1.4T at n and 1.3T at n + 8
+       with h = 127 gave r = 0.514 and 0.68T at n.
+     - medium
+     - The slot outputs are combined by a max tree.
+     - ``+test=directed`` (case r3_two_peaks, output composite at n equals T)
+   * - R4
+     - A BIST start crossed as a toggle. A reset of either side alone then
+       looked like a toggle and started March C- with MEN high one cycle
+       before BIST_EN.
+     - high
+     - Level request (BIST_START in Run-Test/Idle), synchronised, edge
+       register reset to one; start refused unless disabled and idle; MEN
+       and BIST_MEN low one cycle each side of a BIST_EN change.
+     - ``+test=bist`` and ``+test=reset_tap``; wrapper assertions on the
+       cycles around BIST_EN; gate-level runs from all ones
+   * - R5
+     - After a core reset the pointers restarted while the skew and delay
+       macros held old or random words, so up to about 815 stale samples per
+       band reached the output.
+     - high
+     - A fill counter per line makes unwritten words read as zero. The
+       monitors start with the first sample of a full delay line.
+     - ``+test=reset_core`` (first 1,000 outputs after a mid-traffic core
+       reset against the model); gate-level runs from random starts
+   * - R6
+     - With the write on tvalid and the read on the tick, a skew of 255 read
+       the word being written in the same cycle.
+     - medium
+     - The input register is written at the tick at p, p - d is read, and a
+       skew of 0 is served from the register.
+     - ``+test=stream`` (skew 0, 254 and 255, tvalid on and off the tick
+       cycle); wrapper assertion that the ports never meet on one word
+   * - R7
+     - Table access was interlocked on ENABLE. A write ten cycles after the
+       enable was cleared cut a playing window or met a slot read on the
+       single-port macro.
+     - medium
+     - Clearing ENABLE stops new peaks only; IDLE; table, h and skew
+       accesses need IDLE and otherwise complete with SLVERR.
+     - ``+test=regs`` (enable cleared mid-window, table write at the first
+       possible cycle refused until IDLE, whole symmetric window, write lands
+       after)
+   * - R8
+     - The slot channel of 160 um held 63,200 um\ :sup:`2` against about
+       130,000 needed, and the east channel was about 90,000 um\ :sup:`2`
+       short.
+     - medium
+     - Slot channel about 350 um; monitors and split controller west of the
+       delay macros; regions sized from Liberty area at 65% density.
+     - Placement run record: cell area and density per region after global
+       placement, and congestion at the channel mouths
+   * - R9
+     - The 52% outline was taken before the scan swap, which adds
+       14.5 um\ :sup:`2` a flop and would start the block at 55 to 57%.
+     - medium
+     - The outline is computed from the swapped area.
+     - CI floorplan check: utilisation after the swap at 52 +/- 0.5%
+   * - R10
+     - With two north VSS taps the region above the keep-out dropped
+       1.92% on VSS against 1.6%.
+     - medium
+     - Three taps north and two south per rail, one north tap of each rail
+       east of the keep-out's west edge.
+     - Sign-off IR drop with the ten taps as sources; grid check on the
+       floorplan
+   * - R11
+     - The core sampled configuration registers that a register-file reset
+       changed at an arbitrary time within a core cycle.
+     - low
+     - The core takes a synchronised copy of rst_cfg_n and disables the
+       engine; see also S3.
+     - ``+test=reset_cfg`` (outputs continue at gain one, first access after
+       release)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With L0 = 0.0064 and L1 = 0.0012 the split ran to s0 = 2, s1 = 0. A peak
+       with M = (0.05, 0.9) and T = 0.7 then had e capped at 0.5, so band 0
+       was blanked and the composite stayed at 0.9.
+     - high
+     - The split state k is clamped to -21 .. 21 (weights 0.672 .. 1.328,
+       inside 2/3 .. 4/3), where the cap cannot bind below 2T. No step is
+       made while S0 or S1 is zero.
+     - ``+test=directed`` (case case_end_stop); model test that the cap
+       binds only above 2T
+   * - S2
+     - The cap used the weights at detection, the gain those of a later
+       block. With s0 stepping from 1.75 to 1.7656 mid-window, s0 r = 1.009
+       and an unsigned gain wrapped to full scale.
+     - medium
+     - s_b r saturates at one in the gain and in the model. A window that
+       spans a step is applied with the new weight from the step on, and
+       the composite at its peak then differs from T by at most
+       \|M0 - M1\| / 64.
+     - ``+test=directed`` (case case_cap_step); model test of the gain range
+       across a step
+   * - S3
+     - rst_cfg_n cleared h, T, the skews and the enable at once, while core
+       flops sampled them; h = 0 mid-window broke the table addresses.
+     - medium
+     - The configuration registers are reset synchronously on clk_cfg, after
+       the core has seen the synchronised reset, freed every slot and forced
+       r to zero.
+     - ``+test=reset_cfg`` (windows playing when the reset asserts)
+   * - S4
+     - An asynchronous core reset changed macro address and enable flops
+       between clock edges with MEN high, which can damage table words that
+       the engine then uses again.
+     - medium
+     - The flops at the macro pins have no asynchronous reset; their enables
+       are reset synchronously from a synchronised copy of rst_core_n.
+     - ``+test=reset_core`` (the tables are reused after the reset, outputs
+       model-exact)
+   * - S5
+     - IDLE stayed set during BIST, so table writes were acknowledged and
+       lost, the engine could be enabled, and BIST data left on the outputs.
+     - medium
+     - A BIST run clears IDLE, refuses ENABLE and holds the output tvalid
+       low. After it the fill counters restart and TABLE_INVALID blocks the
+       enable until WINDOW[255] is written.
+     - ``+test=bist``
+   * - S6
+     - The plan called the BIST start both a toggle and a level, showed no
+       refused start, and let a core reset start a run when the
+       synchroniser flops reset to zero.
+     - medium
+     - A level in both places, the synchroniser flops reset to one like the
+       edge register, and a refused bit in BIST_STATUS.
+     - ``+test=bist`` (two consecutive starts, a refused start) and
+       ``+test=reset_core``

@@ -1,0 +1,202 @@
+Interface
+=========
+
+``cfr_top`` has two sample inputs, two sample outputs, an AXI4-Lite register
+port, a TAP and the scan ports. This page gives what each port and register
+does, fully enough to verify the block from it. The arithmetic and the timing
+relations of the datapath are in :doc:`specification`.
+
+Parameters
+----------
+
+==========  =============  ==============================================
+parameter   default        meaning
+==========  =============  ==============================================
+SLOT_COUNT  6              window slots, 4 to 8, each with a table macro
+IDCODE      32'h1CF0_0001  the TAP's IDCODE, set at integration (bit 0 is 1)
+==========  =============  ==============================================
+
+Ports
+-----
+
+===================  ===  =====  ========  ===========================================
+port                 dir  width  clock     function
+===================  ===  =====  ========  ===========================================
+clk_core             in   1                core clock, 122.88 MHz
+clk_cfg              in   1                register clock, 61.44 MHz, aligned to clk_core
+rst_core_n           in   1      async     core reset, active low
+rst_cfg_n            in   1      async     register file reset, active low
+s_axis_b0_tdata      in   32     clk_core  band 0 sample, Q in [31:16], I in [15:0]
+s_axis_b0_tvalid     in   1      clk_core  band 0 sample valid
+s_axis_b1_tdata      in   32     clk_core  band 1 sample
+s_axis_b1_tvalid     in   1      clk_core  band 1 sample valid
+m_axis_b0_tdata      out  32     clk_core  band 0 output sample
+m_axis_b0_tvalid     out  1      clk_core  band 0 output valid
+m_axis_b1_tdata      out  32     clk_core  band 1 output sample
+m_axis_b1_tvalid     out  1      clk_core  band 1 output valid
+s_axil_awaddr        in   12     clk_cfg   write address (byte address)
+s_axil_awvalid       in   1      clk_cfg
+s_axil_awready       out  1      clk_cfg
+s_axil_wdata         in   32     clk_cfg
+s_axil_wstrb         in   4      clk_cfg   byte strobes
+s_axil_wvalid        in   1      clk_cfg
+s_axil_wready        out  1      clk_cfg
+s_axil_bresp         out  2      clk_cfg
+s_axil_bvalid        out  1      clk_cfg
+s_axil_bready        in   1      clk_cfg
+s_axil_araddr        in   12     clk_cfg   read address (byte address)
+s_axil_arvalid       in   1      clk_cfg
+s_axil_arready       out  1      clk_cfg
+s_axil_rdata         out  32     clk_cfg
+s_axil_rresp         out  2      clk_cfg
+s_axil_rvalid        out  1      clk_cfg
+s_axil_rready        in   1      clk_cfg
+tck                  in   1                test clock, 25 MHz
+tms                  in   1      tck       sampled on the rising edge
+tdi                  in   1      tck       sampled on the rising edge
+tdo                  out  1      tck       changes on the falling edge
+trst_n               in   1      async     TAP reset, active low
+scan_en              in   1      test      scan shift enable
+scan_in              in   8      test      scan chain inputs
+scan_out             out  8      test      scan chain outputs, zero unless scan_en
+===================  ===  =====  ========  ===========================================
+
+Band streams
+~~~~~~~~~~~~
+
+The inputs are valid-only AXI4-Stream: there is no ``tready``, and the block
+takes every sample offered except as below. Each band takes one sample a tick
+(every second cycle of clk_core), and each output gives one sample in every
+cycle.
+
+==================================  ===============================================
+case                                outcome
+==================================  ===============================================
+tvalid in the cycle after an        the second sample is dropped and counted in
+accepted sample (overrun)           OVERRUNn
+no sample between two ticks         the tick writes zero; counted in UNDERRUNn once
+(underrun)                          the band has had its first sample since reset
+tvalid during a core reset          ignored, not counted
+tvalid during a BIST run            accepted into the skew line as usual; the outputs
+                                    are invalid until the line refills after the run
+==================================  ===============================================
+
+The output ``tvalid`` is low during a core reset and during a BIST run. After
+either, it rises with the first sample that leaves a full delay line, and
+then stays high in every cycle.
+
+AXI4-Lite
+~~~~~~~~~
+
+The register port is an AXI4-Lite slave on clk_cfg with 12-bit byte
+addresses and 32-bit data. It handles one write and one read at a time. A
+write needs both its address and its data; ``awready`` and ``wready`` rise
+together once both are valid. Writes take effect at the write response;
+``wstrb`` bits that are zero leave their bytes unchanged.
+
+==========  ===================================================================
+response    when
+==========  ===================================================================
+OKAY (00)   the access was carried out
+SLVERR (10) refused by an interlock or the core reset (below); nothing changed
+DECERR (11) no register at that address; reads return zero
+==========  ===================================================================
+
+Requests that can meet:
+
+* A read and a write presented in the same cycle are independent. When both
+  name one register, the read returns the value before the write.
+* A table access while IDLE is clear, or a write to HALF_WINDOW, SKEW0 or
+  SKEW1 while IDLE is clear, completes with SLVERR and has no effect. Reads
+  of HALF_WINDOW and the skews are always allowed.
+* A write of CTRL that sets ENABLE while a BIST run is in progress, or while
+  TABLE_INVALID is set, completes with SLVERR and leaves CTRL unchanged.
+* While rst_core_n is asserted (as seen through the register clock's
+  synchroniser), every access to a core-side register (marked *core* below)
+  or the table completes with SLVERR. An access in progress when the core
+  reset asserts completes with SLVERR as well.
+* While rst_cfg_n is asserted, ``awready``, ``wready``, ``arready``,
+  ``bvalid`` and ``rvalid`` are low. An access in the first cycle after its
+  release is served normally.
+* A table access and the slots' reads never meet on one macro, since table
+  accesses need IDLE. A BIST run and the table never meet either, since BIST
+  needs IDLE and clears it.
+
+Registers
+---------
+
+Addresses are byte offsets. RW registers read back what was written, with
+unused bits zero. Counters are cleared only by rst_core_n. Core-side status
+registers (*core*) are held in clk_core and read directly, since the two
+clocks are synchronous.
+
+=======  ==============  ====  ====  ============  =====================================================
+offset   name            type  side  reset         fields
+=======  ==============  ====  ====  ============  =====================================================
+0x000    ID              RO    cfg   0x4346_5201   block identifier
+0x004    CTRL            RW    cfg   0             [0] ENABLE
+0x008    STATUS          RO    cfg                 [0] IDLE, [1] TABLE_INVALID, [2] BIST_ACTIVE,
+                                                   [3] CORE_RESET
+0x00C    THRESHOLD       RW    cfg   0x1FFFF       [16:0] T, unsigned Q2.15
+0x010    HALF_WINDOW     RW    cfg   0             [7:0] h; write needs IDLE
+0x014    SKEW0           RW    cfg   0             [7:0] d of band 0 in ticks; write needs IDLE
+0x018    SKEW1           RW    cfg   0             [7:0] d of band 1; write needs IDLE
+0x01C    BLOCK_LEN       RW    cfg   4095          [15:0] N - 1; a value below 15 is stored as 15
+0x020    LIMIT0          RW    cfg   2621          [15:0] limit of E/S for band 0, units of 2^-20
+0x024    LIMIT1          RW    cfg   2621          [15:0] limit of E/S for band 1
+0x040    SPLIT           RO    core  0             [5:0] k (two's complement), [31:16] s0 (Q2.14)
+0x044    PEAKS_ACCEPTED  RO    core  0             [31:0] wrapping count
+0x048    PEAKS_DROPPED   RO    core  0             [31:0] wrapping count
+0x04C    UNDERRUN0       RO    core  0             [15:0] saturating count
+0x050    OVERRUN0        RO    core  0             [15:0] saturating count
+0x054    UNDERRUN1       RO    core  0             [15:0] saturating count
+0x058    OVERRUN1        RO    core  0             [15:0] saturating count
+0x060    ERROR0_LO       RO    core  0             E of band 0, bits [31:0], of the last block
+0x064    ERROR0_HI       RO    core  0             [7:0] E of band 0, bits [39:32]
+0x068    SIGNAL0_LO      RO    core  0             S of band 0, bits [31:0]
+0x06C    SIGNAL0_HI      RO    core  0             [7:0] S of band 0, bits [39:32]
+0x070    ERROR1_LO       RO    core  0             band 1, as above
+0x074    ERROR1_HI       RO    core  0
+0x078    SIGNAL1_LO      RO    core  0
+0x07C    SIGNAL1_HI      RO    core  0
+0x080    BLOCK_COUNT     RO    core  0             [31:0] finished blocks, wrapping
+0x084    BIST_STATUS     RO    core  0             [0] done, [1] fail, [2] refused, [3] running,
+                                                   [19:4] fail bit of each macro
+0x400    WINDOW[0..255]  RW    core                [15:0] w[i] at 0x400 + 4i; needs IDLE
+=======  ==============  ====  ====  ============  =====================================================
+
+A write to an RO register completes with SLVERR and changes nothing. Any
+offset not in the table answers DECERR.
+
+The fields of STATUS: IDLE as in :doc:`specification`; TABLE_INVALID, set at
+the end of a BIST run and cleared by a write to WINDOW[255]; BIST_ACTIVE,
+high from a BIST start to its end; CORE_RESET, high while rst_core_n is
+asserted.
+
+Macro order
+~~~~~~~~~~~
+
+The fail bits of BIST_STATUS (over AXI4-Lite and over the TAP) follow the
+macro order below, from bit 4 up. Bits for slots that SLOT_COUNT leaves out
+are zero.
+
+=====  =====================  ======================================
+bit    instance               macro
+=====  =====================  ======================================
+4      u_skew[0].u_ram        RM_IHPSG13_2P_256x32_c2_bm_bist
+5      u_skew[1].u_ram        RM_IHPSG13_2P_256x32_c2_bm_bist
+6      u_delay[0].u_ram_i     RM_IHPSG13_2P_512x16_c2_bm_bist
+7      u_delay[0].u_ram_q     RM_IHPSG13_2P_512x16_c2_bm_bist
+8      u_delay[1].u_ram_i     RM_IHPSG13_2P_512x16_c2_bm_bist
+9      u_delay[1].u_ram_q     RM_IHPSG13_2P_512x16_c2_bm_bist
+10+s   u_slot[s].u_ram        RM_IHPSG13_1P_256x16_c2_bm_bist
+=====  =====================  ======================================
+
+TAP
+~~~
+
+The TAP state machine, instruction codes and data registers are in
+:doc:`specification`. The instruction register captures ``0001`` in
+Capture-IR. IDCODE is selected in Test-Logic-Reset. The BIST_STATUS data
+register captures, in Capture-DR, the status as of the last time the
+synchronised done flag or the running flag changed, shifting out bit 0 first.

@@ -1,0 +1,470 @@
+Actinolite-CFR specification
+============================
+
+Actinolite-CFR is the crest factor reduction engine of a dual-band small-cell
+radio unit. It takes one 20 MHz carrier in each of two bands at 61.44 Msps,
+interpolates each by two to 122.88 Msps, and limits the peaks of the composite
+envelope by peak windowing before the two streams go to the upconverters. The
+block is one flat level (``cfr``, top module ``cfr_top``) in IHP SG13G2 with one
+core clock of 122.88 MHz, a register clock of 61.44 MHz and a test clock.
+
+This document is the design's specification. The ports and registers are in
+:doc:`interface`, chip-level matters in :doc:`integration`, and the findings of
+the plan's review in :doc:`design_review`.
+
+Data flow
+---------
+
+Each band passes the same chain of units. Samples are signed 16-bit two's
+complement in Q1.15, with I in ``tdata[15:0]`` and Q in ``tdata[31:16]``.
+
+.. code-block:: text
+
+   s_axis_bN -> input register -> cfr_skew -> cfr_hbi -+-> cfr_delay -> cfr_gain -> m_axis_bN
+                                                       |                  ^
+                                                       +-> cfr_mag        | weights, r
+                                                            |             |
+                     (both bands) cfr_peak <- envelope <----+   cfr_slot x SLOT_COUNT -> cfr_combine
+                                     |                                ^
+                                     +--------- excess e -------------+
+                     cfr_gain -> cfr_monitor (per band) -> cfr_split -> weights
+
+The main path carries the samples through the skew delay, the interpolator,
+the alignment delay and the gain multipliers. The side path computes the
+magnitude of each band, the composite envelope, the peaks and their excess,
+and plays one window per accepted peak. The alignment delay is exactly as
+long as the side path plus the half window, so that the centre tap of a
+window meets its own peak sample at the gain multipliers.
+
+Time base
+~~~~~~~~~
+
+The core runs on a fixed cadence from the end of a core reset, whether or
+not samples arrive. The core leaves reset on the second rising edge of
+``clk_core`` after ``rst_core_n`` rises, and the cycle that this edge starts
+is cycle 0. Input ticks are the even cycles (0, 2, 4, ...), and tick *t* is
+cycle 2\ *t*.
+
+Every tick produces two interpolated samples, so interpolated sample *j*
+belongs to tick ``floor(j / 2)``. All later stages run one sample a cycle on
+index *j*, and both bands share it. The output stream of each band is
+``y[0], y[1], ...`` with one sample in every cycle once the stream has started.
+
+Input register and ticks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample with ``tvalid`` high in cycle *c* is accepted unless the same band
+accepted a sample in cycle *c* - 1. An accepted sample is captured at the end
+of cycle *c* and is written at the first tick after cycle *c*. A ``tvalid`` in
+the cycle after an accepted one is an overrun: that sample is dropped and
+counted. A tick that finds no new sample writes zero, and from the band's
+first accepted sample after a core reset on, such a tick counts as an
+underrun. Any source phase works, since a sample offered in either cycle of
+a tick pair reaches the next tick.
+
+We write ``x_in[t]`` for the value written at tick *t* (a sample or zero).
+During a core reset, and in the cycles before cycle 0, ``tvalid`` is ignored.
+
+Skew delay (cfr_skew)
+~~~~~~~~~~~~~~~~~~~~~
+
+Each band has a skew of *d* ticks (``SKEW0``, ``SKEW1``, 0 to 255). The skew
+output at tick *t* is ``x_s[t] = x_in[t - d]``, and zero where ``t - d < 0``.
+The 2P 256x32 macro holds ``{Q, I}``. At each tick port A writes the input
+register at address *p* and port B reads address *p* - *d*, so the two ports
+never address one word in one tick. A skew of 0 is served from the input
+register itself. A fill counter of the ticks written since the core reset
+makes every word not yet written read as zero.
+
+Half-band interpolator (cfr_hbi)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator is a 23-tap half-band filter with an interpolation gain of
+two, built as two phases. For each of I and Q:
+
+.. code-block:: text
+
+   x_i[2t]     = sat16((sum_{k=0..11} C[k] * x_s[t - k] + 2^14) >>> 15)
+   x_i[2t + 1] = x_s[t - 5]
+
+``>>>`` is an arithmetic shift (floor), ``sat16`` clamps to -32768 .. 32767,
+and samples before tick 0 are zero. The coefficients are symmetric,
+``C[k] = C[11 - k]``, and sum to exactly 32768, so the DC gain is one:
+
+======  ======  ======  ======  ======  ======
+C[0]    C[1]    C[2]    C[3]    C[4]    C[5]
+======  ======  ======  ======  ======  ======
+-28     244     -867    2301    -5651   20385
+======  ======  ======  ======  ======  ======
+
+They come from a Kaiser-windowed sinc (beta 6). The passband ripple over
++/-10 MHz is under 0.005 dB, and the image band from 51.44 MHz up is 64 dB down.
+
+Magnitude (cfr_mag)
+~~~~~~~~~~~~~~~~~~~
+
+The magnitude of each interpolated sample is computed by 12 CORDIC vectoring
+iterations with two guard bits, then scaled by the inverse CORDIC gain:
+
+.. code-block:: text
+
+   x = |I| << 2,  y = |Q| << 2            (|-32768| = 32768)
+   for i in 0 .. 11:
+       if y >= 0:  x, y = x + (y >>> i), y - (x >>> i)
+       else:       x, y = x - (y >>> i), y + (x >>> i)
+   M = (x * 39797 + 2^17) >> 18
+
+M is unsigned Q1.15 in 16 bits (at most 46,341). 39797 is 2^16 / 1.646760
+rounded. The largest error against the exact magnitude is below 0.1% of full
+scale.
+
+Envelope and peak detector (cfr_peak)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The composite envelope is ``A[j] = M0[j] + M1[j]`` (unsigned, 17 bits). Sample
+*j* is a peak when the engine is enabled and
+
+.. code-block:: text
+
+   A[j] > T  and  A[j] > A[j - 1]  and  A[j] >= A[j + 1]
+
+where T is ``THRESHOLD`` and A before sample 0 is zero. The strict and the
+weak comparison pick one sample of a plateau, and two peaks are never
+adjacent.
+
+The excess of a peak uses the split weights s0 and s1 (see the split
+controller):
+
+.. code-block:: text
+
+   N  = A[j] - T
+   Dv = (s0 * M0[j] + s1 * M1[j]) >> 14
+   q  = 65536                      if N >= Dv
+        floor(N * 65536 / Dv)      otherwise
+   e  = min(q, CAP[|k|], 65535)    (unsigned Q0.16)
+
+With this divisor the composite envelope after gain is exactly T at every
+accepted peak whatever the split, since
+``M0 (1 - s0 e) + M1 (1 - s1 e) = A - (A - T) = T``. ``CAP[|k|]`` is
+``floor(2^22 / (64 + |k|))``, which is 1 / max(s0, s1) in Q0.16, so that
+neither band's gain can go below zero at the peak:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+\|k|   0       1       2       3       4       5       6       7
+CAP    65536   64527   63550   62601   61680   60787   59918   59074
+\|k|   8       9       10      11      12      13      14      15
+CAP    58254   57456   56679   55924   55188   54471   53773   53092
+\|k|   16      17      18      19      20      21
+CAP    52428   51781   51150   50533   49932   49344
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+The weights are clamped to 2/3 .. 4/3 (below), so the cap can only bind for
+a peak above 2T.
+
+Window slots (cfr_slot) and combine (cfr_combine)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window table holds the half window ``w[0..255]`` (unsigned Q0.16, w[0] at
+the centre). A window of half length h (``HALF_WINDOW``, 0 to 255) has 2h + 1
+taps, and tap *n* (0 .. 2h) of the window of peak *j* applies to output sample
+``j - h + n`` with the value
+
+.. code-block:: text
+
+   v = (e * w[|n - h|] + 2^15) >> 16
+
+Each accepted peak takes the lowest-numbered free slot. A slot that holds the
+peak at sample *j* is free for a peak at sample *m* when ``m > j + 2h``. With
+no slot free the peak is dropped and counted in ``PEAKS_DROPPED``; an accepted
+one is counted in ``PEAKS_ACCEPTED``. Every slot has its own copy of the table
+in a 1P 256x16 macro, so every slot reads once a cycle. An idle slot gives 0.
+
+The reduction is the largest slot output, ``r[i] = max over slots of v``, so
+overlapping windows of one cluster are not added. With ``w[0] = 65535`` the
+centre tap of an isolated peak gives r = e to within one LSB.
+
+Gain (cfr_gain)
+~~~~~~~~~~~~~~~
+
+Per band, for output sample *i* with weight ``s_b`` (Q2.14) and reduction
+``r[i]``:
+
+.. code-block:: text
+
+   u = min((s_b * r[i] + 2^13) >> 14, 65536)
+   g = 65536 - u                                  (Q1.16, 0 .. 65536)
+   y = sat16((x_d * g + 2^15) >>> 16)             for I and for Q
+
+The product ``s_b * r`` saturates at one, so a weight step while a capped
+window plays can never make the gain negative. A window that spans a weight
+step is applied with the new weights from the step on. The composite at its
+peak then differs from T by ``e * |M0 - M1| / 64`` at most, which is under
+1/64 of the envelope. With r = 0 the gain is one
+and ``y = x_d`` exactly. ``x_d[i]`` is the interpolated sample ``x_i[i]``
+after the alignment delay.
+
+Alignment delay (cfr_delay)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band's I and Q pass one 2P 512x16 macro each, written through port A and
+read through port B every cycle. The delay is D = h + L_side, where L_side is
+the fixed latency of the side path (below), so D is at most 255 + L_side,
+well below 512. A fill counter of the words written since the core reset (or
+since the end of a BIST run) makes every word not yet written read as zero.
+The output stream starts, with ``tvalid`` high, in the cycle in which the
+first sample ``y[0]`` leaves the gain stage, and ``tvalid`` then stays high in
+every cycle until the next core reset or BIST run.
+
+When h changes, D changes with it, and the output stream skips or repeats
+samples by the change of D. h can be written only while the engine is idle.
+
+Error monitor (cfr_monitor)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band sums its error and signal energy over blocks of N output samples,
+N = ``BLOCK_LEN`` + 1 (16 to 65,536). Block *b* covers samples ``bN`` to
+``bN + N - 1``, counting from ``y[0]``; N is read at the start of each block.
+Per sample:
+
+.. code-block:: text
+
+   pe = ((xI - yI)^2 + (xQ - yQ)^2) >> 8       (24 bits)
+   ps = (xI^2 + xQ^2) >> 8                     (24 bits)
+   E  = sum of pe,  S = sum of ps              (40 bits each, per block)
+
+The accumulators are one-cycle 40-bit loops. Since ``|x - y| <= |x|`` in
+each component, E never exceeds S. The block's E and S are latched at its
+end and can be read as ``ERROR0`` .. ``SIGNAL1``; ``BLOCK_COUNT`` counts the
+finished blocks.
+
+Split controller (cfr_split)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split state is an integer k in -21 .. 21, zero after a core reset. The
+weights are
+
+.. code-block:: text
+
+   s0 = 16384 + 256 k,   s1 = 16384 - 256 k     (Q2.14, s0 + s1 = 2)
+
+so each step is 1/64 and both weights stay within 0.672 .. 1.328, inside
+2/3 .. 4/3. At the end of each block, if the engine is enabled and both S0
+and S1 are nonzero, the controller compares the error-vector headroom
+``L_b - E_b / S_b`` of the two bands without a division. Per band, with sh_b
+the number of leading zeros of S_b in 40 bits:
+
+.. code-block:: text
+
+   S'_b = ((S_b << sh_b) >> 24)  and  E'_b = ((E_b << sh_b) >> 24)   (16 bits)
+   H_b  = L_b * S'_b - (E'_b << 20)                                 (signed)
+   X0   = H0 * S'_1,   X1 = H1 * S'_0
+
+L_b is ``LIMIT0`` or ``LIMIT1``, the limit of E/S in units of 2^-20 (an EVM
+limit of 5% is 0.0025, or 2621). If X0 > X1, band 0 has more headroom and k
+steps up by one (more reduction on band 0); if X0 < X1, k steps down; if they
+are equal, or a step would leave -21 .. 21, k stays.
+
+The new weights are in the weight register 12 cycles after the block's last
+sample leaves the gain output register, within the 14 cycles allowed
+(step by step in the table below). The first output sample gained with them
+is ``n + 18``, where n is the block's last sample.
+
+==============================================  ======
+step                                            cycles
+==============================================  ======
+error x_d - y from the gain output register     1
+squares (two stages)                            2
+sum and truncate                                1
+accumulate, block end                           1
+normalise E_b and S_b, one shift per band       1
+H_b (two-stage multiply, subtract in the 2nd)   2
+cross products (two stages)                     2
+compare, step k                                 1
+weight register                                 1
+total                                           12
+==============================================  ======
+
+Side path latency and weight timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These constants tie the side path to the main path. They are part of the
+specification, and the reference model uses the same values.
+
+=========  =====  ================================================================
+name       value  meaning
+=========  =====  ================================================================
+L_side     29     cycles from the magnitude registers of sample j to the weight
+                  multipliers, for the window tap that applies to sample j - h
+L_gain     6      cycles from the weight multipliers to the gain output register
+L_loop     12     cycles from the gain output register of a block's last sample
+                  to the new weights in the weight register
+=========  =====  ================================================================
+
+One weight register serves both the gain and the divisor. The divisor of
+envelope sample j uses the weights that the gain applies to output sample
+``j - h - L_side + 1``. The gain applies new weights from sample
+``n + L_loop + L_gain`` on.
+
+Engine enable, idle and interlocks
+----------------------------------
+
+``CTRL.ENABLE`` lets the peak detector accept peaks. The core uses it only
+while the register file is out of reset and no BIST runs. Clearing it stops
+new peaks only: the slots finish their windows. ``STATUS.IDLE`` is set when
+the engine is disabled, every slot is free, no peak is on its way through
+the divider and no BIST runs. It rises at most 2h + 1 + L_side cycles
+(about 4.6 us) after the enable is cleared.
+
+The window table, ``HALF_WINDOW`` and the skews can be accessed only while
+IDLE is set. Otherwise the access completes with SLVERR and has no effect.
+Table writes go to every slot's copy at once, and table reads come from slot
+0's copy. The split keeps stepping only while the engine is enabled; the
+monitors run always.
+
+Clocks
+------
+
+=========  ===========  =========  ==================================================
+clock      frequency    period     source
+=========  ===========  =========  ==================================================
+clk_core   122.88 MHz   8.138 ns   the chip's sample clock
+clk_cfg    61.44 MHz    16.276 ns  divided by two from the same source, rising edges
+                                   aligned with clk_core at the pins
+tck        25 MHz       40 ns      the chip's TAP, asynchronous to both
+=========  ===========  =========  ==================================================
+
+Paths between clk_core and clk_cfg are timed as synchronous, two core cycles
+to one register cycle, with no synchroniser. A table access crosses with a
+request and an acknowledge toggle, both timed paths. Crossings between tck
+and the core clocks are the BIST request (a level, synchronised into
+clk_core), the BIST done flag (synchronised into tck, which then qualifies
+the static status bits) and the test mode, which is static by procedure.
+Each carries a bound in the constraints.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and is released through a
+two-flop synchroniser in its own domain. In test mode the synchronisers are
+bypassed, so the reset pins drive the flops directly.
+
+rst_core_n
+   Clears the datapath, slots, monitors, split state, counters and BIST
+   controller. The output ``tvalid`` signals are low and the band inputs are
+   ignored. After release the core starts from cycle 0 with empty skew and
+   delay lines, so no stale memory word reaches the outputs. The register file
+   keeps its values, so an enabled engine restarts enabled. While the core is in
+   reset, every AXI4-Lite access to a core-side register or the table completes
+   with SLVERR; the register-file registers stay accessible.
+
+   The flops that drive macro pins (address, write enable, MEN, BIST_EN)
+   have no asynchronous reset. They are reset synchronously from a
+   synchronised copy of rst_core_n, MEN and BIST_MEN low, so that the
+   macros never see a pin change between clock edges and the window tables
+   survive a core reset.
+
+rst_cfg_n
+   Holds every AXI4-Lite ready and valid output low, so no transfer is
+   accepted. The core takes a synchronised copy of it, disables the
+   engine, frees every slot and forces r to zero. Only then, two register
+   cycles later, do the configuration registers return to their reset
+   values, synchronously on clk_cfg. The core never sees a register change
+   between clock edges, and the datapath keeps running with gain one. The
+   window tables keep their contents.
+
+trst_n
+   Resets the TAP to Test-Logic-Reset, with IDCODE in the instruction
+   register and the test mode cleared. The BIST request falls, which cannot
+   start a BIST run.
+
+No port accepts a transfer while the logic behind it is in reset. The clocks
+must run while a reset is asserted.
+
+Modes
+-----
+
+=============  ========  ========  =====  =======  =========  ===========================
+mode           clk_core  clk_cfg   tck    scan_en  test_mode  use
+=============  ========  ========  =====  =======  =========  ===========================
+func           8.138     16.276    40     0        0          mission operation
+scan_shift     40        40        40     1        1          the tester shifts the chains
+scan_capture   40        40        40     0        1          one capture pulse (stuck-at)
+bist           8.138     16.276    40     0        0          March C- at speed
+tap            8.138     16.276    40     0        0          TAP access while the core runs
+=============  ========  ========  =====  =======  =========  ===========================
+
+Periods are in ns. ``test_mode`` is set by the TAP's SCAN_MODE instruction.
+
+Test
+----
+
+Scan
+~~~~
+
+All clk_core and clk_cfg flops are on 8 scan chains of equal length (within
+2%). The TAP's flops stay off the chains, since they hold the test mode
+during the test. Chains are ordered by placement, with a lockup latch
+(sg13g2_dllrq_1) wherever a chain passes from one clock to the other. No
+chain ends on a synchroniser's first stage. ``scan_out`` is gated by
+``scan_en`` and is zero outside shift. Clock gates take ``scan_en`` on their
+test enable.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDO changes
+on the falling edge of tck.
+
+============  ====  ========  ==============================================
+instruction   code  DR bits   function
+============  ====  ========  ==============================================
+IDCODE        0001  32        the IDCODE parameter; loaded in Test-Logic-Reset
+SCAN_MODE     0010  1         sets test_mode from Update-IR; bypass DR
+BIST_START    0011  1         requests a BIST run in Run-Test/Idle; bypass DR
+BIST_STATUS   0100  20        captures the BIST status
+BYPASS        1111  1         bypass
+============  ====  ========  ==============================================
+
+Every other code acts as BYPASS. The BIST_STATUS register holds, from bit 0:
+done, fail (any macro), refused, running, then one fail bit for each macro in
+the order of :doc:`interface` (bits 4 to 19).
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- (10N) on all macros in parallel through their BIST
+ports, clocked by clk_core:
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+Data are all zeros and all ones. Writes use port A, and every read element
+reads both ports of a 2P macro. The 256-word macros take the first 256 of the
+512 addresses. A run takes about 5,200 cycles of clk_core.
+
+A run is requested by the rising edge of a level, high while BIST_START is
+the current instruction and the TAP is in Run-Test/Idle. The level is
+synchronised into clk_core by flops that reset to one, and the edge register
+resets to one as well, so that no reset of either side alone can start a
+run. A start is refused, and ``refused`` set, unless the engine is disabled
+and idle. The macro enables (MEN and BIST_MEN) are held low for one cycle on
+each side of every BIST_EN change, as the macro datasheet requires.
+
+While a run is in progress the engine is blocked: IDLE is clear, a write of
+``CTRL.ENABLE`` completes with SLVERR, and the output ``tvalid`` signals are
+low. At its end the skew and delay fill counters restart, and
+``STATUS.TABLE_INVALID`` is set, since March C- leaves every table at zero.
+While that bit is set, enabling the engine completes with SLVERR. A write to
+table word 255 clears it, so software writes the table in ascending order.
+
+The status reaches the TAP through a synchronised done flag, and is also
+readable as ``BIST_STATUS`` over AXI4-Lite.
+
+Size
+----
+
+``SLOT_COUNT`` sets the number of window slots (4 to 8, 6 planned), each with
+its own table macro. Fewer slots clip dense peak clusters less, and never
+lower the throughput. The choice after the first synthesis is recorded in
+the run records.
