@@ -144,7 +144,7 @@ offset   name            type  side  reset         fields
 0x01C    BLOCK_LEN       RW    cfg   4095          [15:0] N - 1; a value below 15 is stored as 15
 0x020    LIMIT0          RW    cfg   2621          [15:0] limit of E/S for band 0, units of 2^-20
 0x024    LIMIT1          RW    cfg   2621          [15:0] limit of E/S for band 1
-0x040    SPLIT           RO    core  0             [5:0] k (two's complement), [31:16] s0 (Q2.14)
+0x040    SPLIT           RO    core  0x4000_0000   [5:0] k (two's complement), [31:16] s0 (Q2.14)
 0x044    PEAKS_ACCEPTED  RO    core  0             [31:0] wrapping count
 0x048    PEAKS_DROPPED   RO    core  0             [31:0] wrapping count
 0x04C    UNDERRUN0       RO    core  0             [15:0] saturating count

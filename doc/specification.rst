@@ -261,8 +261,21 @@ the number of leading zeros of S_b in 40 bits:
 
 L_b is ``LIMIT0`` or ``LIMIT1``, the limit of E/S in units of 2^-20 (an EVM
 limit of 5% is 0.0025, or 2621). If X0 > X1, band 0 has more headroom and k
-steps up by one (more reduction on band 0); if X0 < X1, k steps down; if they
-are equal, or a step would leave -21 .. 21, k stays.
+steps up by one (more reduction on band 0); if X0 < X1, k steps down. A step
+that would leave -21 .. 21 is not made.
+
+Two rules keep the loop from hunting:
+
+* A block steps only if every one of its samples was gained with the weights
+  in force at its end, that is, only if its first sample comes at or after
+  sample ``n_s + 18``, where n_s is the last sample of the most recent block
+  that changed k. With N = 16 the two blocks after a step make no step, and
+  with N of 17 or more the one block after a step makes none. A block that
+  makes no step (held, tied or at the clamp) does not restart this count.
+* A block that may step does so only when ``64 |X0 - X1| > |X0| + |X1|``. The
+  split holds while the two headrooms agree to within 1/64 of their summed
+  magnitude, because below that the truncation of ``pe`` and ``ps`` in the
+  monitors decides the sign, and it biases the weaker band.
 
 The new weights are in the weight register 12 cycles after the block's last
 sample leaves the gain output register, within the 14 cycles allowed
@@ -453,8 +466,10 @@ each side of every BIST_EN change, as the macro datasheet requires.
 
 While a run is in progress the engine is blocked: IDLE is clear, a write of
 ``CTRL.ENABLE`` completes with SLVERR, and the output ``tvalid`` signals are
-low. At its end the skew and delay fill counters restart, and
-``STATUS.TABLE_INVALID`` is set, since March C- leaves every table at zero.
+low. The skew and delay fill counters are held at zero during the run, since
+the function writes are blocked, so both lines refill from empty afterwards.
+At the end of the run ``STATUS.TABLE_INVALID`` is set, since March C- leaves
+every table at zero.
 While that bit is set, enabling the engine completes with SLVERR. A write to
 table word 255 clears it, so software writes the table in ascending order.
 
