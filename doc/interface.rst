@@ -12,7 +12,7 @@ Parameters
 ==========  =============  ==============================================
 parameter   default        meaning
 ==========  =============  ==============================================
-SLOT_COUNT  6              window slots, 4 to 8, each with a table macro
+SLOT_COUNT  4              window slots, 4 to 8, each with a table macro
 IDCODE      32'h1CF0_0001  the TAP's IDCODE, set at integration (bit 0 is 1)
 ==========  =============  ==============================================
 
@@ -166,12 +166,26 @@ offset   name            type  side  reset         fields
 =======  ==============  ====  ====  ============  =====================================================
 
 A write to an RO register completes with SLVERR and changes nothing. Any
-offset not in the table answers DECERR.
+offset not in the table, and any address whose two low bits are not zero,
+answers DECERR. A read that completes with SLVERR returns zero.
 
-The fields of STATUS: IDLE as in :doc:`specification`; TABLE_INVALID, set at
-the end of a BIST run and cleared by a write to WINDOW[255]; BIST_ACTIVE,
-high from a BIST start to its end; CORE_RESET, high while rst_core_n is
-asserted.
+A table write with some byte strobes low is carried out as a read, a merge
+and a write of the word on the core side. HALF_WINDOW and the skews also
+refuse writes while CTRL.ENABLE is set, which covers the cycles before IDLE
+falls. The two halves of ERROR, SIGNAL and BLOCK_COUNT are read directly, so
+a pair of reads that straddles a block end can mix two blocks; software
+checks BLOCK_COUNT before and after.
+
+The register port sees rst_core_n through a two-flop synchroniser on
+clk_cfg. A core reset must therefore last at least four clk_cfg cycles.
+Accesses to core-side registers in the first two clk_cfg cycles of a core
+reset read zero with OKAY, and a table access that completes in that time is
+carried out normally; no access is carried out after the reset ends.
+
+The fields of STATUS: IDLE as in :doc:`specification`. TABLE_INVALID is set
+at the end of a BIST run and cleared by a write to WINDOW[255] that completes
+with OKAY, and by rst_core_n. BIST_ACTIVE is high from a BIST start to its
+end. CORE_RESET is high while rst_core_n is asserted.
 
 Macro order
 ~~~~~~~~~~~
@@ -198,5 +212,8 @@ TAP
 The TAP state machine, instruction codes and data registers are in
 :doc:`specification`. The instruction register captures ``0001`` in
 Capture-IR. IDCODE is selected in Test-Logic-Reset. The BIST_STATUS data
-register captures, in Capture-DR, the status as of the last time the
-synchronised done flag or the running flag changed, shifting out bit 0 first.
+register captures the status in Capture-DR and shifts out bit 0 first. Its
+done bit comes through a synchroniser on tck. The other bits change only at
+the start and the end of a run, so they are read after done is seen; a
+capture that meets the start or end of a run can read either value of
+them.

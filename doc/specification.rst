@@ -479,7 +479,16 @@ readable as ``BIST_STATUS`` over AXI4-Lite.
 Size
 ----
 
-``SLOT_COUNT`` sets the number of window slots (4 to 8, 6 planned), each with
-its own table macro. Fewer slots clip dense peak clusters less, and never
-lower the throughput. The choice after the first synthesis is recorded in
-the run records.
+``SLOT_COUNT`` sets the number of window slots (4 to 8), each with its own
+table macro. Fewer slots clip dense peak clusters less, and never lower the
+throughput.
+
+The first synthesis of the whole design, with the planned six slots, gave
+65,390 cells (8,127 registers) and 938,600 um\ :sup:`2` of standard cells at
+the slow corner, about twice the 31,000 cells planned. One slot costs about
+1,600 cells, so four slots (about 62,200 cells) come nearest the plan, and
+``SLOT_COUNT`` is 4. The block then has 10 macros instead of the 12 of the
+plan. The excess over the plan is spread over the arithmetic: the split
+controller alone has about 10,000 cells, each band's monitor 4,500, gain
+3,700 and interpolator 4,100. With four slots the workload case drops about
+half of its peaks (106 accepted, 110 dropped), against 149 and 67 with six.

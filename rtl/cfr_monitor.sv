@@ -1,0 +1,102 @@
+// Error and signal energy of one band over a block of output samples.
+module cfr_monitor (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] ref_i,
+  input  logic [15:0] ref_q,
+  input  logic [15:0] out_i,
+  input  logic [15:0] out_q,
+  input  logic        out_valid,
+  input  logic        block_last,
+  output logic        block_done,
+  output logic [39:0] block_error,
+  output logic [39:0] block_signal
+);
+
+  // Error
+  // The gain keeps y between zero and x in each component, so x - y fits 16 bits.
+  logic [3:0]  valid_delay;
+  logic [3:0]  last_delay;
+  logic [15:0] component [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+      last_delay <= '0;
+      for (int index = 0; index < 4; index++) begin
+        component[index] <= '0;
+      end
+    end else begin
+      valid_delay <= {valid_delay[2:0], out_valid};
+      last_delay <= {last_delay[2:0], block_last && out_valid};
+      component[0] <= ref_i - out_i;
+      component[1] <= ref_q - out_q;
+      component[2] <= ref_i;
+      component[3] <= ref_q;
+    end
+  end
+
+  // Squares, two stages
+  // Each energy is built as one dot product of its I and Q parts with themselves,
+  // so the first stage holds two partial sums instead of four partial products.
+  logic signed [25:0] energy_low [2];
+  logic signed [25:0] energy_high [2];
+  logic [23:0]        energy_sum [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        energy_low[index] <= '0;
+        energy_high[index] <= '0;
+        energy_sum[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        energy_low[index] <= signed'(component[2*index]) * signed'({1'b0, component[2*index][7:0]})
+                             + signed'(component[2*index+1]) * signed'({1'b0, component[2*index+1][7:0]});
+        energy_high[index] <= signed'(component[2*index]) * signed'(component[2*index][15:8])
+                              + signed'(component[2*index+1]) * signed'(component[2*index+1][15:8]);
+        energy_sum[index] <= 24'(((34'(energy_high[index]) <<< 8) + 34'(energy_low[index])) >>> 8);
+      end
+    end
+  end
+
+  // Truncated sums
+  // A plain register stage, kept so that a block ends five cycles after its last
+  // sample leaves the gain.
+  logic [23:0] error_energy;
+  logic [23:0] signal_energy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_energy <= '0;
+      signal_energy <= '0;
+    end else begin
+      error_energy <= energy_sum[0];
+      signal_energy <= energy_sum[1];
+    end
+  end
+
+  // Accumulators
+  // A gap in the stream clears them, since the block count restarts with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_error <= '0;
+      block_signal <= '0;
+      block_done <= 1'b0;
+    end else begin
+      block_done <= valid_delay[3] && last_delay[3];
+      if (!valid_delay[3]) begin
+        block_error <= '0;
+        block_signal <= '0;
+      end else if (block_done) begin
+        block_error <= 40'(error_energy);
+        block_signal <= 40'(signal_energy);
+      end else begin
+        block_error <= block_error + 40'(error_energy);
+        block_signal <= block_signal + 40'(signal_energy);
+      end
+    end
+  end
+
+endmodule
