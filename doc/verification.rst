@@ -1,0 +1,118 @@
+Verification
+============
+
+The design is checked against a bit-exact Python model of the datapath, a
+self-checking testbench written from :doc:`specification` and
+:doc:`interface`, and the sign-off command's function checks (testbench,
+coverage, mutants and gate-level runs). This page lists what each of them
+covers and what they leave out.
+
+Reference model
+---------------
+
+``model/cfr_model.py`` follows the specification sample by sample: input
+ticks, skew, interpolator, CORDIC magnitude, peak detector with the
+split-weighted divisor and its cap, slot allocation, max tree, gain with its
+saturation, monitors and the split loop with its landing hold and dead band.
+It works on sample indices, and the three timing constants (L_side = 29,
+L_gain = 6, L_loop = 12) tie the weight changes to the samples that they
+reach.
+
+``model/gen_cases.py`` writes the vector cases in ``tests/cases/`` and
+checks while it writes them that each case does what it is meant to (for
+example that the workload fills every slot and drops peaks). The committed
+files are its output, and ``model/test_cfr_model.py`` checks that it still
+reproduces them byte for byte. The same tests check the properties that the
+review findings rest on:
+
+=====================================  ==========================================
+property                               model test
+=====================================  ==========================================
+composite at an accepted peak is T     k = 0, +21 and -21, and the end-stop case
+two overlapping peaks (R3)             output at the first peak equals T
+cap binds only above 2T (S1)           random peaks over the clamp range
+split direction (R2)                   each step and hold against L_b - E_b/S_b
+                                       in floating point
+weak band within one step (R2)         100 blocks of the r2_weak_band case, and
+                                       four more seeds with h = 64
+gain range across a step (S2)          no gain below zero or above one
+weight timing                          new weights at n + 18, divisor at
+                                       j - h - 28, no step before they land
+=====================================  ==========================================
+
+Vector format
+~~~~~~~~~~~~~
+
+Every file is ``$readmemh`` text with a first-line comment.
+
+================  =============================================================
+file              contents
+================  =============================================================
+setup.hex         register writes {addr[11:0], data[31:0]}, table first, CTRL last
+in_b0.hex,        value written at tick t, {3'b000, valid, Q, I}; a valid entry
+in_b1.hex         is offered in cycle 2t - 1 or 2t - 2
+out_b0.hex,       y[j], {Q, I}, from the first output sample on
+out_b1.hex
+peaks.hex         {j[23:0], e[15:0]} for each accepted peak
+length.hex        number of ticks, number of output samples
+status.hex        {addr, data} of PEAKS_ACCEPTED, PEAKS_DROPPED and SPLIT after
+                  the output has drained
+split.hex         k after each finished block, where the case tracks the split
+================  =============================================================
+
+The testbench writes the setup over AXI4-Lite with the core running and the
+engine disabled, pulses rst_core_n alone (the tables and registers survive),
+and drives the inputs from cycle 0 after that release.
+
+Testbench
+---------
+
+``tb/cfr_tb.sv`` is the top-level bench. It drives the pins only, checks
+every output sample of both bands, the continuity of tvalid, the AXI4-Lite
+handshakes and responses, and the TAP, and ends each run with BENCH PASS or
+BENCH FAIL. Each run has a watchdog. The sign-off command runs it in
+Verilator, and ``make bench-poppy`` runs it four-state.
+
+============  ================================================================  ==============
+run           checks                                                            findings
+============  ================================================================  ==============
+workload      both bands at full scale with every slot busy and peaks           throughput
+              dropped; every sample against the model; prints
+              ``FIGURE samples_per_kcycle`` (1,000 expected)
+directed      split held at k = +21 and -21 with the composite at every peak   R1, R3, S1, S2
+              checked against T; two overlapping peaks; the end-stop and
+              capped-step cases
+split         weak band at -10 dB, SPLIT read after every block, within one    R2
+              step of k = 0 and equal to the model's trace
+stream        skews 255/254 and 0/0 with tvalid on and off the tick cycle;     R6
+              underrun and overrun counts
+regs          register map, strobes, SLVERR and DECERR, read and write in one  R7
+              cycle, IDLE interlock with a window playing, BLOCK_LEN floor
+reset_core    rst_core_n alone mid-traffic, accesses during and in the first   R5, S4, S6
+              cycle after it, first 1,000 outputs against the restarted model
+reset_cfg     rst_cfg_n alone with windows playing, readies low, registers     R11, S3
+              back to reset values, gain one from the disable on, first access
+reset_tap     trst_n alone mid-traffic, no BIST start, stream unchanged        R4, S6
+tap           IR capture, IDCODE, BYPASS, unknown codes, SCAN_MODE, TDO on the
+              falling edge
+bist          BIST through the TAP on every macro, status over the TAP and     R4, S5, S6
+              AXI4-Lite, refused start, two consecutive runs, interlocks during
+              a run, TABLE_INVALID after it, traffic model-exact again
+============  ================================================================  ==============
+
+The wrappers add assertions of their own: the macro enables are low in the
+cycle before and after every BIST_EN change (R4), and the two ports of a
+dual-port macro never address one word in one cycle (R6).
+
+Not covered
+~~~~~~~~~~~
+
+* A fault injected into a macro. The kit's macro model has no way to inject
+  one, and the bench cannot reach inside the design, so the top-level BIST
+  run only shows passing macros. A failing compare was shown on the BIST
+  controller with a unit bench that forced a macro output, and it is not part
+  of the repository.
+* Counter saturation, and an AXI4-Lite access that is already in progress
+  when rst_core_n asserts, are not exercised at the top level.
+* The SCAN_MODE check only shows the reset bypass at work; scan_en is raised
+  only in the scan shift simulation of the netlist.

@@ -1,0 +1,2204 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of cfr_top
+module cfr_tb;
+
+  // Timing relations and sizes of the specification
+  localparam int L_SIDE = 29;
+  localparam int L_GAIN = 6;
+  localparam int L_LOOP = 12;
+  localparam int SLOT_COUNT = 4;
+  localparam logic [31:0] IDCODE = 32'h1CF0_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4346_5201;
+  localparam int HALF_BAND [12] = '{-28, 244, -867, 2301, -5651, 20385, 20385, -5651, 2301, -867, 244, -28};
+
+  // Output composite at an accepted peak may exceed T by the rounding of e, r, u and y and by the
+  // truncation inside the magnitude CORDIC, a few LSB a band.
+  localparam int R1_TOLERANCE = 8;
+
+  // Bench array sizes
+  localparam int TICK_MAX = 8192;
+  localparam int SAMPLE_MAX = 16384;
+  localparam int SETUP_MAX = 1024;
+  localparam int PEAK_MAX = 2048;
+  localparam int BLOCK_MAX = 4096;
+  localparam int POLL_MAX = 8192;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h00C;
+  localparam logic [11:0] ADDR_HALF_WINDOW = 12'h010;
+  localparam logic [11:0] ADDR_SKEW0 = 12'h014;
+  localparam logic [11:0] ADDR_SKEW1 = 12'h018;
+  localparam logic [11:0] ADDR_BLOCK_LEN = 12'h01C;
+  localparam logic [11:0] ADDR_LIMIT0 = 12'h020;
+  localparam logic [11:0] ADDR_LIMIT1 = 12'h024;
+  localparam logic [11:0] ADDR_SPLIT = 12'h040;
+  localparam logic [11:0] ADDR_PEAKS_ACCEPTED = 12'h044;
+  localparam logic [11:0] ADDR_PEAKS_DROPPED = 12'h048;
+  localparam logic [11:0] ADDR_UNDERRUN0 = 12'h04C;
+  localparam logic [11:0] ADDR_OVERRUN0 = 12'h050;
+  localparam logic [11:0] ADDR_UNDERRUN1 = 12'h054;
+  localparam logic [11:0] ADDR_OVERRUN1 = 12'h058;
+  localparam logic [11:0] ADDR_ERROR0_LO = 12'h060;
+  localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h080;
+  localparam logic [11:0] ADDR_BIST_STATUS = 12'h084;
+  localparam logic [11:0] ADDR_WINDOW = 12'h400;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_TABLE_INVALID = 1;
+  localparam int STATUS_BIST_ACTIVE = 2;
+  localparam int STATUS_CORE_RESET = 3;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SCAN_MODE = 4'b0010;
+  localparam logic [3:0] IR_BIST_START = 4'b0011;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0100;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic tck = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic [31:0] m_axis_b0_tdata;
+  logic m_axis_b0_tvalid;
+  logic [31:0] m_axis_b1_tdata;
+  logic m_axis_b1_tvalid;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic [31:0] drive_data [2];
+  logic drive_valid [2];
+
+  // Pin drivers. Verilator does not settle the logic behind an input after a write from a class
+  // method, so the runs only set these requests and module processes move them to the pins.
+  // The resets change between clock edges, each time a run triggers reset_change.
+  logic rst_core_n_request = 1'b0;
+  logic rst_cfg_n_request = 1'b0;
+  logic trst_n_request = 1'b0;
+  event reset_change;
+
+  always @(reset_change) begin
+    rst_core_n = rst_core_n_request;
+    rst_cfg_n = rst_cfg_n_request;
+    trst_n = trst_n_request;
+  end
+
+  // AXI4-Lite pins take the requests on the falling edge of clk_cfg
+  logic [11:0] awaddr_request = '0;
+  logic awvalid_request = 1'b0;
+  logic [31:0] wdata_request = '0;
+  logic [3:0] wstrb_request = '0;
+  logic wvalid_request = 1'b0;
+  logic [11:0] araddr_request = '0;
+  logic arvalid_request = 1'b0;
+
+  always @(negedge clk_cfg) begin
+    s_axil_awaddr <= awaddr_request;
+    s_axil_awvalid <= awvalid_request;
+    s_axil_wdata <= wdata_request;
+    s_axil_wstrb <= wstrb_request;
+    s_axil_wvalid <= wvalid_request;
+    s_axil_araddr <= araddr_request;
+    s_axil_arvalid <= arvalid_request;
+  end
+
+  // TMS and TDI change on the falling edge of tck
+  logic tap_tms_request = 1'b1;
+  logic tap_tdi_request = 1'b0;
+
+  always @(negedge tck) begin
+    tms <= tap_tms_request;
+    tdi <= tap_tdi_request;
+  end
+
+  cfr_top dut (
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .s_axis_b0_tdata(drive_data[0]),
+    .s_axis_b0_tvalid(drive_valid[0]),
+    .s_axis_b1_tdata(drive_data[1]),
+    .s_axis_b1_tvalid(drive_valid[1]),
+    .m_axis_b0_tdata(m_axis_b0_tdata),
+    .m_axis_b0_tvalid(m_axis_b0_tvalid),
+    .m_axis_b1_tdata(m_axis_b1_tdata),
+    .m_axis_b1_tvalid(m_axis_b1_tvalid),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  real period_ns = 8.138;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // tck runs on its own 40 ns period with an offset that no core edge shares
+  initial begin
+    #13.3;
+    forever begin
+      #20.0;
+      tck = 1'b1;
+      #20.0;
+      tck = 1'b0;
+    end
+  end
+
+  // Results
+  string test_name = "";
+  int error_count = 0;
+  int check_count = 0;
+
+  function automatic void expect_that(input bit condition, input string message);
+    check_count++;
+    if (!condition) begin
+      error_count++;
+      if (error_count <= 80)
+        $display("%0.1f ns BENCH ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.1f ns %s: %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_bench();
+    $display("%s: %0d checks, %0d errors", test_name, check_count, error_count);
+    if (error_count == 0 && check_count > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Core cycle count: cycle 0 starts at the second rising edge after rst_core_n rises
+  int core_edges = 0;
+
+  always @(posedge clk_core)
+    core_edges = core_edges + 1;
+
+  function automatic int core_cycle();
+    return core_edges - 2;
+  endfunction
+
+  // Input streams, one entry a tick: {valid, Q, I}
+  logic [32:0] stream [2][TICK_MAX];
+  bit overrun_at [2][TICK_MAX];
+  int stream_length = 0;
+  int stream_phase [2] = '{1, 1};
+  bit stream_on = 1'b0;
+  bit junk_inputs = 1'b0;
+
+  function automatic void clear_stream();
+    for (int band = 0; band < 2; band++)
+      for (int tick = 0; tick < TICK_MAX; tick++) begin
+        stream[band][tick] = '0;
+        overrun_at[band][tick] = 1'b0;
+      end
+    stream_length = 0;
+  endfunction
+
+  // Phase 1 offers tick t in cycle 2t - 1, phase 0 in cycle 2t - 2. Past the end of the stream
+  // we offer valid zeros, which the datapath treats like the zero of an empty tick but counts
+  // no underrun.
+  function automatic void drive_band(input int band, input int cycle);
+    int tick;
+    bit offer;
+    logic [31:0] data;
+    offer = 1'b0;
+    data = $urandom;
+    if (junk_inputs) begin
+      offer = 1'b1;
+    end else if (stream_on && cycle >= 0) begin
+      if ((cycle % 2) == stream_phase[band]) begin
+        tick = stream_phase[band] == 1 ? (cycle + 1) / 2 : (cycle + 2) / 2;
+        if (tick < stream_length) begin
+          offer = stream[band][tick][32];
+          data = stream[band][tick][31:0];
+        end else begin
+          offer = 1'b1;
+          data = '0;
+        end
+      end else begin
+        tick = stream_phase[band] == 1 ? cycle / 2 : (cycle + 1) / 2;
+        if (tick < stream_length && overrun_at[band][tick] && stream[band][tick][32])
+          offer = 1'b1;
+      end
+    end
+    drive_valid[band] = offer;
+    drive_data[band] = data;
+  endfunction
+
+  // Output capture
+  logic [31:0] got [2][SAMPLE_MAX];
+  int got_cycle [2][SAMPLE_MAX];
+  int got_count [2] = '{0, 0};
+  bit started [2] = '{1'b0, 1'b0};
+  bit monitor_on = 1'b0;
+  bit gap_allowed = 1'b0;
+  int drop_events = 0;
+  int valid_mismatch_events = 0;
+  int reset_valid_events = 0;
+  int unknown_events = 0;
+  int scan_out_events = 0;
+  logic [11:0] last_write_address = '0;
+  int last_aw_cycle = 0;
+
+  function automatic void restart_capture();
+    got_count = '{0, 0};
+    started = '{1'b0, 1'b0};
+  endfunction
+
+  function automatic void watch_outputs(input int cycle);
+    logic valid [2];
+    logic [31:0] data [2];
+    valid[0] = m_axis_b0_tvalid;
+    valid[1] = m_axis_b1_tvalid;
+    data[0] = m_axis_b0_tdata;
+    data[1] = m_axis_b1_tdata;
+    if ($isunknown(valid[0]) || $isunknown(valid[1])) begin
+      if (unknown_events == 0)
+        expect_that(1'b0, "output tvalid is unknown");
+      unknown_events++;
+      return;
+    end
+    if (valid[0] != valid[1]) begin
+      if (valid_mismatch_events == 0)
+        expect_that(1'b0, $sformatf("cycle %0d: the two bands' tvalid differ", cycle));
+      valid_mismatch_events++;
+    end
+    if (rst_core_n !== 1'b1 && (valid[0] || valid[1])) begin
+      if (reset_valid_events == 0)
+        expect_that(1'b0, "output tvalid high during a core reset");
+      reset_valid_events++;
+    end
+    for (int band = 0; band < 2; band++) begin
+      if (valid[band]) begin
+        if (got_count[band] < SAMPLE_MAX) begin
+          got[band][got_count[band]] = data[band];
+          got_cycle[band][got_count[band]] = cycle;
+        end
+        if ($isunknown(data[band])) begin
+          if (unknown_events == 0)
+            expect_that(1'b0, $sformatf("band %0d output data unknown", band));
+          unknown_events++;
+        end
+        got_count[band]++;
+        started[band] = 1'b1;
+      end else if (started[band] && !gap_allowed) begin
+        if (drop_events == 0)
+          expect_that(1'b0, $sformatf("cycle %0d: band %0d tvalid fell in a running stream (last write 0x%03h, cycle %0d)",
+                                      cycle, band, last_write_address, last_aw_cycle));
+        drop_events++;
+      end
+    end
+    if (scan_en == 1'b0 && scan_out !== 8'h00) begin
+      if (scan_out_events == 0)
+        expect_that(1'b0, "scan_out is not zero outside shift");
+      scan_out_events++;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (monitor_on)
+      watch_outputs(core_cycle());
+    for (int band = 0; band < 2; band++)
+      drive_band(band, core_cycle());
+  end
+
+  // AXI4-Lite master. Requests are set a quarter into the clk_cfg cycle, the pins follow half
+  // way in and handshakes are sampled three quarters in, so no edge is raced.
+  int last_b_cycle = 0;
+  int last_ar_cycle = 0;
+  int last_r_cycle = 0;
+  bit axi_watch = 1'b0;
+  int axi_reset_events = 0;
+
+  // No transfer while the register file is in reset
+  always @(negedge clk_core) begin
+    if (axi_watch && clk_cfg == 1'b0 && rst_cfg_n == 1'b0) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+          s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+        if (axi_reset_events == 0)
+          expect_that(1'b0, "an AXI4-Lite ready or valid output is high during rst_cfg_n");
+        axi_reset_events++;
+      end
+    end
+  end
+
+  // TAP master: TMS and TDI change on the falling edge of tck, TDO is taken on the rising edge
+  bit tdo_watch = 1'b0;
+  int tdo_events = 0;
+  realtime tck_fall_time = -1.0;
+  realtime trst_change_time = -1.0;
+
+  always @(negedge tck)
+    tck_fall_time = $realtime;
+
+  always @(trst_n)
+    trst_change_time = $realtime;
+
+  always @(tdo) begin
+    if (tdo_watch && $realtime != tck_fall_time && $realtime != trst_change_time) begin
+      if (tdo_events == 0)
+        expect_that(1'b0, "tdo changed away from a falling edge of tck");
+      tdo_events++;
+    end
+  end
+
+  // Interpolated streams x_i of both bands from the input streams and the skews
+  logic [31:0] interpolated [2][SAMPLE_MAX];
+
+  // Case files
+  string cases_dir = "tests/cases";
+  string case_name = "";
+  logic [43:0] setup_memory [SETUP_MAX];
+  logic [35:0] input_memory0 [TICK_MAX];
+  logic [35:0] input_memory1 [TICK_MAX];
+  logic [31:0] output_memory0 [SAMPLE_MAX];
+  logic [31:0] output_memory1 [SAMPLE_MAX];
+  logic [39:0] peak_memory [PEAK_MAX];
+  logic [31:0] length_memory [2];
+  logic [43:0] status_memory [3];
+  logic [7:0] split_memory [BLOCK_MAX];
+  logic [31:0] case_output [2][SAMPLE_MAX];
+  int setup_count = 0;
+  int case_ticks = 0;
+  int case_samples = 0;
+  int peak_count = 0;
+  int split_count = 0;
+  bit has_peaks = 1'b0;
+  bit has_split = 1'b0;
+
+  string required_files [7] = '{"setup.hex", "length.hex", "in_b0.hex", "in_b1.hex", "out_b0.hex", "out_b1.hex",
+                                "status.hex"};
+
+  // Configuration that the case's setup writes
+  int cfg_threshold;
+  int cfg_half_window;
+  int cfg_skew [2];
+  int cfg_block_len;
+  int cfg_limit [2];
+  int cfg_ctrl;
+  int cfg_table [256];
+
+  // SPLIT polling: each read is checked against the k of the blocks that ended around it
+  bit poll_run = 1'b0;
+  bit poll_pause = 1'b0;
+  bit poll_busy = 1'b0;
+  int poll_count = 0;
+  int poll_address_cycle [POLL_MAX];
+  int poll_data_cycle [POLL_MAX];
+  logic [31:0] poll_value [POLL_MAX];
+  logic [1:0] poll_response [POLL_MAX];
+
+  // Register map
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+  } register_t;
+
+  register_t rw_registers [7] = '{
+    '{ADDR_THRESHOLD, 32'h0001_FFFF, 32'h0001_FFFF},
+    '{ADDR_HALF_WINDOW, 32'd0, 32'h0000_00FF},
+    '{ADDR_SKEW0, 32'd0, 32'h0000_00FF},
+    '{ADDR_SKEW1, 32'd0, 32'h0000_00FF},
+    '{ADDR_BLOCK_LEN, 32'd4095, 32'h0000_FFFF},
+    '{ADDR_LIMIT0, 32'd2621, 32'h0000_FFFF},
+    '{ADDR_LIMIT1, 32'd2621, 32'h0000_FFFF}
+  };
+
+  logic [11:0] ro_addresses [21] = '{ADDR_ID, ADDR_STATUS, ADDR_SPLIT, ADDR_PEAKS_ACCEPTED, ADDR_PEAKS_DROPPED,
+                                     ADDR_UNDERRUN0, ADDR_OVERRUN0, ADDR_UNDERRUN1, ADDR_OVERRUN1, 12'h060, 12'h064,
+                                     12'h068, 12'h06C, 12'h070, 12'h074, 12'h078, 12'h07C, ADDR_BLOCK_COUNT,
+                                     ADDR_BIST_STATUS, ADDR_ID, ADDR_STATUS};
+
+  logic [11:0] holes [14] = '{12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h05C, 12'h088, 12'h08C,
+                              12'h100, 12'h200, 12'h3FC, 12'h800, 12'hFFC};
+
+  // Bench model of the engine
+  logic [31:0] model_output [2][SAMPLE_MAX];
+  int model_peaks [$];
+  int model_envelope [SAMPLE_MAX];
+  int model_magnitude [2][SAMPLE_MAX];
+  int model_reduction [SAMPLE_MAX];
+
+  // Test sequences. They live in a class so that the simulator compiles each one as its own
+  // function instead of inlining every call.
+  class bench_runs;
+
+    task automatic wait_core_cycles(input int count);
+      repeat (count) @(negedge clk_core);
+    endtask
+
+    task automatic wait_outputs(input int target, input int limit, input string label);
+      int waited;
+      waited = 0;
+      while (got_count[0] < target || got_count[1] < target) begin
+        @(negedge clk_core);
+        if (++waited > limit) begin
+          expect_that(1'b0, $sformatf("%s: %0d and %0d of %0d outputs after %0d cycles", label, got_count[0],
+                                      got_count[1], target, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic cfg_drive();
+      do @(negedge clk_core); while (clk_cfg !== 1'b1);
+    endtask
+
+    task automatic cfg_sample();
+      do @(negedge clk_core); while (clk_cfg !== 1'b0);
+    endtask
+
+    task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response);
+      bit address_done;
+      bit data_done;
+      int waited;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      waited = 0;
+      response = 2'bxx;
+      cfg_drive();
+      awaddr_request = address;
+      awvalid_request = 1'b1;
+      wdata_request = data;
+      wstrb_request = strobe;
+      wvalid_request = 1'b1;
+      while (!(address_done && data_done)) begin
+        cfg_sample();
+        if (s_axil_awvalid && s_axil_awready === 1'b1)
+          address_done = 1'b1;
+        if (s_axil_wvalid && s_axil_wready === 1'b1)
+          data_done = 1'b1;
+        if (address_done && data_done) begin
+          last_aw_cycle = core_cycle() + 1;
+          last_write_address = address;
+        end
+        cfg_drive();
+        if (address_done)
+          awvalid_request = 1'b0;
+        if (data_done)
+          wvalid_request = 1'b0;
+        if (++waited > 64) begin
+          expect_that(1'b0, $sformatf("write to 0x%03h: no awready and wready", address));
+          awvalid_request = 1'b0;
+          wvalid_request = 1'b0;
+          return;
+        end
+      end
+      waited = 0;
+      forever begin
+        cfg_sample();
+        if (s_axil_bvalid === 1'b1) begin
+          response = s_axil_bresp;
+          last_b_cycle = core_cycle() + 1;
+          break;
+        end
+        if (++waited > 64) begin
+          expect_that(1'b0, $sformatf("write to 0x%03h: no bvalid", address));
+          return;
+        end
+      end
+    endtask
+
+    task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+      int waited;
+      waited = 0;
+      data = 'x;
+      response = 2'bxx;
+      cfg_drive();
+      araddr_request = address;
+      arvalid_request = 1'b1;
+      forever begin
+        cfg_sample();
+        if (s_axil_arready === 1'b1) begin
+          last_ar_cycle = core_cycle() + 1;
+          break;
+        end
+        if (++waited > 64) begin
+          expect_that(1'b0, $sformatf("read of 0x%03h: no arready", address));
+          cfg_drive();
+          arvalid_request = 1'b0;
+          return;
+        end
+      end
+      cfg_drive();
+      arvalid_request = 1'b0;
+      waited = 0;
+      forever begin
+        cfg_sample();
+        if (s_axil_rvalid === 1'b1) begin
+          data = s_axil_rdata;
+          response = s_axil_rresp;
+          last_r_cycle = core_cycle() + 1;
+          break;
+        end
+        cfg_drive();
+        if (++waited > 64) begin
+          expect_that(1'b0, $sformatf("read of 0x%03h: no rvalid", address));
+          return;
+        end
+      end
+    endtask
+
+    task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected,
+                                input string label);
+      logic [1:0] response;
+      axi_write(address, data, 4'hF, response);
+      expect_that(response === expected, $sformatf("%s: write 0x%08h to 0x%03h answered %02b, expected %02b", label,
+                                                   data, address, response, expected));
+    endtask
+
+    task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] response_expected,
+                               input string label);
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(address, data, response);
+      expect_that(response === response_expected, $sformatf("%s: read of 0x%03h answered %02b, expected %02b", label,
+                                                            address, response, response_expected));
+      if (response_expected == OKAY || response_expected == DECERR)
+        expect_that(data === expected, $sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", label, address,
+                                                 data, expected));
+    endtask
+
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      axi_read(address, data, response);
+      expect_that(response === OKAY, $sformatf("read of 0x%03h answered %02b", address, response));
+    endtask
+
+    task automatic wait_status_bit(input int bit_index, input logic value, input int limit, input string label);
+      logic [31:0] status;
+      int started_at;
+      started_at = core_cycle();
+      forever begin
+        read_register(ADDR_STATUS, status);
+        if (status[bit_index] === value)
+          return;
+        if (core_cycle() - started_at > limit) begin
+          expect_that(1'b0, $sformatf("%s: STATUS bit %0d not %0b after %0d cycles", label, bit_index, value, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+      tap_tms_request = tms_value;
+      tap_tdi_request = tdi_value;
+      @(negedge tck);
+      @(posedge tck);
+      tdo_value = tdo;
+    endtask
+
+    task automatic tap_move(input logic tms_value);
+      logic ignored;
+      tap_step(tms_value, 1'b0, ignored);
+    endtask
+
+    task automatic tap_reset();
+      repeat (5) tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    // From Run-Test/Idle; ends in Run-Test/Idle, or in Pause-DR where the BIST request stays low
+    task automatic tap_load_ir(input logic [3:0] code, input bit park_in_pause, output logic [3:0] captured);
+      tap_move(1'b1);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int i = 0; i < 4; i++)
+        tap_step(i == 3, code[i], captured[i]);
+      tap_move(1'b1);
+      if (park_in_pause) begin
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end else begin
+        tap_move(1'b0);
+      end
+    endtask
+
+    task automatic tap_instruction(input logic [3:0] code, input bit park_in_pause, input string label);
+      logic [3:0] captured;
+      tap_load_ir(code, park_in_pause, captured);
+      expect_that(captured === 4'b0001, $sformatf("%s: Capture-IR gave %04b, expected 0001", label, captured));
+    endtask
+
+    // From Run-Test/Idle or Pause-DR back to Run-Test/Idle, bit 0 first
+    task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+      data_out = '0;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int i = 0; i < length; i++)
+        tap_step(i == length - 1, data_in[i], data_out[i]);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    // TMS stays high over the two rising edges in which the synchroniser still holds the TAP in reset
+    task automatic tap_leave_reset();
+      tap_move(1'b1);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    task automatic tap_read_idcode(input string label);
+      logic [63:0] data;
+      tap_shift_dr(32, '0, data);
+      expect_that(data[31:0] === IDCODE, $sformatf("%s: IDCODE read 0x%08h", label, data[31:0]));
+    endtask
+
+    // Bypass: captures zero, then delays TDI by one bit
+    task automatic tap_check_bypass(input string label);
+      logic [63:0] pattern;
+      logic [63:0] data;
+      pattern = 64'h0000_0000_0000_01B3;
+      tap_shift_dr(10, pattern, data);
+      expect_that(data[9:0] === {pattern[8:0], 1'b0}, $sformatf("%s: bypass gave %010b for %010b", label, data[9:0],
+                                                                  pattern[9:0]));
+    endtask
+
+    task automatic tap_read_bist_status(output logic [19:0] status);
+      logic [63:0] data;
+      tap_instruction(IR_BIST_STATUS, 1'b0, "BIST_STATUS");
+      tap_shift_dr(24, 64'hF, data);
+      status = data[19:0];
+      expect_that(data[23:20] === 4'hF, $sformatf("BIST_STATUS register is not 20 bits long (%06h)", data[23:0]));
+    endtask
+
+    // Arithmetic of the specification
+    function automatic longint saturate16(input longint value);
+      if (value > 32767)
+        return 32767;
+      if (value < -32768)
+        return -32768;
+      return value;
+    endfunction
+
+    function automatic int magnitude(input logic [31:0] sample);
+      longint x;
+      longint y;
+      longint next_x;
+      longint in_phase;
+      longint quadrature;
+      in_phase = longint'($signed(sample[15:0]));
+      quadrature = longint'($signed(sample[31:16]));
+      x = (in_phase < 0 ? -in_phase : in_phase) << 2;
+      y = (quadrature < 0 ? -quadrature : quadrature) << 2;
+      for (int i = 0; i < 12; i++) begin
+        if (y >= 0) begin
+          next_x = x + (y >>> i);
+          y = y - (x >>> i);
+        end else begin
+          next_x = x - (y >>> i);
+          y = y + (x >>> i);
+        end
+        x = next_x;
+      end
+      return int'((x * 39797 + (64'sd1 <<< 17)) >>> 18);
+    endfunction
+
+    function automatic logic [31:0] apply_gain(input logic [31:0] sample, input longint gain);
+      longint in_phase;
+      longint quadrature;
+      in_phase = saturate16((longint'($signed(sample[15:0])) * gain + 32768) >>> 16);
+      quadrature = saturate16((longint'($signed(sample[31:16])) * gain + 32768) >>> 16);
+      return {quadrature[15:0], in_phase[15:0]};
+    endfunction
+
+    function automatic logic [31:0] skewed_input(input int band, input int skew, input int tick);
+      int source;
+      source = tick - skew;
+      if (source < 0)
+        return '0;
+      if (source >= stream_length)
+        return '0;
+      if (!stream[band][source][32])
+        return '0;
+      return stream[band][source][31:0];
+    endfunction
+
+    function automatic void interpolate(input int band, input int skew);
+      longint sum_i;
+      longint sum_q;
+      logic [31:0] tap_sample;
+      longint result_i;
+      longint result_q;
+      for (int tick = 0; tick < SAMPLE_MAX / 2; tick++) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int k = 0; k < 12; k++) begin
+          tap_sample = skewed_input(band, skew, tick - k);
+          sum_i += HALF_BAND[k] * longint'($signed(tap_sample[15:0]));
+          sum_q += HALF_BAND[k] * longint'($signed(tap_sample[31:16]));
+        end
+        result_i = saturate16((sum_i + 16384) >>> 15);
+        result_q = saturate16((sum_q + 16384) >>> 15);
+        interpolated[band][2 * tick] = {result_q[15:0], result_i[15:0]};
+        interpolated[band][2 * tick + 1] = skewed_input(band, skew, tick - 5);
+      end
+    endfunction
+
+    function automatic bit file_exists(input string path);
+      int descriptor;
+      descriptor = $fopen(path, "r");
+      if (descriptor == 0)
+        return 1'b0;
+      $fclose(descriptor);
+      return 1'b1;
+    endfunction
+
+    function automatic int count_values(input string path);
+      int descriptor;
+      int count;
+      string line;
+      count = 0;
+      descriptor = $fopen(path, "r");
+      if (descriptor == 0)
+        return 0;
+      while ($fgets(line, descriptor) > 0)
+        if (line.len() > 1 && line.substr(0, 1) != "//")
+          count++;
+      $fclose(descriptor);
+      return count;
+    endfunction
+
+    function automatic int block_size();
+      return (cfg_block_len < 15 ? 15 : cfg_block_len) + 1;
+    endfunction
+
+    function automatic void parse_setup();
+      logic [11:0] address;
+      logic [31:0] data;
+      cfg_threshold = 'h1FFFF;
+      cfg_half_window = 0;
+      cfg_skew = '{0, 0};
+      cfg_block_len = 4095;
+      cfg_limit = '{2621, 2621};
+      cfg_ctrl = 0;
+      for (int i = 0; i < 256; i++)
+        cfg_table[i] = 0;
+      for (int i = 0; i < setup_count; i++) begin
+        address = setup_memory[i][43:32];
+        data = setup_memory[i][31:0];
+        if (address >= ADDR_WINDOW)
+          cfg_table[(address - ADDR_WINDOW) / 4] = int'(data[15:0]);
+        else
+          case (address)
+            ADDR_CTRL: cfg_ctrl = int'(data[0]);
+            ADDR_THRESHOLD: cfg_threshold = int'(data[16:0]);
+            ADDR_HALF_WINDOW: cfg_half_window = int'(data[7:0]);
+            ADDR_SKEW0: cfg_skew[0] = int'(data[7:0]);
+            ADDR_SKEW1: cfg_skew[1] = int'(data[7:0]);
+            ADDR_BLOCK_LEN: cfg_block_len = int'(data[15:0]);
+            ADDR_LIMIT0: cfg_limit[0] = int'(data[15:0]);
+            ADDR_LIMIT1: cfg_limit[1] = int'(data[15:0]);
+            default: ;
+          endcase
+      end
+    endfunction
+
+    task automatic load_case(input string name);
+      string folder;
+      folder = {cases_dir, "/", name};
+      case_name = name;
+      foreach (setup_memory[i])
+        setup_memory[i] = '1;
+      foreach (peak_memory[i])
+        peak_memory[i] = '1;
+      foreach (split_memory[i])
+        split_memory[i] = '1;
+      foreach (status_memory[i])
+        status_memory[i] = '1;
+      length_memory = '{0, 0};
+      foreach (input_memory0[i]) begin
+        input_memory0[i] = '0;
+        input_memory1[i] = '0;
+      end
+      foreach (output_memory0[i]) begin
+        output_memory0[i] = '0;
+        output_memory1[i] = '0;
+      end
+      foreach (required_files[i])
+        if (!file_exists({folder, "/", required_files[i]})) begin
+          expect_that(1'b0, $sformatf("case %s has no %s", name, required_files[i]));
+          return;
+        end
+      $readmemh({folder, "/setup.hex"}, setup_memory);
+      $readmemh({folder, "/length.hex"}, length_memory);
+      $readmemh({folder, "/in_b0.hex"}, input_memory0);
+      $readmemh({folder, "/in_b1.hex"}, input_memory1);
+      $readmemh({folder, "/out_b0.hex"}, output_memory0);
+      $readmemh({folder, "/out_b1.hex"}, output_memory1);
+      $readmemh({folder, "/status.hex"}, status_memory);
+      has_peaks = file_exists({folder, "/peaks.hex"});
+      has_split = file_exists({folder, "/split.hex"});
+      if (has_peaks)
+        $readmemh({folder, "/peaks.hex"}, peak_memory);
+      if (has_split)
+        $readmemh({folder, "/split.hex"}, split_memory);
+
+      setup_count = 0;
+      while (setup_count < SETUP_MAX && setup_memory[setup_count] !== '1)
+        setup_count++;
+      peak_count = 0;
+      while (peak_count < PEAK_MAX && peak_memory[peak_count] !== '1)
+        peak_count++;
+      split_count = 0;
+      while (split_count < BLOCK_MAX && split_memory[split_count] !== '1)
+        split_count++;
+      case_ticks = int'(length_memory[0]);
+      case_samples = int'(length_memory[1]);
+      expect_that(case_ticks > 0 && case_ticks <= TICK_MAX && case_samples > 0 && case_samples <= SAMPLE_MAX,
+                  $sformatf("case %s: lengths %0d ticks and %0d samples out of range", name, case_ticks, case_samples));
+      if (case_samples > SAMPLE_MAX)
+        case_samples = SAMPLE_MAX;
+      if (case_ticks > TICK_MAX)
+        case_ticks = TICK_MAX;
+      for (int i = 0; i < case_samples; i++) begin
+        case_output[0][i] = output_memory0[i];
+        case_output[1][i] = output_memory1[i];
+      end
+      expect_that(count_values({folder, "/out_b0.hex"}) == case_samples && count_values({folder, "/out_b1.hex"}) == case_samples,
+                  $sformatf("case %s: out_b*.hex do not hold %0d samples", name, case_samples));
+      expect_that(count_values({folder, "/in_b0.hex"}) == case_ticks && count_values({folder, "/in_b1.hex"}) == case_ticks,
+                  $sformatf("case %s: in_b*.hex do not hold %0d ticks", name, case_ticks));
+      expect_that(input_memory0[0][32] == 1'b0 && input_memory1[0][32] == 1'b0,
+                  $sformatf("case %s: tick 0 is marked valid", name));
+      parse_setup();
+
+      clear_stream();
+      stream_length = case_ticks;
+      for (int tick = 0; tick < case_ticks; tick++) begin
+        stream[0][tick] = input_memory0[tick][32:0];
+        stream[1][tick] = input_memory1[tick][32:0];
+      end
+      note($sformatf("case %s: %0d writes, %0d ticks, %0d samples, %0d peaks, %0d blocks tracked", name, setup_count,
+                     case_ticks, case_samples, peak_count, split_count));
+    endtask
+
+    // Resets
+    task automatic full_reset();
+      stream_on = 1'b0;
+      junk_inputs = 1'b0;
+      monitor_on = 1'b0;
+      @(negedge clk_core);
+      #(period_ns * 0.3);
+      rst_core_n_request = 1'b0;
+      rst_cfg_n_request = 1'b0;
+      -> reset_change;
+      wait_core_cycles(12);
+      #(period_ns * 0.2);
+      rst_cfg_n_request = 1'b1;
+      rst_core_n_request = 1'b1;
+      -> reset_change;
+      core_edges = 0;
+      restart_capture();
+      monitor_on = 1'b1;
+      wait_core_cycles(8);
+    endtask
+
+    // Asserted and released between clock edges; cycle 0 starts on the second rising edge after release
+    task automatic assert_core_reset();
+      @(negedge clk_core);
+      #(period_ns * 0.61);
+      rst_core_n_request = 1'b0;
+      -> reset_change;
+    endtask
+
+    task automatic release_core_reset();
+      @(negedge clk_core);
+      #(period_ns * 0.29);
+      rst_core_n_request = 1'b1;
+      -> reset_change;
+      core_edges = 0;
+      restart_capture();
+    endtask
+
+    task automatic pulse_core_reset();
+      gap_allowed = 1'b1;
+      assert_core_reset();
+      wait_core_cycles(6);
+      release_core_reset();
+      gap_allowed = 1'b0;
+    endtask
+
+    task automatic apply_setup();
+      logic [1:0] response;
+      for (int i = 0; i < setup_count; i++) begin
+        axi_write(setup_memory[i][43:32], setup_memory[i][31:0], 4'hF, response);
+        expect_that(response === OKAY, $sformatf("setup write %0d to 0x%03h answered %02b", i, setup_memory[i][43:32],
+                                                 response));
+      end
+    endtask
+
+    // The case's setup procedure: both resets released, setup written, then the core reset alone
+    task automatic start_case(input string name, input int phase0, input int phase1, input bit with_full_reset);
+      load_case(name);
+      if (with_full_reset) begin
+        full_reset();
+        wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
+      end
+      apply_setup();
+      stream_phase = '{phase0, phase1};
+      pulse_core_reset();
+      stream_on = 1'b1;
+    endtask
+
+    // Checks against the case
+    function automatic int compare_band(input int band, input string label, input int got_from, input int expected_from,
+                                        input int count, input bit against_case);
+      int mismatches;
+      logic [31:0] expected;
+      mismatches = 0;
+      if (got_from + count > got_count[band]) begin
+        expect_that(1'b0, $sformatf("%s: band %0d has %0d outputs, %0d needed", label, band, got_count[band],
+                                    got_from + count));
+        return 1;
+      end
+      for (int i = 0; i < count; i++) begin
+        expected = against_case ? case_output[band][expected_from + i] : interpolated[band][expected_from + i];
+        if (got[band][got_from + i] !== expected) begin
+          mismatches++;
+          if (mismatches <= 4)
+            $display("%s: band %0d output %0d is %08h, expected %08h", label, band, got_from + i,
+                     got[band][got_from + i], expected);
+        end
+      end
+      expect_that(mismatches == 0, $sformatf("%s: band %0d, %0d of %0d outputs differ", label, band, mismatches, count));
+      return mismatches;
+    endfunction
+
+    // Gain within [0, 1]: no output component larger than its delayed input
+    function automatic void check_gain_bound(input string label, input int count);
+      int violations;
+      longint x;
+      longint y;
+      violations = 0;
+      for (int band = 0; band < 2; band++)
+        for (int i = 0; i < count && i < got_count[band]; i++)
+          for (int part = 0; part < 2; part++) begin
+            x = longint'($signed(interpolated[band][i][16 * part +: 16]));
+            y = longint'($signed(got[band][i][16 * part +: 16]));
+            if ((y < 0 ? -y : y) > (x < 0 ? -x : x) || (x >= 0 && y < 0) || (x < 0 && y > 0))
+              violations++;
+          end
+      expect_that(violations == 0, $sformatf("%s: %0d output components exceed their input or change sign", label,
+                                             violations));
+    endfunction
+
+    task automatic check_status_file(input string label);
+      for (int i = 0; i < 3; i++)
+        read_expect(status_memory[i][43:32], status_memory[i][31:0], OKAY, {label, " status"});
+    endtask
+
+    task automatic check_stream_counters(input string label);
+      int underruns [2];
+      int overruns [2];
+      int first_valid;
+      logic [31:0] data;
+      for (int band = 0; band < 2; band++) begin
+        underruns[band] = 0;
+        overruns[band] = 0;
+        first_valid = -1;
+        for (int tick = 0; tick < stream_length; tick++) begin
+          if (stream[band][tick][32] && first_valid < 0)
+            first_valid = tick;
+          if (!stream[band][tick][32] && first_valid >= 0)
+            underruns[band]++;
+          if (stream[band][tick][32] && overrun_at[band][tick])
+            overruns[band]++;
+        end
+      end
+      read_register(ADDR_UNDERRUN0, data);
+      expect_that(data === underruns[0], $sformatf("%s: UNDERRUN0 %0d, expected %0d", label, data, underruns[0]));
+      read_register(ADDR_OVERRUN0, data);
+      expect_that(data === overruns[0], $sformatf("%s: OVERRUN0 %0d, expected %0d", label, data, overruns[0]));
+      read_register(ADDR_UNDERRUN1, data);
+      expect_that(data === underruns[1], $sformatf("%s: UNDERRUN1 %0d, expected %0d", label, data, underruns[1]));
+      read_register(ADDR_OVERRUN1, data);
+      expect_that(data === overruns[1], $sformatf("%s: OVERRUN1 %0d, expected %0d", label, data, overruns[1]));
+    endtask
+
+    task automatic split_poller();
+      logic [31:0] data;
+      logic [1:0] response;
+      poll_busy = 1'b1;
+      while (poll_run) begin
+        if (poll_pause) begin
+          poll_busy = 1'b0;
+          wait (!poll_pause || !poll_run);
+          poll_busy = 1'b1;
+          continue;
+        end
+        axi_read(ADDR_SPLIT, data, response);
+        if (poll_count < POLL_MAX) begin
+          poll_address_cycle[poll_count] = last_ar_cycle;
+          poll_data_cycle[poll_count] = last_r_cycle;
+          poll_value[poll_count] = data;
+          poll_response[poll_count] = response;
+          poll_count++;
+        end
+      end
+      poll_busy = 1'b0;
+    endtask
+
+    task automatic start_poller();
+      poll_count = 0;
+      poll_run = 1'b1;
+      poll_pause = 1'b0;
+      fork
+        split_poller();
+      join_none
+      #1;
+    endtask
+
+    task automatic stop_poller();
+      poll_run = 1'b0;
+      wait (!poll_busy);
+    endtask
+
+    function automatic int split_k(input logic [7:0] code);
+      return code[5] ? int'(code[5:0]) - 64 : int'(code[5:0]);
+    endfunction
+
+    // Cycle in which the weights of block b are in the weight register, or -1 if not seen
+    function automatic int block_update_cycle(input int block);
+      int last;
+      last = (block + 1) * block_size() - 1;
+      if (last >= got_count[0] || last >= SAMPLE_MAX)
+        return -1;
+      return got_cycle[0][last] + L_LOOP;
+    endfunction
+
+    function automatic void check_split_records(input string label, input bit r2_bound);
+      int k;
+      int allowed [$];
+      int low;
+      int high;
+      int update;
+      int covered;
+      int blocks_seen;
+      bit known;
+      bit ok;
+      int worst;
+      covered = 0;
+      blocks_seen = 0;
+      worst = 0;
+      for (int block = 0; block < split_count; block++)
+        if (block_update_cycle(block) >= 0)
+          blocks_seen = block + 1;
+      for (int block = 0; block < blocks_seen; block++)
+        for (int i = 0; i < poll_count; i++)
+          if (poll_address_cycle[i] - 3 >= block_update_cycle(block) &&
+              (block + 1 >= blocks_seen || poll_data_cycle[i] + 3 < block_update_cycle(block + 1))) begin
+            covered++;
+            break;
+          end
+      for (int i = 0; i < poll_count; i++) begin
+        expect_that(poll_response[i] === OKAY, $sformatf("%s: SPLIT read answered %02b", label, poll_response[i]));
+        k = split_k(poll_value[i][7:0]);
+        expect_that(poll_value[i][31:16] === 16'(16384 + 256 * k) && poll_value[i][15:6] === '0,
+                    $sformatf("%s: SPLIT 0x%08h, s0 does not match k = %0d", label, poll_value[i], k));
+        if (k > worst)
+          worst = k;
+        if (-k > worst)
+          worst = -k;
+        if (r2_bound)
+          expect_that(k >= -1 && k <= 1, $sformatf("%s: k = %0d at cycle %0d, more than one step from 0", label, k,
+                                                   poll_data_cycle[i]));
+        low = poll_address_cycle[i] - 3;
+        high = poll_data_cycle[i] + 3;
+        known = 1'b1;
+        allowed.delete();
+        allowed.push_back(0);
+        for (int block = 0; block < split_count; block++) begin
+          update = block_update_cycle(block);
+          if (update < 0) begin
+            known = 1'b0;
+            break;
+          end
+          if (update <= low) begin
+            allowed.delete();
+            allowed.push_back(split_k(split_memory[block]));
+          end else if (update <= high) begin
+            allowed.push_back(split_k(split_memory[block]));
+          end else begin
+            break;
+          end
+        end
+        if (!known || block_update_cycle(split_count - 1) < low)
+          continue;
+        ok = 1'b0;
+        foreach (allowed[j])
+          if (allowed[j] == k)
+            ok = 1'b1;
+        expect_that(ok, $sformatf("%s: SPLIT read between cycles %0d and %0d gave k = %0d, not the model's", label,
+                                  poll_address_cycle[i], poll_data_cycle[i], k));
+      end
+      if (r2_bound)
+        for (int block = 0; block < split_count; block++)
+          expect_that(split_k(split_memory[block]) >= -1 && split_k(split_memory[block]) <= 1,
+                      $sformatf("%s: split.hex has k = %0d after block %0d", label, split_k(split_memory[block]), block));
+      expect_that(blocks_seen > 0 && covered * 2 >= blocks_seen,
+                  $sformatf("%s: only %0d of %0d blocks sampled on their own", label, covered, blocks_seen));
+      note($sformatf("%s: %0d SPLIT reads, %0d of %0d blocks sampled on their own, largest |k| read %0d", label,
+                     poll_count, covered, blocks_seen, worst));
+    endfunction
+
+    // R1: output composite at every accepted peak at most T, and at T where the peak's own window
+    // gives the largest reduction
+    function automatic void check_r1(input string label);
+      int j;
+      int e;
+      int composite;
+      int own;
+      int other;
+      int value;
+      int distance;
+      int worst;
+      int exact;
+      worst = -1000000;
+      exact = 0;
+      expect_that(peak_count > 0, $sformatf("%s: no accepted peak to check", label));
+      for (int i = 0; i < peak_count; i++) begin
+        j = int'(peak_memory[i][39:16]);
+        e = int'(peak_memory[i][15:0]);
+        if (j >= got_count[0] || j >= got_count[1] || j >= SAMPLE_MAX) begin
+          expect_that(1'b0, $sformatf("%s: peak at %0d beyond the outputs", label, j));
+          continue;
+        end
+        composite = magnitude(got[0][j]) + magnitude(got[1][j]);
+        if (composite - cfg_threshold > worst)
+          worst = composite - cfg_threshold;
+        expect_that(composite <= cfg_threshold + R1_TOLERANCE,
+                    $sformatf("%s: composite %0d at peak %0d exceeds T = %0d", label, composite, j, cfg_threshold));
+        own = int'((longint'(e) * cfg_table[0] + 32768) >>> 16);
+        other = 0;
+        for (int m = 0; m < peak_count; m++) begin
+          distance = int'(peak_memory[m][39:16]) - j;
+          distance = distance < 0 ? -distance : distance;
+          if (m != i && distance <= cfg_half_window) begin
+            value = int'((longint'(peak_memory[m][15:0]) * cfg_table[distance] + 32768) >>> 16);
+            if (value > other)
+              other = value;
+          end
+        end
+        if (own >= other) begin
+          exact++;
+          expect_that(composite >= cfg_threshold - R1_TOLERANCE,
+                      $sformatf("%s: composite %0d at peak %0d is below T = %0d", label, composite, j, cfg_threshold));
+        end
+      end
+      note($sformatf("%s: R1 over %0d peaks (%0d with their own window largest), composite - T at most %0d", label,
+                     peak_count, exact, worst));
+    endfunction
+
+    // Energy of one finished block against the monitor's registers
+    task automatic check_block_energy(input string label);
+      int size;
+      int block;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      logic [31:0] words [8];
+      longint error_sum [2];
+      longint signal_sum [2];
+      longint x [2];
+      longint y [2];
+      longint error_part;
+      longint signal_part;
+      size = block_size();
+      block = got_count[0] / size;
+      wait_outputs((block + 1) * size + 24, 4 * size + 1000, {label, " energy block"});
+      poll_pause = 1'b1;
+      wait (!poll_busy);
+      read_register(ADDR_BLOCK_COUNT, count_before);
+      for (int i = 0; i < 8; i++)
+        read_register(ADDR_ERROR0_LO + 12'(4 * i), words[i]);
+      read_register(ADDR_BLOCK_COUNT, count_after);
+      poll_pause = 1'b0;
+      expect_that(count_before == count_after, $sformatf("%s: a block ended during the energy reads", label));
+      block = int'(count_before) - 1;
+      expect_that(block >= 0 && (block + 1) * size <= got_count[0] && (block + 2) * size > got_count[0] - 200,
+                  $sformatf("%s: BLOCK_COUNT %0d with %0d outputs of blocks of %0d", label, count_before, got_count[0],
+                            size));
+      if (block < 0 || (block + 1) * size > got_count[0])
+        return;
+      for (int band = 0; band < 2; band++) begin
+        error_sum[band] = 0;
+        signal_sum[band] = 0;
+        for (int i = block * size; i < (block + 1) * size; i++) begin
+          error_part = 0;
+          signal_part = 0;
+          for (int part = 0; part < 2; part++) begin
+            x[part] = longint'($signed(interpolated[band][i][16 * part +: 16]));
+            y[part] = longint'($signed(got[band][i][16 * part +: 16]));
+            error_part += (x[part] - y[part]) * (x[part] - y[part]);
+            signal_part += x[part] * x[part];
+          end
+          error_sum[band] += error_part >>> 8;
+          signal_sum[band] += signal_part >>> 8;
+        end
+        expect_that({words[4 * band + 1][7:0], words[4 * band]} === error_sum[band][39:0] &&
+                    {words[4 * band + 3][7:0], words[4 * band + 2]} === signal_sum[band][39:0] &&
+                    words[4 * band + 1][31:8] === '0 && words[4 * band + 3][31:8] === '0,
+                    $sformatf("%s: band %0d block %0d E/S read %0h/%0h, expected %0h/%0h", label, band, block,
+                              {words[4 * band + 1][7:0], words[4 * band]}, {words[4 * band + 3][7:0], words[4 * band + 2]},
+                              error_sum[band][39:0], signal_sum[band][39:0]));
+      end
+      note($sformatf("%s: block %0d energies match (E0 %0d, S0 %0d)", label, block, error_sum[0], signal_sum[0]));
+    endtask
+
+    // Runs a started case to its last output and checks all it defines
+    task automatic finish_case(input string label, input bit check_r1_property, input bit r2_bound,
+                               input bit check_energy);
+      interpolate(0, cfg_skew[0]);
+      interpolate(1, cfg_skew[1]);
+      if (has_split)
+        start_poller();
+      if (check_energy && block_size() >= 256)
+        check_block_energy(label);
+      wait_outputs(case_samples, case_samples + 4 * case_ticks + 4000, label);
+      if (has_split)
+        stop_poller();
+      wait_core_cycles(64);
+      void'(compare_band(0, label, 0, 0, case_samples, 1'b1));
+      void'(compare_band(1, label, 0, 0, case_samples, 1'b1));
+      check_gain_bound(label, case_samples);
+      check_status_file(label);
+      check_stream_counters(label);
+      if (has_split)
+        check_split_records(label, r2_bound);
+      if (check_r1_property)
+        check_r1(label);
+    endtask
+
+    function automatic int samples_per_kcycle();
+      int lowest;
+      int first;
+      int count;
+      lowest = 1000000;
+      for (int band = 0; band < 2; band++) begin
+        count = 0;
+        first = got_cycle[band][256];
+        for (int i = 256; i < got_count[band] && i < SAMPLE_MAX; i++)
+          if (got_cycle[band][i] >= first && got_cycle[band][i] < first + 1000)
+            count++;
+        if (count < lowest)
+          lowest = count;
+      end
+      return lowest;
+    endfunction
+
+    task automatic test_workload();
+      int figure;
+      start_case("workload", 1, 1, 1'b1);
+      finish_case("workload", 1'b0, 1'b0, 1'b1);
+      expect_that(got_count[0] >= 1256 + 1000, "workload: too few outputs for the throughput window");
+      figure = samples_per_kcycle();
+      $display("FIGURE samples_per_kcycle %0d", figure);
+      expect_that(figure == 1000, $sformatf("workload: %0d samples per 1,000 cycles, expected 1000", figure));
+    endtask
+
+    task automatic test_directed();
+      start_case("r1_split_b0", 1, 1, 1'b1);
+      finish_case("r1_split_b0", 1'b1, 1'b0, 1'b0);
+      start_case("r1_split_b1", 0, 0, 1'b1);
+      finish_case("r1_split_b1", 1'b1, 1'b0, 1'b0);
+      start_case("r3_two_peaks", 1, 0, 1'b1);
+      finish_case("r3_two_peaks", 1'b1, 1'b0, 1'b0);
+      start_case("case_end_stop", 1, 1, 1'b1);
+      finish_case("case_end_stop", 1'b1, 1'b0, 1'b0);
+      start_case("case_cap_step", 1, 1, 1'b1);
+      finish_case("case_cap_step", 1'b0, 1'b0, 1'b0);
+    endtask
+
+    task automatic test_split();
+      start_case("r2_weak_band", 1, 1, 1'b1);
+      expect_that(has_split, "r2_weak_band has no split.hex");
+      finish_case("r2_weak_band", 1'b0, 1'b1, 1'b0);
+    endtask
+
+    // Engine disabled: the output is the interpolated input, which the bench computes itself
+    task automatic counter_segment();
+      int ticks;
+      logic [1:0] response;
+      ticks = 400;
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
+      write_expect(ADDR_SKEW0, 3, OKAY, "counters");
+      write_expect(ADDR_SKEW1, 0, OKAY, "counters");
+      write_expect(ADDR_CTRL, 0, OKAY, "counters");
+      clear_stream();
+      stream_length = ticks;
+      for (int tick = 1; tick < ticks; tick++) begin
+        stream[0][tick] = {1'b1, 16'(tick * 97 - 9000), 16'(12000 - tick * 61)};
+        stream[1][tick] = {tick >= 10, 16'(-tick * 53), 16'(tick * 71 - 14000)};
+      end
+      overrun_at[0][50] = 1'b1;
+      overrun_at[0][51] = 1'b1;
+      overrun_at[0][120] = 1'b1;
+      overrun_at[1][200] = 1'b1;
+      stream[0][80][32] = 1'b0;
+      stream[0][81][32] = 1'b0;
+      stream[1][150][32] = 1'b0;
+      stream_phase = '{0, 1};
+      pulse_core_reset();
+      stream_on = 1'b1;
+      interpolate(0, 3);
+      interpolate(1, 0);
+      wait_outputs(2 * ticks + 40, 6 * ticks + 1000, "counters");
+      void'(compare_band(0, "counters", 0, 0, 2 * ticks + 40, 1'b0));
+      void'(compare_band(1, "counters", 0, 0, 2 * ticks + 40, 1'b0));
+      check_stream_counters("counters");
+    endtask
+
+    task automatic test_stream();
+      string names [2] = '{"skew", "skew_zero"};
+      foreach (names[i])
+        for (int phase = 1; phase >= 0; phase--) begin
+          start_case(names[i], phase, phase, 1'b1);
+          finish_case($sformatf("%s phase %0d", names[i], phase), 1'b0, 1'b0, 1'b0);
+        end
+      counter_segment();
+    endtask
+
+    function automatic logic [31:0] expected_reset_value(input logic [11:0] address);
+      case (address)
+        ADDR_ID: return BLOCK_ID;
+        ADDR_STATUS: return 32'h1;
+        ADDR_SPLIT: return 32'h4000_0000;
+        default: return 32'h0;
+      endcase
+    endfunction
+
+    function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] data, input logic [3:0] strobe);
+      logic [31:0] result;
+      result = old_value;
+      for (int i = 0; i < 4; i++)
+        if (strobe[i])
+          result[8 * i +: 8] = data[8 * i +: 8];
+      return result;
+    endfunction
+
+    task automatic check_register_map();
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [31:0] patterns [8] = '{32'hFFFF_FFFF, 32'h0, 32'h0, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0, 32'h1234_5678,
+                                    32'h0000_0010};
+      logic [3:0] strobes [8] = '{4'hF, 4'h1, 4'h2, 4'h4, 4'h8, 4'hC, 4'hF, 4'h3};
+
+      // reset values
+      read_expect(ADDR_CTRL, 32'h0, OKAY, "reset value");
+      foreach (rw_registers[i])
+        read_expect(rw_registers[i].address, rw_registers[i].reset_value, OKAY, "reset value");
+      foreach (ro_addresses[i])
+        read_expect(ro_addresses[i], expected_reset_value(ro_addresses[i]), OKAY, "reset value");
+
+      // read-back with byte strobes
+      foreach (rw_registers[i]) begin
+        value = rw_registers[i].reset_value;
+        foreach (patterns[p]) begin
+          axi_write(rw_registers[i].address, patterns[p], strobes[p], response);
+          expect_that(response === OKAY, $sformatf("write to 0x%03h answered %02b", rw_registers[i].address, response));
+          value = merge(value, patterns[p], strobes[p]) & rw_registers[i].mask;
+          if (rw_registers[i].address == ADDR_BLOCK_LEN && value < 15)
+            value = 15;
+          read_expect(rw_registers[i].address, value, OKAY, $sformatf("strobe %h", strobes[p]));
+        end
+        write_expect(rw_registers[i].address, rw_registers[i].reset_value, OKAY, "restore");
+      end
+
+      // CTRL
+      axi_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'hE, response);
+      read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL strobe without byte 0");
+      write_expect(ADDR_CTRL, 32'hFFFF_FFFF, OKAY, "CTRL");
+      read_expect(ADDR_CTRL, 32'h1, OKAY, "CTRL set");
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_IDLE] === 1'b0, "STATUS.IDLE set while enabled");
+      write_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL");
+      read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL clear");
+      wait_status_bit(STATUS_IDLE, 1'b1, 400, "idle after disable");
+
+      // RO registers refuse writes
+      foreach (ro_addresses[i]) begin
+        write_expect(ro_addresses[i], 32'hFFFF_FFFF, SLVERR, "RO write");
+        read_expect(ro_addresses[i], expected_reset_value(ro_addresses[i]), OKAY, "after RO write");
+      end
+
+      // holes
+      foreach (holes[i]) begin
+        read_expect(holes[i], 32'h0, DECERR, "hole");
+        write_expect(holes[i], 32'hFFFF_FFFF, DECERR, "hole");
+      end
+      read_expect(ADDR_LIMIT1, 32'd2621, OKAY, "after hole writes");
+
+      // BLOCK_LEN clamp
+      write_expect(ADDR_BLOCK_LEN, 3, OKAY, "clamp");
+      read_expect(ADDR_BLOCK_LEN, 15, OKAY, "clamp of 3");
+      write_expect(ADDR_BLOCK_LEN, 14, OKAY, "clamp");
+      read_expect(ADDR_BLOCK_LEN, 15, OKAY, "clamp of 14");
+      write_expect(ADDR_BLOCK_LEN, 16, OKAY, "clamp");
+      read_expect(ADDR_BLOCK_LEN, 16, OKAY, "no clamp of 16");
+      write_expect(ADDR_BLOCK_LEN, 32'hFFFF_0000, OKAY, "clamp");
+      read_expect(ADDR_BLOCK_LEN, 15, OKAY, "clamp of 0");
+      write_expect(ADDR_BLOCK_LEN, 4095, OKAY, "restore");
+
+      // table words while idle
+      write_expect(ADDR_WINDOW, 32'hDEAD_1234, OKAY, "table");
+      write_expect(ADDR_WINDOW + 12'd4, 32'h0000_8001, OKAY, "table");
+      write_expect(ADDR_WINDOW + 12'h1FC, 32'h0000_7FFE, OKAY, "table");
+      write_expect(ADDR_WINDOW + 12'h3FC, 32'h0000_FFFF, OKAY, "table");
+      read_expect(ADDR_WINDOW, 32'h0000_1234, OKAY, "table read-back");
+      read_expect(ADDR_WINDOW + 12'd4, 32'h0000_8001, OKAY, "table read-back");
+      read_expect(ADDR_WINDOW + 12'h1FC, 32'h0000_7FFE, OKAY, "table read-back");
+      read_expect(ADDR_WINDOW + 12'h3FC, 32'h0000_FFFF, OKAY, "table read-back");
+      axi_write(ADDR_WINDOW, 32'h0000_AB00, 4'h2, response);
+      expect_that(response === OKAY, "table write with strobe answered an error");
+      read_expect(ADDR_WINDOW, 32'h0000_AB34, OKAY, "table strobe");
+    endtask
+
+    // A read and a write in one cycle: the read returns the value before the write
+    task automatic check_simultaneous();
+      logic [31:0] data;
+      logic [1:0] read_response;
+      logic [1:0] write_response;
+      fork
+        axi_write(ADDR_THRESHOLD, 32'h0000_ABCD, 4'hF, write_response);
+        axi_read(ADDR_THRESHOLD, data, read_response);
+      join
+      expect_that(write_response === OKAY && read_response === OKAY, "simultaneous THRESHOLD access answered an error");
+      expect_that(data === 32'h0001_FFFF, $sformatf("simultaneous read of THRESHOLD gave 0x%08h, not the old value", data));
+      read_expect(ADDR_THRESHOLD, 32'h0000_ABCD, OKAY, "after simultaneous write");
+      fork
+        axi_write(ADDR_WINDOW + 12'd8, 32'h0000_0555, 4'hF, write_response);
+        axi_read(ADDR_WINDOW + 12'd8, data, read_response);
+      join
+      write_expect(ADDR_WINDOW + 12'd8, 32'h0000_0AAA, OKAY, "table");
+      fork
+        axi_write(ADDR_WINDOW + 12'd8, 32'h0000_0333, 4'hF, write_response);
+        axi_read(ADDR_WINDOW + 12'd8, data, read_response);
+      join
+      expect_that(data === 32'h0000_0AAA && read_response === OKAY && write_response === OKAY,
+                  $sformatf("simultaneous table access gave 0x%08h, not the old value", data));
+      read_expect(ADDR_WINDOW + 12'd8, 32'h0000_0333, OKAY, "table after simultaneous write");
+      fork
+        axi_write(ADDR_LIMIT0, 32'd1000, 4'hF, write_response);
+        axi_read(ADDR_LIMIT1, data, read_response);
+      join
+      expect_that(data === 32'd2621 && write_response === OKAY, "independent read and write in one cycle");
+      read_expect(ADDR_LIMIT0, 32'd1000, OKAY, "independent write");
+      write_expect(ADDR_LIMIT0, 2621, OKAY, "restore");
+      write_expect(ADDR_THRESHOLD, 32'h1FFFF, OKAY, "restore");
+    endtask
+
+    function automatic void model_engine(input int count, input int threshold, input int half_window,
+                                         input int table_first [256], input int table_second [256], input int boundary);
+      int slot_peak [SLOT_COUNT];
+      int previous;
+      int following;
+      int slot;
+      longint excess;
+      longint divisor;
+      longint tap;
+      int sample;
+      model_peaks.delete();
+      for (int j = 0; j < count; j++) begin
+        model_magnitude[0][j] = magnitude(interpolated[0][j]);
+        model_magnitude[1][j] = magnitude(interpolated[1][j]);
+        model_envelope[j] = model_magnitude[0][j] + model_magnitude[1][j];
+        model_reduction[j] = 0;
+      end
+      for (int s = 0; s < SLOT_COUNT; s++)
+        slot_peak[s] = -1000000;
+      for (int j = 0; j + 1 < count; j++) begin
+        previous = j > 0 ? model_envelope[j - 1] : 0;
+        following = model_envelope[j + 1];
+        if (model_envelope[j] > threshold && model_envelope[j] > previous && model_envelope[j] >= following) begin
+          slot = -1;
+          for (int s = SLOT_COUNT - 1; s >= 0; s--)
+            if (j > slot_peak[s] + 2 * half_window)
+              slot = s;
+          if (slot < 0)
+            continue;
+          slot_peak[slot] = j;
+          model_peaks.push_back(j);
+          divisor = (longint'(16384) * model_magnitude[0][j] + longint'(16384) * model_magnitude[1][j]) >>> 14;
+          excess = longint'(model_envelope[j] - threshold) >= divisor ? 65536 : (longint'(model_envelope[j] - threshold) * 65536) / divisor;
+          if (excess > 65535)
+            excess = 65535;
+          for (int n = 0; n <= 2 * half_window; n++) begin
+            sample = j - half_window + n;
+            if (sample < 0 || sample >= count)
+              continue;
+            tap = longint'(j < boundary ? table_first[n > half_window ? n - half_window : half_window - n]
+                                        : table_second[n > half_window ? n - half_window : half_window - n]);
+            tap = (excess * tap + 32768) >>> 16;
+            if (tap > longint'(model_reduction[sample]))
+              model_reduction[sample] = int'(tap);
+          end
+        end
+      end
+      for (int j = 0; j < count; j++) begin
+        tap = (longint'(16384) * model_reduction[j] + 8192) >>> 14;
+        if (tap > 65536)
+          tap = 65536;
+        model_output[0][j] = apply_gain(interpolated[0][j], 65536 - tap);
+        model_output[1][j] = apply_gain(interpolated[1][j], 65536 - tap);
+      end
+    endfunction
+
+    // R7: clear ENABLE while a window plays, then try the table at once and keep trying
+    task automatic check_idle_interlock();
+      int half_window;
+      int threshold;
+      int table_first [256];
+      int table_second [256];
+      int first_peak;
+      int second_peak;
+      int second_tick;
+      int clear_cycle;
+      int idle_seen_cycle;
+      int first_okay_cycle;
+      int okay_attempt;
+      int attempts;
+      bit idle_seen;
+      int window_end_cycle;
+      int end_sample;
+      int mismatches;
+      int asymmetric;
+      logic [31:0] data;
+      logic [1:0] response;
+
+      half_window = 64;
+      threshold = 26000;
+      for (int i = 0; i < 256; i++)
+        table_first[i] = i <= half_window ? 65535 - (i * 65535) / (half_window + 1) : 0;
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "R7 idle after reset");
+      for (int i = 0; i < 256; i++)
+        write_expect(ADDR_WINDOW + 12'(4 * i), table_first[i], OKAY, "R7 table");
+      write_expect(ADDR_THRESHOLD, threshold, OKAY, "R7");
+      write_expect(ADDR_HALF_WINDOW, half_window, OKAY, "R7");
+      write_expect(ADDR_BLOCK_LEN, 32'hFFFF, OKAY, "R7");
+      write_expect(ADDR_CTRL, 1, OKAY, "R7 enable");
+
+      // band 1 steady at 12000 shows the gain, band 0 carries one impulse a peak
+      clear_stream();
+      stream_length = TICK_MAX;
+      for (int tick = 1; tick < TICK_MAX; tick++) begin
+        stream[0][tick] = {1'b1, 32'h0};
+        stream[1][tick] = {1'b1, 16'd0, 16'd12000};
+      end
+      stream[0][150] = {1'b1, 16'd0, 16'd20000};
+      first_peak = 2 * (150 + 5) + 1;
+      stream_phase = '{1, 1};
+      pulse_core_reset();
+      stream_on = 1'b1;
+
+      wait_outputs(first_peak - half_window / 2, 4000, "R7 window start");
+      axi_write(ADDR_CTRL, 0, 4'hF, response);
+      expect_that(response === OKAY, "R7: clearing ENABLE answered an error");
+      clear_cycle = last_b_cycle;
+
+      // table writes from the first register cycle on, with the other interlocked accesses after the first
+      idle_seen = 1'b0;
+      idle_seen_cycle = -1;
+      okay_attempt = -1;
+      first_okay_cycle = 0;
+      attempts = 0;
+      while (okay_attempt < 0 && attempts < 80) begin
+        axi_write(ADDR_WINDOW + 12'd40, 1000 + attempts, 4'hF, response);
+        if (response === OKAY) begin
+          okay_attempt = attempts;
+          first_okay_cycle = last_aw_cycle;
+        end else begin
+          expect_that(response === SLVERR, $sformatf("R7: table write answered %02b", response));
+          expect_that(!idle_seen, "R7: table write refused after STATUS showed IDLE");
+        end
+        if (attempts == 0) begin
+          axi_read(ADDR_WINDOW + 12'd40, data, response);
+          expect_that(response === SLVERR, $sformatf("R7: table read while not idle answered %02b", response));
+          write_expect(ADDR_HALF_WINDOW, 5, SLVERR, "R7 h while not idle");
+          write_expect(ADDR_SKEW0, 7, SLVERR, "R7 skew while not idle");
+          read_expect(ADDR_HALF_WINDOW, half_window, OKAY, "R7 h read while not idle");
+          read_expect(ADDR_SKEW0, 0, OKAY, "R7 skew read while not idle");
+        end
+        attempts++;
+        if (okay_attempt < 0) begin
+          read_register(ADDR_STATUS, data);
+          if (data[STATUS_IDLE] === 1'b1 && !idle_seen) begin
+            idle_seen = 1'b1;
+            idle_seen_cycle = last_r_cycle;
+          end
+        end
+      end
+      expect_that(okay_attempt > 0, $sformatf("R7: first table write at attempt %0d", okay_attempt));
+      expect_that(idle_seen_cycle < 0 || idle_seen_cycle <= clear_cycle + 2 * half_window + 1 + L_SIDE + 24,
+                  $sformatf("R7: IDLE seen %0d cycles after the disable", idle_seen_cycle - clear_cycle));
+      if (okay_attempt >= 0)
+        expect_that(first_okay_cycle <= clear_cycle + 2 * half_window + 1 + L_SIDE + 48,
+                    $sformatf("R7: table writable only %0d cycles after the disable", first_okay_cycle - clear_cycle));
+      read_expect(ADDR_WINDOW + 12'd40, 1000 + okay_attempt, OKAY, "R7 table word after idle");
+      read_expect(ADDR_HALF_WINDOW, half_window, OKAY, "R7 h unchanged");
+      read_expect(ADDR_SKEW0, 0, OKAY, "R7 skew unchanged");
+
+      // a second window with the new word
+      table_second = table_first;
+      table_second[10] = 1000 + okay_attempt;
+      write_expect(ADDR_CTRL, 1, OKAY, "R7 enable again");
+      second_tick = (core_cycle() + 1) / 2 + 60;
+      stream[0][second_tick] = {1'b1, 16'd0, 16'd20000};
+      second_peak = 2 * (second_tick + 5) + 1;
+      end_sample = second_peak + half_window + 40;
+      wait_outputs(end_sample, 6000, "R7 second window");
+
+      // the write that landed was not early: the first window's last tap left the gain stage
+      window_end_cycle = got_cycle[1][first_peak + half_window];
+      expect_that(first_okay_cycle >= window_end_cycle - L_GAIN - 8,
+                  $sformatf("R7: table writable %0d cycles before the window's last tap reached the output",
+                            window_end_cycle - first_okay_cycle));
+
+      interpolate(0, 0);
+      interpolate(1, 0);
+      model_engine(end_sample, threshold, half_window, table_first, table_second, first_peak + 1);
+      expect_that(model_peaks.size() == 2, $sformatf("R7: bench model finds %0d peaks, the stimulus makes 2",
+                                                     model_peaks.size()));
+      mismatches = 0;
+      for (int band = 0; band < 2; band++)
+        for (int j = 0; j < end_sample; j++)
+          if (got[band][j] !== model_output[band][j]) begin
+            if (mismatches < 4)
+              $display("R7: band %0d output %0d is %08h, expected %08h", band, j, got[band][j], model_output[band][j]);
+            mismatches++;
+          end
+      expect_that(mismatches == 0, $sformatf("R7: %0d outputs differ from the bench model", mismatches));
+      asymmetric = 0;
+      for (int n = 1; n <= half_window; n++)
+        if (got[1][first_peak - n] !== got[1][first_peak + n])
+          asymmetric++;
+      expect_that(asymmetric == 0, $sformatf("R7: first window is asymmetric at %0d taps", asymmetric));
+      expect_that(got[1][first_peak] !== got[1][first_peak - half_window - 1] &&
+                  got[1][first_peak + half_window + 1] === {16'd0, 16'd12000} &&
+                  got[1][first_peak + half_window] !== {16'd0, 16'd12000},
+                  "R7: first window is not 2h + 1 taps long at the output");
+      note($sformatf("R7: %0d table writes refused, the write at attempt %0d landed, %0d cycles after the disable",
+                     okay_attempt, okay_attempt, first_okay_cycle - clear_cycle));
+    endtask
+
+    task automatic test_regs();
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
+      check_register_map();
+      check_simultaneous();
+      check_idle_interlock();
+    endtask
+
+    task automatic test_reset_core();
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [31:0] split_data;
+      logic [1:0] split_response;
+      logic [1:0] write_response;
+      int held;
+      start_case("workload", 1, 1, 1'b1);
+      interpolate(0, cfg_skew[0]);
+      interpolate(1, cfg_skew[1]);
+      wait_outputs(1500, 8000, "before core reset");
+      gap_allowed = 1'b1;
+      assert_core_reset();
+      stream_on = 1'b0;
+      junk_inputs = 1'b1;
+      held = got_count[0];
+      void'(compare_band(0, "before core reset", 0, 0, held, 1'b1));
+      void'(compare_band(1, "before core reset", 0, 0, held, 1'b1));
+
+      // accesses during the reset, once the register clock sees it
+      repeat (3) cfg_drive();
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_CORE_RESET] === 1'b1, $sformatf("STATUS 0x%08h without CORE_RESET in a core reset", data));
+      read_expect(ADDR_PEAKS_ACCEPTED, 0, SLVERR, "core register in core reset");
+      read_expect(ADDR_SPLIT, 0, SLVERR, "core register in core reset");
+      read_expect(ADDR_WINDOW + 12'd20, 0, SLVERR, "table in core reset");
+      write_expect(ADDR_WINDOW + 12'd20, 0, SLVERR, "table in core reset");
+      write_expect(ADDR_LIMIT0, cfg_limit[0], OKAY, "register file in core reset");
+      read_expect(ADDR_THRESHOLD, cfg_threshold, OKAY, "register file in core reset");
+      read_expect(ADDR_HALF_WINDOW, cfg_half_window, OKAY, "register file in core reset");
+      expect_that(got_count[0] == held, "outputs during the core reset");
+
+      // first cycles after release: the register file at once, the core side once its synchroniser lets go
+      junk_inputs = 1'b0;
+      release_core_reset();
+      gap_allowed = 1'b0;
+      stream_on = 1'b1;
+      fork
+        begin
+          axi_write(ADDR_THRESHOLD, cfg_threshold, 4'hF, write_response);
+        end
+        begin
+          repeat (2) @(posedge clk_cfg);
+          axi_read(ADDR_SPLIT, split_data, split_response);
+        end
+      join
+      expect_that(write_response === OKAY, $sformatf("register write in the first cycle after the core reset answered %02b",
+                                                     write_response));
+      expect_that(split_response === OKAY && split_data === 32'h4000_0000,
+                  $sformatf("SPLIT read two register cycles after the core reset: %02b, 0x%08h", split_response,
+                            split_data));
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_CORE_RESET] === 1'b0, "CORE_RESET still set after the core reset");
+
+      // R5: the restarted stream matches the case from cycle 0
+      wait_outputs(1000, 6000, "after core reset");
+      void'(compare_band(0, "after core reset", 0, 0, 1000, 1'b1));
+      void'(compare_band(1, "after core reset", 0, 0, 1000, 1'b1));
+      read_expect(ADDR_CTRL, cfg_ctrl, OKAY, "kept");
+      read_expect(ADDR_HALF_WINDOW, cfg_half_window, OKAY, "kept");
+      read_expect(ADDR_SKEW0, cfg_skew[0], OKAY, "kept");
+      read_expect(ADDR_SKEW1, cfg_skew[1], OKAY, "kept");
+      read_expect(ADDR_BLOCK_LEN, cfg_block_len, OKAY, "kept");
+      read_expect(ADDR_LIMIT0, cfg_limit[0], OKAY, "kept");
+      read_expect(ADDR_LIMIT1, cfg_limit[1], OKAY, "kept");
+      read_expect(ADDR_OVERRUN0, 0, OKAY, "inputs ignored in core reset");
+      read_expect(ADDR_OVERRUN1, 0, OKAY, "inputs ignored in core reset");
+      read_expect(ADDR_BIST_STATUS, 0, OKAY, "no BIST from the core reset");
+    endtask
+
+    // Three forms after rst_cfg_n: the model's output, then gain one (engine disabled),
+    // then gain one with h back at 0, which skips h samples
+    task automatic test_reset_cfg();
+      int assert_sample;
+      int assert_cycle;
+      int phase;
+      int phase_one_cycle;
+      int phase_two_cycle;
+      int late;
+      int bad;
+      int old_half_window;
+      logic [31:0] data;
+      logic [31:0] id_data;
+      logic [1:0] read_response;
+      logic [1:0] write_response;
+      start_case("r3_two_peaks", 1, 1, 1'b1);
+      expect_that(cfg_skew[0] == 0 && cfg_skew[1] == 0, "reset_cfg needs a case without skew");
+      old_half_window = cfg_half_window;
+      interpolate(0, 0);
+      interpolate(1, 0);
+      assert_sample = -1;
+      for (int j = 300; j < case_samples && assert_sample < 0; j++)
+        if (case_output[0][j] !== interpolated[0][j] || case_output[1][j] !== interpolated[1][j])
+          assert_sample = j;
+      expect_that(assert_sample > 0, "reset_cfg: the case has no window playing after sample 300");
+      wait_outputs(assert_sample, 6000, "before the register reset");
+
+      axi_watch = 1'b1;
+      #(period_ns * 0.37);
+      rst_cfg_n_request = 1'b0;
+      -> reset_change;
+      assert_cycle = core_cycle();
+      cfg_drive();
+      awaddr_request = ADDR_LIMIT0;
+      wdata_request = 32'd77;
+      wstrb_request = 4'hF;
+      awvalid_request = 1'b1;
+      wvalid_request = 1'b1;
+      araddr_request = ADDR_ID;
+      arvalid_request = 1'b1;
+      repeat (30) cfg_drive();
+      #(period_ns * 0.2);
+      rst_cfg_n_request = 1'b1;
+      -> reset_change;
+      awvalid_request = 1'b0;
+      wvalid_request = 1'b0;
+      arvalid_request = 1'b0;
+      axi_watch = 1'b0;
+
+      // first register cycle after release
+      fork
+        axi_write(ADDR_THRESHOLD, 32'h0001_2345, 4'hF, write_response);
+        axi_read(ADDR_ID, id_data, read_response);
+      join
+      expect_that(write_response === OKAY && read_response === OKAY && id_data === BLOCK_ID,
+                  $sformatf("access in the first cycle after rst_cfg_n: %02b %02b 0x%08h", write_response, read_response,
+                            id_data));
+      read_expect(ADDR_THRESHOLD, 32'h0001_2345, OKAY, "write in the first cycle after rst_cfg_n");
+      read_expect(ADDR_CTRL, 0, OKAY, "reset value after rst_cfg_n");
+      read_expect(ADDR_HALF_WINDOW, 0, OKAY, "reset value after rst_cfg_n");
+      read_expect(ADDR_SKEW0, 0, OKAY, "reset value after rst_cfg_n");
+      read_expect(ADDR_SKEW1, 0, OKAY, "reset value after rst_cfg_n");
+      read_expect(ADDR_BLOCK_LEN, 4095, OKAY, "reset value after rst_cfg_n");
+      read_expect(ADDR_LIMIT0, 2621, OKAY, "reset value after rst_cfg_n");
+      read_expect(ADDR_LIMIT1, 2621, OKAY, "reset value after rst_cfg_n");
+      wait_status_bit(STATUS_IDLE, 1'b1, 100, "idle after rst_cfg_n");
+      read_expect(ADDR_WINDOW, cfg_table[0], OKAY, "table kept through rst_cfg_n");
+      read_expect(ADDR_WINDOW + 12'd4 * 12'(old_half_window), cfg_table[old_half_window], OKAY,
+                  "table kept through rst_cfg_n");
+
+      wait_outputs(case_samples, 4 * case_samples, "after the register reset");
+      phase = 0;
+      phase_one_cycle = -1;
+      phase_two_cycle = -1;
+      late = 0;
+      bad = 0;
+      for (int j = 0; j < case_samples; j++) begin
+        if (phase == 0 && got[0][j] === case_output[0][j] && got[1][j] === case_output[1][j]) begin
+          if (got_cycle[0][j] > assert_cycle + 20 &&
+              (got[0][j] !== interpolated[0][j] || got[1][j] !== interpolated[1][j]))
+            late++;
+          continue;
+        end
+        if (phase <= 1 && got[0][j] === interpolated[0][j] && got[1][j] === interpolated[1][j]) begin
+          if (phase == 0)
+            phase_one_cycle = got_cycle[0][j];
+          phase = 1;
+          continue;
+        end
+        if (got[0][j] === interpolated[0][j + old_half_window] && got[1][j] === interpolated[1][j + old_half_window]) begin
+          if (phase < 2)
+            phase_two_cycle = got_cycle[0][j];
+          phase = 2;
+          continue;
+        end
+        if (bad < 4)
+          $display("reset_cfg: output %0d (%08h %08h) fits none of the three forms", j, got[0][j], got[1][j]);
+        bad++;
+      end
+      expect_that(bad == 0, $sformatf("reset_cfg: %0d outputs fit neither the model nor the gain-one stream", bad));
+      expect_that(late == 0, $sformatf("reset_cfg: %0d outputs still gained 20 cycles after rst_cfg_n", late));
+      expect_that(phase == 2 && phase_two_cycle >= assert_cycle && phase_two_cycle <= assert_cycle + 64,
+                  $sformatf("reset_cfg: h took effect at cycle %0d, rst_cfg_n at %0d", phase_two_cycle, assert_cycle));
+      note($sformatf("reset_cfg: gain one from cycle %0d, h = 0 from cycle %0d, rst_cfg_n at cycle %0d",
+                     phase_one_cycle, phase_two_cycle, assert_cycle));
+    endtask
+
+    task automatic test_reset_tap();
+      logic [31:0] data;
+      tap_reset();
+      start_case("workload", 1, 1, 1'b1);
+      tap_instruction(IR_BIST_START, 1'b0, "reset_tap");
+      wait_outputs(2000, 8000, "before trst_n");
+      #(period_ns * 0.43);
+      trst_n_request = 1'b0;
+      -> reset_change;
+      #(53.1);
+      trst_n_request = 1'b1;
+      -> reset_change;
+      tap_leave_reset();
+      tap_read_idcode("first access after trst_n");
+      finish_case("reset_tap", 1'b0, 1'b0, 1'b0);
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_BIST_ACTIVE] === 1'b0, "BIST active after trst_n");
+      read_register(ADDR_BIST_STATUS, data);
+      expect_that(data[0] === 1'b0 && data[3] === 1'b0 && data[2] === 1'b1,
+                  $sformatf("BIST_STATUS 0x%05h: expected the enabled start refused and no run", data));
+    endtask
+
+    // Cycles from a core reset release to the first output
+    task automatic release_latency(output int latency);
+      gap_allowed = 1'b1;
+      assert_core_reset();
+      wait_core_cycles(4);
+      release_core_reset();
+      latency = 0;
+      while (got_count[0] == 0 && latency < 2000) begin
+        @(negedge clk_core);
+        latency++;
+      end
+      gap_allowed = 1'b0;
+    endtask
+
+    task automatic test_tap();
+      logic [3:0] captured;
+      logic [63:0] data;
+      logic [19:0] status;
+      int functional_latency;
+      int test_latency;
+      int again_latency;
+      logic [3:0] unknown_codes [11] = '{4'b0000, 4'b0101, 4'b0110, 4'b0111, 4'b1000, 4'b1001, 4'b1010, 4'b1011,
+                                         4'b1100, 4'b1101, 4'b1110};
+      full_reset();
+      tdo_watch = 1'b1;
+      tap_reset();
+      tap_read_idcode("IDCODE from Test-Logic-Reset");
+      tap_instruction(IR_BYPASS, 1'b0, "BYPASS");
+      tap_check_bypass("BYPASS");
+      tap_instruction(IR_IDCODE, 1'b0, "IDCODE");
+      tap_read_idcode("IDCODE instruction");
+      foreach (unknown_codes[i]) begin
+        tap_instruction(unknown_codes[i], 1'b0, $sformatf("code %04b", unknown_codes[i]));
+        tap_check_bypass($sformatf("code %04b", unknown_codes[i]));
+      end
+      tap_read_bist_status(status);
+      expect_that(status === 20'h0, $sformatf("BIST_STATUS 0x%05h before any run", status));
+
+      // test mode bypasses the reset synchronisers, so the core starts earlier after a reset
+      stream_on = 1'b0;
+      release_latency(functional_latency);
+      tap_instruction(IR_SCAN_MODE, 1'b0, "SCAN_MODE");
+      tap_check_bypass("SCAN_MODE");
+      release_latency(test_latency);
+      tap_instruction(IR_IDCODE, 1'b0, "leave SCAN_MODE");
+      release_latency(again_latency);
+      expect_that(test_latency < functional_latency && functional_latency - test_latency <= 2 &&
+                  again_latency == functional_latency,
+                  $sformatf("first output %0d cycles after a core reset, %0d in SCAN_MODE, %0d after", functional_latency,
+                            test_latency, again_latency));
+      note($sformatf("core reset to first output: %0d cycles, %0d in SCAN_MODE", functional_latency, test_latency));
+
+      // trst_n mid-instruction
+      tap_load_ir(IR_BYPASS, 1'b1, captured);
+      trst_n_request = 1'b0;
+      -> reset_change;
+      #(31.7);
+      trst_n_request = 1'b1;
+      -> reset_change;
+      tap_leave_reset();
+      tap_read_idcode("IDCODE after trst_n");
+      expect_that(tdo_events == 0, "tdo changed away from a falling edge of tck");
+    endtask
+
+    task automatic wait_bist_done(input string label, output int duration);
+      logic [31:0] data;
+      int started_at;
+      started_at = core_cycle();
+      forever begin
+        read_register(ADDR_BIST_STATUS, data);
+        if (data[0] === 1'b1 && data[3] === 1'b0)
+          break;
+        if (core_cycle() - started_at > 12000) begin
+          expect_that(1'b0, $sformatf("%s: BIST not done after 12,000 cycles (0x%05h)", label, data));
+          break;
+        end
+      end
+      duration = core_cycle() - started_at;
+    endtask
+
+    task automatic check_bist_run(input string label);
+      logic [31:0] data;
+      logic [19:0] tap_status;
+      int duration;
+      int valid_during;
+      int start_count;
+      int active_seen;
+
+      gap_allowed = 1'b1;
+      tap_instruction(IR_BIST_START, 1'b0, label);
+      wait_status_bit(STATUS_BIST_ACTIVE, 1'b1, 200, {label, " start"});
+      active_seen = core_cycle();
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_IDLE] === 1'b0, $sformatf("%s: IDLE set during BIST (0x%08h)", label, data));
+      read_register(ADDR_BIST_STATUS, data);
+      expect_that(data[3] === 1'b1, $sformatf("%s: running not set (0x%05h)", label, data));
+      write_expect(ADDR_WINDOW, 32'h1111, SLVERR, {label, " table write during BIST"});
+      write_expect(ADDR_CTRL, 1, SLVERR, {label, " enable during BIST"});
+      read_expect(ADDR_CTRL, 0, OKAY, {label, " CTRL unchanged"});
+      start_count = got_count[0];
+      valid_during = 0;
+      for (int i = 0; i < 1000; i++) begin
+        @(negedge clk_core);
+        if (m_axis_b0_tvalid !== 1'b0 || m_axis_b1_tvalid !== 1'b0)
+          valid_during++;
+      end
+      expect_that(valid_during == 0, $sformatf("%s: output tvalid high in %0d BIST cycles", label, valid_during));
+      wait_bist_done(label, duration);
+      duration = core_cycle() - active_seen;
+      read_register(ADDR_BIST_STATUS, data);
+      expect_that(data[0] === 1'b1 && data[1] === 1'b0 && data[3] === 1'b0 && data[19:4] === '0 && data[31:20] === '0,
+                  $sformatf("%s: BIST_STATUS 0x%05h after the run", label, data));
+      tap_read_bist_status(tap_status);
+      expect_that(tap_status === data[19:0], $sformatf("%s: BIST_STATUS over the TAP 0x%05h, over AXI 0x%05h", label,
+                                                       tap_status, data[19:0]));
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_TABLE_INVALID] === 1'b1 && data[STATUS_BIST_ACTIVE] === 1'b0,
+                  $sformatf("%s: STATUS 0x%08h after BIST", label, data));
+      expect_that(duration > 4800 && duration < 6000, $sformatf("%s: BIST took about %0d cycles", label, duration));
+      note($sformatf("%s: BIST passed in about %0d cycles", label, duration));
+
+      // the output restarts after the line refills and stays valid
+      wait_outputs(start_count + 200, 2000, {label, " output after BIST"});
+      restart_capture();
+      gap_allowed = 1'b0;
+    endtask
+
+    task automatic test_bist();
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [19:0] tap_status;
+      int held;
+      tap_reset();
+      tdo_watch = 1'b1;
+      start_case("r3_two_peaks", 1, 1, 1'b1);
+
+      // a start with the engine enabled is refused
+      tap_instruction(IR_BIST_START, 1'b0, "refused start");
+      wait_core_cycles(100);
+      read_register(ADDR_BIST_STATUS, data);
+      expect_that(data[2] === 1'b1 && data[3] === 1'b0 && data[0] === 1'b0,
+                  $sformatf("BIST_STATUS 0x%05h after a start with the engine enabled", data));
+      tap_read_bist_status(tap_status);
+      expect_that(tap_status[2] === 1'b1 && tap_status[0] === 1'b0,
+                  $sformatf("BIST_STATUS over the TAP 0x%05h after a refused start", tap_status));
+      finish_case("r3_two_peaks before BIST", 1'b0, 1'b0, 1'b0);
+
+      // two runs in a row with the engine disabled and idle
+      write_expect(ADDR_CTRL, 0, OKAY, "disable");
+      wait_status_bit(STATUS_IDLE, 1'b1, 600, "idle before BIST");
+      check_bist_run("first BIST");
+      check_bist_run("second BIST");
+
+      // enabling is refused until the last table word is written
+      write_expect(ADDR_CTRL, 1, SLVERR, "enable with TABLE_INVALID");
+      for (int i = 0; i < 255; i++)
+        write_expect(ADDR_WINDOW + 12'(4 * i), cfg_table[i], OKAY, "table after BIST");
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_TABLE_INVALID] === 1'b1, "TABLE_INVALID cleared before WINDOW[255]");
+      write_expect(ADDR_CTRL, 1, SLVERR, "enable before WINDOW[255]");
+      write_expect(ADDR_WINDOW + 12'h3FC, cfg_table[255], OKAY, "WINDOW[255]");
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_TABLE_INVALID] === 1'b0, "TABLE_INVALID still set after WINDOW[255]");
+      read_expect(ADDR_WINDOW + 12'd4 * 12'(cfg_half_window), cfg_table[cfg_half_window], OKAY, "table after BIST");
+
+      // R4: no reset of one side alone starts a run. The request level rises while the engine is
+      // enabled, so it is refused, and stays high while the engine goes idle.
+      write_expect(ADDR_CTRL, 1, OKAY, "enable after the table");
+      tap_instruction(IR_BIST_START, 1'b0, "parked request");
+      wait_core_cycles(50);
+      write_expect(ADDR_CTRL, 0, OKAY, "disable");
+      wait_status_bit(STATUS_IDLE, 1'b1, 600, "idle with the request high");
+      pulse_core_reset();
+      held = core_cycle();
+      while (core_cycle() - held < 400) begin
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_BIST_ACTIVE] === 1'b0, "BIST started by rst_core_n alone");
+        if (data[STATUS_BIST_ACTIVE] === 1'b1)
+          break;
+      end
+      trst_n_request = 1'b0;
+      -> reset_change;
+      #(47.3);
+      trst_n_request = 1'b1;
+      -> reset_change;
+      tap_leave_reset();
+      tap_read_idcode("IDCODE after trst_n");
+      held = core_cycle();
+      while (core_cycle() - held < 400) begin
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_BIST_ACTIVE] === 1'b0, "BIST started by trst_n alone");
+        if (data[STATUS_BIST_ACTIVE] === 1'b1)
+          break;
+      end
+
+      // traffic after BIST follows the case again
+      start_case("r3_two_peaks", 1, 1, 1'b0);
+      finish_case("r3_two_peaks after BIST", 1'b0, 1'b0, 1'b0);
+    endtask
+  endclass
+
+  // Run selection and watchdog
+  initial begin
+    bench_runs runs;
+    runs = new;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    for (int band = 0; band < 2; band++) begin
+      drive_valid[band] = 1'b0;
+      drive_data[band] = '0;
+    end
+    #100.0;
+    trst_n_request = 1'b1;
+    -> reset_change;
+    case (test_name)
+      "workload": runs.test_workload();
+      "directed": runs.test_directed();
+      "split": runs.test_split();
+      "stream": runs.test_stream();
+      "regs": runs.test_regs();
+      "reset_core": runs.test_reset_core();
+      "reset_cfg": runs.test_reset_cfg();
+      "reset_tap": runs.test_reset_tap();
+      "tap": runs.test_tap();
+      "bist": runs.test_bist();
+      default: expect_that(1'b0, $sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_bench();
+  end
+
+  initial begin
+    int limit_us;
+    limit_us = 2000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    expect_that(1'b0, $sformatf("watchdog: run not finished after %0d us", limit_us));
+    finish_bench();
+  end
+
+endmodule
