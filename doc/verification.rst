@@ -81,15 +81,19 @@ workload      both bands at full scale with every slot busy and peaks           
               ``FIGURE samples_per_kcycle`` (1,000 expected)
 directed      split held at k = +21 and -21 with the composite at every peak   R1, R3, S1, S2
               checked against T; two overlapping peaks; the end-stop and
-              capped-step cases
+              capped-step cases; excess above 0.8 at k = 0; four windows
+              overlapping in their tails with every slot setting r
 split         weak band at -10 dB, SPLIT read after every block, within one    R2
               step of k = 0 and equal to the model's trace
 stream        skews 255/254 and 0/0 with tvalid on and off the tick cycle;     R6
               underrun and overrun counts
 regs          register map, strobes, SLVERR and DECERR, read and write in one  R7
-              cycle, IDLE interlock with a window playing, BLOCK_LEN floor
+              cycle, IDLE interlock with a window playing, BLOCK_LEN floor,
+              a second write offered while a response is held
 reset_core    rst_core_n alone mid-traffic, accesses during and in the first   R5, S4, S6
-              cycle after it, first 1,000 outputs against the restarted model
+              cycle after it, first 1,000 outputs against the restarted model,
+              a byte-strobed table write cut by the reset, tables read back
+              after it
 reset_cfg     rst_cfg_n alone with windows playing, readies low, registers     R11, S3
               back to reset values, gain one from the disable on, first access
 reset_tap     trst_n alone mid-traffic, no BIST start, stream unchanged        R4, S6
@@ -97,12 +101,36 @@ tap           IR capture, IDCODE, BYPASS, unknown codes, SCAN_MODE, TDO on the
               falling edge
 bist          BIST through the TAP on every macro, status over the TAP and     R4, S5, S6
               AXI4-Lite, refused start, two consecutive runs, interlocks during
-              a run, TABLE_INVALID after it, traffic model-exact again
+              a run, tables read as zero and TABLE_INVALID after it, traffic
+              model-exact again
 ============  ================================================================  ==============
 
-The wrappers add assertions of their own: the macro enables are low in the
-cycle before and after every BIST_EN change (R4), and the two ports of a
-dual-port macro never address one word in one cycle (R6).
+In every run a protocol monitor checks the AXI4-Lite write channel:
+awready equals wready, and neither rises without both valids. The wrappers
+add assertions of their own: the macro enables are low in the cycle before
+and after every BIST_EN change (R4), and the two ports of a dual-port macro
+never address one word in one cycle (R6).
+
+Mutants
+~~~~~~~
+
+The sign-off command draws mutants from the RTL and reruns the bench on
+each. The bench catches 28 of 30 in the draw over all modules and 18 of 20
+in the control draw (26 and 14 are needed). Four survivors change no output
+that we can find:
+
+==========================  =================================================
+mutant                      why no output shows it
+==========================  =================================================
+cfr_skew: port B read       at skew 0 the output takes the input register, and
+enabled at skew 0           the read data reaches only the BIST comparator
+cfr_regs: table strobe      the strobe is captured a register cycle before the
+load condition              earliest table request, so it is always current
+cfr_slot 3: read enable     table reads use slot 0's copy, and slot 3's read
+during a table read         data never reaches its value register
+cfr_delay: write pointer    addresses are relative to the pointer, and the
+not reset                   fill counter zeroes every unwritten word
+==========================  =================================================
 
 Not covered
 ~~~~~~~~~~~
@@ -112,7 +140,6 @@ Not covered
   run only shows passing macros. A failing compare was shown on the BIST
   controller with a unit bench that forced a macro output, and it is not part
   of the repository.
-* Counter saturation, and an AXI4-Lite access that is already in progress
-  when rst_core_n asserts, are not exercised at the top level.
+* Counter saturation is not exercised at the top level.
 * The SCAN_MODE check only shows the reset bypass at work; scan_en is raised
   only in the scan shift simulation of the netlist.

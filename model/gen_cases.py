@@ -273,6 +273,143 @@ def ramp_case(name, skew):
     return case
 
 
+# Three-tick pulse whose interpolated envelope has one maximum. A single-tick
+# impulse would leave side maxima at 0.17 of its height from C[4].
+PULSE = (0.3, 1.0, 0.3)
+
+
+def case_high_excess():
+    """Large isolated peaks over a low threshold with k held at 0.
+
+    With T below a fifth of the envelope the excess goes above 0.8 (CAP[16]),
+    where only the cap of k = 0 leaves it unchanged.
+    """
+    levels = ((0.95, 0.95), (0.55, 0.90), (0.90, 0.25), (0.70, 0.70), (0.30, 0.45), (0.98, 0.60))
+    spacing = 100
+    run_up = 200
+    ticks = run_up + spacing * (len(levels) + 1)
+    settings = settings_for(16, threshold=8000, block_len=model.BLOCK_LEN_MAX)
+    inputs = [carrier(seed, ticks, BACKGROUND_DBFS, "16qam") for seed in (101, 102)]
+    angles = np.random.RandomState(103).uniform(0, 2 * np.pi, (len(levels), 2))
+    directed = []
+    for number, pair in enumerate(levels):
+        tick = run_up + spacing * number
+        for band in range(2):
+            for offset, share in enumerate(PULSE):
+                inputs[band][tick - 1 + offset] = polar(pair[band] * share, angles[number, band])
+        directed.append(peak_sample(tick, 0))
+    case = Case("case_high_excess", settings, inputs, [always_valid(ticks)] * 2, directed=directed)
+    result = simulate(case)
+
+    assert [peak.index for peak in result.peaks] == directed, "case_high_excess: unexpected peaks"
+    assert all(peak.k == 0 for peak in result.peaks) and not result.blocks
+    assert sum(peak.excess > model.CAP[16] for peak in result.peaks) >= 3
+    for outcome in model.composite_at_peaks(result):
+        assert outcome.own_window and not outcome.capped
+        assert abs(outcome.composite - settings.threshold) <= COMPOSITE_TOLERANCE
+    return case
+
+
+def pedestal_window(half_window, pedestal):
+    """Raised-cosine half window on a pedestal, zero beyond h."""
+    table = []
+    for index in range(model.WINDOW_TABLE_LENGTH):
+        if index <= half_window:
+            value = pedestal + (1.0 - pedestal) * 0.5 * (1.0 + np.cos(np.pi * index / (half_window + 1)))
+            table.append(int(round(65535 * value)))
+        else:
+            table.append(0)
+    return table
+
+
+def slot_values(result):
+    """Window value v of every slot at every output sample."""
+    settings = result.settings
+    values = np.zeros((settings.slot_count, result.output_count), dtype=np.int64)
+    for peak in result.peaks:
+        for offset in range(-settings.half_window, settings.half_window + 1):
+            sample = peak.index + offset
+            if 0 <= sample < result.output_count:
+                values[peak.slot, sample] = model.window_value(peak.excess, settings.window[abs(offset)])
+    return values
+
+
+# Spacing in ticks and the excess of each peak, per cluster
+SLOT_CLUSTERS = (
+    (8, (0.008, 0.009, 0.010, 0.0098)),
+    (8, (0.009, 0.0095, 0.012, 0.0118)),
+    (10, (0.007, 0.008, 0.009, 0.0089)),
+    (8, (0.006, 0.007, 0.008, 0.2)),
+    (6, (0.010, 0.011, 0.013, 0.0128)),
+    (8, (0.008, 0.010, 0.011, 0.0105)),
+)
+
+
+def slot_near_ties(values):
+    """Samples where slot 2 holds r and slot 3 trails it by 4 LSB or less."""
+    largest = values.max(axis=0)
+    return ((values[2] == largest) & (values[2] > np.maximum(values[0], values[1]))
+            & (values[3] < values[2]) & (values[2] - values[3] <= 4))
+
+
+def case_four_slots():
+    """Clusters of four peaks within one window, so that every slot plays.
+
+    Both bands carry a steady tone just below T, and each peak is a small
+    pulse on its envelope. The windows are long and flat-topped, and the
+    excesses of a cluster are close, so r passes from slot to slot in steps
+    of a few LSB. In the fourth cluster the last peak is large, and the first
+    tap of slot 3, on the window's pedestal, sets r on its own.
+    """
+    half_window = model.HALF_WINDOW_MAX
+    level = 24000
+    ramp = 40
+    gap = 330
+    run_up = 200
+    ticks = run_up + gap * len(SLOT_CLUSTERS) + 100
+    threshold = int(2 * level * 1.0125)
+    settings = model.Settings(threshold=threshold, half_window=half_window,
+                              window=pedestal_window(half_window, 0.25), block_len=model.BLOCK_LEN_MAX)
+
+    # tone amplitude with raised-cosine edges, so that its start and end make no peak
+    amplitude = np.full(ticks, float(level))
+    edge = 0.5 * (1.0 - np.cos(np.pi * np.arange(ramp) / ramp))
+    amplitude[:ramp] *= edge
+    amplitude[ticks - ramp:] *= edge[::-1]
+
+    directed = []
+    for cluster, (spacing, excesses) in enumerate(SLOT_CLUSTERS):
+        for number, excess in enumerate(excesses):
+            tick = run_up + gap * cluster + spacing * number
+            height = threshold / (1.0 - excess) / 2 - level
+            for offset, share in enumerate(PULSE):
+                amplitude[tick - 1 + offset] += height * share
+            directed.append(peak_sample(tick, 0))
+
+    time = np.arange(ticks)
+    inputs = []
+    for band, frequency in enumerate((0.021, -0.037)):
+        phase = 2 * np.pi * frequency * time + band
+        tone = np.stack((np.round(amplitude * np.cos(phase)), np.round(amplitude * np.sin(phase))), axis=1)
+        inputs.append(tone.astype(np.int64))
+    case = Case("case_four_slots", settings, inputs, [always_valid(ticks)] * 2, directed=directed)
+    result = simulate(case)
+
+    assert [peak.index for peak in result.peaks] == directed, "case_four_slots: unexpected peaks"
+    assert not result.dropped and not result.blocks
+    assert [peak.slot for peak in result.peaks] == list(range(model.SLOT_COUNT)) * len(SLOT_CLUSTERS)
+    values = slot_values(result)
+    assert (values.max(axis=0) == result.reduction).all()
+    assert slot_near_ties(values).sum() >= 16, "case_four_slots: too few near-ties of slots 2 and 3"
+    first_taps = [peak.index - half_window for peak in result.peaks if peak.slot == 3]
+    assert any(values[3, sample] > values[:3, sample].max() + 1000 for sample in first_taps)
+    for outcome in model.composite_at_peaks(result):
+        assert outcome.weights_held and outcome.composite <= threshold + COMPOSITE_TOLERANCE
+        if outcome.own_window:
+            assert abs(outcome.composite - threshold) <= COMPOSITE_TOLERANCE
+    return case
+
+
 def skew():
     return ramp_case("skew", (255, 254))
 
@@ -282,7 +419,7 @@ def skew_zero():
 
 
 CASES = (workload, r1_split_b0, r1_split_b1, r2_weak_band, r3_two_peaks,
-         case_end_stop, case_cap_step, skew, skew_zero)
+         case_end_stop, case_cap_step, case_high_excess, case_four_slots, skew, skew_zero)
 
 
 # Files
@@ -344,7 +481,7 @@ def summary(case):
     splits = [block.k for block in result.blocks]
     split = (f"k {min(splits)} .. {max(splits)} over {len(splits)} blocks, final {result.final_k}"
              if splits else "no block")
-    return (f"{case.name:14s} ticks {case.ticks:5d}  outputs {result.output_count:5d}  "
+    return (f"{case.name:16s} ticks {case.ticks:5d}  outputs {result.output_count:5d}  "
             f"peaks {len(result.peaks):3d} accepted, {len(result.dropped):3d} dropped  {split}")
 
 

@@ -201,7 +201,48 @@ def test_cap_binds_only_above_twice_threshold():
     assert model.split_step(-model.SPLIT_LIMIT, (0, 0), (1 << 30, 1 << 30), (0, 65535)) == -model.SPLIT_LIMIT
 
 
+def test_large_excess_at_split_zero():
+    # At k = 0 the divisor is the envelope itself, so e = floor((A - T) / A) in
+    # Q0.16, and only CAP[0] may bound it.
+    case = built("case_high_excess")
+    result = case.result
+    threshold = case.settings.threshold
+    above = 0
+    for peak in result.peaks:
+        envelope = int(result.envelope[peak.index])
+        assert peak.k == 0
+        assert peak.excess == (envelope - threshold) * model.EXCESS_ONE // envelope
+        above += peak.excess > model.CAP[16]
+    assert above >= 3
+    for outcome in model.composite_at_peaks(result):
+        assert abs(outcome.composite - threshold) <= gen_cases.COMPOSITE_TOLERANCE
+
+
 # Slots
+
+def test_four_slot_clusters():
+    case = built("case_four_slots")
+    result = case.result
+    half_window = case.settings.half_window
+    values = gen_cases.slot_values(result)
+    assert (values.max(axis=0) == result.reduction).all()
+
+    # every cluster plays all four slots at once
+    for first in range(0, len(result.peaks), model.SLOT_COUNT):
+        cluster = result.peaks[first:first + model.SLOT_COUNT]
+        assert [peak.slot for peak in cluster] == list(range(model.SLOT_COUNT))
+        assert cluster[-1].index - cluster[0].index <= 2 * half_window
+
+    # r passes between slots 2 and 3 in steps of a few LSB
+    assert gen_cases.slot_near_ties(values).sum() >= 16
+
+    # slot 3 plays windows of different excess, and one first tap sets r alone
+    third = [peak for peak in result.peaks if peak.slot == 3]
+    assert all(later.excess != earlier.excess for earlier, later in zip(third, third[1:]))
+    margins = [values[3, peak.index - half_window] - values[:3, peak.index - half_window].max()
+               for peak in third]
+    assert max(margins) > 1000
+
 
 def test_slot_allocation():
     case = built("workload")

@@ -388,6 +388,22 @@ module cfr_tb;
     end
   end
 
+  // Write handshake: awready and wready rise together, and only while both valids are high
+  bit axi_protocol_watch = 1'b0;
+  int axi_protocol_events = 0;
+
+  always @(negedge clk_core) begin
+    if (axi_protocol_watch) begin
+      if (s_axil_awready !== s_axil_wready ||
+          ((s_axil_awready === 1'b1 || s_axil_wready === 1'b1) && !(s_axil_awvalid && s_axil_wvalid))) begin
+        if (axi_protocol_events == 0)
+          expect_that(1'b0, $sformatf("awready %b and wready %b with awvalid %b and wvalid %b", s_axil_awready,
+                                      s_axil_wready, s_axil_awvalid, s_axil_wvalid));
+        axi_protocol_events++;
+      end
+    end
+  end
+
   // TAP master: TMS and TDI change on the falling edge of tck, TDO is taken on the rising edge
   bit tdo_watch = 1'b0;
   int tdo_events = 0;
@@ -963,6 +979,7 @@ module cfr_tb;
       core_edges = 0;
       restart_capture();
       monitor_on = 1'b1;
+      axi_protocol_watch = 1'b1;
       wait_core_cycles(8);
     endtask
 
@@ -1379,6 +1396,10 @@ module cfr_tb;
       finish_case("case_end_stop", 1'b1, 1'b0, 1'b0);
       start_case("case_cap_step", 1, 1, 1'b1);
       finish_case("case_cap_step", 1'b0, 1'b0, 1'b0);
+      start_case("case_high_excess", 1, 0, 1'b1);
+      finish_case("case_high_excess", 1'b1, 1'b0, 1'b0);
+      start_case("case_four_slots", 0, 1, 1'b1);
+      finish_case("case_four_slots", 1'b1, 1'b0, 1'b0);
     endtask
 
     task automatic test_split();
@@ -1559,6 +1580,37 @@ module cfr_tb;
       read_expect(ADDR_LIMIT0, 32'd1000, OKAY, "independent write");
       write_expect(ADDR_LIMIT0, 2621, OKAY, "restore");
       write_expect(ADDR_THRESHOLD, 32'h1FFFF, OKAY, "restore");
+    endtask
+
+    // A second write offered while the first one's response waits for bready is taken only after it
+    task automatic check_write_behind_response();
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      int early_ready;
+      cfg_drive();
+      s_axil_bready = 1'b0;
+      axi_write(ADDR_LIMIT0, 32'd1234, 4'hF, first_response);
+      early_ready = 0;
+      fork
+        axi_write(ADDR_LIMIT1, 32'd4321, 4'hF, second_response);
+        begin
+          repeat (8) begin
+            cfg_sample();
+            if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b1)
+              early_ready++;
+          end
+          cfg_drive();
+          s_axil_bready = 1'b1;
+        end
+      join
+      expect_that(first_response === OKAY && second_response === OKAY,
+                  $sformatf("writes behind a held response answered %02b and %02b", first_response, second_response));
+      expect_that(early_ready == 0, $sformatf("%0d register cycles with a write ready or no bvalid while bready was low",
+                                              early_ready));
+      read_expect(ADDR_LIMIT0, 32'd1234, OKAY, "first write behind a held response");
+      read_expect(ADDR_LIMIT1, 32'd4321, OKAY, "second write behind a held response");
+      write_expect(ADDR_LIMIT0, 2621, OKAY, "restore");
+      write_expect(ADDR_LIMIT1, 2621, OKAY, "restore");
     endtask
 
     function automatic void model_engine(input int count, input int threshold, input int half_window,
@@ -1760,6 +1812,7 @@ module cfr_tb;
       wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
       check_register_map();
       check_simultaneous();
+      check_write_behind_response();
       check_idle_interlock();
     endtask
 
@@ -1831,6 +1884,58 @@ module cfr_tb;
       read_expect(ADDR_OVERRUN0, 0, OKAY, "inputs ignored in core reset");
       read_expect(ADDR_OVERRUN1, 0, OKAY, "inputs ignored in core reset");
       read_expect(ADDR_BIST_STATUS, 0, OKAY, "no BIST from the core reset");
+      check_table_write_in_reset();
+    endtask
+
+    // A byte write of a table word is a read, a merge and a write on the core side. We assert the
+    // core reset 1.3 core cycles after the register port hands the write over, when the core has
+    // just started the read, so the access is in flight.
+    task automatic check_table_write_in_reset();
+      int index;
+      int edges;
+      logic [15:0] merged;
+      logic [1:0] response;
+      logic [31:0] data;
+      index = cfg_half_window / 2;
+      merged = {8'(cfg_table[index] >> 8), 8'(cfg_table[index]) ^ 8'h5A};
+      write_expect(ADDR_CTRL, 0, OKAY, "disable before the table write");
+      wait_status_bit(STATUS_IDLE, 1'b1, 2 * cfg_half_window + 400, "idle before the table write");
+      gap_allowed = 1'b1;
+      edges = 0;
+      fork
+        axi_write(ADDR_WINDOW + 12'(4 * index), {24'hFFFF_FF, merged[7:0]}, 4'h1, response);
+        begin
+          do @(negedge clk_core); while (s_axil_awready !== 1'b1);
+          repeat (2) @(posedge clk_cfg);
+          #(period_ns * 1.3);
+          rst_core_n_request = 1'b0;
+          -> reset_change;
+          do begin
+            @(posedge clk_cfg);
+            edges++;
+            @(negedge clk_core);
+          end while (s_axil_bvalid !== 1'b1 && edges < 64);
+        end
+      join
+      // It may still be carried out, but then it must answer within the first two register cycles
+      expect_that(response === SLVERR || (response === OKAY && edges <= 2),
+                  $sformatf("table write in flight at the core reset answered %02b after %0d register cycles",
+                            response, edges));
+      repeat (4) cfg_drive();
+      release_core_reset();
+      gap_allowed = 1'b0;
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after the core reset");
+      read_register(ADDR_WINDOW + 12'(4 * index), data);
+      if (response === OKAY)
+        expect_that(data === {16'h0, merged}, $sformatf("table word %0d is 0x%04h after a write carried out, expected 0x%04h",
+                                                        index, data, merged));
+      else
+        expect_that(data === cfg_table[index], $sformatf("table word %0d is 0x%04h after a refused write, expected 0x%04h",
+                                                         index, data, cfg_table[index]));
+      for (int i = 0; i <= cfg_half_window; i += 8)
+        if (i != index)
+          read_expect(ADDR_WINDOW + 12'(4 * i), cfg_table[i], OKAY, "table kept through the core reset");
+      note($sformatf("table write in flight at the core reset answered %02b after %0d register cycles", response, edges));
     endtask
 
     // Three forms after rst_cfg_n: the model's output, then gain one (engine disabled),
@@ -2089,6 +2194,19 @@ module cfr_tb;
       gap_allowed = 1'b0;
     endtask
 
+    // March C- ends on reads of zero, so every table is left at zero. Reads come from slot 0's copy.
+    task automatic check_tables_cleared(input string label);
+      int nonzero;
+      nonzero = 0;
+      for (int i = 0; i < 256; i += 4)
+        if (cfg_table[i] != 0)
+          nonzero++;
+      expect_that(nonzero > 0, $sformatf("%s: the table read back held no word other than zero before", label));
+      for (int i = 0; i < 256; i += 4)
+        read_expect(ADDR_WINDOW + 12'(4 * i), 0, OKAY, {label, " table"});
+      note($sformatf("%s: %0d table words read back as zero, %0d of them were set before", label, 64, nonzero));
+    endtask
+
     task automatic test_bist();
       logic [31:0] data;
       logic [1:0] response;
@@ -2113,6 +2231,7 @@ module cfr_tb;
       write_expect(ADDR_CTRL, 0, OKAY, "disable");
       wait_status_bit(STATUS_IDLE, 1'b1, 600, "idle before BIST");
       check_bist_run("first BIST");
+      check_tables_cleared("first BIST");
       check_bist_run("second BIST");
 
       // enabling is refused until the last table word is written
