@@ -179,8 +179,9 @@ checks BLOCK_COUNT before and after.
 The register port sees rst_core_n through a two-flop synchroniser on
 clk_cfg. A core reset must therefore last at least four clk_cfg cycles.
 Accesses to core-side registers in the first two clk_cfg cycles of a core
-reset read zero with OKAY, and a table access that completes in that time is
-carried out normally; no access is carried out after the reset ends.
+reset read zero with OKAY. A table access whose response is given in that
+time with OKAY has been carried out; one that is still waiting then gets
+SLVERR and changes nothing. No access is carried out after the reset ends.
 
 The fields of STATUS: IDLE as in :doc:`specification`. TABLE_INVALID is set
 at the end of a BIST run and cleared by a write to WINDOW[255] that completes

@@ -476,6 +476,67 @@ table word 255 clears it, so software writes the table in ascending order.
 The status reaches the TAP through a synchronised done flag, and is also
 readable as ``BIST_STATUS`` over AXI4-Lite.
 
+Floorplan
+---------
+
+The block is a rectangle of 1.6:1, wider than tall. Its size follows from a
+starting utilisation of 52%, taken as (standard-cell area + macro area) /
+(core area - keep-out area) after the scan-flop swap and before the clock
+tree and repair. The swap adds 14.5 um\ :sup:`2` to each flop
+(sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1), so the outline is computed from the
+swapped area. The floorplan script derives the outline from the netlist, and
+with four slots it gives:
+
+======================================  ===============================
+item                                    value
+======================================  ===============================
+standard cells after the swap           about 999,000 um\ :sup:`2`
+macros (2 + 4 + 4)                      658,968 um\ :sup:`2`
+die                                     2,412.96 x 1,508.22 um
+core margin                             10.08 um (x), 11.34 um (y)
+keep-out, southeast corner              724.32 x 502.74 um, 10.0% of the die
+utilisation after the swap              51.96%
+======================================  ===============================
+
+These figures are from the synthesis of the current RTL. The outline is fixed
+at RTL freeze, and until then it follows the netlist.
+
+The macros are placed from the data flow. The two skew macros sit side by
+side on the south edge west of the keep-out, flipped (MX) so that their pins
+face north towards the input registers and interpolators, with the band
+inputs on the west edge beside them. The slot tables sit at the north-west
+corner, two at the top edge (R0, pins south) and two below them (MX, pins
+north), facing a channel of about 350 um that holds the slot logic. The four
+delay macros sit on the east side, two on the north edge (R0) and two just
+above the keep-out (MX), facing a channel of about 510 um that holds the gain
+stages and the output registers. The outputs leave on the east edge in that
+channel. The north centre, about 1,030 um wide, has no macros and takes the
+AXI4-Lite, TAP, scan, clock and reset pins, the register file, the TAP and the
+BIST controller. Macro halos are 40 um.
+
+The keep-out in the southeast corner holds the transceiver's trim fuse bank.
+It has a placement blockage and routing blockages on every layer from Metal1
+to TopMetal1, so nothing of the block lies below TopMetal2 there. Signal
+routing uses Metal1 to TopMetal1; TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 carries horizontal straps over the
+core, and over each macro a denser set that crosses the macro's Metal4 supply
+pins (VDD!, VDDARRAY! and VSS!). TopMetal1 carries vertical straps of
+16 um, 82 um apart per pair, which stop at the keep-out and connect down to
+the rails and the Metal5 straps. Each rail enters at five TopMetal1 taps:
+three on the north edge and two on the south, interleaved, with one north tap
+of each rail east of the keep-out's west edge, since the region above the
+keep-out can only be fed from the north. A TopMetal1 bar at each tap joins the
+straps of its net next to it.
+
+The static IR limit is 2% at 1.25 times full-load power, so the drop allowed
+at the full-load workload (both bands at full scale, every slot busy) is
+2% / 1.25 = 1.6%. The east region above the keep-out, fed from the north
+only, is the place to watch.
+
 Size
 ----
 
