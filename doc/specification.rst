@@ -403,10 +403,13 @@ func           8.138     16.276    40     0        0          mission operation
 scan_shift     40        40        40     1        1          the tester shifts the chains
 scan_capture   40        40        40     0        1          one capture pulse (stuck-at)
 bist           8.138     16.276    40     0        0          March C- at speed
-tap            8.138     16.276    40     0        0          TAP access while the core runs
+tap            8.138     16.276    40     0        free       TAP access while the core runs
 =============  ========  ========  =====  =======  =========  ===========================
 
 Periods are in ns. ``test_mode`` is set by the TAP's SCAN_MODE instruction.
+The tap mode leaves it and the BIST selection free, so that it times every
+path of the functional and BIST modes at the same clocks together with the
+paths out of the test-mode register.
 
 Test
 ----

@@ -71,7 +71,7 @@ Testbench
 every output sample of both bands, the continuity of tvalid, the AXI4-Lite
 handshakes and responses, and the TAP, and ends each run with BENCH PASS or
 BENCH FAIL. Each run has a watchdog. The sign-off command runs it in
-Verilator, and ``make bench-poppy`` runs it four-state.
+Verilator, and ``make bench-four-state`` runs it in the four-state simulator.
 
 ============  ================================================================  ==============
 run           checks                                                            findings

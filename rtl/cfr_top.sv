@@ -501,12 +501,26 @@ module cfr_top #(
   );
 
   // TAP
+  // Done and running change on their own while a run goes on, so both cross into
+  // tck through synchronisers. The other status bits hold still outside a run.
+  logic        bist_running_sync;
+  logic [19:0] tap_status;
+
   cfr_sync u_bist_done_sync (
     .clk   (tck),
     .rst_n (tap_rst_n),
     .d     (bist_status[0]),
     .q     (bist_done_sync)
   );
+
+  cfr_sync u_bist_running_sync (
+    .clk   (tck),
+    .rst_n (tap_rst_n),
+    .d     (bist_status[3]),
+    .q     (bist_running_sync)
+  );
+
+  assign tap_status = {bist_status[19:4], bist_running_sync, bist_status[2:0]};
 
   cfr_tap #(
     .IDCODE (IDCODE)
@@ -519,7 +533,7 @@ module cfr_top #(
     .test_mode      (test_mode),
     .bist_request   (bist_request),
     .bist_done_sync (bist_done_sync),
-    .bist_status    (bist_status)
+    .bist_status    (tap_status)
   );
 
   // Scan outputs stay low until the chains are stitched after placement

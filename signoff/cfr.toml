@@ -1,6 +1,9 @@
 include = "signoff/cfr.limits.toml"
 design = "design.json"
 
+# clk_cfg is divided from the source of clk_core, with rising edges aligned at the pins
+related_clocks = [["clk_cfg", "clk_core"]]
+
 [files]
 synth = "build/synth/cfr_top.v"
 def = "build/pnr/final.def"
@@ -46,3 +49,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan-out gates are added by the layout flow"
+
+# Crossings
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["scan_shift", "scan_capture", "tap"]
+reason = "in test mode the reset synchronisers are bypassed and the tester drives the clears of every flop directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "trst_n"]
+reason = "each reset asserts at once and is released through the two-flop synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request"]
+reason = "the BIST start request is a level from a tck flop, synchronised into clk_core by u_bist_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.func_off"]
+reason = "the BIST done and running flags are synchronised into tck by u_bist_done_sync and u_bist_running_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.macro_fail", "u_mbist.refused"]
+to = ["u_tap.data_shift"]
+reason = "the fail and refused bits change only at the start and end of a run, and the TAP reads them behind the synchronised done flag"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+reason = "test_mode changes only through the SCAN_MODE instruction, while the tester holds the core clocks"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[2*]", "s_axil_wdata[3*]", "s_axil_wstrb[3]"]
+reason = "no register is wider than 17 bits, so the upper data bits and their byte strobe are not stored"
+
+# Power and drop
+
+[power]
+mode = "func"
+# The ten supply taps of the floorplan, five a rail on TopMetal1 (flow/grid.tcl prints them)
+sources.VDD = [["TopMetal1", 201.08, 1503.22], ["TopMetal1", 1005.40, 1503.22], ["TopMetal1", 1809.72, 1503.22], ["TopMetal1", 633.40, 5.00], ["TopMetal1", 1477.94, 5.00]]
+sources.VSS = [["TopMetal1", 603.24, 1503.22], ["TopMetal1", 1407.56, 1503.22], ["TopMetal1", 2211.88, 1503.22], ["TopMetal1", 211.13, 5.00], ["TopMetal1", 1055.67, 5.00]]
