@@ -1,0 +1,94 @@
+# Layout through detailed placement, included by the top Makefile
+
+PNR_NETLIST ?= build/synth/cfr_top.v
+PNR_SDC ?= constraints/cfr_func.sdc
+PNR_RESULTS ?= build/pnr
+PNR_THREADS ?= 4
+
+# Stop at a constraint that matches nothing, or any other value that would be dropped or guessed
+PNR_FLAGS ?= --no-guess
+
+PNR_SCRIPTS = flow/settings.tcl flow/scan_cells.tcl tools/pnr_stage.tcl
+PNR_RUN = PNR_NETLIST=$(abspath $(PNR_NETLIST)) PNR_SDC="$(abspath $(PNR_SDC))" \
+  PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
+  laypnr $(PNR_FLAGS) -no_splash -threads $(PNR_THREADS) -exit
+
+# A stage is judged at its end by the checks named in its rule. One that
+# fails leaves no database behind, so make runs it again.
+define pnr_stage
+PNR_STAGE=$< PNR_CHECKS="$1" $(PNR_RUN) -log $(basename $@).log tools/pnr_stage.tcl || (rm -f $@; exit 1)
+endef
+
+.PHONY: floorplan grid place
+
+floorplan: $(PNR_RESULTS)/1_floorplan.odb
+grid: $(PNR_RESULTS)/3_grid.odb
+place: $(PNR_RESULTS)/5_detail_place.odb
+
+$(PNR_RESULTS)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST)
+	mkdir -p $(PNR_RESULTS)
+	$(call pnr_stage,)
+
+$(PNR_RESULTS)/2_scan_swap.odb: flow/scan_swap.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/1_floorplan.odb
+	$(call pnr_stage,)
+
+$(PNR_RESULTS)/3_grid.odb: flow/grid.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/2_scan_swap.odb
+	$(call pnr_stage,)
+
+$(PNR_RESULTS)/4_place.odb: flow/place.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/3_grid.odb $(PNR_SDC)
+	$(call pnr_stage,clocked timed)
+
+$(PNR_RESULTS)/4_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/4_place.odb
+	$(call pnr_stage,)
+
+$(PNR_RESULTS)/5_detail_place.odb: flow/detail_place.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/4_scan_stitch.odb $(PNR_SDC)
+	$(call pnr_stage,placement power_grid clocked timed)
+
+# Layout from the clock tree to GDS. Every stage times all modes, so each
+# waits on all constraint files.
+
+PNR_MODE_SDC = $(wildcard constraints/*.sdc)
+GDS_SCRIPT = flow/gds.py
+
+.PHONY: cts route finish eco gds
+
+cts: $(PNR_RESULTS)/6_cts.odb
+route: $(PNR_RESULTS)/7_route.odb
+finish: $(PNR_RESULTS)/8_final.odb
+eco: $(PNR_RESULTS)/9_eco.odb
+gds: $(PNR_RESULTS)/final.gds
+
+$(PNR_RESULTS)/6_cts.odb: flow/cts.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/5_detail_place.odb $(PNR_MODE_SDC)
+	$(call pnr_stage,placement clocked timed)
+
+$(PNR_RESULTS)/7_route.odb: flow/route.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/6_cts.odb $(PNR_MODE_SDC)
+	$(call pnr_stage,placement routed route_violations antennas)
+
+$(PNR_RESULTS)/8_final.odb: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/7_route.odb $(PNR_MODE_SDC)
+	$(call pnr_stage,placement power_grid routed route_violations antennas clocked timed)
+
+# The ECO starts from the finished database and writes its own, so the
+# finished one stays for comparison.
+$(PNR_RESULTS)/9_eco.odb: flow/eco.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/8_final.odb $(PNR_MODE_SDC)
+	$(call pnr_stage,placement power_grid routed route_violations antennas clocked timed)
+
+# GDS by KLayout: a routed DEF with the kit's cell and memory layouts, for
+# the finished layout (gds) and for the ECO's (eco-gds)
+.PHONY: eco-gds
+eco-gds: $(PNR_RESULTS)/eco.gds
+
+$(PNR_RESULTS)/final.def: $(PNR_RESULTS)/8_final.odb ;
+$(PNR_RESULTS)/eco.def: $(PNR_RESULTS)/9_eco.odb ;
+
+$(PNR_RESULTS)/%.gds: $(PNR_RESULTS)/%.def $(GDS_SCRIPT)
+	klayout -zz -r $(GDS_SCRIPT) -rd def_file=$(abspath $<) \
+	  -rd layout_list=$(abspath $(PNR_RESULTS)/final_layouts.txt) -rd gds_file=$(abspath $@) \
+	  > $(basename $@)_gds.log 2>&1 || (tail -20 $(basename $@)_gds.log; rm -f $@; exit 1)
+
+# Picture of the routed layout
+.PHONY: picture
+picture: $(PNR_RESULTS)/final.png
+
+$(PNR_RESULTS)/final.png: flow/picture.tcl $(PNR_RESULTS)/8_final.odb
+	PICTURE_DEF=$(abspath $(PNR_RESULTS)/final.def) PICTURE_PNG=$(abspath $@) PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_RESULTS)/final_picture.log 2>&1
