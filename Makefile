@@ -16,7 +16,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
 
-.PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed clean
+.PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff netlist-signoff clean
 
 all: place
 
@@ -30,9 +30,9 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# Sign-off of the function: locked limits, design description, testbench and mutants
+# Sign-off of the function: locked limits, design description, testbench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Constraints and taps of the placed layout in every mode
 early: $(PNR_RESULTS)/5_detail_place.odb
@@ -47,6 +47,13 @@ equiv-placed: $(PNR_RESULTS)/5_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/5_detail_place.v
 
 ci: test signoff-function place equiv-placed early check-floorplan
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own simulations of the final netlist. The second part always runs,
+# so a failing sign-off still leaves the scan, BIST and reset results.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/final.v || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -80,16 +80,67 @@ foreach inst [$block getInsts] {
 puts "Memory clock pins taken off the tree: [llength $memories] memories"
 
 # Port buffers
-# Every switching port gets a buffer of its own. The clock ports get theirs
-# from the tree.
+# Every switching port gets a buffer of its own, and the clock ports get
+# theirs from the tree. Each buffer then stands halfway between its port and
+# the cells that it serves, since a row of them along the pins crowds the
+# top gcells of the north edge.
 buffer_ports -inputs -outputs
+
+# Ports that buffer_ports leaves alone, such as the scan outputs that the
+# functional mode holds constant, get their buffer here.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -buffer_name port_buffer -net_name port_net
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set inner ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set inner [$iterm getNet]
+    }
+  }
+  set others {}
+  foreach iterm [$inner getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  lassign [pin_centre $others] x y
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {(([$box xMin] + [$box xMax]) / 2 + $x) / 2}] [expr {(([$box yMin] + [$box yMax]) / 2 + $y) / 2}]
+  incr moved
+}
+detailed_placement
+puts "Port buffers moved halfway to their cells: $moved"
 
 # Trees
 # The tree leaves one load free on each of its nets, so that a memory's
 # clock buffer can hang on any of them. The constraints bring the library's
 # limit back once the tree stands.
 set_max_fanout [expr {$clock_fanout - 1}] [current_design]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
@@ -149,6 +200,7 @@ foreach item [tree_nets $core_clock_net] {
     dict set candidates $net [list [get_property [pin_of $driver] arrival_max_rise] $loads]
   }
 }
+
 # Tree net for a memory at (x, y) whose arrival plus the given delay of the
 # memory's own buffer comes nearest to the target without passing it. The
 # net that the buffer hangs on already has room for it.
@@ -253,14 +305,18 @@ foreach memory $memories {
 # The two clocks share edges, so clk_cfg's shorter tree is delayed at its
 # root until both end together, which saves hold buffers on every path from
 # the register file into the core.
-set config_clock_net [[$block findBTerm clk_cfg] getNet]
 set port_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
 set port_location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMin]) / $dbu - 20.0}]]
+set last_gain 0.0
 for {set step 0} {$step < 16} {incr step} {
   set lag [expr {[lindex [register_latency clk_core] 1] - [lindex [register_latency clk_cfg] 1]}]
-  if {$lag < $clock_balance_tolerance} {
+  if {$step > 0} {
+    set last_gain [expr {$last_lag - $lag}]
+  }
+  if {$lag < max($clock_balance_tolerance, $last_gain / 2)} {
     break
   }
+  set last_lag $lag
   insert_buffer -buffer_cell $clock_balance_buffer -net [get_nets -of_objects [get_ports clk_cfg]] \
     -location $port_location -buffer_name clk_cfg_balance -net_name clk_cfg_balanced
   estimate_parasitics -placement

@@ -54,7 +54,18 @@ proc layout_state {} {
 }
 
 # Timing before
-extract
+# Sign-off's own parasitics, each corner on its scenes, where a sign-off run
+# of this layout has left them, since they carry the corners' RC spread that
+# our nominal extraction lacks. Otherwise our own extraction serves.
+if {$eco_parasitics ne ""} {
+  dict for {mode sdc} $timing_modes {
+    foreach {corner spef} $eco_spef_names {
+      read_spef -corner ${mode}_$corner $eco_parasitics/$spef.spef
+    }
+  }
+} else {
+  extract
+}
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set antennas_before [check_antennas]

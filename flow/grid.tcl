@@ -30,6 +30,7 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set keepout_x0 [expr {(1.0 - $keepout_width_share) * $die_width}]
+set keepout_box [[lindex [$block getObstructions] 0] getBBox]
 set topmetal1 [$tech findLayer TopMetal1]
 proc grid_point {value} {
   return [expr {5 * round($value * $::dbu / 5.0)}]
@@ -74,6 +75,34 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# Strap ends above the keep-out
+# The grid generator stops the straps 1.635 um short of the keep-out's
+# TopMetal1 obstruction, just under the layer's spacing, so each such end is
+# pulled back to the spacing rule with a little margin.
+set keepout_top [$keepout_box yMax]
+set keepout_left [$keepout_box xMin]
+set strap_clearance [expr {round($keepout_strap_clearance * $dbu)}]
+set pulled 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box xMax] <= $keepout_left} {
+        continue
+      }
+      set gap [expr {[$box yMin] - $keepout_top}]
+      if {$gap < 0 || $gap >= $strap_clearance} {
+        continue
+      }
+      set corners [list [$box xMin] [expr {$keepout_top + $strap_clearance}] [$box xMax] [$box yMax]]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $topmetal1 {*}$corners $shape
+      incr pulled
+    }
+  }
+}
+puts "Strap ends pulled back from the keep-out: $pulled"
 
 # Straps joined to the bars of their own net
 set joined 0

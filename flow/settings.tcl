@@ -81,6 +81,7 @@ set tap_length 10.0
 # still reach down to those rails under a bar.
 set tap_bar_height 8.0
 set tap_join_reach 25.0
+set keepout_strap_clearance 1.7
 set tap_clearance 20.0
 set north_taps {VDD VSS VDD VSS VDD VSS}
 set south_taps {VSS VDD VSS VDD}
@@ -122,8 +123,9 @@ set timing_modes [dict create \
   tap $root/constraints/cfr_tap.sdc]
 
 # Clock tree
+set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
-set cts_max_skew 0.15
+set cts_tool_options [setting_from_env PNR_CTS_OPTIONS ""]
 set clock_fanout 8
 set memory_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set memory_clock_advance 0.3
@@ -145,3 +147,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Finish
 set extraction_rules $platform/IHP_rcx_patterns.rules
+
+# ECO
+set eco_parasitics [setting_from_env ECO_PARASITICS ""]
+set eco_spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
