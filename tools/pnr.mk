@@ -58,8 +58,10 @@ finish: $(PNR_RESULTS)/8_final.odb
 eco: $(PNR_RESULTS)/9_eco.odb
 gds: $(PNR_RESULTS)/final.gds
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+PNR_CTS_OPTIONS ?= -max_skew 0.15
 $(PNR_RESULTS)/6_cts.odb: flow/cts.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/5_detail_place.odb $(PNR_MODE_SDC)
-	$(call pnr_stage,placement clocked timed)
+	PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" $(call pnr_stage,placement clocked timed)
 
 $(PNR_RESULTS)/7_route.odb: flow/route.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/6_cts.odb $(PNR_MODE_SDC)
 	$(call pnr_stage,placement routed route_violations antennas)
@@ -68,9 +70,12 @@ $(PNR_RESULTS)/8_final.odb: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/7_rout
 	$(call pnr_stage,placement power_grid routed route_violations antennas clocked timed)
 
 # The ECO starts from the finished database and writes its own, so the
-# finished one stays for comparison.
+# finished one stays for comparison. ECO_PARASITICS names the parasitics
+# folder of a sign-off run of the finished layout, whose SPEF files it then
+# times with.
+ECO_PARASITICS ?=
 $(PNR_RESULTS)/9_eco.odb: flow/eco.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/8_final.odb $(PNR_MODE_SDC)
-	$(call pnr_stage,placement power_grid routed route_violations antennas clocked timed)
+	ECO_PARASITICS=$(if $(ECO_PARASITICS),$(abspath $(ECO_PARASITICS))) $(call pnr_stage,placement power_grid routed route_violations antennas clocked timed)
 
 # GDS by KLayout: a routed DEF with the kit's cell and memory layouts, for
 # the finished layout (gds) and for the ECO's (eco-gds)
