@@ -124,9 +124,11 @@ set timing_modes [dict create \
 
 # Clock tree
 set port_buffer sg13g2_buf_2
-set cts_cluster_size 8
 set cts_tool_options [setting_from_env PNR_CTS_OPTIONS ""]
 set clock_fanout 8
+# Leaf clusters stay one below the fanout limit, which leaves room on each
+# leaf net for the buffer of an early memory clock.
+set cts_cluster_size [expr {$clock_fanout - 1}]
 set memory_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set memory_clock_advance 0.3
 set memory_clock_reach 300.0
