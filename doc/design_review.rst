@@ -92,8 +92,8 @@ First review
      - medium
      - Slot channel about 350 um; monitors and split controller west of the
        delay macros; regions sized from Liberty area at 65% density.
-     - Placement run record: cell area and density per region after global
-       placement, and congestion at the channel mouths
+     - First placement record: density per region 42.6 to 49.5% after
+       detailed placement, no global-route overflow
    * - R9
      - The 52% outline was taken before the scan swap, which adds
        14.5 um\ :sup:`2` a flop and would start the block at 55 to 57%.
@@ -106,8 +106,8 @@ First review
      - medium
      - Three taps north and two south per rail, one north tap of each rail
        east of the keep-out's west edge.
-     - Sign-off IR drop with the ten taps as sources; grid check on the
-       floorplan
+     - Sign-off IR drop with the ten taps as sources: 0.47% on VDD and 0.32%
+       on VSS in the first sign-off run; grid check at every grid stage
    * - R11
      - The core sampled configuration registers that a register-file reset
        changed at an arbitrary time within a core cycle.

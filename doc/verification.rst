@@ -132,6 +132,39 @@ cfr_delay: write pointer    addresses are relative to the pointer, and the
 not reset                   fill counter zeroes every unwritten word
 ==========================  =================================================
 
+Coverage
+~~~~~~~~
+
+The ten runs together reach 98.5% of the RTL's lines and 96.1% of its
+branches in the sign-off command's coverage check (first sign-off run,
+commit 036ea6d). The same runs pass on the synthesised and on the routed
+netlist, from three random starts and from all ones (gatesim).
+
+Netlist checks
+--------------
+
+Three scripts of the project simulate a netlist with the kit's cell and
+memory models (``tools/checks.mk``):
+
+================  ==============================================================
+script            checks
+================  ==============================================================
+scan_flush.py     enters SCAN_MODE through the TAP, loads every flop of all 8
+                  chains with its position and reads it back, then shifts a
+                  flush pattern and checks each scan_out after exactly the
+                  chain's length; writes the chain order for the test protocol
+xcheck.py         four-state run from power-up: no control output (tvalids,
+                  AXI4-Lite ready, valid and response, tdo, scan_out) is unknown
+                  after the resets, also after each reset alone mid-traffic
+gate_bist.py      BIST through the TAP: done with no fail bit over the TAP and
+                  AXI4-Lite, and exactly the March C- operations counted at the
+                  pins of every macro
+================  ==============================================================
+
+All three pass on the routed netlist of the first sign-off run, and each was
+seen to fail on a bad input (two flops swapped in the chain file, a broken
+chain link, an X forced on a control output, a stuck bit on a macro output).
+
 Not covered
 ~~~~~~~~~~~
 

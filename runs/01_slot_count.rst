@@ -38,7 +38,7 @@ allowed, four slots come nearest the planned cell count, so ``SLOT_COUNT`` is
 SLOT_COUNT              cells   flops  cells um\ :sup:`2`  macros um\ :sup:`2`
 ======================  ======  =====  ==============  ==============
 6 (first synthesis)     65,390  8,127  938,600         715,222
-4 (commit 1e332fe)      61,821  7,779  893,100         658,968
+4 (commit 9d7d431)      61,821  7,779  893,100         658,968
 ======================  ======  =====  ==============  ==============
 
 With four slots the workload case accepts 106 peaks and drops 110, against

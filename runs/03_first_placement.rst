@@ -1,7 +1,7 @@
 First placement of the full design
 ==================================
 
-The four-slot netlist (61,821 cells) went through floorplan, scan swap,
+The four-slot netlist (61,920 cells) went through floorplan, scan swap,
 power grid, global placement, scan stitch and detailed placement at 8
 threads in under a minute of layout time, at commit 1e332fe plus the two
 fixes below.
@@ -22,7 +22,7 @@ Two stages failed first:
   delay on its own domain's clock, with the bound and the false hold path as
   before.
 
-Results (``build/pnr``):
+Results (``build/pnr``, picture ``placed.png``):
 
 ==========================================  ===============================
 item                                        value

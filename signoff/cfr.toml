@@ -87,6 +87,11 @@ reason = "test_mode changes only through the SCAN_MODE instruction, while the te
 # Structure
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock to the other"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[2*]", "s_axil_wdata[3*]", "s_axil_wstrb[3]"]
 reason = "no register is wider than 17 bits, so the upper data bits and their byte strobe are not stored"

@@ -7,39 +7,45 @@ peak windowing before the upconverters. It is one flat block (`cfr_top`) in
 IHP SG13G2 at 122.88 MHz, with four window slots, ten SRAM macros, full scan
 on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed design (run record `runs/03_first_placement.rst`):
-slot tables at the north-west, delay macros on the east, skew macros on the
-south edge, and the trim-fuse keep-out in the southeast corner.
+The picture is the routed design of the first sign-off run
+(`runs/04_first_signoff.rst`): slot tables at the north-west, delay macros on
+the east, skew macros on the south edge, and the trim-fuse keep-out in the
+southeast corner.
 
-The design is **not signed off**. It has been carried through detailed
-placement; clock trees, routing and the full sign-off run are the next work.
+The design is **not signed off**. The first full sign-off run on the routed
+layout passed every check but four, listed in `signoff/pending` and below.
 
 ## Targets
 
-Figures are from commit `1e332fe` unless a row says otherwise. Slow corner
-is 1.08 V, 125 C.
+Figures are from the sign-off run of commit `036ea6d` (`make signoff`,
+record `runs/04_first_signoff.rst`) unless a row says otherwise. The slow
+corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| throughput per band | 1,000 samples per 1,000 cycles | 1,000 | testbench `+test=workload`, sign-off bench | met |
-| function against the model | every output sample | 10 of 10 runs pass | sign-off bench (Verilator), four-state simulator | met |
+| throughput per band | 1,000 samples per 1,000 cycles | 1,000 | sign-off bench, `+test=workload` | met |
+| function against the model | every output sample | 10 of 10 runs pass, RTL and both netlists | sign-off bench and gatesim | met |
+| coverage | 90% of lines and branches | 98.5% lines, 96.1% branches | sign-off coverage | met |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants | met |
-| core clock in five modes | 8.138 ns, closed in every mode | func +0.853 ns WNS at placement, ideal clocks | `runs/03_first_placement.rst` | open: no clock tree or parasitics yet |
-| setup / hold uncertainty | 0.25 ns / 50 ps | in every mode's constraints | sign-off early, five modes | met in the constraints |
-| port budgets | band in 3.3, out 3.7, AXI 8.1, TAP and scan 20 ns | from the mean clock arrival | sign-off early, five modes | met in the constraints |
+| setup, func, bist, tap | slack >= 0 at 8.138 ns | -0.036 ns, one BIST compare path | sign-off slack | open (pending) |
+| setup, scan modes | slack >= 0 at 40 ns | +17.05 ns | sign-off slack | met |
+| hold, every mode | slack >= 0, 50 ps uncertainty | +0.085 ns (fast corner) | sign-off slack | met |
+| port budgets | band in 3.3, out 3.7, AXI 8.1, TAP and scan 20 ns | within budget | sign-off sdc, clocks | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 macro output pins over (76 and 68 fF against 64) | sign-off electrical | open (pending) |
+| crossings | every crossing by a listed scheme | TAP capture of the fail bits not qualified | sign-off crossings | open (pending) |
+| static IR drop | 1.6% at full load (2% at 1.25x) | 0.47% VDD, 0.32% VSS | sign-off ir | met |
+| routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
+| DRC | clean | see below | sign-off drc | see below |
 | starting utilisation | 52% | 51.98% | `make check-floorplan` | met |
-| aspect ratio | 1.6:1 | 2,412.96 x 1,508.22 um | floorplan | met |
-| keep-out | about 10%, southeast | 724.32 x 502.74 um, 10.0% | `make check-floorplan` | met |
+| aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,412.96 x 1,508.22 um, keep-out 10.0% | floorplan | met |
 | scan chains | 8, within 2% | 8 x 966, one lockup latch | `make check-floorplan` | met |
-| placed netlist equals RTL | proof | equivalent (scan_en low) | `make equiv-placed` | met |
-| static IR drop | 1.6% at full load (2% at 1.25x) | not measured | | open |
-| cells | about 31,000 | 61,821 synthesised | `runs/01_slot_count.rst` | open: twice the plan |
+| scan shift on the final netlist | every chain | 8 chains flushed | `make scan-flush` | met |
+| BIST on the final netlist | March C- passes on every macro | all 10 macros pass | `make gate-bist` | met |
+| no unknown control output after reset | four-state run | none, RTL and final netlist | `make xcheck`, `make xcheck-rtl` | met |
+| cells | about 31,000 | 61,920 synthesised | `runs/01_slot_count.rst` | open: twice the plan |
 | SRAM macros | 12 | 10 (SLOT_COUNT 4) | `runs/01_slot_count.rst` | changed by the size rule |
-| BIST on the final netlist | March C- passes on every macro | passes on the placed netlist, all 10 macros | `make gate-bist` | open until the routed netlist |
-| scan shift on the final netlist | every chain | 8 chains flushed on the placed netlist | `make scan-flush` | open until the routed netlist |
-| no unknown control output after reset | four-state run | none on the RTL and the placed netlist | `make xcheck`, `make xcheck-rtl` | met so far |
 
 ## Using it
 
@@ -88,8 +94,12 @@ targets:
 
 ## Open items
 
-- Clock trees, routing, GDS, parasitics and the sign-off run in all five
-  modes at the slow and fast corners.
-- Static IR drop with the ten supply taps at the full-load workload.
-- The cell count is about twice the 31,000 of the plan (`runs/01_slot_count.rst`).
-- Coverage is not yet measured.
+- One setup miss of 36 ps on a BIST compare path and two macro output pins
+  over their capacitance limit: for the ECO stage on the routed database
+  (`make eco`, with sign-off's parasitics).
+- The TAP's capture of the BIST fail bits must be qualified by the
+  synchronised done flag (a one-line RTL change, then a full rebuild).
+- The lockup latch is now listed for the structure check, which failed on it
+  in the recorded run.
+- The cell count is about twice the 31,000 of the plan.
+- RTL freeze has not been declared, so the outline still follows the netlist.
