@@ -16,7 +16,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
 
-.PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff netlist-signoff clean
+.PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff targets clean
 
 all: place
 
@@ -53,7 +53,12 @@ ci: test signoff-function place equiv-placed early check-floorplan
 # so a failing sign-off still leaves the scan, BIST and reset results.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/final.v || status=1; exit $$status
+	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/final.v || status=1; \
+	  $(MAKE) targets || status=1; exit $$status
+
+# Targets that the sign-off command does not judge, from its report
+targets:
+	python3 scripts/targets.py --def $(PNR_RESULTS)/final.def --report build/signoff/cfr/report.json
 
 clean:
 	rm -rf build/*
