@@ -76,4 +76,6 @@ The crossing needs a one-line RTL change in the TAP, which the next run will
 carry.
 
 The DRC deck (main and extra rules) was still running when this record was
-written; its result is in the README.
+written. The parts that had finished (front end, wells and five of the six
+extra-rule parts) found no marker; the back-end rules and one extra-rule part
+were still running after an hour.

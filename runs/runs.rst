@@ -12,6 +12,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 3    9d7d431   grid                n/a         n/a     n/a      n/a       n/a         61821  893,100   03_first_placement.rst (open VSS)
 4    1e332fe   detailed placement  +0.853      0       n/a      0         n/a         61920  893,900   03_first_placement.rst
 5    036ea6d   sign-off (routed)   -0.036      -0.036  +0.085   n/a       0           61920  893,900   04_first_signoff.rst
+6    036ea6d   ECO on run 5        +0.186 own  0       +0.111   n/a       0           61920  893,900   05_eco_trial.rst
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -19,4 +20,5 @@ Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop 
 tool's own estimate of the layout. Placement slack uses placement wire
 estimates and ideal clocks. Hold is not judged before the clock tree. Run 5
 is sign-off's own timing with extracted parasitics, hold at the fast corner.
-Cells and area are the synthesised netlist's in every row.
+Cells and area are the synthesised netlist's in every row. Run 6's slack is
+the flow's own extraction; sign-off's slack check on it passed.
