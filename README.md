@@ -97,8 +97,9 @@ targets:
 
 - One setup miss of 36 ps on a BIST compare path and two macro output pins
   over their capacitance limit. A trial of the ECO stage on the routed
-  database fixed both (`runs/05_eco_trial.rst`), but `make signoff` does not
-  take the ECO's views yet and its clock checks were not finished.
+  database fixed both, with slack, electrical, clock and routing checks
+  passing on its layout (`runs/05_eco_trial.rst`), but `make signoff` does
+  not take the ECO's views yet.
 - The DRC run of the recorded sign-off was still going when this README was
   written (`runs/04_first_signoff.rst`).
 - The TAP's capture of the BIST fail bits must be qualified by the
