@@ -50,6 +50,8 @@ sdc,           pass
 constrained,
 exceptions
 lvs            pass
+drc            fail    one TM1.b marker (below)
+record         fail    no ``runs/signoff.csv`` yet
 =============  ======  ==========================================================
 
 Worst slack by mode and corner (ns):
@@ -75,7 +77,16 @@ for the ECO stage, on the routed database, as listed in ``signoff/pending``.
 The crossing needs a one-line RTL change in the TAP, which the next run will
 carry.
 
-The DRC deck (main and extra rules) was still running when this record was
-written. The parts that had finished (front end, wells and five of the six
-extra-rule parts) found no marker; the back-end rules and one extra-rule part
-were still running after an hour.
+The DRC deck (main and extra rules) took 89 minutes and found one marker:
+
+.. code-block:: text
+
+   fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.' at (603.24, 1497.87) in cfr_top
+
+It sits beside the north VSS tap bar, where a strap of the other net ends
+just short of the bar, the same way the straps had ended above the keep-out.
+The record check failed because ``runs/signoff.csv`` does not exist yet. The
+whole run took 101 minutes at 12 threads. After it, the scan flush,
+four-state reset check and gate-level BIST passed on ``final.v``, and the
+targets script reported 69,233 cells as placed and 0.58% of drop at 1.25
+times full load. Power at the workload is 102 mW at the typical corner.

@@ -15,8 +15,8 @@ the east, skew macros on the south edge, and the trim-fuse keep-out in the
 southeast corner.
 
 The design is **not signed off**. The first full sign-off run on the routed
-layout passed every check that finished but four, listed in
-`signoff/pending` and below; its DRC had not finished when this was written.
+layout passed 24 checks and failed six (structure, crossings, DRC, slack,
+electrical and record), listed in `signoff/pending` and below.
 
 ## Targets
 
@@ -38,7 +38,8 @@ corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | crossings | every crossing by a listed scheme | TAP capture of the fail bits not qualified | sign-off crossings | open (pending) |
 | static IR drop | 1.6% at full load (2% at 1.25x) | 0.47% VDD, 0.32% VSS | sign-off ir | met |
 | routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
-| DRC | clean, main and extra rules | no marker in the parts that finished (front end, wells, five of six extra-rule parts); the back-end rules and one extra part had not finished when this README was written | sign-off drc | open: run not complete |
+| DRC | clean, main and extra rules | one marker, TM1.b beside a north tap bar | sign-off drc | open (pending) |
+| power at the workload | | 102 mW at the typical corner (26 mW in the macros) | sign-off power | recorded |
 | starting utilisation | 52% | 51.98% | `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,412.96 x 1,508.22 um, keep-out 10.0% | floorplan | met |
 | scan chains | 8, within 2% | 8 x 966, one lockup latch | `make check-floorplan` | met |
@@ -100,8 +101,10 @@ targets:
   database fixed both, with slack, electrical, clock and routing checks
   passing on its layout (`runs/05_eco_trial.rst`), but `make signoff` does
   not take the ECO's views yet.
-- The DRC run of the recorded sign-off was still going when this README was
-  written (`runs/04_first_signoff.rst`).
+- One DRC marker (TopMetal1 spacing beside a north supply tap bar), which
+  the grid stage must avoid as it already does above the keep-out.
+- `runs/signoff.csv` for the sign-off command's record check is not written
+  yet.
 - The TAP's capture of the BIST fail bits must be qualified by the
   synchronised done flag (a one-line RTL change, then a full rebuild).
 - The lockup latch is now listed for the structure check, which failed on it
