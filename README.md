@@ -46,7 +46,8 @@ corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | scan shift on the final netlist | every chain | 8 chains flushed | `make scan-flush` | met |
 | BIST on the final netlist | March C- passes on every macro | all 10 macros pass | `make gate-bist` | met |
 | no unknown control output after reset | four-state run | none, RTL and final netlist | `make xcheck`, `make xcheck-rtl` | met |
-| cells | about 31,000 | 61,920 synthesised | `runs/01_slot_count.rst` | open: twice the plan |
+| cells | about 31,000 | 61,920 synthesised, 69,233 as placed | `make targets`, `runs/01_slot_count.rst` | open (pending): twice the plan |
+| netlist structure | no latch, loop or unread input unless listed | the lockup latch was not listed in this run; it is listed now | sign-off structure | open until the next run |
 | SRAM macros | 12 | 10 (SLOT_COUNT 4) | `runs/01_slot_count.rst` | changed by the size rule |
 
 ## Using it
