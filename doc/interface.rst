@@ -214,7 +214,8 @@ The TAP state machine, instruction codes and data registers are in
 :doc:`specification`. The instruction register captures ``0001`` in
 Capture-IR. IDCODE is selected in Test-Logic-Reset. The BIST_STATUS data
 register captures the status in Capture-DR and shifts out bit 0 first. Its
-done and running bits come through synchronisers on tck. The other bits
-change only at the start and the end of a run, so they are read after done
-is seen. A capture that meets the start or end of a run can read either
-value of them.
+done, refused and running bits come through synchronisers on tck. The fail
+bits (bit 1 and bits 4 to 19) change only during a run, and the register
+captures them only while the synchronised done flag is set: until done is
+seen over the TAP they read zero. A capture that meets the start or end of
+a run can read either value of them.

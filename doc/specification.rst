@@ -350,8 +350,10 @@ Paths between clk_core and clk_cfg are timed as synchronous, two core cycles
 to one register cycle, with no synchroniser. A table access crosses with a
 request and an acknowledge toggle, both timed paths. Crossings between tck
 and the core clocks are the BIST request (a level, synchronised into
-clk_core), the BIST done flag (synchronised into tck, which then qualifies
-the static status bits) and the test mode, which is static by procedure.
+clk_core), the BIST done, running and refused flags (each synchronised into
+tck; the done flag then qualifies the capture of the fail bits, which read
+zero over the TAP until done is seen) and the test mode, which is static by
+procedure.
 Each carries a bound in the constraints.
 
 Resets
@@ -476,8 +478,10 @@ every table at zero.
 While that bit is set, enabling the engine completes with SLVERR. A write to
 table word 255 clears it, so software writes the table in ascending order.
 
-The status reaches the TAP through a synchronised done flag, and is also
-readable as ``BIST_STATUS`` over AXI4-Lite.
+The status reaches the TAP with done, running and refused synchronised into
+tck, and the fail bits behind the synchronised done flag, so that over the
+TAP they read zero until done is seen. It is also readable as
+``BIST_STATUS`` over AXI4-Lite.
 
 Floorplan
 ---------

@@ -15,6 +15,8 @@ module cfr_tap #(
   output logic        bist_request,
   input  logic        bist_done_sync,
   // Bit 0 (done) is read through its synchronised copy, bist_done_sync, instead.
+  // Bits 2 (refused) and 3 (running) come synchronised; the fail bits are read
+  // only behind bist_done_sync and read zero until it is seen.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [19:0] bist_status
   /* verilator lint_on UNUSEDSIGNAL */
@@ -132,7 +134,8 @@ module cfr_tap #(
       if (select_idcode) begin
         data_shift <= IDCODE;
       end else if (select_status) begin
-        data_shift <= {12'd0, bist_status[19:1], bist_done_sync};
+        data_shift <= {12'd0, bist_status[19:4] & {16{bist_done_sync}}, bist_status[3:2],
+                       bist_status[1] & bist_done_sync, bist_done_sync};
       end else begin
         data_shift <= '0;
       end

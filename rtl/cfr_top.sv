@@ -501,9 +501,11 @@ module cfr_top #(
   );
 
   // TAP
-  // Done and running change on their own while a run goes on, so both cross into
-  // tck through synchronisers. The other status bits hold still outside a run.
+  // Done, running and refused change on their own, so they cross into tck
+  // through synchronisers. The fail bits hold still outside a run, and the TAP
+  // reads them only behind the synchronised done flag.
   logic        bist_running_sync;
+  logic        bist_refused_sync;
   logic [19:0] tap_status;
 
   cfr_sync u_bist_done_sync (
@@ -520,7 +522,14 @@ module cfr_top #(
     .q     (bist_running_sync)
   );
 
-  assign tap_status = {bist_status[19:4], bist_running_sync, bist_status[2:0]};
+  cfr_sync u_bist_refused_sync (
+    .clk   (tck),
+    .rst_n (tap_rst_n),
+    .d     (bist_status[2]),
+    .q     (bist_refused_sync)
+  );
+
+  assign tap_status = {bist_status[19:4], bist_running_sync, bist_refused_sync, bist_status[1:0]};
 
   cfr_tap #(
     .IDCODE (IDCODE)

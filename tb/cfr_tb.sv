@@ -2174,6 +2174,9 @@ module cfr_tb;
           valid_during++;
       end
       expect_that(valid_during == 0, $sformatf("%s: output tvalid high in %0d BIST cycles", label, valid_during));
+      // over the TAP, a run in progress shows running alone: the fail bits read zero until done is seen
+      tap_read_bist_status(tap_status);
+      expect_that(tap_status === 20'h8, $sformatf("%s: BIST_STATUS over the TAP 0x%05h during the run", label, tap_status));
       wait_bist_done(label, duration);
       duration = core_cycle() - active_seen;
       read_register(ADDR_BIST_STATUS, data);
