@@ -70,14 +70,14 @@ reason = "the BIST start request is a level from a tck flop, synchronised into c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_mbist.func_off"]
-reason = "the BIST done and running flags are synchronised into tck by u_bist_done_sync and u_bist_running_sync"
+from = ["u_mbist.done", "u_mbist.func_off", "u_mbist.refused"]
+reason = "the BIST done, running and refused flags are synchronised into tck by u_bist_done_sync, u_bist_running_sync and u_bist_refused_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.macro_fail", "u_mbist.refused"]
+from = ["u_mbist.macro_fail"]
 to = ["u_tap.data_shift"]
-reason = "the fail and refused bits change only at the start and end of a run, and the TAP reads them behind the synchronised done flag"
+reason = "the fail bits change only during a run, and the TAP captures them through a gate selected by the synchronised done flag (u_bist_done_sync), so they read zero until done is seen"
 
 [[crossing]]
 scheme = "static"
