@@ -104,6 +104,51 @@ foreach net_name {VDD VSS} {
 }
 puts "Strap ends pulled back from the keep-out: $pulled"
 
+# Strap ends at the tap bars of the other net
+# The straps stop short of a bar of the other net by the same 1.635 um, so
+# such ends are pulled back in the same way. Afterwards no TopMetal1 shape
+# may lie closer to a bar of the other net than the clearance.
+proc box_gap {box rect} {
+  lassign $rect x0 y0 x1 y1
+  set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
+  set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
+  return [expr {max($dx, $dy)}]
+}
+set pulled 0
+foreach tap $taps {
+  lassign $tap bar_net edge x y bar
+  lassign $bar bar_x0 bar_y0 bar_x1 bar_y1
+  foreach net_name {VDD VSS} {
+    if {$net_name eq $bar_net} {
+      continue
+    }
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $topmetal1} {
+          continue
+        }
+        if {[$box xMax] <= $bar_x0 || [$box xMin] >= $bar_x1} {
+          continue
+        }
+        if {$edge eq "north"} {
+          set gap [expr {$bar_y0 - [$box yMax]}]
+          set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {$bar_y0 - $strap_clearance}]]
+        } else {
+          set gap [expr {[$box yMin] - $bar_y1}]
+          set corners [list [$box xMin] [expr {$bar_y1 + $strap_clearance}] [$box xMax] [$box yMax]]
+        }
+        if {$gap < 0 || $gap >= $strap_clearance} {
+          continue
+        }
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $topmetal1 {*}$corners $shape
+        incr pulled
+      }
+    }
+  }
+}
+puts "Strap ends pulled back from the tap bars of the other net: $pulled"
 # Straps joined to the bars of their own net
 set joined 0
 foreach tap $taps {
@@ -148,12 +193,56 @@ foreach net_name {VDD VSS} {
     if {$tap_net ne $net_name} {
       continue
     }
+    # The pin stays inside its bar: one reaching below it stood beside a
+    # strap of the other net that ends at the bar's spacing
+    set bar [lindex $tap 4]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $topmetal1 \
-      [grid_point [expr {$x - $tap_length / 2}]] [grid_point [expr {$y - $tap_length / 2}]] \
-      [grid_point [expr {$x + $tap_length / 2}]] [grid_point [expr {$y + $tap_length / 2}]]
+      [grid_point [expr {$x - $tap_length / 2}]] \
+      [expr {max([grid_point [expr {$y - $tap_length / 2}]], [lindex $bar 1])}] \
+      [grid_point [expr {$x + $tap_length / 2}]] \
+      [expr {min([grid_point [expr {$y + $tap_length / 2}]], [lindex $bar 3])}]
     $pin setPlacementStatus FIRM
   }
+}
+
+# No TopMetal1 shape may lie closer to a tap bar or tap pin of the other net
+# than the clearance.
+set close 0
+foreach net_name {VDD VSS} {
+  set rects {}
+  foreach tap $taps {
+    if {[lindex $tap 0] ne $net_name} {
+      lappend rects [list [lindex $tap 4] "bar at x = [format %.2f [lindex $tap 2]] um"]
+    }
+  }
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  foreach bterm [[$block findNet $other] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        lappend rects [list [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] \
+          "pin at x = [format %.2f [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]] um"]
+      }
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1} {
+        continue
+      }
+      foreach rect $rects {
+        lassign $rect corners what
+        if {[box_gap $box $corners] < $strap_clearance} {
+          puts [format "TopMetal1 of %s %.3f um from the %s %s" $net_name \
+            [expr {double([box_gap $box $corners]) / $dbu}] $other $what]
+          incr close
+        }
+      }
+    }
+  }
+}
+if {$close > 0} {
+  error "$close TopMetal1 shapes lie closer than $keepout_strap_clearance um to a tap bar or pin of the other net"
 }
 
 # Tap points, as the sign-off configuration names its supply sources
