@@ -6,11 +6,11 @@ CHECKS_DIR ?= build/checks
 THREADS ?= 4
 CHECKS_TIMEOUT_S ?= 3600
 
-# The layout's final netlist is checked unless NETLIST is given on the command
-# line (the placed one is build/pnr/5_detail_place.v). No rule here depends on
+# The layout's final netlist, the ECO's, is checked unless NETLIST is given on
+# the command line (the placed one is build/pnr/5_detail_place.v). No rule here depends on
 # the netlist, so that one named on the command line is never rebuilt by the
 # synthesis rule of the same variable.
-LAYOUT_NETLIST ?= $(PNR_RESULTS)/final.v
+LAYOUT_NETLIST ?= $(PNR_RESULTS)/eco.v
 CHAINS ?= $(PNR_RESULTS)/scan_chains.txt
 CHECKED_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(LAYOUT_NETLIST))
 

@@ -79,10 +79,11 @@ $(PNR_RESULTS)/7_route.odb: flow/route.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/6_cts.o
 $(PNR_RESULTS)/8_final.odb: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/7_route.odb $(PNR_MODE_SDC)
 	$(call pnr_late_stage,placement power_grid routed route_violations antennas clocked timed)
 
-# The ECO starts from the finished database and writes its own, so the
-# finished one stays for comparison. ECO_PARASITICS names the parasitics
-# folder of a sign-off run of the finished layout, whose SPEF files it then
-# times with.
+# The ECO starts from the finished database and writes its own, the layout
+# that is signed off and handed over; the finished one stays for comparison.
+# ECO_PARASITICS names the parasitics folder of a sign-off run of the
+# finished layout, whose SPEF files it then times with (the top Makefile
+# gives one); empty, the ECO times with its own extraction.
 ECO_PARASITICS ?=
 $(PNR_RESULTS)/9_eco.odb: flow/eco.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/8_final.odb $(PNR_MODE_SDC)
 	ECO_PARASITICS=$(if $(ECO_PARASITICS),$(abspath $(ECO_PARASITICS))) $(call pnr_late_stage,placement power_grid routed route_violations antennas clocked timed)
@@ -100,10 +101,10 @@ $(PNR_RESULTS)/%.gds: $(PNR_RESULTS)/%.def $(GDS_SCRIPT)
 	  -rd layout_list=$(abspath $(PNR_RESULTS)/final_layouts.txt) -rd gds_file=$(abspath $@) \
 	  > $(basename $@)_gds.log 2>&1 || (tail -20 $(basename $@)_gds.log; rm -f $@; exit 1)
 
-# Picture of the routed layout
+# Picture of the routed layout after the ECO
 .PHONY: picture
-picture: $(PNR_RESULTS)/final.png
+picture: $(PNR_RESULTS)/eco.png
 
-$(PNR_RESULTS)/final.png: flow/picture.tcl $(PNR_RESULTS)/8_final.odb
-	PICTURE_DEF=$(abspath $(PNR_RESULTS)/final.def) PICTURE_PNG=$(abspath $@) PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_RESULTS)/final_picture.log 2>&1
+$(PNR_RESULTS)/eco.png: flow/picture.tcl $(PNR_RESULTS)/9_eco.odb
+	PICTURE_DEF=$(abspath $(PNR_RESULTS)/eco.def) PICTURE_PNG=$(abspath $@) PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_RESULTS)/eco_picture.log 2>&1
