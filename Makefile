@@ -16,6 +16,12 @@ include tools/checks.mk
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
 
+# The ECO times the finished layout with the SPEF files of a sign-off run of
+# its timing checks on that layout (build/signoff/pre_eco), unless
+# ECO_PARASITICS names other ones.
+PRE_ECO_OUT = build/signoff/pre_eco
+ECO_PARASITICS ?= $(PRE_ECO_OUT)/parasitics
+
 .PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff targets clean
 
 all: place
@@ -48,17 +54,30 @@ equiv-placed: $(PNR_RESULTS)/5_detail_place.odb
 
 ci: test signoff-function place equiv-placed early check-floorplan
 
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own simulations of the final netlist. The second part always runs,
-# so a failing sign-off still leaves the scan, BIST and reset results.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/final.v || status=1; \
+# Sign-off's timing and electrical checks on the finished layout, before the
+# ECO. Their misses are what the ECO is for, so the verdict is not judged
+# here; the SPEF files of both corners must be there.
+$(PRE_ECO_OUT)/report.json: $(PNR_RESULTS)/8_final.odb $(SIGNOFF_CONFIG) $(PNR_MODE_SDC)
+	mkdir -p $(dir $(PRE_ECO_OUT))
+	signoff run $(SIGNOFF_CONFIG) -D layout=final --only slack,electrical --out $(PRE_ECO_OUT) -j $(THREADS) \
+	  > $(PRE_ECO_OUT).log 2>&1; tail -n 30 $(PRE_ECO_OUT).log
+	test -s $(PRE_ECO_OUT)/parasitics/slow_1p08V_125C.spef && test -s $(PRE_ECO_OUT)/parasitics/fast_1p32V_m40C.spef
+
+$(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITICS)),$(PRE_ECO_OUT)/report.json)
+
+# Every level from a clean checkout to the ECO's GDS, then the sign-off
+# command and the project's own simulations of the final netlist. The second
+# part always runs, so a failing sign-off still leaves the scan, BIST and
+# reset results. SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
+signoff: eco-gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
 	  $(MAKE) targets || status=1; exit $$status
 
 # Targets that the sign-off command does not judge, from its report
 targets:
-	python3 scripts/targets.py --def $(PNR_RESULTS)/final.def --report build/signoff/cfr/report.json
+	python3 scripts/targets.py --def $(PNR_RESULTS)/eco.def --report build/signoff/cfr/report.json
 
 clean:
 	rm -rf build/*

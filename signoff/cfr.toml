@@ -4,10 +4,15 @@ design = "design.json"
 # clk_cfg is divided from the source of clk_core, with rising edges aligned at the pins
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The signed-off layout is the ECO's; -D layout=final judges the finished
+# layout before the ECO
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/synth/cfr_top.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/$layout.def"
+gds = "build/pnr/$layout.gds"
 
 # Modes
 
