@@ -17,6 +17,10 @@ STATUS_BITS = 20
 # Run length of the specification (about 5,200 core cycles), with margin
 RUN_CYCLES_MIN = 4800
 RUN_CYCLES_MAX = 6000
+# A TAP read during the run starts here, after the first read of ones
+# (element 3, from cycle 1,536 on), so that a stuck bit of either value has
+# already failed a compare
+MID_RUN_CYCLES = 2500
 
 # Fail bits of BIST_STATUS, in the macro order of the interface
 MACRO_BITS = [
@@ -201,8 +205,15 @@ module gate_bist_tb;
     axi_read(12'h084, data, response);
     $display("BIST_STATUS DURING %08h %02b", data, response);
 
-    // Done over the TAP
+    // Over the TAP halfway through the run, when a stuck bit has already
+    // failed a read: running alone, the fail bits held back until done
     tap_instruction(4'b@BIST_STATUS@);
+    while (cycle - started < @MID_RUN@)
+      @(negedge clk_core);
+    tap_status(status);
+    $display("TAP DURING %b", status);
+
+    // Done over the TAP
     do begin
       tap_status(status);
     end while (status[0] !== 1'b1 && cycle - started < 12000);
@@ -311,6 +322,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--stuck", metavar="INSTANCE:PIN:VALUE",
                         help="hold one macro output bit, such as 'u_slot[2].u_ram.u_macro:A_DOUT[5]:0'")
+    parser.add_argument("--fault-expected", action="store_true",
+                        help="with --stuck: pass only if the run reports that macro, and only its fail bit, at the end")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -338,12 +351,16 @@ def main():
             print("gate BIST: FAIL, %s is not a macro of the netlist" % instance)
             return 1
         stuck = (instance, pin, int(value))
+    if args.fault_expected and not stuck:
+        print("gate BIST: FAIL, --fault-expected needs --stuck")
+        return 1
 
     bench_text = BENCH
     for key, value in (("@HALF@", "%.4f" % (CORE_PERIOD_NS / 2)), ("@TCK_HALF@", "%.1f" % (TCK_PERIOD_NS / 2)),
                        ("@COUNTERS@", counters_block(macros)), ("@REPORT@", report_block(macros)),
                        ("@FAULT@", fault_block(stuck)), ("@STATUS_MSB@", str(STATUS_BITS - 1)),
-                       ("@BIST_START@", BIST_START), ("@BIST_STATUS@", BIST_STATUS)):
+                       ("@BIST_START@", BIST_START), ("@BIST_STATUS@", BIST_STATUS),
+                       ("@MID_RUN@", str(MID_RUN_CYCLES))):
         bench_text = bench_text.replace(key, value)
     bench = os.path.abspath(os.path.join(args.out, "gate_bist_tb.sv"))
     with open(bench, "w") as handle:
@@ -371,6 +388,8 @@ def main():
                 counts[(int(words[1]), words[2])] = (int(words[3]), int(words[4]), words[5])
             elif line.startswith("TAP STATUS ") and len(words) == 3:
                 values["tap"] = words[2][::-1]
+            elif line.startswith("TAP DURING ") and len(words) == 3:
+                values["tap during"] = words[2][::-1]
             elif line.startswith("RUN CYCLES ") and len(words) == 3:
                 values["cycles"] = int(words[2])
             elif len(words) == 4 and " ".join(words[:2]) in ("STATUS BEFORE", "STATUS DURING", "STATUS AFTER",
@@ -379,7 +398,7 @@ def main():
             elif line.strip() == "BIST DONE":
                 done = True
     expected_counts = [(index, port) for index, (_, cell) in enumerate(macros) for port in macro_ports(cell)[0]]
-    missing = [key for key in ("tap", "cycles", "STATUS BEFORE", "STATUS DURING", "STATUS AFTER",
+    missing = [key for key in ("tap", "tap during", "cycles", "STATUS BEFORE", "STATUS DURING", "STATUS AFTER",
                                "BIST_STATUS DURING", "BIST_STATUS AFTER") if key not in values]
     missing += ["MACRO %d %s" % key for key in expected_counts if key not in counts]
     if not done or missing:
@@ -405,22 +424,35 @@ def main():
     if running is not None and not running & 8:
         failures.append("running not set during the run (BIST_STATUS 0x%05x)" % running)
 
-    # Final status over the TAP and over the register port
-    tap = values["tap"]
-    expected = ["0"] * STATUS_BITS
-    expected[0] = "1"
-    if tap != "".join(expected):
-        fields = {0: "done", 1: "fail", 2: "refused", 3: "running"}
+    # Status over the TAP during the run: running alone; then at the end:
+    # done, and with an expected fault the fail bit and that macro's bit
+    fields = {0: "done", 1: "fail", 2: "refused", 3: "running"}
+
+    def compare_tap(key, set_bits, label):
+        expected = ["0"] * STATUS_BITS
+        for bit in set_bits:
+            expected[bit] = "1"
         wrong = []
-        for bit, value in enumerate(tap):
+        for bit, value in enumerate(values[key]):
             if value != expected[bit]:
                 owner = fields.get(bit) or next((name for name, place in bits.items() if place == bit),
                                                 "absent macro")
                 wrong.append("bit %d (%s) is %s" % (bit, owner, value))
-        failures.append("BIST_STATUS over the TAP: " + "; ".join(wrong))
+        if len(values[key]) != STATUS_BITS:
+            wrong.append("%d bits read" % len(values[key]))
+        if wrong:
+            failures.append("BIST_STATUS over the TAP %s: %s" % (label, "; ".join(wrong)))
+
+    final_bits = [0]
+    if args.fault_expected:
+        final_bits += [1, bits[stuck[0]]]
+    compare_tap("tap during", [3], "during the run")
+    compare_tap("tap", final_bits, "after the run")
+    tap = values["tap"]
     after = register("BIST_STATUS AFTER")
-    if after is not None and after != 1:
-        failures.append("BIST_STATUS over the register port is 0x%05x, expected 0x00001" % after)
+    wanted_after = sum(1 << bit for bit in final_bits)
+    if after is not None and after != wanted_after:
+        failures.append("BIST_STATUS over the register port is 0x%05x, expected 0x%05x" % (after, wanted_after))
     final = register("STATUS AFTER")
     if final is not None and (final & 4 or not final & 2):
         failures.append("STATUS 0x%08x after the run: BIST_ACTIVE should be clear, TABLE_INVALID set" % final)
@@ -445,8 +477,12 @@ def main():
     if failures:
         print("gate BIST: FAIL")
         return 1
-    names = ", ".join("%s (bit %d)" % (instance, bits[instance]) for instance, _ in macros)
-    print("gate BIST: every macro passed with all its March C- operations: " + names)
+    if args.fault_expected:
+        print("gate BIST: the stuck bit %s.%s = %d was reported on bit %d alone, and only once done was set"
+              % (stuck[0], stuck[1], stuck[2], bits[stuck[0]]))
+    else:
+        names = ", ".join("%s (bit %d)" % (instance, bits[instance]) for instance, _ in macros)
+        print("gate BIST: every macro passed with all its March C- operations: " + names)
     print("gate BIST: PASS")
     return 0
 
