@@ -24,9 +24,9 @@ CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_
 CHECK_SIMULATOR = poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
   -f {files} --top {top}
 
-.PHONY: netlist-checks scan-flush xcheck xcheck-rtl gate-bist
+.PHONY: netlist-checks scan-flush xcheck xcheck-rtl gate-bist gate-bist-fault
 
-netlist-checks: scan-flush xcheck xcheck-rtl gate-bist
+netlist-checks: scan-flush xcheck xcheck-rtl gate-bist gate-bist-fault
 
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(CHECKED_NETLIST) --chains $(CHAINS) --models $(CHECK_MODELS) \
@@ -43,3 +43,11 @@ xcheck-rtl:
 gate-bist:
 	python3 scripts/gate_bist.py --netlist $(CHECKED_NETLIST) --models $(CHECK_MODELS) \
 	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/gate_bist --timeout $(CHECKS_TIMEOUT_S)
+
+# The same run with one macro output bit held, which must be reported on
+# that macro's fail bit alone, and over the TAP only once done is set
+GATE_BIST_STUCK ?= u_slot[2].u_ram.u_macro:A_DOUT[5]:0
+gate-bist-fault:
+	python3 scripts/gate_bist.py --netlist $(CHECKED_NETLIST) --models $(CHECK_MODELS) \
+	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/gate_bist_fault --timeout $(CHECKS_TIMEOUT_S) \
+	  --stuck '$(GATE_BIST_STUCK)' --fault-expected
