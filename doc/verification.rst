@@ -100,8 +100,9 @@ reset_tap     trst_n alone mid-traffic, no BIST start, stream unchanged        R
 tap           IR capture, IDCODE, BYPASS, unknown codes, SCAN_MODE, TDO on the
               falling edge
 bist          BIST through the TAP on every macro, status over the TAP and     R4, S5, S6
-              AXI4-Lite, refused start, two consecutive runs, interlocks during
-              a run, tables read as zero and TABLE_INVALID after it, traffic
+              AXI4-Lite (over the TAP also during a run: running alone),
+              refused start, two consecutive runs, interlocks during a run,
+              tables read as zero and TABLE_INVALID after it, traffic
               model-exact again
 ============  ================================================================  ==============
 
@@ -156,9 +157,13 @@ scan_flush.py     enters SCAN_MODE through the TAP, loads every flop of all 8
 xcheck.py         four-state run from power-up: no control output (tvalids,
                   AXI4-Lite ready, valid and response, tdo, scan_out) is unknown
                   after the resets, also after each reset alone mid-traffic
-gate_bist.py      BIST through the TAP: done with no fail bit over the TAP and
+gate_bist.py      BIST through the TAP: running alone over the TAP halfway
+                  through the run, done with no fail bit over the TAP and
                   AXI4-Lite, and exactly the March C- operations counted at the
-                  pins of every macro
+                  pins of every macro; run again (``make gate-bist-fault``)
+                  with one slot-table output bit held at zero, which must show
+                  that macro's fail bit alone at the end and no fail bit over
+                  the TAP halfway
 ================  ==============================================================
 
 All three pass on the routed netlist of the first sign-off run, and each was
@@ -168,11 +173,14 @@ chain link, an X forced on a control output, a stuck bit on a macro output).
 Not covered
 ~~~~~~~~~~~
 
-* A fault injected into a macro. The kit's macro model has no way to inject
-  one, and the bench cannot reach inside the design, so the top-level BIST
-  run only shows passing macros. A failing compare was shown on the BIST
-  controller with a unit bench that forced a macro output, and it is not part
-  of the repository.
+* A fault injected into a macro in the testbench. The kit's macro model has
+  no way to inject one, and the bench cannot reach inside the design, so the
+  bench's BIST run only shows passing macros; its read over the TAP during a
+  run would pass with the fail bits ungated too. The gate-level run with a
+  stuck output bit (``make gate-bist-fault``) covers one fault on one macro:
+  it passes on the synthesised netlist of the current RTL and failed on that
+  of the RTL before the fail bits were gated by the synchronised done flag,
+  which showed them over the TAP halfway through the run.
 * Counter saturation is not exercised at the top level.
 * The SCAN_MODE check only shows the reset bypass at work; scan_en is raised
   only in the scan shift simulation of the netlist.
