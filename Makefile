@@ -8,6 +8,13 @@ THREADS ?= 4
 export THREADS
 PNR_THREADS ?= $(THREADS)
 
+# Set before the includes, which default it to empty.
+# The ECO times the finished layout with the SPEF files of a sign-off run of
+# its timing checks on that layout (build/signoff/pre_eco), unless
+# ECO_PARASITICS names other ones.
+PRE_ECO_OUT = build/signoff/pre_eco
+ECO_PARASITICS ?= $(PRE_ECO_OUT)/parasitics
+
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
@@ -16,11 +23,6 @@ include tools/checks.mk
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
 
-# The ECO times the finished layout with the SPEF files of a sign-off run of
-# its timing checks on that layout (build/signoff/pre_eco), unless
-# ECO_PARASITICS names other ones.
-PRE_ECO_OUT = build/signoff/pre_eco
-ECO_PARASITICS ?= $(PRE_ECO_OUT)/parasitics
 
 .PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff targets clean
 
