@@ -65,6 +65,11 @@ while {$high - $low > 0.01} {
 }
 set die_height [expr {round($height / $row_height) * $row_height}]
 set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+if {[llength $frozen_outline] == 2} {
+  puts [format "Outline frozen at RTL freeze: %.2f x %.2f um; this netlist alone gives %.2f x %.2f um" \
+    {*}$frozen_outline $die_width $die_height]
+  lassign $frozen_outline die_width die_height
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$die_width - $core_margin_x}]
