@@ -104,16 +104,66 @@ foreach net_name {VDD VSS} {
 }
 puts "Strap ends pulled back from the keep-out: $pulled"
 
+# TopMetal1 rectangles of a supply shape: the wire itself, or the top
+# enclosures of a via
+proc top_metal_rects {box} {
+  if {![$box isVia]} {
+    if {[$box getTechLayer] ne $::topmetal1} {
+      return {}
+    }
+    return [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  set via [$box getBlockVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$box getTechVia]
+  }
+  lassign [$box getViaXY] via_x via_y
+  set rects {}
+  foreach via_box [$via getBoxes] {
+    if {[$via_box getTechLayer] eq $::topmetal1} {
+      lappend rects [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+        [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+    }
+  }
+  return $rects
+}
+proc rect_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+  set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+  return [expr {max($dx, $dy)}]
+}
+
+# Vias above the keep-out
+# Where a Metal5 strap runs just above the keep-out, the grid generator puts
+# a via to each TopMetal1 strap whose top enclosure reaches 1.635 um from the
+# obstruction. Those vias go; each such Metal5 strap still meets the
+# TopMetal1 straps west of the keep-out.
+set keepout_rect [list [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach rect [top_metal_rects $box] {
+        if {[rect_gap $rect $keepout_rect] < $strap_clearance} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "Vias removed beside the keep-out: $removed"
+
 # Strap ends at the tap bars of the other net
 # The straps stop short of a bar of the other net by the same 1.635 um, so
 # such ends are pulled back in the same way. Afterwards no TopMetal1 shape
 # may lie closer to a bar of the other net than the clearance.
-proc box_gap {box rect} {
-  lassign $rect x0 y0 x1 y1
-  set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
-  set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
-  return [expr {max($dx, $dy)}]
-}
 set pulled 0
 foreach tap $taps {
   lassign $tap bar_net edge x y bar
@@ -206,14 +256,14 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# No TopMetal1 shape may lie closer to a tap bar or tap pin of the other net
-# than the clearance.
+# No TopMetal1 shape, wire or via, may lie closer than the clearance to the
+# keep-out or to a tap bar or tap pin of the other net.
 set close 0
 foreach net_name {VDD VSS} {
-  set rects {}
+  set rects [list [list $keepout_rect "keep-out"]]
   foreach tap $taps {
     if {[lindex $tap 0] ne $net_name} {
-      lappend rects [list [lindex $tap 4] "bar at x = [format %.2f [lindex $tap 2]] um"]
+      lappend rects [list [lindex $tap 4] "[lindex $tap 0] bar at x = [format %.2f [lindex $tap 2]] um"]
     }
   }
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
@@ -221,28 +271,29 @@ foreach net_name {VDD VSS} {
     foreach bpin [$bterm getBPins] {
       foreach pin_box [$bpin getBoxes] {
         lappend rects [list [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] \
-          "pin at x = [format %.2f [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]] um"]
+          "$other pin at x = [format %.2f [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]] um"]
       }
     }
   }
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $topmetal1} {
-        continue
-      }
-      foreach rect $rects {
-        lassign $rect corners what
-        if {[box_gap $box $corners] < $strap_clearance} {
-          puts [format "TopMetal1 of %s %.3f um from the %s %s" $net_name \
-            [expr {double([box_gap $box $corners]) / $dbu}] $other $what]
-          incr close
+      foreach shape [top_metal_rects $box] {
+        foreach rect $rects {
+          lassign $rect corners what
+          set gap [rect_gap $shape $corners]
+          if {$gap < $strap_clearance} {
+            puts [format "TopMetal1 %s of %s at (%.2f, %.2f) %.3f um from the %s" \
+              [expr {[$box isVia] ? "via" : "wire"}] $net_name [expr {double([lindex $shape 0]) / $dbu}] \
+              [expr {double([lindex $shape 1]) / $dbu}] [expr {double($gap) / $dbu}] $what]
+            incr close
+          }
         }
       }
     }
   }
 }
 if {$close > 0} {
-  error "$close TopMetal1 shapes lie closer than $keepout_strap_clearance um to a tap bar or pin of the other net"
+  error "$close TopMetal1 shapes lie closer than $keepout_strap_clearance um to the keep-out or a tap of the other net"
 }
 
 # Tap points, as the sign-off configuration names its supply sources
