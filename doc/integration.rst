@@ -79,3 +79,18 @@ edge.
 The static IR drop of the block is held to 1.6% of the supply at the
 full-load workload (2% at 1.25 times full-load power). The chip's own drop
 down to these pins comes on top of it.
+
+The block keeps all of its own TopMetal1 at least 1.7 um from the keep-out
+and from the tap pins and bars of the other rail (the grid stage checks
+this), so a block placed in the keep-out may draw TopMetal1 up to its edge.
+Each tap pin lies inside its 8 um bar along the die edge.
+
+Timing and hand-off
+-------------------
+
+The block is flat, so the sign-off command's own timing, on the whole
+extracted netlist in each of the five modes at the slow, typical and fast
+corners, is its sign-off timing; there is no partition view to merge. The
+hand-off layout is the ECO's (``build/pnr/eco.def``, ``eco.gds``, ``eco.v``
+after ``make signoff``), and the scan chain order for the test protocol is
+written by the scan flush check (``build/checks/scan_flush/scan_protocol.txt``).

@@ -497,16 +497,26 @@ with four slots it gives:
 ======================================  ===============================
 item                                    value
 ======================================  ===============================
-standard cells after the swap           about 999,000 um\ :sup:`2`
+standard cells after the swap           about 1,007,000 um\ :sup:`2`
 macros (2 + 4 + 4)                      658,968 um\ :sup:`2`
 die                                     2,412.96 x 1,508.22 um
 core margin                             10.08 um (x), 11.34 um (y)
 keep-out, southeast corner              724.32 x 502.74 um, 10.0% of the die
-utilisation after the swap              51.96%
+utilisation after the swap              52.00%
 ======================================  ===============================
 
-These figures are from the synthesis of the current RTL. The outline is fixed
-at RTL freeze, and until then it follows the netlist.
+The outline is fixed at RTL freeze (below): 2,412.96 x 1,508.22 um, a die
+area of 3,639,275 um\ :sup:`2`, from the synthesis of the frozen RTL (61,711
+cells), which gives 52.00% after the scan swap. The floorplan stage keeps it
+and prints what the netlist alone would give.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the change that gates the BIST fail bits over the TAP
+by the synchronised done flag. From then on an RTL change needs a reason from
+a report, a review finding or a failing test, written in its commit and in
+the run records.
 
 The macros are placed from the data flow. The two skew macros sit side by
 side on the south edge west of the keep-out, flipped (MX) so that their pins

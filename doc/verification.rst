@@ -137,8 +137,9 @@ Coverage
 ~~~~~~~~
 
 The ten runs together reach 98.5% of the RTL's lines and 96.1% of its
-branches in the sign-off command's coverage check (first sign-off run,
-commit 036ea6d). The same runs pass on the synthesised and on the routed
+branches in the sign-off command's coverage check (the sign-off run at RTL
+freeze, commit 567f14f, run 8 of the run records; the first sign-off run,
+commit 036ea6d, gave the same figures). The same runs pass on the synthesised and on the routed
 netlist, from three random starts and from all ones (gatesim).
 
 Netlist checks
@@ -166,9 +167,12 @@ gate_bist.py      BIST through the TAP: running alone over the TAP halfway
                   the TAP halfway
 ================  ==============================================================
 
-All three pass on the routed netlist of the first sign-off run, and each was
-seen to fail on a bad input (two flops swapped in the chain file, a broken
-chain link, an X forced on a control output, a stuck bit on a macro output).
+All of them pass on the ECO's netlist of the sign-off run at RTL freeze
+(run 8 of the run records). Each was seen to fail on a bad input: two flops
+swapped in the chain file, a broken chain link, an X forced on a control
+output, a stuck bit on a macro output without ``--fault-expected``, and the
+stuck-bit run on the synthesised netlist of the RTL before the fail bits
+were gated, where the TAP showed them halfway through the run.
 
 Not covered
 ~~~~~~~~~~~

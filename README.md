@@ -9,20 +9,28 @@ on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of the first sign-off run
-(`runs/04_first_signoff.rst`): slot tables at the north-west, delay macros on
-the east, skew macros on the south edge, and the trim-fuse keep-out in the
-southeast corner.
+The picture is the routed layout after the ECO of the sign-off run at commit
+`567f14f` (`runs/06_freeze_signoff.rst`): slot tables at the north-west,
+delay macros on the east, skew macros on the south edge, and the trim-fuse
+keep-out in the southeast corner.
 
-The design is **not signed off**. The first full sign-off run on the routed
-layout passed 24 checks and failed six (structure, crossings, DRC, slack,
-electrical and record), listed in `signoff/pending` and below.
+**Signed off: SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels,
+faults and record not applicable) from `make signoff` at commit `567f14f`,
+on the ECO's layout, in all five modes at the slow, typical and fast
+corners. One target of the specification is missed: the cell count, about
+twice the 31,000 of the plan (listed in `signoff/pending`).
+
+The RTL is frozen (commit `90f4b89`, the BIST status gating over the TAP):
+an RTL change from now on needs a reason from a report, a review finding
+or a failing test, written in its commit and in `runs/`. The outline is
+fixed at 2,412.96 x 1,508.22 um (3,639,275 um2).
 
 ## Targets
 
-Figures are from the sign-off run of commit `036ea6d` (`make signoff`,
-record `runs/04_first_signoff.rst`) unless a row says otherwise. The slow
-corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
+Figures are from the sign-off run at commit `567f14f` (`make signoff`,
+record `runs/06_freeze_signoff.rst`, run 8 of `runs/runs.rst`) unless a row
+says otherwise. The slow corner is 1.08 V, 125 C and the fast one 1.32 V,
+-40 C.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -30,24 +38,25 @@ corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | function against the model | every output sample | 10 of 10 runs pass, RTL and both netlists | sign-off bench and gatesim | met |
 | coverage | 90% of lines and branches | 98.5% lines, 96.1% branches | sign-off coverage | met |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants | met |
-| setup, func, bist, tap | slack >= 0 at 8.138 ns | -0.036 ns, one BIST compare path | sign-off slack | open (pending) |
-| setup, scan modes | slack >= 0 at 40 ns | +17.05 ns | sign-off slack | met |
-| hold, every mode | slack >= 0, 50 ps uncertainty | +0.085 ns (fast corner) | sign-off slack | met |
+| setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.303 ns | sign-off slack | met |
+| setup, scan modes | slack >= 0 at 40 ns | +17.33 ns | sign-off slack | met |
+| hold, every mode | slack >= 0, 50 ps uncertainty | +0.108 ns (fast corner) | sign-off slack | met |
 | port budgets | band in 3.3, out 3.7, AXI 8.1, TAP and scan 20 ns | within budget | sign-off sdc, clocks | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 macro output pins over (76 and 68 fF against 64) | sign-off electrical | open (pending) |
-| crossings | every crossing by a listed scheme | TAP capture of the fail bits not qualified | sign-off crossings | open (pending) |
-| static IR drop | 1.6% at full load (2% at 1.25x) | 0.47% VDD, 0.32% VSS | sign-off ir | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off electrical | met |
+| crossings | every crossing by a listed scheme | 14 of 14 items | sign-off crossings | met |
+| netlist structure | no latch, loop or unread input unless listed | the lockup latch and 16 unread data bits, listed | sign-off structure | met |
+| static IR drop | 1.6% at full load (2% at 1.25x) | 0.46% VDD, 0.31% VSS; 0.57% at 1.25x | sign-off ir, `make targets` | met |
 | routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
-| DRC | clean, main and extra rules | one marker, TM1.b beside a north tap bar | sign-off drc | open (pending) |
-| power at the workload | | 102 mW at the typical corner (26 mW in the macros) | sign-off power | recorded |
-| starting utilisation | 52% | 51.98% | `make check-floorplan` | met |
+| DRC | clean, main and extra rules | 0 markers | sign-off drc | met |
+| power at the workload | | 100.8 mW at the typical corner (25.9 mW in the macros) | sign-off power | recorded |
+| clock tree | | skew 0.198 ns, insertion 1.324 ns (sign-off's figures) | `make targets` | recorded |
+| starting utilisation | 52% | 52.00% | floorplan stage, `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,412.96 x 1,508.22 um, keep-out 10.0% | floorplan | met |
 | scan chains | 8, within 2% | 8 x 966, one lockup latch | `make check-floorplan` | met |
 | scan shift on the final netlist | every chain | 8 chains flushed | `make scan-flush` | met |
-| BIST on the final netlist | March C- passes on every macro | all 10 macros pass | `make gate-bist` | met |
+| BIST on the final netlist | March C- passes on every macro | all 10 macros pass; a stuck bit is reported on its macro's bit alone | `make gate-bist`, `make gate-bist-fault` | met |
 | no unknown control output after reset | four-state run | none, RTL and final netlist | `make xcheck`, `make xcheck-rtl` | met |
-| cells | about 31,000 | 61,920 synthesised, 69,233 as placed | `make targets`, `runs/01_slot_count.rst` | open (pending): twice the plan |
-| netlist structure | no latch, loop or unread input unless listed | the lockup latch was not listed in this run; it is listed now | sign-off structure | open until the next run |
+| cells | about 31,000 | 61,701 synthesised (sign-off's count), 69,077 as placed | `make targets`, `runs/01_slot_count.rst` | open (pending): twice the plan |
 | SRAM macros | 12 | 10 (SLOT_COUNT 4) | `runs/01_slot_count.rst` | changed by the size rule |
 
 ## Using it
@@ -74,8 +83,12 @@ targets:
 | `make early` | sign-off's early checks of the placed layout, every mode |
 | `make check-floorplan` | utilisation, keep-out, pins, macros, layers and chains |
 | `make signoff-function` | sign-off of lock, design, bench and mutants |
-| `make xcheck-rtl`, `make scan-flush`, `make gate-bist` | the project's own simulations (`tools/checks.mk`) |
-| `make ci` | all of the above that CI runs (`.ci/run`) |
+| `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
+| `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
+| `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
+| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks and the targets script (about 93 minutes at `THREADS=12`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make targets` | figures that sign-off does not judge: cells as placed, drop at 1.25 times load, clock tree |
+| `make picture` | a picture of the ECO's layout |
 
 `build/` is a scratch folder and is never committed.
 
@@ -97,18 +110,9 @@ targets:
 
 ## Open items
 
-- One setup miss of 36 ps on a BIST compare path and two macro output pins
-  over their capacitance limit. A trial of the ECO stage on the routed
-  database fixed both, with slack, electrical, clock and routing checks
-  passing on its layout (`runs/05_eco_trial.rst`), but `make signoff` does
-  not take the ECO's views yet.
-- One DRC marker (TopMetal1 spacing beside a north supply tap bar), which
-  the grid stage must avoid as it already does above the keep-out.
-- `runs/signoff.csv` for the sign-off command's record check is not written
-  yet.
-- The TAP's capture of the BIST fail bits must be qualified by the
-  synchronised done flag (a one-line RTL change, then a full rebuild).
-- The lockup latch is now listed for the structure check, which failed on it
-  in the recorded run.
-- The cell count is about twice the 31,000 of the plan.
-- RTL freeze has not been declared, so the outline still follows the netlist.
+- The cell count is about twice the 31,000 of the plan (61,701 synthesised,
+  69,077 as placed). The locked limits give sign-off 62,000 as the planned
+  size, so its size check passes where the specification is missed; the row
+  stands in `signoff/pending` under the targets script.
+- The block has 10 SRAM macros, not the plan's 12: SLOT_COUNT is 4 by the
+  size rule (`runs/01_slot_count.rst`).
