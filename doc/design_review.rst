@@ -108,7 +108,7 @@ First review
        east of the keep-out's west edge.
      - Sign-off IR drop with the ten taps as sources: 0.47% on VDD and 0.32%
        on VSS in the first sign-off run, 0.46% and 0.31% in the run at RTL
-       freeze (run 8 of the run records); grid check at every grid stage
+       freeze (runs 8 and 9 of the run records); grid check at every grid stage
    * - R11
      - The core sampled configuration registers that a register-file reset
        changed at an arbitrary time within a core cycle.

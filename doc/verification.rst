@@ -138,7 +138,7 @@ Coverage
 
 The ten runs together reach 98.5% of the RTL's lines and 96.1% of its
 branches in the sign-off command's coverage check (the sign-off run at RTL
-freeze, commit 567f14f, run 8 of the run records; the first sign-off run,
+freeze, commit 7352750, run 9 of the run records; the first sign-off run,
 commit 036ea6d, gave the same figures). The same runs pass on the synthesised and on the routed
 netlist, from three random starts and from all ones (gatesim).
 
@@ -168,7 +168,7 @@ gate_bist.py      BIST through the TAP: running alone over the TAP halfway
 ================  ==============================================================
 
 All of them pass on the ECO's netlist of the sign-off run at RTL freeze
-(run 8 of the run records). Each was seen to fail on a bad input: two flops
+(runs 8 and 9 of the run records). Each was seen to fail on a bad input: two flops
 swapped in the chain file, a broken chain link, an X forced on a control
 output, a stuck bit on a macro output without ``--fault-expected``, and the
 stuck-bit run on the synthesised netlist of the RTL before the fail bits

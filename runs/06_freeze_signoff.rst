@@ -93,8 +93,8 @@ the run). The targets script:
    PASS static IR drop at 1.25 times full load 0.57% (worst rail 0.46% at the workload), at most 2.0%
    INFO clock skew 0.198 ns, insertion delay 1.324 ns (sign-off's figures)
 
-Seen in this run and left for the next
---------------------------------------
+Seen in run 8 and mended for run 9
+-----------------------------------
 
 The router's checker marked eight TopMetal1 spacings to the keep-out's
 obstruction (reported, not counted as violations). Record 04 says the grid
@@ -105,3 +105,31 @@ from it. The DRC deck does not see them, since the keep-out is not drawn,
 but a block placed in the keep-out with TopMetal1 at its edge would. The
 grid stage now removes those vias and its clearance check covers vias and
 the keep-out (it reported the eight vias with the removal switched off).
+
+Run 9: the same chain with the via fix
+--------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit 7352750 (the
+flow of 39ab60a) rebuilt everything again. The grid stage printed
+``Vias removed beside the keep-out: 8``, and the router's checker then
+reported no TopMetal1 spacing to the keep-out and no violation of any kind
+(``8_final_drc.rpt`` is empty). Sign-off's timing before the ECO was the
+same as in run 7 to the picosecond (-0.031061 ns setup, +0.072428 ns hold),
+since only the eight vias differ. After the ECO:
+
+.. code-block:: text
+
+   PASS  slack        105 of 105 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  drc          3 of 3 items passed, 4499 s
+   SIGNOFF PASS cfr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal run 8's but for the drop (0.461% on VDD against 0.457%),
+the wire length (2,940,820 um against 2,940,830) and the clock insertion
+delay (1.3235 ns), each within 1%:
+setup +0.303 ns, hold +0.108 ns, power 100.8 mW, 69,081 placed cells, 0 DRC
+markers. ``runs/signoff.csv`` holds this run's figures. The netlist checks
+passed on ``eco.v`` again, and the targets script gave 0.58% of drop at
+1.25 times full load and 69,077 cells as placed (its one miss). The whole
+``make signoff`` took 88 minutes; the picture ``runs/routed.png`` is this
+run's layout.

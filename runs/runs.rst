@@ -15,6 +15,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 6    036ea6d   ECO on run 5        +0.186 own  0       +0.111   n/a       0           61920  893,900   05_eco_trial.rst
 7    567f14f   finished, pre-ECO   -0.031      -0.031  +0.072   n/a       0           61701  894,500   06_freeze_signoff.rst
 8    567f14f   sign-off (ECO)      +0.303      0       +0.108   n/a       0           61701  894,500   06_freeze_signoff.rst (PASS)
+9    7352750   sign-off (ECO)      +0.303      0       +0.108   n/a       0           61701  894,500   06_freeze_signoff.rst (PASS)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -26,5 +27,6 @@ Cells and area are the synthesised netlist's in every row. Run 6's slack is
 the flow's own extraction; sign-off's slack check on it passed. Run 7 is
 sign-off's slack and electrical checks on the finished layout, whose SPEF
 files the ECO of run 8 timed with; run 8 is the whole sign-off run of the
-ECO's layout (SIGNOFF PASS), and its cell count is sign-off's (synthesis
+ECO's layout (SIGNOFF PASS); run 9 repeats it with the grid's vias beside
+the keep-out removed (SIGNOFF PASS). Their cell count is sign-off's (synthesis
 reports 61,711).

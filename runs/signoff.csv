@@ -12,4 +12,4 @@ cfr,power_mw,100.783
 cfr,setup_slack_ns,0.302968
 cfr,synth_cells,61701
 cfr,timed_endpoints,115360
-cfr,wire_length_um,2.94083e+06
+cfr,wire_length_um,2.94082e+06

@@ -10,12 +10,12 @@ on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 ![Routed layout](runs/routed.png)
 
 The picture is the routed layout after the ECO of the sign-off run at commit
-`567f14f` (`runs/06_freeze_signoff.rst`): slot tables at the north-west,
+`7352750` (run 9, `runs/06_freeze_signoff.rst`): slot tables at the north-west,
 delay macros on the east, skew macros on the south edge, and the trim-fuse
 keep-out in the southeast corner.
 
 **Signed off: SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels,
-faults and record not applicable) from `make signoff` at commit `567f14f`,
+faults and record not applicable) from `make signoff` at commit `7352750`,
 on the ECO's layout, in all five modes at the slow, typical and fast
 corners. One target of the specification is missed: the cell count, about
 twice the 31,000 of the plan (listed in `signoff/pending`).
@@ -27,8 +27,9 @@ fixed at 2,412.96 x 1,508.22 um (3,639,275 um2).
 
 ## Targets
 
-Figures are from the sign-off run at commit `567f14f` (`make signoff`,
-record `runs/06_freeze_signoff.rst`, run 8 of `runs/runs.rst`) unless a row
+Figures are from the sign-off run at commit `7352750` (`make signoff`,
+record `runs/06_freeze_signoff.rst`, run 9 of `runs/runs.rst`; run 8 at
+`567f14f` gave the same figures within 1%) unless a row
 says otherwise. The slow corner is 1.08 V, 125 C and the fast one 1.32 V,
 -40 C.
 
@@ -45,7 +46,7 @@ says otherwise. The slow corner is 1.08 V, 125 C and the fast one 1.32 V,
 | slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off electrical | met |
 | crossings | every crossing by a listed scheme | 14 of 14 items | sign-off crossings | met |
 | netlist structure | no latch, loop or unread input unless listed | the lockup latch and 16 unread data bits, listed | sign-off structure | met |
-| static IR drop | 1.6% at full load (2% at 1.25x) | 0.46% VDD, 0.31% VSS; 0.57% at 1.25x | sign-off ir, `make targets` | met |
+| static IR drop | 1.6% at full load (2% at 1.25x) | 0.46% VDD, 0.31% VSS; 0.58% at 1.25x | sign-off ir, `make targets` | met |
 | routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
 | DRC | clean, main and extra rules | 0 markers | sign-off drc | met |
 | power at the workload | | 100.8 mW at the typical corner (25.9 mW in the macros) | sign-off power | recorded |
