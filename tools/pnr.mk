@@ -108,3 +108,15 @@ picture: $(PNR_RESULTS)/eco.png
 $(PNR_RESULTS)/eco.png: flow/picture.tcl $(PNR_RESULTS)/9_eco.odb
 	PICTURE_DEF=$(abspath $(PNR_RESULTS)/eco.def) PICTURE_PNG=$(abspath $@) PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_RESULTS)/eco_picture.log 2>&1
+
+# Insertion delay and skew per clock on the ECO's layout, one corner a
+# session, with the SPEF files of the whole sign-off run (run it first)
+SIGNOFF_PARASITICS ?= build/signoff/cfr/parasitics
+.PHONY: clock-report
+clock-report: $(PNR_RESULTS)/9_eco.odb
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  CLOCK_CORNER=$${corner%%:*} CLOCK_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$${corner#*:}.spef \
+	  CLOCK_REPORT=$(abspath $(PNR_RESULTS))/clock_report_$${corner%%:*}.txt PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
+	  laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(PNR_RESULTS)/clock_report_$${corner%%:*}.log \
+	  flow/clock_report.tcl > /dev/null || exit 1; \
+	done
