@@ -78,8 +78,9 @@ signoff: eco-gds
 	  $(MAKE) targets || status=1; exit $$status
 
 # Targets that the sign-off command does not judge, from its report
-targets:
-	python3 scripts/targets.py --def $(PNR_RESULTS)/eco.def --report build/signoff/cfr/report.json
+targets: clock-report
+	python3 scripts/targets.py --def $(PNR_RESULTS)/eco.def --report build/signoff/cfr/report.json \
+	  --clock-reports $(PNR_RESULTS)/clock_report_slow.txt $(PNR_RESULTS)/clock_report_fast.txt
 
 clean:
 	rm -rf build/*

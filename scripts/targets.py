@@ -34,10 +34,37 @@ def placed_cells(def_path):
     return count
 
 
+CLOCKS = ("clk_core", "clk_cfg", "tck")
+
+
+def read_clock_reports(paths):
+    """Lines 'CLOCK name corner flops min mean max skew memories memory_mean' of each report."""
+    clocks = {}
+    corners = set()
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] != "CLOCK" or len(words) != 10:
+                    raise ValueError(f"{path}: unparsed line '{line.strip()}'")
+                values = [int(words[3])] + [float(word) for word in words[4:8]] + [int(words[8]), float(words[9])]
+                clocks[(words[1], words[2])] = tuple(values)
+                corners.add(words[2])
+    missing = [f"{clock} at {corner}" for clock in CLOCKS for corner in sorted(corners)
+               if (clock, corner) not in clocks]
+    if not corners or missing:
+        raise ValueError("no clock figures for " + (", ".join(missing) or "any corner"))
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--report", required=True, help="report.json of a whole sign-off run")
+    parser.add_argument("--clock-reports", nargs="+", required=True,
+                        help="per-clock insertion and skew of the final layout, one file a corner")
     arguments = parser.parse_args()
 
     missed = 0
@@ -55,26 +82,41 @@ def main():
     print(f"{'PASS' if ok else 'FAIL'} cells as placed {cells} (logic cells, no fill), "
           f"specification about {PLANNED_CELLS} (+/-{CELL_TOLERANCE:.0%})")
 
-    # Figures of the sign-off run
+    # Each rail's drop in the sign-off run
     try:
         with open(arguments.report) as report_file:
-            figures = json.load(report_file)["figures"]
-        drop = float(figures["ir_drop_pct"])
-        skew = float(figures["clock_skew_ns"])
-        latency = float(figures["clock_latency_ns"])
+            report = json.load(report_file)
+        rails = {}
+        for item in report["checks"]["ir"]["items"]:
+            match = re.match(r"drop/(\w+)$", item["name"])
+            value = re.match(r"([0-9.]+) %", item["text"])
+            if not match or not value:
+                raise ValueError(f"unparsed drop item {item['name']}: {item['text']}")
+            rails[match.group(1)] = float(value.group(1))
+        if set(rails) != {"VDD", "VSS"}:
+            raise ValueError(f"drop items for {sorted(rails)}, expected VDD and VSS")
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL sign-off figures: {error}")
         return 1
 
-    # IR drop at 1.25 times full-load power, from the drop at full load
-    scaled = drop * IR_LOAD_FACTOR
-    ok = scaled <= IR_LIMIT_PCT
-    missed += not ok
-    print(f"{'PASS' if ok else 'FAIL'} static IR drop at {IR_LOAD_FACTOR} times full load "
-          f"{scaled:.2f}% (worst rail {drop:.2f}% at the workload), at most {IR_LIMIT_PCT}%")
+    # IR drop at 1.25 times full-load power, from each rail's drop at full load
+    for rail, drop in sorted(rails.items()):
+        scaled = drop * IR_LOAD_FACTOR
+        ok = scaled <= IR_LIMIT_PCT
+        missed += not ok
+        print(f"{'PASS' if ok else 'FAIL'} static IR drop on {rail} at {IR_LOAD_FACTOR} times full load "
+              f"{scaled:.2f}% ({drop:.3f}% at the workload), at most {IR_LIMIT_PCT}%")
 
-    # Clock figures, recorded for the hand-off
-    print(f"INFO clock skew {skew:.3f} ns, insertion delay {latency:.3f} ns (sign-off's figures)")
+    # Clock insertion and skew per clock and corner, recorded for the hand-off
+    try:
+        clocks = read_clock_reports(arguments.clock_reports)
+    except (OSError, ValueError) as error:
+        print(f"FAIL clock reports: {error}")
+        return 1
+    for (clock, corner), (flops, low, mean, high, skew, memories, memory_mean) in sorted(clocks.items()):
+        memory = f", {memories} memory clock pins at {memory_mean:.3f} ns" if memories else ""
+        print(f"INFO clock {clock} at the {corner} corner: insertion {mean:.3f} ns mean ({low:.3f} to "
+              f"{high:.3f}) over {flops} flops, skew {skew:.3f} ns{memory}")
 
     print(f"targets: {missed} missed")
     return 1 if missed else 0
