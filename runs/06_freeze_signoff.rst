@@ -133,3 +133,26 @@ passed on ``eco.v`` again, and the targets script gave 0.58% of drop at
 1.25 times full load and 69,077 cells as placed (its one miss). The whole
 ``make signoff`` took 88 minutes; the picture ``runs/routed.png`` is this
 run's layout.
+
+After run 9 the targets script was extended to each rail's drop and to
+insertion delay and skew per clock, which a session of the router's timer
+measures on the ECO's database with the run's SPEF files, one corner a
+session (``make targets``, which runs ``make clock-report`` first). On run
+9's layout:
+
+.. code-block:: text
+
+   PASS static IR drop on VDD at 1.25 times full load 0.58% (0.461% at the workload), at most 2.0%
+   PASS static IR drop on VSS at 1.25 times full load 0.39% (0.308% at the workload), at most 2.0%
+   INFO clock clk_cfg at the slow corner: insertion 1.254 ns mean (1.241 to 1.270) over 213 flops, skew 0.028 ns
+   INFO clock clk_core at the slow corner: insertion 1.390 ns mean (1.344 to 1.532) over 7516 flops, skew 0.189 ns, 16 memory clock pins at 1.097 ns
+   INFO clock tck at the slow corner: insertion 0.545 ns mean (0.535 to 0.563) over 55 flops, skew 0.028 ns
+   INFO clock clk_core at the fast corner: insertion 0.602 ns mean (0.576 to 0.654) over 7516 flops, skew 0.078 ns, 16 memory clock pins at 0.487 ns
+
+These are late arrivals at the flops' clock pins, clock gates left out;
+sign-off's own clock figure (1.324 ns on clk_core) is a mean of another
+set. The memory clock pins arrive 0.29 ns before the mean flop at the slow
+corner, as the tree was built to do. The script fails on a missing or
+unparsed report line and on a clock without figures (seen with a truncated
+report and one without clk_cfg), and the report stage fails without its
+SPEF file (seen).

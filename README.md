@@ -46,11 +46,11 @@ says otherwise. The slow corner is 1.08 V, 125 C and the fast one 1.32 V,
 | slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off electrical | met |
 | crossings | every crossing by a listed scheme | 14 of 14 items | sign-off crossings | met |
 | netlist structure | no latch, loop or unread input unless listed | the lockup latch and 16 unread data bits, listed | sign-off structure | met |
-| static IR drop | 1.6% at full load (2% at 1.25x) | 0.46% VDD, 0.31% VSS; 0.58% at 1.25x | sign-off ir, `make targets` | met |
+| static IR drop | 1.6% at full load (2% at 1.25x) | 0.46% VDD, 0.31% VSS; at 1.25x 0.58% VDD, 0.39% VSS | sign-off ir, `make targets` | met |
 | routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
 | DRC | clean, main and extra rules | 0 markers | sign-off drc | met |
 | power at the workload | | 100.8 mW at the typical corner (25.9 mW in the macros) | sign-off power | recorded |
-| clock tree | | skew 0.198 ns, insertion 1.324 ns (sign-off's figures) | `make targets` | recorded |
+| clock tree, per clock | | slow corner: clk_core insertion 1.390 ns mean, skew 0.189 ns over 7,516 flops, memory clocks 0.29 ns early; clk_cfg 1.254 ns, 0.028 ns; tck 0.545 ns, 0.028 ns | `make targets` (`make clock-report`) on run 9's layout with its SPEF | recorded |
 | starting utilisation | 52% | 52.00% | floorplan stage, `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,412.96 x 1,508.22 um, keep-out 10.0% | floorplan | met |
 | scan chains | 8, within 2% | 8 x 966, one lockup latch | `make check-floorplan` | met |
@@ -88,7 +88,7 @@ targets:
 | `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
 | `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks and the targets script (about 93 minutes at `THREADS=12`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make targets` | figures that sign-off does not judge: cells as placed, drop at 1.25 times load, clock tree |
+| `make targets` | figures that sign-off does not judge: cells as placed, each rail's drop at 1.25 times load, insertion delay and skew per clock and corner (after a whole sign-off run, whose SPEF files it uses) |
 | `make picture` | a picture of the ECO's layout |
 
 `build/` is a scratch folder and is never committed.
