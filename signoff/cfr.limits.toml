@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size about 31,000 cells; this is a ceiling at twice that.
+# Planned size, corrected after trial synthesis at the smallest slot count
+# (61,821 cells at four slots; the first estimate was about 31,000).
 cells = 62000
 
 [limits]
@@ -82,3 +83,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 52% starting utilisation after the scan swap,
+# 1.6:1, 2,412.96 x 1,508.22 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3637500
+max = 3641000
