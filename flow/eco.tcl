@@ -12,7 +12,8 @@ dict for {mode sdc} $timing_modes {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
+set_estimate_rules
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
@@ -29,9 +30,7 @@ proc report_scenes {} {
 }
 
 proc extract {} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::results/eco.spef
-  read_spef $::results/eco.spef
+  extract_corners $::results/eco [dict keys $::timing_modes]
 }
 
 # Each cell's master and place, and each net's pins, so that the nets that
@@ -77,7 +76,7 @@ lassign [layout_state] cells_before nets_before
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [$block getInsts] {

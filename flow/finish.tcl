@@ -12,7 +12,8 @@ dict for {mode sdc} $timing_modes {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
+set_estimate_rules
 
 # Checks
 check_placement -verbose
@@ -42,9 +43,7 @@ foreach cell $macro_cells {
 close $inputs
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+extract_corners $results/final [dict keys $timing_modes]
 foreach scene [lsort [dict keys $timing_modes]] {
   foreach corner {slow fast} {
     puts [format "%-22s setup %8.3f ns, TNS %9.3f; hold %8.3f ns, TNS %9.3f" ${scene}_$corner \

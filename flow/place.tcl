@@ -10,8 +10,8 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
-set_wire_rc -clock -layers {Metal4 Metal5}
+source [file join [file dirname [info script]] wire_rc.tcl]
+set_estimate_rules
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 

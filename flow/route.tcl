@@ -13,7 +13,8 @@ dict for {mode sdc} $timing_modes {
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
 
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
+set_estimate_rules
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 

@@ -107,6 +107,14 @@ set scan_enable_fanout 8
 # Synchronisers name their first flop first
 set sync_first_stage {*.first$*}
 
+# Parasitics
+# Sign-off extracts with the kit's rules and via resistance, and scales
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one. Our
+# extraction reads 5% more capacitance than sign-off's nominal on the same
+# layout, so its corner copies are scaled by less.
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set extraction_capacitance_scale {slow 1.066 fast 0.838}
+
 # Placement
 set place_density 0.62
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
@@ -139,7 +147,11 @@ set memory_clock_buffer sg13g2_buf_8
 set memory_clock_delay sg13g2_buf_2
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_tolerance 0.05
-set setup_margin 0.0
+# Global-route estimates on a routed layout read the worst setup endpoints
+# 0.12 ns better than sign-off in the median, so repair before the ECO aims
+# that much higher. The ECO times with sign-off's parasitics and needs none.
+set setup_margin 0.12
+set eco_setup_margin 0.0
 set hold_margin 0.1
 
 # Routing
@@ -150,8 +162,6 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# Finish
-set extraction_rules $platform/IHP_rcx_patterns.rules
 
 # ECO
 set eco_parasitics [setting_from_env ECO_PARASITICS ""]

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Flow timing against sign-off's on the same layout, endpoint by endpoint."""
+
+import argparse
+import statistics
+import sys
+from pathlib import Path
+
+
+def signoff_slacks(timing_dir, check):
+    """Endpoint slacks of one mode and corner from sign-off's timing facts."""
+    delay = {"setup": "max", "hold": "min"}[check]
+    facts = Path(timing_dir) / "sta.tsv"
+    slacks = {}
+    for line in facts.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != delay or fields[2] != check:
+            continue
+        if len(fields) < 6:
+            sys.exit(f"{facts}: short slack line: {line}")
+        slacks[fields[5]] = float(fields[4])
+    if not slacks:
+        sys.exit(f"{facts}: no {check} slacks")
+    return slacks
+
+
+def worst(slacks, count):
+    return sorted(slacks.items(), key=lambda item: item[1])[:count]
+
+
+def endpoints(args):
+    lines = []
+    for check, folder in (("setup", args.setup_timing), ("hold", args.hold_timing)):
+        for pin, _ in worst(signoff_slacks(folder, check), args.count):
+            lines.append(f"{check} {pin}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+
+
+def read_flow(path):
+    flow = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3:
+            sys.exit(f"{path}: unparsed line: {line}")
+        flow[(fields[0], fields[1])] = float(fields[2])
+    return flow
+
+
+def compare(args):
+    flow = read_flow(args.flow)
+    failed = False
+    print(f"{'check':6} {'endpoints':>9} {'mean ps':>8} {'max ps':>8} {'min ps':>8}  worst endpoint (sign-off, flow ns)")
+    for check, folder in (("setup", args.setup_timing), ("hold", args.hold_timing)):
+        gaps = []
+        for pin, signoff in worst(signoff_slacks(folder, check), args.count):
+            if (check, pin) not in flow:
+                sys.exit(f"{args.flow}: no {check} slack for {pin}")
+            gaps.append((1000.0 * (flow[(check, pin)] - signoff), pin, signoff, flow[(check, pin)]))
+        values = [gap for gap, *_ in gaps]
+        first = gaps[0]
+        print(f"{check:6} {len(gaps):9d} {statistics.mean(values):8.1f} {max(values):8.1f} {min(values):8.1f}"
+              f"  {first[1]} ({first[2]:+.3f}, {first[3]:+.3f})")
+        if args.limit_ps is not None and max(abs(value) for value in values) > args.limit_ps:
+            print(f"{check}: a gap over {args.limit_ps} ps")
+            failed = True
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--setup-timing", required=True, help="sign-off's timing folder of func at the slow corner")
+    parser.add_argument("--hold-timing", required=True, help="sign-off's timing folder of func at the fast corner")
+    parser.add_argument("--count", type=int, default=100)
+    sub = parser.add_subparsers(dest="command", required=True)
+    listing = sub.add_parser("endpoints", help="write sign-off's worst endpoints")
+    listing.add_argument("--output", required=True)
+    comparing = sub.add_parser("compare", help="flow slack less sign-off slack, per endpoint")
+    comparing.add_argument("--flow", required=True, help="the flow's slacks of the same endpoints")
+    comparing.add_argument("--limit-ps", type=float)
+    args = parser.parse_args()
+    if args.command == "endpoints":
+        endpoints(args)
+        return 0
+    return compare(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
