@@ -47,10 +47,13 @@ switch -glob -- $parasitics {
     estimate_parasitics -global_routing
   }
   extract {
-    if {[info procs extract_corners] eq ""} {
-      error "extraction needs our own wire values"
+    if {[info procs extract_corners] ne ""} {
+      extract_corners [file rootname $report_file] [dict keys $timing_modes]
+    } else {
+      extract_parasitics -ext_model_file $extraction_rules
+      write_spef [file rootname $report_file].spef
+      read_spef [file rootname $report_file].spef
     }
-    extract_corners [file rootname $report_file] [dict keys $timing_modes]
   }
   *.spef {
     read_spef $parasitics

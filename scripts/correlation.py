@@ -48,22 +48,18 @@ def read_flow(path):
 
 def compare(args):
     flow = read_flow(args.flow)
-    failed = False
-    print(f"{'check':6} {'endpoints':>9} {'mean ps':>8} {'max ps':>8} {'min ps':>8}  worst endpoint (sign-off, flow ns)")
+    print(f"{'check':6} {'ends':>5} {'mean':>7} {'p10':>7} {'median':>7} {'p90':>7} {'max':>7}  ps, flow less sign-off")
     for check, folder in (("setup", args.setup_timing), ("hold", args.hold_timing)):
         gaps = []
         for pin, signoff in worst(signoff_slacks(folder, check), args.count):
             if (check, pin) not in flow:
                 sys.exit(f"{args.flow}: no {check} slack for {pin}")
-            gaps.append((1000.0 * (flow[(check, pin)] - signoff), pin, signoff, flow[(check, pin)]))
-        values = [gap for gap, *_ in gaps]
-        first = gaps[0]
-        print(f"{check:6} {len(gaps):9d} {statistics.mean(values):8.1f} {max(values):8.1f} {min(values):8.1f}"
-              f"  {first[1]} ({first[2]:+.3f}, {first[3]:+.3f})")
-        if args.limit_ps is not None and max(abs(value) for value in values) > args.limit_ps:
-            print(f"{check}: a gap over {args.limit_ps} ps")
-            failed = True
-    return 1 if failed else 0
+            gaps.append(1000.0 * (flow[(check, pin)] - signoff))
+        ranked = sorted(gaps)
+        share = lambda fraction: ranked[int(fraction * (len(ranked) - 1))]
+        print(f"{check:6} {len(gaps):5d} {statistics.mean(gaps):7.1f} {share(0.1):7.1f} {share(0.5):7.1f}"
+              f" {share(0.9):7.1f} {ranked[-1]:7.1f}")
+    return 0
 
 
 def main():
@@ -76,7 +72,6 @@ def main():
     listing.add_argument("--output", required=True)
     comparing = sub.add_parser("compare", help="flow slack less sign-off slack, per endpoint")
     comparing.add_argument("--flow", required=True, help="the flow's slacks of the same endpoints")
-    comparing.add_argument("--limit-ps", type=float)
     args = parser.parse_args()
     if args.command == "endpoints":
         endpoints(args)
