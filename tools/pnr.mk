@@ -6,7 +6,9 @@ PNR_RESULTS ?= build/pnr
 PNR_THREADS ?= 4
 
 # Stop at a constraint that matches nothing, or any other value that would be dropped or guessed.
-PNR_FLAGS ?= --no-guess
+# LPN-0083 only tells that estimates follow the extraction rules, as flow/wire_rc.tcl intends:
+# a set_wire_rc would replace them.
+PNR_FLAGS ?= --no-guess --allow LPN-0083
 # From the clock tree on, every stage loads the slow and fast Liberty together
 # and times the five modes as scenes, which the strict mode reports as guesses
 # (STA-9719, STA-1556). Those stages run without it and are judged by their
@@ -119,4 +121,27 @@ clock-report: $(PNR_RESULTS)/9_eco.odb
 	  CLOCK_REPORT=$(abspath $(PNR_RESULTS))/clock_report_$${corner%%:*}.txt PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
 	  laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(PNR_RESULTS)/clock_report_$${corner%%:*}.log \
 	  flow/clock_report.tcl > /dev/null || exit 1; \
+	done
+
+# Flow timing against sign-off's on the finished layout: sign-off's worst
+# endpoints of func (setup at the slow corner, hold at the fast one) as the
+# global-route estimate and our extraction read them. CORRELATION_WIRE_RC
+# = platform or lef gives the wire values that the flow used before.
+CORRELATION_DIR ?= build/correlation
+CORRELATION_WIRE_RC ?= own
+CORRELATION_TIMING = $(PRE_ECO_OUT)/timing/func
+CORRELATION_ARGS = --setup-timing $(CORRELATION_TIMING)/slow_1p08V_125C --hold-timing $(CORRELATION_TIMING)/fast_1p32V_m40C
+.PHONY: correlation
+correlation: | $(PNR_RESULTS)/8_final.odb $(PRE_ECO_OUT)/report.json
+	mkdir -p $(CORRELATION_DIR)
+	python3 scripts/correlation.py $(CORRELATION_ARGS) endpoints --output $(CORRELATION_DIR)/endpoints.txt
+	for parasitics in global_routing extract; do \
+	  CORRELATION_DB=$(abspath $(PNR_RESULTS))/8_final.odb CORRELATION_WIRE_RC=$(CORRELATION_WIRE_RC) \
+	  CORRELATION_PARASITICS=$$parasitics CORRELATION_ENDPOINTS=$(abspath $(CORRELATION_DIR))/endpoints.txt \
+	  CORRELATION_REPORT=$(abspath $(CORRELATION_DIR))/$(CORRELATION_WIRE_RC)_$$parasitics.tsv \
+	  PNR_RESULTS=$(abspath $(PNR_RESULTS)) laypnr -no_splash -threads $(PNR_THREADS) -exit \
+	  -log $(CORRELATION_DIR)/$(CORRELATION_WIRE_RC)_$$parasitics.log flow/correlation.tcl > /dev/null || exit 1; \
+	  echo "$(CORRELATION_WIRE_RC) wire values, $$parasitics:"; \
+	  python3 scripts/correlation.py $(CORRELATION_ARGS) compare \
+	    --flow $(CORRELATION_DIR)/$(CORRELATION_WIRE_RC)_$$parasitics.tsv || exit 1; \
 	done
