@@ -561,12 +561,30 @@ Size
 table macro. Fewer slots clip dense peak clusters less, and never lower the
 throughput.
 
-The first synthesis of the whole design, with the planned six slots, gave
-65,390 cells (8,127 registers) and 938,600 um\ :sup:`2` of standard cells at
-the slow corner, about twice the 31,000 cells planned. One slot costs about
-1,600 cells, so four slots (about 62,200 cells) come nearest the plan, and
-``SLOT_COUNT`` is 4. The block then has 10 macros instead of the 12 of the
-plan. The excess over the plan is spread over the arithmetic: the split
-controller alone has about 10,000 cells, each band's monitor 4,500, gain
-3,700 and interpolator 4,100. With four slots the workload case drops about
-half of its peaks (106 accepted, 110 dropped), against 149 and 67 with six.
+The first estimate of the block, made before any synthesis, was about 31,000
+cells and 12 macros. Trial synthesis corrected it. With the planned six slots
+the whole design gave 65,390 cells (8,127 registers) and 938,600 um\ :sup:`2`
+of standard cells at the slow corner. One slot costs about 1,600 cells, so
+the smallest slot count gives the smallest block, and ``SLOT_COUNT`` is 4.
+The planned size is therefore about 62,000 cells and 10 macros (61,821 cells
+at four slots). The cells sit in the arithmetic, and none can be left out
+without cutting a function:
+
+==================  ======  =====  ============
+unit (copies)       cells   flops  um\ :sup:`2`
+==================  ======  =====  ============
+cfr_split (1)       11,015  669    131,379
+cfr_monitor (2)     10,120  662    122,790
+cfr_hbi (2)         8,986   1,436  141,128
+cfr_gain (2)        6,842   775    95,736
+cfr_mag (2)         5,497   954    92,157
+cfr_slot (each)     ~1,600  121    ~18,800
+cfr_peak (1)        4,332   691    68,476
+==================  ======  =====  ============
+
+The unit figures are from the six-slot synthesis. The split controller needs
+the H and cross-product multipliers and the dead-band compare of its loop,
+and each monitor has four squarers and two 40-bit accumulators. With four
+slots the workload case drops about half of its peaks (106 accepted, 110
+dropped), against 149 and 67 with six. Area recovery is separate work and
+has not been started.

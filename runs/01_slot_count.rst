@@ -44,4 +44,4 @@ SLOT_COUNT              cells   flops  cells um\ :sup:`2`  macros um\ :sup:`2`
 With four slots the workload case accepts 106 peaks and drops 110, against
 149 and 67 with six. Throughput is unchanged (1,000 samples per 1,000
 cycles in both). The cell count stays about twice the plan, and the README
-lists it as open.
+lists it as open. (The plan was later corrected to this size: see Size in the specification.)
