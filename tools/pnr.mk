@@ -126,13 +126,15 @@ clock-report: $(PNR_RESULTS)/9_eco.odb
 # Flow timing against sign-off's on the finished layout: sign-off's worst
 # endpoints of func (setup at the slow corner, hold at the fast one) as the
 # global-route estimate and our extraction read them. CORRELATION_WIRE_RC
-# = platform or lef gives the wire values that the flow used before.
+# = platform or lef gives the wire values that the flow used before. It
+# measures a layout as it stands and rebuilds nothing.
 CORRELATION_DIR ?= build/correlation
 CORRELATION_WIRE_RC ?= own
 CORRELATION_TIMING = $(PRE_ECO_OUT)/timing/func
 CORRELATION_ARGS = --setup-timing $(CORRELATION_TIMING)/slow_1p08V_125C --hold-timing $(CORRELATION_TIMING)/fast_1p32V_m40C
 .PHONY: correlation
-correlation: | $(PNR_RESULTS)/8_final.odb $(PRE_ECO_OUT)/report.json
+correlation:
+	test -s $(PNR_RESULTS)/8_final.odb && test -d $(CORRELATION_TIMING)
 	mkdir -p $(CORRELATION_DIR)
 	python3 scripts/correlation.py $(CORRELATION_ARGS) endpoints --output $(CORRELATION_DIR)/endpoints.txt
 	for parasitics in global_routing extract; do \
