@@ -42,6 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=full_load",
       "+test=directed",
       "+test=split",
       "+test=stream",

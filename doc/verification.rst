@@ -76,9 +76,11 @@ Verilator, and ``make bench-four-state`` runs it in the four-state simulator.
 ============  ================================================================  ==============
 run           checks                                                            findings
 ============  ================================================================  ==============
-workload      both bands at full scale with every slot busy and peaks           throughput
-              dropped; every sample against the model; prints
-              ``FIGURE samples_per_kcycle`` (1,000 expected)
+workload      two carriers at -12 dBFS rms with peaks dropped; every sample    throughput
+              against the model; prints ``FIGURE samples_per_kcycle``
+              (1,000 expected) and the load figures below
+full_load     both bands at full scale and every slot playing; every sample    power, IR drop
+              against the model; the load figures, each at 99% or more
 directed      split held at k = +21 and -21 with the composite at every peak   R1, R3, S1, S2
               checked against T; two overlapping peaks; the end-stop and
               capped-step cases; excess above 0.8 at k = 0; four windows
@@ -105,6 +107,61 @@ bist          BIST through the TAP on every macro, status over the TAP and     R
               tables read as zero and TABLE_INVALID after it, traffic
               model-exact again
 ============  ================================================================  ==============
+
+Load of the workload and full-load runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR-drop limit of the specification is stated at full load, with both
+bands at full scale and every slot busy. The workload and full_load runs
+measure both over a steady window and print them as figures. The window
+starts in the cycle in which output sample 2 (d + 12) + 2h + 1 leaves, with
+d the larger skew. That is the first sample that windows from steady input
+can cover on every slot. The window ends before the last tick pair is
+offered, at cycle 2 (ticks - 2).
+
+A band is at full scale in a cycle when the sample that it last offered at
+its input, within the last two cycles, has a magnitude within 0.1 dB of 1.0
+in Q1.15 (at least 32,392). A slot is busy while it plays a window, one tap
+a cycle over the 2h + 1 samples around its peak. The testbench cannot see
+the slots, so it counts on each output sample the windows of the case's
+accepted peaks that cover it. The run checks every output sample and the
+peak counters against the same case. ``make slot-probe`` binds a probe into
+the RTL that counts the cycles in which every slot walks its window, and
+fails unless that count equals the testbench's over the whole run
+(``make slot-probe-four-state`` does the same in the four-state simulator).
+
+=======================  ===========================================================
+figure                   meaning
+=======================  ===========================================================
+``full_scale_pct``       cycles of the window with both bands at full scale, in %
+``all_slots_pct``        cycles of the window with every slot playing, in %
+``all_slots_samples``    output samples of the whole run with every slot playing
+``steady_from_ns``       start of the window in simulation time
+``steady_to_ns``         end of the window
+=======================  ===========================================================
+
+The workload carriers do not reach full load, so the full_load case drives
+each band with a sample on the full-scale circle at a random phase every
+tick. Both bands are then at 0 dBFS by their rms and by their peak, every
+input bit toggles, and the envelope has a local maximum every two or three
+samples. With h = 255 and a threshold of 49,152 a slot that ends its window
+takes a new peak within a sample or two. The stimulus is white over the
+61.44 MHz input band, wider than a 20 MHz carrier, so the datapath toggles
+more than on a carrier and the power taken from this run errs high.
+
+Both simulators give the same figures:
+
+=========  ==============  ===========  ========================
+run        full scale      every slot   slots playing on average
+=========  ==============  ===========  ========================
+workload   0.00%           57.19%       3.389
+full_load  100.00%         99.30%       3.993
+=========  ==============  ===========  ========================
+
+The workload carriers measure -12.0 and -12.1 dBFS rms with peaks at -2.2
+and -4.2 dBFS over the window. In full_load a slot that ends its window can
+wait a sample or two for the next peak, since two peaks are never adjacent,
+so the share with every slot playing stays just under 100%.
 
 In every run a protocol monitor checks the AXI4-Lite write channel:
 awready equals wready, and neither rises without both valids. The wrappers
@@ -136,11 +193,12 @@ not reset                   fill counter zeroes every unwritten word
 Coverage
 ~~~~~~~~
 
-The ten runs together reach 98.5% of the RTL's lines and 96.1% of its
-branches in the sign-off command's coverage check (the sign-off run at RTL
-freeze, commit 7352750, run 9 of the run records; the first sign-off run,
-commit 036ea6d, gave the same figures). The same runs pass on the synthesised and on the routed
-netlist, from three random starts and from all ones (gatesim).
+The ten runs before the full-load run reached 98.5% of the RTL's lines and
+96.1% of its branches in the sign-off command's coverage check (the sign-off
+run at RTL freeze, commit 7352750, run 9 of the run records; the first
+sign-off run, commit 036ea6d, gave the same figures). Those ten runs pass on
+the synthesised and on the routed netlist, from three random starts and from
+all ones (gatesim). The full_load run has not been run on a netlist yet.
 
 Netlist checks
 --------------

@@ -21,6 +21,8 @@ SUBCARRIERS = 1200
 
 # Levels
 WORKLOAD_DBFS = -12.0
+# A sample is at full scale within 0.1 dB of 1.0 (32,768)
+FULL_SCALE_MINIMUM = 32392
 BACKGROUND_DBFS = -30.0
 WEAK_BAND_DB = -10.0
 
@@ -122,6 +124,58 @@ def workload():
         busy[peak.index:peak.index + 2 * settings.half_window + 1] += 1
     assert busy.max() == settings.slot_count, "workload never fills every slot"
     assert result.dropped, "workload drops no peak"
+    return case
+
+
+def full_scale_stream(seed, ticks):
+    """Constant envelope at full scale with a random phase every tick."""
+    angle = np.random.RandomState(seed).uniform(0, 2 * np.pi, ticks)
+    samples = np.stack((np.round(model.SAMPLE_MAX * np.cos(angle)),
+                        np.round(model.SAMPLE_MAX * np.sin(angle))), axis=1)
+    return samples.astype(np.int64)
+
+
+def steady_samples(case):
+    """Output samples of the steady window, as the testbench takes it.
+
+    It starts once a whole window span of steady input has passed the filters
+    and ends before the last tick pair. The end is a bound: the testbench
+    ends it in the cycle, and the main path is longer than h + L_side.
+    """
+    settings = case.settings
+    first = 2 * (max(settings.skew) + len(model.HBI_COEFFICIENTS)) + 2 * settings.half_window + 1
+    return first, 2 * (case.ticks - 2) - settings.half_window - model.L_SIDE
+
+
+def window_coverage(result):
+    """Number of windows, one a slot, that cover each output sample."""
+    half_window = result.settings.half_window
+    coverage = np.zeros(result.output_count + 2 * half_window + 1, dtype=np.int64)
+    for peak in result.peaks:
+        coverage[max(peak.index - half_window, 0):peak.index + half_window + 1] += 1
+    return coverage
+
+
+def full_load():
+    """Both bands at full scale and every slot playing, for power and IR drop.
+
+    Each input sample sits on the full-scale circle, so the band is at 0 dBFS
+    by its RMS and by its peak, and every input bit toggles at random. The
+    envelope then has a local maximum every two or three samples, far above T,
+    so a slot that ends its window takes a new peak within a sample or two.
+    """
+    ticks = 3000
+    settings = settings_for(model.HALF_WINDOW_MAX, threshold=49152, skew=(7, 2), block_len=1023)
+    inputs = [full_scale_stream(seed, ticks) for seed in (81, 82)]
+    case = Case("full_load", settings, inputs, [always_valid(ticks)] * 2, tracks_split=True)
+    result = simulate(case)
+
+    for band in range(2):
+        power = inputs[band][1:, 0] ** 2 + inputs[band][1:, 1] ** 2
+        assert power.min() >= FULL_SCALE_MINIMUM ** 2, "full_load: an input sample below full scale"
+    first, last = steady_samples(case)
+    coverage = window_coverage(result)[first:last]
+    assert (coverage == settings.slot_count).mean() >= 0.99, "full_load: slots idle in the steady window"
     return case
 
 
@@ -418,7 +472,7 @@ def skew_zero():
     return ramp_case("skew_zero", (0, 0))
 
 
-CASES = (workload, r1_split_b0, r1_split_b1, r2_weak_band, r3_two_peaks,
+CASES = (workload, full_load, r1_split_b0, r1_split_b1, r2_weak_band, r3_two_peaks,
          case_end_stop, case_cap_step, case_high_excess, case_four_slots, skew, skew_zero)
 
 

@@ -105,6 +105,10 @@ reason = "no register is wider than 17 bits, so the upper data bits and their by
 
 [power]
 mode = "func"
+# Both bands at full scale and every slot busy, over the run's steady window
+workload = "test=full_load"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 # The ten supply taps of the floorplan, five a rail on TopMetal1 (flow/grid.tcl prints them)
 sources.VDD = [["TopMetal1", 201.08, 1503.22], ["TopMetal1", 1005.40, 1503.22], ["TopMetal1", 1809.72, 1503.22], ["TopMetal1", 633.40, 5.00], ["TopMetal1", 1477.94, 5.00]]
 sources.VSS = [["TopMetal1", 603.24, 1503.22], ["TopMetal1", 1407.56, 1503.22], ["TopMetal1", 2211.88, 1503.22], ["TopMetal1", 211.13, 5.00], ["TopMetal1", 1055.67, 5.00]]

@@ -16,6 +16,10 @@ module cfr_tb;
   // truncation inside the magnitude CORDIC, a few LSB a band.
   localparam int R1_TOLERANCE = 8;
 
+  // An input sample is at full scale within 0.1 dB of 1.0 (32,768)
+  localparam longint FULL_SCALE = 32768;
+  localparam longint FULL_SCALE_MINIMUM = 32392;
+
   // Bench array sizes
   localparam int TICK_MAX = 8192;
   localparam int SAMPLE_MAX = 16384;
@@ -23,6 +27,7 @@ module cfr_tb;
   localparam int PEAK_MAX = 2048;
   localparam int BLOCK_MAX = 4096;
   localparam int POLL_MAX = 8192;
+  localparam int CYCLE_MAX = 16384;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -361,11 +366,44 @@ module cfr_tb;
     end
   endfunction
 
+  // Input level at the pins: the power of the sample that each band last offered, per core cycle.
+  // A band that offered nothing in the last two cycles counts as zero.
+  longint held_power [2][CYCLE_MAX];
+  longint offered_power [2] = '{0, 0};
+  int offered_cycle [2] = '{-8, -8};
+  realtime cycle_zero_ns = 0.0;
+
+  function automatic void clear_input_levels();
+    for (int band = 0; band < 2; band++) begin
+      offered_cycle[band] = -8;
+      for (int cycle = 0; cycle < CYCLE_MAX; cycle++)
+        held_power[band][cycle] = 0;
+    end
+  endfunction
+
+  function automatic void record_input_levels(input int cycle);
+    longint in_phase;
+    longint quadrature;
+    if (cycle == 0)
+      cycle_zero_ns = $realtime - period_ns / 2.0;
+    for (int band = 0; band < 2; band++) begin
+      if (drive_valid[band] === 1'b1 && offered_cycle[band] != cycle - 1) begin
+        in_phase = longint'($signed(drive_data[band][15:0]));
+        quadrature = longint'($signed(drive_data[band][31:16]));
+        offered_power[band] = in_phase * in_phase + quadrature * quadrature;
+        offered_cycle[band] = cycle;
+      end
+      if (cycle >= 0 && cycle < CYCLE_MAX)
+        held_power[band][cycle] = cycle - offered_cycle[band] < 2 ? offered_power[band] : 0;
+    end
+  endfunction
+
   always @(negedge clk_core) begin
     if (monitor_on)
       watch_outputs(core_cycle());
     for (int band = 0; band < 2; band++)
       drive_band(band, core_cycle());
+    record_input_levels(core_cycle());
   end
 
   // AXI4-Lite master. Requests are set a quarter into the clk_cfg cycle, the pins follow half
@@ -1027,6 +1065,7 @@ module cfr_tb;
       apply_setup();
       stream_phase = '{phase0, phase1};
       pulse_core_reset();
+      clear_input_levels();
       stream_on = 1'b1;
     endtask
 
@@ -1375,6 +1414,115 @@ module cfr_tb;
       return lowest;
     endfunction
 
+    function automatic real decibels(input real ratio);
+      return ratio > 0.0 ? 10.0 * $log10(ratio) : -999.0;
+    endfunction
+
+    // Load over the steady window. It starts with the output of the first sample that windows
+    // from steady input can cover on every slot, and ends before the last tick pair is offered.
+    // A slot plays a window for each accepted peak, one tap on each of samples j - h .. j + h,
+    // so the slots that play on a sample are the windows of the case's accepted peaks that
+    // cover it. The run checks each output sample and the peak counters against the same case.
+    // A peak within h of the stream start also plays taps on samples before y[0], so coverage
+    // starts at sample -256.
+    function automatic void report_load(input string label, input bit full_load_expected);
+      int coverage [SAMPLE_MAX + 512];
+      int first_sample;
+      int first_cycle;
+      int end_cycle;
+      int index;
+      int sample;
+      int cycles;
+      int full_scale_cycles;
+      int all_slot_cycles;
+      int all_slot_samples;
+      longint slot_taps;
+      real energy [2];
+      longint largest [2];
+      real full_scale_pct;
+      real all_slots_pct;
+
+      // windows of the accepted peaks
+      foreach (coverage[i])
+        coverage[i] = 0;
+      for (int peak = 0; peak < peak_count; peak++) begin
+        index = int'(peak_memory[peak][39:16]);
+        for (int offset = -cfg_half_window; offset <= cfg_half_window; offset++)
+          if (index + offset + 256 >= 0 && index + offset + 256 < SAMPLE_MAX + 512)
+            coverage[index + offset + 256]++;
+      end
+      all_slot_samples = 0;
+      foreach (coverage[i])
+        if (coverage[i] == SLOT_COUNT)
+          all_slot_samples++;
+
+      // steady window in cycles
+      first_sample = 2 * ((cfg_skew[0] > cfg_skew[1] ? cfg_skew[0] : cfg_skew[1]) + 12) + 2 * cfg_half_window + 1;
+      end_cycle = 2 * (case_ticks - 2);
+      if (first_sample >= got_count[0] || end_cycle > CYCLE_MAX) begin
+        expect_that(1'b0, $sformatf("%s: no steady window (sample %0d of %0d, end cycle %0d)", label, first_sample,
+                                    got_count[0], end_cycle));
+        return;
+      end
+      first_cycle = got_cycle[0][first_sample];
+      if (first_cycle >= end_cycle) begin
+        expect_that(1'b0, $sformatf("%s: steady window from cycle %0d to %0d is empty", label, first_cycle,
+                                    end_cycle));
+        return;
+      end
+
+      // shares over the window
+      cycles = 0;
+      full_scale_cycles = 0;
+      all_slot_cycles = 0;
+      slot_taps = 0;
+      energy = '{0.0, 0.0};
+      largest = '{0, 0};
+      for (int cycle = first_cycle; cycle < end_cycle; cycle++) begin
+        sample = first_sample + cycle - first_cycle;
+        if (sample >= got_count[0]) begin
+          expect_that(1'b0, $sformatf("%s: output %0d of the steady window never left", label, sample));
+          return;
+        end
+        expect_that(got_cycle[0][sample] == cycle, $sformatf("%s: output %0d left in cycle %0d, not %0d", label,
+                                                             sample, got_cycle[0][sample], cycle));
+        cycles++;
+        if (held_power[0][cycle] >= FULL_SCALE_MINIMUM * FULL_SCALE_MINIMUM &&
+            held_power[1][cycle] >= FULL_SCALE_MINIMUM * FULL_SCALE_MINIMUM)
+          full_scale_cycles++;
+        if (coverage[sample + 256] == SLOT_COUNT)
+          all_slot_cycles++;
+        slot_taps += coverage[sample + 256];
+        for (int band = 0; band < 2; band++) begin
+          energy[band] += real'(held_power[band][cycle]);
+          if (held_power[band][cycle] > largest[band])
+            largest[band] = held_power[band][cycle];
+        end
+      end
+      full_scale_pct = 100.0 * full_scale_cycles / cycles;
+      all_slots_pct = 100.0 * all_slot_cycles / cycles;
+
+      note($sformatf("%s: steady window cycles %0d to %0d (%0d cycles, output samples from %0d)", label, first_cycle,
+                     end_cycle - 1, cycles, first_sample));
+      for (int band = 0; band < 2; band++)
+        note($sformatf("%s: band %0d at %0.2f dBFS rms, %0.2f dBFS peak", label, band,
+                       decibels(energy[band] / cycles / real'(FULL_SCALE * FULL_SCALE)),
+                       decibels(real'(largest[band]) / real'(FULL_SCALE * FULL_SCALE))));
+      note($sformatf("%s: both bands at full scale in %0d cycles, every slot playing in %0d, %0.3f slots on average",
+                     label, full_scale_cycles, all_slot_cycles, real'(slot_taps) / cycles));
+      $display("FIGURE full_scale_pct %0.2f", full_scale_pct);
+      $display("FIGURE all_slots_pct %0.2f", all_slots_pct);
+      $display("FIGURE all_slots_samples %0d", all_slot_samples);
+      $display("FIGURE steady_from_ns %0.3f", cycle_zero_ns + first_cycle * period_ns);
+      $display("FIGURE steady_to_ns %0.3f", cycle_zero_ns + end_cycle * period_ns);
+      if (full_load_expected) begin
+        expect_that(full_scale_pct >= 99.0, $sformatf("%s: both bands at full scale in %0.2f%% of the window", label,
+                                                      full_scale_pct));
+        expect_that(all_slots_pct >= 99.0, $sformatf("%s: every slot playing in %0.2f%% of the window", label,
+                                                     all_slots_pct));
+      end
+    endfunction
+
     task automatic test_workload();
       int figure;
       start_case("workload", 1, 1, 1'b1);
@@ -1383,6 +1531,13 @@ module cfr_tb;
       figure = samples_per_kcycle();
       $display("FIGURE samples_per_kcycle %0d", figure);
       expect_that(figure == 1000, $sformatf("workload: %0d samples per 1,000 cycles, expected 1000", figure));
+      report_load("workload", 1'b0);
+    endtask
+
+    task automatic test_full_load();
+      start_case("full_load", 1, 1, 1'b1);
+      finish_case("full_load", 1'b0, 1'b0, 1'b1);
+      report_load("full_load", 1'b1);
     endtask
 
     task automatic test_directed();
@@ -2300,6 +2455,7 @@ module cfr_tb;
     -> reset_change;
     case (test_name)
       "workload": runs.test_workload();
+      "full_load": runs.test_full_load();
       "directed": runs.test_directed();
       "split": runs.test_split();
       "stream": runs.test_stream();

@@ -77,6 +77,7 @@ targets:
 | target | does |
 |---|---|
 | `make bench-four-state` | the testbench in the four-state simulator |
+| `make slot-probe`, `make slot-probe-four-state` | the workload and full-load runs with a probe in the RTL, whose count of cycles with every slot playing must equal the testbench's |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
