@@ -52,19 +52,24 @@ proc set_estimate_rules {} {
 # Extraction
 # One nominal extraction, then a copy per corner with sign-off's spread of
 # capacitance, each read on its own scenes.
-proc extract_corners {spef_prefix modes} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef_prefix.spef
+proc write_corner_spef {spef_prefix corner} {
   set input [open $spef_prefix.spef r]
   set nominal [read $input]
   close $input
   if {![regexp -line {^\*C_UNIT 1 PF$} $nominal]} {
     error "$spef_prefix.spef: capacitance unit is not 1 PF"
   }
-  dict for {corner scale} $::extraction_capacitance_scale {
-    set output [open ${spef_prefix}_$corner.spef w]
-    puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
-    close $output
+  set scale [dict get $::extraction_capacitance_scale $corner]
+  set output [open ${spef_prefix}_$corner.spef w]
+  puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+  close $output
+}
+
+proc extract_corners {spef_prefix modes} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef_prefix.spef
+  foreach corner [dict keys $::extraction_capacitance_scale] {
+    write_corner_spef $spef_prefix $corner
     foreach mode $modes {
       read_spef -corner ${mode}_$corner ${spef_prefix}_$corner.spef
     }
