@@ -83,7 +83,9 @@ puts "Memory clock pins taken off the tree: [llength $memories] memories"
 # Every switching port gets a buffer of its own, and the clock ports get
 # theirs from the tree. Each buffer then stands halfway between its port and
 # the cells that it serves, since a row of them along the pins crowds the
-# top gcells of the north edge.
+# top gcells of the north edge, but no further from the pin than
+# port_buffer_reach. A timing model lumps the port's own net into a pin
+# load, so a long one there would lose its wire delay.
 buffer_ports -inputs -outputs
 
 # Ports that buffer_ports leaves alone, such as the scan outputs that the
@@ -129,11 +131,19 @@ foreach bterm [$block getBTerms] {
   }
   lassign [pin_centre $others] x y
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [expr {(([$box xMin] + [$box xMax]) / 2 + $x) / 2}] [expr {(([$box yMin] + [$box yMax]) / 2 + $y) / 2}]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set share 0.5
+  set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+  set reach [expr {$port_buffer_reach * [$block getDbUnitsPerMicron]}]
+  if {$share * $distance > $reach} {
+    set share [expr {$reach / $distance}]
+  }
+  $buffer setLocation [expr {round($pin_x + $share * ($x - $pin_x))}] [expr {round($pin_y + $share * ($y - $pin_y))}]
   incr moved
 }
 detailed_placement
-puts "Port buffers moved halfway to their cells: $moved"
+puts "Port buffers moved towards their cells: $moved"
 
 # Trees
 # The tree leaves one load free on each of its nets, so that a memory's

@@ -135,6 +135,7 @@ set timing_modes [dict create \
 
 # Clock tree
 set port_buffer sg13g2_buf_2
+set port_buffer_reach 60.0
 set cts_tool_options [setting_from_env PNR_CTS_OPTIONS ""]
 set clock_fanout 8
 # Leaf clusters stay one below the fanout limit, which leaves room on each
