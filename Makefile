@@ -19,6 +19,8 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/handoff.mk
+include tools/closure.mk
 
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
@@ -70,12 +72,14 @@ $(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITI
 # Every level from a clean checkout to the ECO's GDS, then the sign-off
 # command and the project's own simulations of the final netlist. The second
 # part always runs, so a failing sign-off still leaves the scan, BIST and
-# reset results. SIGNOFF_FLAGS may add --record.
+# reset results. It ends with the hand-off views and their check.
+# SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 signoff: eco-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
-	  $(MAKE) targets || status=1; exit $$status
+	  $(MAKE) targets || status=1; \
+	  $(MAKE) handoff check-views || status=1; exit $$status
 
 # Targets that the sign-off command does not judge, from its report
 targets: clock-report
