@@ -11,11 +11,11 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 2    9d7d431   synthesis, 4 slots  +0.24 est.  0       n/a      n/a       n/a         61821  893,100   01_slot_count.rst
 3    9d7d431   grid                n/a         n/a     n/a      n/a       n/a         61821  893,100   03_first_placement.rst (open VSS)
 4    1e332fe   detailed placement  +0.853      0       n/a      0         n/a         61920  893,900   03_first_placement.rst
-5    036ea6d   sign-off (routed)   -0.036      -0.036  +0.085   n/a       0           61920  893,900   04_first_signoff.rst
-6    036ea6d   ECO on run 5        +0.186 own  0       +0.111   n/a       0           61920  893,900   05_eco_trial.rst
-7    567f14f   finished, pre-ECO   -0.031      -0.031  +0.072   n/a       0           61701  894,500   06_freeze_signoff.rst
-8    567f14f   sign-off (ECO)      +0.303      0       +0.108   n/a       0           61701  894,500   06_freeze_signoff.rst (PASS)
-9    7352750   sign-off (ECO)      +0.303      0       +0.108   n/a       0           61701  894,500   06_freeze_signoff.rst (PASS)
+5    036ea6d   sign-off (routed)   -0.036      -0.036  +0.085   n/k       n/k         61920  893,900   04_first_signoff.rst
+6    036ea6d   ECO on run 5        +0.186 own  0       +0.111   n/k       n/k         61920  893,900   05_eco_trial.rst
+7    567f14f   finished, pre-ECO   -0.031      -0.031  +0.072   n/k       n/k         61701  894,500   06_freeze_signoff.rst
+8    567f14f   sign-off (ECO)      +0.303      0       +0.108   n/k       n/k         61701  894,500   06_freeze_signoff.rst (PASS)
+9    7352750   sign-off (ECO)      +0.303      0       +0.108   23 (0)    0, ECO 0    61701  894,500   06_freeze_signoff.rst (PASS)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -30,3 +30,11 @@ files the ECO of run 8 timed with; run 8 is the whole sign-off run of the
 ECO's layout (SIGNOFF PASS); run 9 repeats it with the grid's vias beside
 the keep-out removed (SIGNOFF PASS). Their cell count is sign-off's (synthesis
 reports 61,711).
+
+The overflow column counts the gcell edges over the adjusted capacity after
+the last global route of the route stage, and in brackets those short of
+tracks. Router DRC is the detailed router's count at the end of the route
+stage, and at the end of the ECO's routing. Runs 5 to 8 ran before these
+columns were kept, and their layout logs were overwritten by later runs, so
+their figures are not known (n/k); run 9's come from its route and ECO
+logs (the ECO's first routing pass had 61 violations and its last none).
