@@ -1,33 +1,143 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its netlist, GDS, LEF, Liberty
-for the three corners, extracted parasitics and the constraints of each
-mode. This page lists what the chip must provide around it.
+``cfr_top`` goes into the chip as one hard macro of 2,412.96 x 1,508.22 um in
+IHP SG13G2. It routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
+Its southeast corner is empty on every layer of the block, so that the
+transceiver's trim fuse bank can sit there. This page lists the views of the
+block and what the chip must provide around it.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the layout and
+the parasitics that the last sign-off run judged, and ``make check-views``
+checks them against each other and against that layout. The layout is the
+ECO's, and sign-off timed it flat in all five modes at the three corners, so
+there is no partition view to merge.
+
+==================================  ============================================  ====================
+file                                contents                                      corner or mode
+==================================  ============================================  ====================
+``cfr_top.gds``                     layout, with the cells and macros merged      all
+``cfr_top.lef``                     abstract: pins, supply taps, obstructions     all
+``cfr_top_slow.lib``                timing model                                  slow, func mode
+``cfr_top_typ.lib``                 timing model                                  typ, func mode
+``cfr_top_fast.lib``                timing model                                  fast, func mode
+``cfr_top.v``                       netlist without supply connections            all
+``cfr_top_pg.v``                    netlist with VDD and VSS connected            all
+``cfr_top_slow.spef``               extracted parasitics                          slow
+``cfr_top_typ.spef``                extracted parasitics                          typ
+``cfr_top_fast.spef``               extracted parasitics                          fast
+``cfr_top_MODE_CORNER.sdc``         the block's own constraints, standalone       each of the five modes
+                                                                                  at each corner
+``cfr_top_scan_chains.txt``         scan chain order, cell by cell                test modes
+``MANIFEST.txt``                    every file with its kind, corner or mode      all
+                                    and SHA-256
+==================================  ============================================  ====================
+
+The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V,
+-40 C). The memories' fast view is at -55 C, because the kit has no other.
+Each model and each set of constraints was written in a session that loaded
+only its own corner, so that no corner takes another's clock arrivals.
+
+The constraints files need nothing outside themselves. Their port delays
+already contain the clock arrival at the block's registers at their own
+corner, which is why every corner has its own file. With the netlist and the
+SPEF of the same corner they time the block flat inside the chip. Their
+``set_driving_cell`` lines (sg13g2_buf_4) stand for the chip's drivers and
+must be dropped there, so that no driver is counted twice.
+
+Floorplan and keep-out
+----------------------
+
+=====  ==========================================  =========  ==================
+edge   pins                                        layer      span (um)
+=====  ==========================================  =========  ==================
+west   band inputs                                 Metal3     y 85.6 to 358.6
+east   band outputs, above the keep-out            Metal3     y 892.0 to 1,165.0
+north  AXI4-Lite, TAP, scan, clocks and resets     Metal4     x 567.7 to 1,513.8
+=====  ==========================================  =========  ==================
+
+The keep-out spans x 1,688.64 to 2,412.96 um and y 0 to 502.74 um, 10% of
+the die. The LEF covers the rest of the block with obstructions on Metal1 to
+TopMetal1 and leaves the keep-out free on every layer. Nothing of the block
+is drawn on TopMetal2, so the chip can route over the whole block on that
+layer. The fuse bank is placed in the keep-out and may use any layer there.
+Note that the LEF's SIZE is still the whole rectangle, so the chip's
+floorplan must allow the fuse bank to overlap the block's outline in that
+corner.
+
+The block keeps its own TopMetal1 at least 1.7 um from the keep-out and from
+the tap pins and bars of the other rail (the grid stage checks this), so a
+cell placed in the keep-out may draw TopMetal1 up to its edge.
+
+Supply taps
+-----------
+
+VDD and VSS enter through ten TopMetal1 pins of 10 x 8 um, five per rail: three
+on the north edge and two on the south. The chip's TopMetal2 grid must drop a
+via stack onto each of them. One north tap of each rail lies east of the
+keep-out's west edge, since the region above the keep-out is fed from the
+north only. Each pin lies inside an 8 um TopMetal1 bar along the die edge,
+which joins the block's straps of that net.
+
+=====  =====  ==============  ====================
+net    edge   x centre (um)   pin y (um)
+=====  =====  ==============  ====================
+VDD    north  201.08          1,500.22 to 1,508.22
+VSS    north  603.24          1,500.22 to 1,508.22
+VDD    north  1,005.40        1,500.22 to 1,508.22
+VSS    north  1,407.56        1,500.22 to 1,508.22
+VDD    north  1,809.72        1,500.22 to 1,508.22
+VSS    north  2,211.88        1,500.22 to 1,508.22
+VSS    south  211.13          0 to 8
+VDD    south  633.40          0 to 8
+VSS    south  1,055.67        0 to 8
+VDD    south  1,477.94        0 to 8
+=====  =====  ==============  ====================
+
+The block's sign-off takes its static IR drop from these ten points. It
+holds the drop to 1.6% of the supply at the full-load workload (2% at 1.25
+times full-load power), and the chip's own drop down to the pins comes on top
+of it.
 
 Clocks
 ------
 
-clk_core (122.88 MHz) and clk_cfg (61.44 MHz) must come from the same source
-with their rising edges aligned at the block's pins. The block times every
-path between them as synchronous, with no synchroniser, so the chip must hold
-the skew between the two pins within the uncertainty of the constraints
-(0.25 ns for setup, 50 ps for hold). Every second rising edge of clk_core
-must coincide with a rising edge of clk_cfg. A clk_cfg that is merely
-frequency-locked, or divided with a phase offset, is not supported.
+=========  ===========  =========================================================
+clock      period       what the chip provides
+=========  ===========  =========================================================
+clk_core   8.138 ns     122.88 MHz from the sample clock
+clk_cfg    16.276 ns    61.44 MHz from the same source, rising edges aligned with
+                        every second rising edge of clk_core at the pins
+tck        40 ns        25 MHz at most, from the chip's TAP, asynchronous to both
+=========  ===========  =========================================================
 
-tck is asynchronous to both. All three clocks must run while any reset is
-asserted, since the register file clears its configuration on clk_cfg edges
-once the core has seen the reset.
+The block times every path between clk_core and clk_cfg as synchronous, with
+no synchroniser. The chip must therefore hold the skew between the two pins
+within the clock uncertainty of the constraints (0.25 ns for setup, 50 ps for
+hold). A clk_cfg that is only frequency-locked, or divided with a phase
+offset, is not supported. The insertion delay from each clock pin to the
+block's registers is part of the models (see the port timing below).
 
-In the scan modes the tester drives clk_core and clk_cfg at 25 MHz (40 ns)
-from the same clock pins.
+All three clocks must run while any reset is asserted, because the register
+file clears its configuration on clk_cfg edges once the core has seen the
+reset. In the scan modes the tester drives clk_core and clk_cfg from one
+25 MHz clock on the same pins.
 
 Resets
 ------
 
-The three resets are independent. Any order of release works. The normal
-power-up sequence is:
+rst_core_n, rst_cfg_n and trst_n are active low and independent. Each
+asserts at once and is released through a two-flop synchroniser of its own
+domain inside the block, so the chip can drive them without synchronising
+them first. The models carry only a setup arc for the resets, as a bound on
+their release, and no hold arc. In test mode the synchronisers are bypassed
+and the reset pins drive the flops directly, so the resets must then stay
+high through shift and capture.
+
+Any order of release works. The normal power-up sequence is:
 
 1. Assert rst_core_n, rst_cfg_n and trst_n with all clocks running.
 2. Release rst_cfg_n and trst_n, and configure the block (threshold, half
@@ -37,60 +147,109 @@ power-up sequence is:
    lines.
 4. Set CTRL.ENABLE.
 
-A reset of one domain alone mid-traffic is safe and is described in the
-specification (Resets). The window tables survive a core reset.
+A reset of one domain alone in mid-traffic is safe and is described in
+:doc:`specification` (Resets). The window tables survive a core reset.
+
+Port timing
+-----------
+
+The models are written from the functional constraints without their port
+drivers, so that the chip's own drivers and loads set the slews at the
+block's pins. Every arc counts from the clock edge at the block's pin and
+contains the block's clock insertion delay. The table below gives the port
+timing of each corner, read from the three models.
+
+.. include:: port_timing.inc
+
+The output arcs and the insertion delays carry no derate. The chip applies
+its own 5% on-chip variation to them as cell delays, as it does to its own
+cells (``set_timing_derate -cell_delay``). The setup and hold values already
+hold the block's own 5% derate, so the chip must not derate them again as
+cell checks.
+
+The AXI4-Lite data bits above 16 (``s_axil_wdata[31:17]``) and
+``s_axil_wstrb[3]`` have no arc, because no register stores them.
+``scan_en`` and ``scan_out`` have none in the functional mode, where
+``scan_en`` is held low and ``scan_out`` is therefore constant zero.
+``scan_in`` has only a setup arc, from the bound that the block puts on it
+as an asynchronous input outside the scan modes.
+
+Modes of the timing models
+--------------------------
+
+The three models describe the functional mode. We wrote models of the bist
+and tap modes from their own constraints in the same way, on the layout of
+run 9 at the slow and fast corners, and compared their arcs with those of
+the functional models.
+
+The bist model has the same arcs as the functional one at every port to
+within 0.1 ps, except ``m_axis_b0_tvalid`` and ``m_axis_b1_tvalid``, which
+are held low during a BIST run and have no arc in that mode. The functional
+models therefore also describe the BIST mode.
+
+The tap mode leaves test_mode and the BIST selection free, so it also times
+the paths out of their registers. Four ports that the chip times differ
+there by more than 10 ps from the functional models:
+
+==================  ====================  ========================  ========================
+port                arc                   slow, func / tap (ns)     fast, func / tap (ns)
+==================  ====================  ========================  ========================
+m_axis_b0_tvalid    latest clock to       3.169 / 4.475             1.250 / 1.687
+                    output, clk_core
+m_axis_b1_tvalid    latest clock to       2.994 / 3.425             1.180 / 1.346
+                    output, clk_core
+rst_core_n          setup, clk_core       -0.552 / 3.600            -0.278 / 1.391
+rst_cfg_n           setup, clk_cfg        -0.611 / 0.592            -0.291 / 0.174
+==================  ====================  ========================  ========================
+
+The figures are read at the operating point of the port timing table. The
+longer tvalid arcs start at the BIST controller's ``func_off`` register,
+which holds both tvalid outputs low during a BIST run, so they are real paths
+at the start and the end of every run. The longer reset arcs are the
+test-mode bypass, where each reset pin reaches the reset of every flop of its
+domain. They matter only in test mode, where the test protocol holds the
+resets high. The functional models do not contain these arcs, and the
+hand-off set has no tap model.
+
+No model of the set describes the scan modes. The scan ports are timed only
+in the block's own scan constraints, at 20 ns of the 40 ns test cycle
+against clk_core and clk_cfg. Models written from the scan-shift
+constraints on the layout of run 9 show what the chip's test-mode timing
+must meet:
+
+===========  =========================================  ==============  ==============
+port         arc                                        slow (ns)       fast (ns)
+===========  =========================================  ==============  ==============
+scan_in      setup, clk_core                            0.213           -0.016
+scan_in      hold, clk_core                             0.532           0.261
+scan_out     clock to output, clk_core and clk_cfg      2.118 to 3.206  0.912 to 1.272
+scan_en      none, held by case analysis in every mode
+===========  =========================================  ==============  ==============
+
+No mode times scan_en, so its change between shift and capture rests on the
+rule of :doc:`test_protocol` that it settles within 20 ns of a rising edge
+of the test clock.
 
 TAP
 ---
 
 The TAP has a 4-bit instruction register and is meant to sit in the chip's
 TAP daisy chain. TDO changes on the falling edge of tck and is not
-three-stated: the chip's TAP multiplexer selects it. The IDCODE value is the
-``IDCODE`` parameter of ``cfr_top``. The chip's TAP controller must hold this
-TAP in Run-Test/Idle with BIST_START selected for as long as a run is wanted
-to start, and leave Run-Test/Idle before requesting a second run.
+three-stated, so the chip's TAP multiplexer must select it. The IDCODE is the
+``IDCODE`` parameter of ``cfr_top``, which is 0x1CF0_0001 in the hand-off
+netlist. A different value needs a new synthesis. The rules that the chip's
+TAP controller must keep while a BIST run or a scan test goes on are given in
+:doc:`test_protocol` (Daisy chain).
 
-Scan
-----
+Scan and test
+-------------
 
 The block has 8 scan chains of equal length with the ports ``scan_in[7:0]``,
 ``scan_out[7:0]`` and ``scan_en``. ``scan_out`` is zero while ``scan_en`` is
 low. Test mode is entered through the TAP's SCAN_MODE instruction before the
 first shift, and it bypasses the reset synchronisers so that the reset pins
-control the flops directly. The chain order is delivered with the hand-off
-views.
-
-Power and floorplan
--------------------
-
-The block's supply (VDD, VSS) enters through ten TopMetal1 pins, five per
-rail: three on the north edge and two on the south. The chip's TopMetal2 grid
-must drop a via stack onto each of these pins. The block draws nothing on
-TopMetal2.
-
-The southeast corner of the block (about 30% of the width by a third of the
-height) is kept free of cells and of routing below TopMetal2 for the
-transceiver's trim fuse bank. The chip may route over it on TopMetal2 only.
-
-Band inputs are on the west edge, band outputs on the east edge above the
-keep-out, and the AXI4-Lite, TAP, scan, clock and reset pins on the north
-edge.
-
-The static IR drop of the block is held to 1.6% of the supply at the
-full-load workload (2% at 1.25 times full-load power). The chip's own drop
-down to these pins comes on top of it.
-
-The block keeps all of its own TopMetal1 at least 1.7 um from the keep-out
-and from the tap pins and bars of the other rail (the grid stage checks
-this), so a block placed in the keep-out may draw TopMetal1 up to its edge.
-Each tap pin lies inside its 8 um bar along the die edge.
-
-Timing and hand-off
--------------------
-
-The block is flat, so the sign-off command's own timing, on the whole
-extracted netlist in each of the five modes at the slow, typical and fast
-corners, is its sign-off timing; there is no partition view to merge. The
-hand-off layout is the ECO's (``build/pnr/eco.def``, ``eco.gds``, ``eco.v``
-after ``make signoff``), and the scan chain order for the test protocol is
-written by the scan flush check (``build/checks/scan_flush/scan_protocol.txt``).
+control the flops directly. The chain order, cell by cell in shift order
+with the lockup latch in its place, is the hand-off view
+``cfr_top_scan_chains.txt``, written from the same layout as the netlist.
+:doc:`test_protocol` gives the procedures for scan, the TAP and the memory
+BIST, and their results on the hand-off netlist.

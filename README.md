@@ -98,7 +98,7 @@ targets:
 
 | folder | holds |
 |---|---|
-| `doc/` | specification, interface, integration notes, verification, design review |
+| `doc/` | specification, interface, integration notes, test protocol, verification, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, vector generator and its tests |
 | `tests/cases/` | generated vectors (written by `model/gen_cases.py`) |
