@@ -75,6 +75,22 @@ sign-off's -0.031 ns (before: +0.181 ns). The placement estimate of the
 same endpoints reads a median of +150 ps after the change (+76 ps before,
 with a spread from -869 to +417 ps). It is not used for timing repair.
 
+The same measure on run 10's finished layout, the first one built with
+the change (its pre-ECO sign-off gave +0.740 ns of setup and +0.057 ns of
+hold slack):
+
+=====================  ======  =====  =====  ======  =====  ======
+flow timing            check   mean   p10    median  p90    max
+=====================  ======  =====  =====  ======  =====  ======
+global route           setup   43.1   -19.4  24.0    155.5  207.4
+extraction             setup   -35.7  -76.3  -50.1   10.1   25.9
+global route           hold    25.5   9.0    22.3    40.8   165.5
+extraction             hold    0.1    -3.2   0.5     3.0    12.1
+=====================  ======  =====  =====  ======  =====  ======
+
+The finish stage's own report of that layout reads +0.655 ns of setup and
++0.055 ns of hold, against sign-off's +0.740 and +0.057 ns.
+
 What remains
 ------------
 
@@ -92,5 +108,10 @@ above zero (``setup_margin``). The hold margin stays at 0.1 ns, which covers
 the hold gap. The ECO keeps timing with sign-off's own SPEF files as its
 last step, with no setup margin.
 
-Not done: the gap was measured on one layout only, and the margin was not
-tried at other values.
+The global-route estimate is the weak part. Per net it reads a median of 9%
+less capacitance than our extraction of the routed layout (from half to
+1.18 times), mostly where the detailed routes detour from the guides, and
+neither the kit's rules nor the platform's fitted values follow those nets.
+A repair round on our own extraction after detailed routing, ahead of the
+pre-ECO sign-off run, would close such paths before the ECO; it has not been
+tried. The setup margin was not tried at other values.
