@@ -19,10 +19,11 @@ HANDOFF_SIGNED = $(SIGNOFF_OUT)/report.json
 HANDOFF_LAYOUT = $(PNR_RESULTS)/9_eco.odb $(PNR_RESULTS)/eco.def $(PNR_RESULTS)/eco.gds $(PNR_RESULTS)/scan_chains.txt
 HANDOFF_ENV = PNR_RESULTS=$(abspath $(PNR_RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 HANDOFF_RUN = laypnr -no_splash -threads $(PNR_THREADS) -exit
+HANDOFF_TIMING = tools/handoff_timing.tcl
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_TOP), .gds .lef .v _pg.v _scan_chains.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
-    $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
 
 .PHONY: handoff check-views check-views-bad
 
@@ -61,21 +62,28 @@ $(HANDOFF_WORK)/$(HANDOFF_TOP)_raw.lef $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF
 $(HANDOFF_DIR)/$(HANDOFF_TOP).lef: $(HANDOFF_WORK)/$(HANDOFF_TOP)_raw.lef scripts/handoff_views.py
 	python3 scripts/handoff_views.py lef $< $(PNR_RESULTS)/eco.def $@
 
-# Timing models and constraints, one corner a session
-$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib: flow/handoff_model.tcl flow/handoff_corner.tcl flow/settings.tcl \
-    constraints/cfr_func.sdc $(HANDOFF_SIGNED)
-	@$(handoff_layout_check)
-	mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(SPEF_$*).spef \
-	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model.tcl > /dev/null
-
-define handoff_sdc_rule
-$(addprefix $(HANDOFF_DIR)/$(HANDOFF_TOP)_,$(addsuffix _$(1).sdc,$(HANDOFF_MODES))) &: flow/handoff_sdc.tcl \
-    flow/handoff_corner.tcl flow/settings.tcl $(PNR_MODE_SDC) $(HANDOFF_SIGNED)
+# Timing models, one mode and corner a session, so that no model takes
+# another mode's constraints or another corner's clock arrivals
+define handoff_model_rule
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1)_$(2).lib: flow/handoff_model.tcl flow/handoff_corner.tcl flow/settings.tcl \
+    $(HANDOFF_TIMING) $(PNR_MODE_SDC) $(HANDOFF_SIGNED)
 	@$$(handoff_layout_check)
 	mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(SPEF_$(1)).spef \
-	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/sdc_$(1).log flow/handoff_sdc.tcl > /dev/null
+	$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SCRIPT=flow/handoff_model.tcl \
+	  HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(SPEF_$(2)).spef \
+	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_$(1)_$(2).log $(HANDOFF_TIMING) > /dev/null
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
+
+# Constraints, one corner a session
+define handoff_sdc_rule
+$(addprefix $(HANDOFF_DIR)/$(HANDOFF_TOP)_,$(addsuffix _$(1).sdc,$(HANDOFF_MODES))) &: flow/handoff_sdc.tcl \
+    flow/handoff_corner.tcl flow/settings.tcl $(HANDOFF_TIMING) $(PNR_MODE_SDC) $(HANDOFF_SIGNED)
+	@$$(handoff_layout_check)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_SCRIPT=flow/handoff_sdc.tcl \
+	  HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(SPEF_$(1)).spef \
+	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/sdc_$(1).log $(HANDOFF_TIMING) > /dev/null
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
