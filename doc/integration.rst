@@ -21,9 +21,8 @@ file                                contents                                    
 ==================================  ============================================  ====================
 ``cfr_top.gds``                     layout, with the cells and macros merged      all
 ``cfr_top.lef``                     abstract: pins, supply taps, obstructions     all
-``cfr_top_slow.lib``                timing model                                  slow, func mode
-``cfr_top_typ.lib``                 timing model                                  typ, func mode
-``cfr_top_fast.lib``                timing model                                  fast, func mode
+``cfr_top_MODE_CORNER.lib``         timing model, from that mode's constraints    each of the five modes
+                                                                                  at each corner
 ``cfr_top.v``                       netlist without supply connections            all
 ``cfr_top_pg.v``                    netlist with VDD and VSS connected            all
 ``cfr_top_slow.spef``               extracted parasitics                          slow
@@ -36,10 +35,13 @@ file                                contents                                    
                                     and SHA-256
 ==================================  ============================================  ====================
 
-The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V,
--40 C). The memories' fast view is at -55 C, because the kit has no other.
-Each model and each set of constraints was written in a session that loaded
-only its own corner, so that no corner takes another's clock arrivals.
+MODE is one of func, scan_shift, scan_capture, bist and tap. The corners are
+slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V, -40 C). The
+memories' fast view is at -55 C, because the kit has no other. Each model
+was written in a session of its own that loaded only its mode's constraints
+and its corner's libraries, and each set of constraints in a session that
+loaded only its corner, so that no view takes another corner's clock
+arrivals or another mode's case analysis.
 
 The constraints files need nothing outside themselves. Their port delays
 already contain the clock arrival at the block's registers at their own
@@ -153,11 +155,12 @@ A reset of one domain alone in mid-traffic is safe and is described in
 Port timing
 -----------
 
-The models are written from the functional constraints without their port
-drivers, so that the chip's own drivers and loads set the slews at the
-block's pins. Every arc counts from the clock edge at the block's pin and
-contains the block's clock insertion delay. The table below gives the port
-timing of each corner, read from the three models.
+The models are written without the port drivers of the constraints, so that
+the chip's own drivers and loads set the slews at the block's pins. Every arc
+counts from the clock edge at the block's pin and contains the block's clock
+insertion delay. The table below gives the port timing of the functional
+models at each corner. The other modes differ from it only at the ports
+listed in the next section.
 
 .. include:: port_timing.inc
 
@@ -177,58 +180,47 @@ as an asynchronous input outside the scan modes.
 Modes of the timing models
 --------------------------
 
-The three models describe the functional mode. We wrote models of the bist
-and tap modes from their own constraints in the same way, on the layout of
-run 9 at the slow and fast corners, and compared their arcs with those of
-the functional models.
+Each of the five modes has its own model at every corner, and the chip times
+each of its modes with the model of the same name. Most arcs are the same in
+every mode. The models differ only at these ports:
 
-The bist model has the same arcs as the functional one at every port to
-within 0.1 ps, except ``m_axis_b0_tvalid`` and ``m_axis_b1_tvalid``, which
-are held low during a BIST run and have no arc in that mode. The functional
-models therefore also describe the BIST mode.
+================  ======================  ===============  ===============  =============  =============  =============
+port              arc                     func             bist             tap            scan_shift     scan_capture
+================  ======================  ===============  ===============  =============  =============  =============
+m_axis_b0_tvalid  latest clock to output  3.169 / 1.250    no arc           4.475 / 1.687  4.475 / 1.687  4.475 / 1.687
+m_axis_b1_tvalid  latest clock to output  2.994 / 1.180    no arc           3.425 / 1.346  3.425 / 1.346  3.425 / 1.346
+rst_core_n        setup, clk_core         -0.552 / -0.278  -0.552 / -0.278  3.600 / 1.391  3.600 / 1.391  3.600 / 1.391
+rst_cfg_n         setup, clk_cfg          -0.611 / -0.291  -0.611 / -0.291  0.592 / 0.174  0.592 / 0.174  0.592 / 0.174
+scan_in[7:0]      hold, clk_core          no arc           no arc           no arc         0.532 / 0.261  0.532 / 0.261
+scan_out[7:0]     latest clock to output  no arc           no arc           no arc         3.206 / 1.272  no arc
+================  ======================  ===============  ===============  =============  =============  =============
 
-The tap mode leaves test_mode and the BIST selection free, so it also times
-the paths out of their registers. Four ports that the chip times differ
-there by more than 10 ps from the functional models:
+The values are in ns at the slow and fast corners, from the layout of run 9
+at the operating point of the port timing table, and the worst over the bits
+of a bus.
 
-==================  ====================  ========================  ========================
-port                arc                   slow, func / tap (ns)     fast, func / tap (ns)
-==================  ====================  ========================  ========================
-m_axis_b0_tvalid    latest clock to       3.169 / 4.475             1.250 / 1.687
-                    output, clk_core
-m_axis_b1_tvalid    latest clock to       2.994 / 3.425             1.180 / 1.346
-                    output, clk_core
-rst_core_n          setup, clk_core       -0.552 / 3.600            -0.278 / 1.391
-rst_cfg_n           setup, clk_cfg        -0.611 / 0.592            -0.291 / 0.174
-==================  ====================  ========================  ========================
+The BIST controller's ``func_off`` register holds both tvalid outputs low
+during a BIST run. The bist mode holds it set, so the tvalid outputs have no
+arc there, and the functional mode holds it clear. The tap and scan modes
+leave it free, so their tvalid arcs also start at that register. The longer
+reset arcs are the test-mode bypass, where each reset pin reaches the reset
+of every flop of its domain. They matter only in test mode, where the test
+protocol holds the resets high.
 
-The figures are read at the operating point of the port timing table. The
-longer tvalid arcs start at the BIST controller's ``func_off`` register,
-which holds both tvalid outputs low during a BIST run, so they are real paths
-at the start and the end of every run. The longer reset arcs are the
-test-mode bypass, where each reset pin reaches the reset of every flop of its
-domain. They matter only in test mode, where the test protocol holds the
-resets high. The functional models do not contain these arcs, and the
-hand-off set has no tap model.
+The scan ports are timed at 20 ns of the 40 ns test cycle against clk_core
+and clk_cfg. The earliest ``scan_out`` arc is 2.118 ns at the slow corner and
+0.912 ns at the fast one (from clk_cfg). ``scan_in`` has the same setup arc in
+every mode, which outside the scan modes comes from the bound that the block
+puts on it as an asynchronous input. ``scan_out`` is constant outside shift,
+because ``scan_en`` gates it. No mode times ``scan_en``, so its change
+between shift and capture rests on the rule of :doc:`test_protocol` that it
+settles within 20 ns of a rising edge of the test clock.
 
-No model of the set describes the scan modes. The scan ports are timed only
-in the block's own scan constraints, at 20 ns of the 40 ns test cycle
-against clk_core and clk_cfg. Models written from the scan-shift
-constraints on the layout of run 9 show what the chip's test-mode timing
-must meet:
-
-===========  =========================================  ==============  ==============
-port         arc                                        slow (ns)       fast (ns)
-===========  =========================================  ==============  ==============
-scan_in      setup, clk_core                            0.213           -0.016
-scan_in      hold, clk_core                             0.532           0.261
-scan_out     clock to output, clk_core and clk_cfg      2.118 to 3.206  0.912 to 1.272
-scan_en      none, held by case analysis in every mode
-===========  =========================================  ==============  ==============
-
-No mode times scan_en, so its change between shift and capture rests on the
-rule of :doc:`test_protocol` that it settles within 20 ns of a rising edge
-of the test clock.
+``make check-views`` holds each model to flat timing of the layout in its
+own mode and corner, with the netlist, the SPEF and the standalone
+constraints of the set. It compares setup and hold slack at every band,
+AXI4-Lite, TAP and scan port under the same zero port delays, and fails at
+a difference of more than 10 ps.
 
 TAP
 ---

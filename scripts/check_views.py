@@ -2,6 +2,7 @@
 """Checks the hand-off views of the final layout against each other and against the layout."""
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import re
@@ -20,14 +21,17 @@ MODES = ["func", "scan_shift", "scan_capture", "bist", "tap"]
 CHIP_LAYER = "TopMetal2"
 LIMIT_NS = 0.010
 
-# Ports whose model timing is held to flat timing, with their clock and edge
+# Ports whose model timing is held to flat timing. Their clocks and edges
+# are those of the mode's own port delays.
 PORT_GROUPS = [
-    ("band inputs", "input", re.compile(r"s_axis_"), "clk_core", ""),
-    ("AXI4-Lite inputs", "input", re.compile(r"s_axil_"), "clk_cfg", ""),
-    ("TAP inputs", "input", re.compile(r"(tms|tdi)$"), "tck", ""),
-    ("band outputs", "output", re.compile(r"m_axis_"), "clk_core", ""),
-    ("AXI4-Lite outputs", "output", re.compile(r"s_axil_"), "clk_cfg", ""),
-    ("TAP outputs", "output", re.compile(r"tdo$"), "tck", "-clock_fall"),
+    ("band inputs", "input", re.compile(r"s_axis_")),
+    ("AXI4-Lite inputs", "input", re.compile(r"s_axil_")),
+    ("TAP inputs", "input", re.compile(r"(tms|tdi)$")),
+    ("scan inputs", "input", re.compile(r"scan_(in|en)")),
+    ("band outputs", "output", re.compile(r"m_axis_")),
+    ("AXI4-Lite outputs", "output", re.compile(r"s_axil_")),
+    ("TAP outputs", "output", re.compile(r"tdo$")),
+    ("scan outputs", "output", re.compile(r"scan_out")),
 ]
 
 
@@ -43,8 +47,9 @@ class Failures:
 def expected_views():
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_pg.v", f"{TOP}_scan_chains.txt"]
     for corner in CORNERS:
-        names += [f"{TOP}_{corner}.lib", f"{TOP}_{corner}.spef"]
-        names += [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES]
+        names.append(f"{TOP}_{corner}.spef")
+        for mode in MODES:
+            names += [f"{TOP}_{mode}_{corner}.lib", f"{TOP}_{mode}_{corner}.sdc"]
     return names
 
 
@@ -136,10 +141,11 @@ def read_lef(path):
 def read_liberty_pins(path):
     pins = {}
     text = Path(path).read_text()
+    libraries = re.findall(r"^\s*library\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
     cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
     for match in re.finditer(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)", text, re.M):
         pins[match.group(1)] = match.group(2)
-    return cells, pins
+    return libraries, cells, pins
 
 
 def read_netlist(path):
@@ -236,13 +242,19 @@ def check_pins(views, lef, failures):
     lef_supplies = {name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     compare(failures, "pins", "LEF", lef_signals, f"{TOP}.v", set(netlist_ports))
     for corner in CORNERS:
-        cells, pins = read_liberty_pins(views / f"{TOP}_{corner}.lib")
-        if cells != [TOP]:
-            failures.add("pins", f"{TOP}_{corner}.lib holds cells {cells}, not {TOP} alone")
-        compare(failures, "pins", "LEF", lef_signals, f"{TOP}_{corner}.lib", set(pins))
-        for name, direction in pins.items():
-            if name in netlist_ports and netlist_ports[name] != direction:
-                failures.add("pins", f"{name} is {direction} in {TOP}_{corner}.lib and {netlist_ports[name]} in the netlist")
+        for mode in MODES:
+            model = f"{TOP}_{mode}_{corner}.lib"
+            if not (views / model).is_file():
+                continue
+            libraries, cells, pins = read_liberty_pins(views / model)
+            if libraries != [Path(model).stem]:
+                failures.add("pins", f"{model} holds the library {libraries}, not {Path(model).stem}")
+            if cells != [TOP]:
+                failures.add("pins", f"{model} holds cells {cells}, not {TOP} alone")
+            compare(failures, "pins", "LEF", lef_signals, model, set(pins))
+            for name, direction in pins.items():
+                if name in netlist_ports and netlist_ports[name] != direction:
+                    failures.add("pins", f"{name} is {direction} in {model} and {netlist_ports[name]} in the netlist")
     for name in lef_signals & set(netlist_ports):
         if lef["pins"][name]["direction"].lower() != netlist_ports[name]:
             failures.add("pins", f"{name} is {lef['pins'][name]['direction']} in the LEF and {netlist_ports[name]} in the netlist")
@@ -369,23 +381,65 @@ def check_chains(views, ports, instances, failures):
 
 def timing_ports(ports):
     chosen = []
-    for label, direction, pattern, clock, edge in PORT_GROUPS:
+    for label, direction, pattern in PORT_GROUPS:
         for name, port_direction in sorted(ports.items()):
             if port_direction == direction and pattern.match(name):
-                chosen.append((label, name, clock, edge))
+                chosen.append((label, name))
     return chosen
 
 
-def zero_port_delays(chosen):
+def sdc_statements(text):
+    """Commands of a written SDC, with continued lines joined."""
+    statements = []
+    current = ""
+    for line in text.splitlines():
+        if line.endswith("\\"):
+            current += line[:-1] + " "
+            continue
+        statements.append(current + line)
+        current = ""
+    if current:
+        statements.append(current)
+    return statements
+
+
+def port_delay_edges(statements):
+    """{port: {(clock, edge option)}} from the set_input_delay and set_output_delay commands."""
+    edges = {}
+    for statement in statements:
+        if not statement.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", statement)
+        ports = re.findall(r"\[get_ports \{([^}]+)\}\]", statement)
+        if not clock or not ports:
+            raise ValueError(f"port delay not read: {statement}")
+        edge = "-clock_fall" if "-clock_fall" in statement else ""
+        for port in ports:
+            edges.setdefault(port, set()).add((clock.group(1), edge))
+    return edges
+
+
+def held_ports(statements):
+    """Ports that the mode holds by case analysis, which it never times."""
+    held = set()
+    for statement in statements:
+        if statement.startswith("set_case_analysis"):
+            held.update(re.findall(r"\[get_ports \{([^}]+)\}\]", statement))
+    return held
+
+
+def zero_port_delays(chosen, directions, edges):
+    """The mode's own port delays of the chosen ports, each set to zero."""
     lines = []
-    for label, name, clock, edge in chosen:
-        command = "set_input_delay" if "inputs" in label else "set_output_delay"
-        lines.append(f"{command} 0 -clock {clock} {edge} [get_ports {{{name}}}]")
+    for _, name in chosen:
+        command = "set_input_delay" if directions[name] == "input" else "set_output_delay"
+        for clock, edge in sorted(edges.get(name, ())):
+            lines.append(f"{command} 0 -clock {clock} {edge} -add_delay [get_ports {{{name}}}]".replace("  ", " "))
     return lines
 
 
 def report_lines(chosen):
-    names = " ".join("{" + name + "}" for _, name, _, _ in chosen)
+    names = " ".join("{" + name + "}" for _, name in chosen)
     return [
         f"foreach port [list {names}] {{",
         "  set object [get_ports $port]",
@@ -394,11 +448,11 @@ def report_lines(chosen):
     ]
 
 
-def run_sta(script, workdir, label):
+def run_sta(script, workdir, label, threads):
     path = workdir / f"{label}.tcl"
     path.write_text("\n".join(script + ["exit"]) + "\n")
-    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(path)], capture_output=True, text=True,
-                            timeout=1800)
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(path)],
+                            capture_output=True, text=True, timeout=1800)
     (workdir / f"{label}.log").write_text(result.stdout + result.stderr)
     slacks = {}
     for line in result.stdout.splitlines():
@@ -431,7 +485,42 @@ def corner_libs(corner, netlist_cells):
     return libs
 
 
-def check_timing(views, spef_dir, corners, ports, instances, workdir, failures):
+MODEL_ENVIRONMENT = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_load")
+
+
+def timing_scripts(views, spef_dir, mode, corner, chosen, ports, netlist_cells, workdir):
+    """Flat and model sessions of one mode at one corner, under the same zero port delays."""
+    spef = spef_dir / f"{CORNERS[corner][0]}.spef"
+    sdc = views / f"{TOP}_{mode}_{corner}.sdc"
+    model = views / f"{TOP}_{mode}_{corner}.lib"
+    for path in (spef, sdc, model):
+        if not path.is_file():
+            raise FileNotFoundError(f"no {path}")
+    statements = sdc_statements(sdc.read_text())
+    edges = port_delay_edges(statements)
+    zero = zero_port_delays(chosen, ports, edges)
+    label = f"{mode}_{corner}"
+
+    # Flat timing without the port drivers, as the models are written, and
+    # with the mode's port delays set to zero on both sides
+    flat_sdc = [line for line in statements
+                if not line.startswith(("set_driving_cell", "set_input_delay", "set_output_delay"))]
+    (workdir / f"flat_{label}.sdc").write_text("\n".join(flat_sdc + zero) + "\n")
+    flat = [f"read_liberty {lib}" for lib in corner_libs(corner, netlist_cells)]
+    flat += [f"read_verilog {views / f'{TOP}.v'}", f"link_design {TOP}", f"read_spef {spef}",
+             f"read_sdc {workdir / f'flat_{label}.sdc'}"]
+    flat += report_lines(chosen)
+
+    # The model's own arcs carry no derates, so the chip's are applied, as the constraints set them
+    environment = [line for line in statements if line.startswith(MODEL_ENVIRONMENT)]
+    (workdir / f"model_{label}.sdc").write_text("\n".join(environment + zero) + "\n")
+    boxed = [f"read_liberty {model}", f"read_verilog {workdir / 'model_wrapper.v'}", f"link_design {TOP}_model",
+             f"read_sdc {workdir / f'model_{label}.sdc'}"]
+    boxed += report_lines(chosen)
+    return {"flat": flat, "model": boxed}, edges, held_ports(statements)
+
+
+def check_timing(views, spef_dir, modes, corners, ports, instances, workdir, jobs, threads, failures):
     chosen = timing_ports(ports)
     netlist_cells = {cell for cell, _, _ in instances}
     wrapper = [f"module {TOP}_model ({', '.join(sorted(bus_names(ports)))});"]
@@ -441,61 +530,80 @@ def check_timing(views, spef_dir, corners, ports, instances, workdir, failures):
     wrapper.append("endmodule")
     (workdir / "model_wrapper.v").write_text("\n".join(wrapper) + "\n")
 
+    # Flat sessions are the slow ones, so they are queued first
+    sessions = {}
+    delayed = {}
+    held = {}
+    for mode in modes:
+        for corner in corners:
+            scripts, edges, constant = timing_scripts(views, spef_dir, mode, corner, chosen, ports, netlist_cells,
+                                                      workdir)
+            delayed[(mode, corner)] = edges
+            held[(mode, corner)] = constant
+            for kind, script in scripts.items():
+                sessions[(kind, mode, corner)] = script
+    order = sorted(sessions, key=lambda key: key[0] != "flat")
+    slacks = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(run_sta, sessions[key], workdir, "_".join(key), threads): key for key in order}
+        for future in concurrent.futures.as_completed(futures):
+            key = futures[future]
+            try:
+                slacks[key] = future.result()
+            except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
+                failures.add("timing", f"{key[1]} {key[2]}: {key[0]} timing could not run: {error}")
+
     worst = {}
-    for corner in corners:
-        spef = spef_dir / f"{CORNERS[corner][0]}.spef"
-        sdc = views / f"{TOP}_func_{corner}.sdc"
-        model = views / f"{TOP}_{corner}.lib"
-        for path in (spef, sdc, model):
-            if not path.is_file():
-                raise FileNotFoundError(f"no {path}")
-        # Flat timing without the port drivers, as the models are written
-        lines = sdc.read_text().splitlines()
-        (workdir / f"flat_{corner}.sdc").write_text(
-            "\n".join(line for line in lines if not line.startswith("set_driving_cell")) + "\n")
-        environment = [line for line in lines if line.startswith(
-            ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_load"))]
-        (workdir / f"model_{corner}.sdc").write_text("\n".join(environment) + "\n")
-
-        flat = [f"read_liberty {lib}" for lib in corner_libs(corner, netlist_cells)]
-        flat += [f"read_verilog {views / f'{TOP}.v'}", f"link_design {TOP}", f"read_spef {spef}",
-                 f"read_sdc {workdir / f'flat_{corner}.sdc'}"]
-        flat += zero_port_delays(chosen) + report_lines(chosen)
-        flat_slacks = run_sta(flat, workdir, f"flat_{corner}")
-
-        # The model's own arcs carry no derates, so the chip's are applied, as the constraints set them
-        boxed = [f"read_liberty {model}", f"read_verilog {workdir / 'model_wrapper.v'}", f"link_design {TOP}_model",
-                 f"read_sdc {workdir / f'model_{corner}.sdc'}"]
-        boxed += zero_port_delays(chosen) + report_lines(chosen)
-        model_slacks = run_sta(boxed, workdir, f"model_{corner}")
-
-        compared = 0
-        for label, name, _, _ in chosen:
-            if name not in flat_slacks or name not in model_slacks:
-                failures.add("timing", f"{corner}: no slack of {name} reported")
+    for mode in modes:
+        for corner in corners:
+            if ("flat", mode, corner) not in slacks or ("model", mode, corner) not in slacks:
                 continue
-            for index, check in enumerate(("setup", "hold")):
-                flat_value = flat_slacks[name][index]
-                model_value = model_slacks[name][index]
-                if flat_value is None and model_value is None:
+            flat_slacks = slacks[("flat", mode, corner)]
+            model_slacks = slacks[("model", mode, corner)]
+            compared = 0
+            untimed = {}
+            for label, name in chosen:
+                if name in held[(mode, corner)]:
                     continue
-                if flat_value is None or model_value is None:
-                    failures.add("timing", f"{corner} {check} at {name}: flat {flat_value}, model {model_value}")
+                if name not in flat_slacks or name not in model_slacks:
+                    failures.add("timing", f"{mode} {corner}: no slack of {name} reported")
                     continue
-                compared += 1
-                difference = model_value - flat_value
-                key = (corner, label, check)
-                if key not in worst or abs(difference) > abs(worst[key][1]):
-                    worst[key] = (name, difference)
-                if abs(difference) > LIMIT_NS:
-                    failures.add("timing", f"{corner} {check} at {name}: model {model_value:.4f} ns, "
-                                           f"flat {flat_value:.4f} ns of slack, {1000 * difference:+.1f} ps apart")
-        if compared == 0:
-            failures.add("timing", f"{corner}: no port was timed")
-        print(f"timing {corner}: {compared} port checks compared")
-    print("largest model-minus-flat difference of slack (ps), by corner, pin group and check:")
-    for (corner, label, check), (name, difference) in sorted(worst.items()):
-        print(f"  {corner:4} {label:18} {check:5} {1000 * difference:+7.1f}  {name}")
+                for index, check in enumerate(("setup", "hold")):
+                    flat_value = flat_slacks[name][index]
+                    model_value = model_slacks[name][index]
+                    if flat_value is None and model_value is None:
+                        untimed[label] = untimed.get(label, 0) + 1
+                        continue
+                    if flat_value is None or model_value is None:
+                        failures.add("timing", f"{mode} {corner} {check} at {name}: flat {flat_value}, model {model_value}")
+                        continue
+                    compared += 1
+                    difference = model_value - flat_value
+                    key = (mode, corner, label, check)
+                    if key not in worst or abs(difference) > abs(worst[key][1]):
+                        worst[key] = (name, difference)
+                    if abs(difference) > LIMIT_NS:
+                        failures.add("timing", f"{mode} {corner} {check} at {name}: model {model_value:.4f} ns, "
+                                               f"flat {flat_value:.4f} ns of slack, {1000 * difference:+.1f} ps apart")
+            # Outputs may be constant in a mode, but an input group with port delays must be timed
+            for label, direction, _ in PORT_GROUPS:
+                delayed_ports = [name for group, name in chosen if group == label and name in delayed[(mode, corner)]
+                                 and name not in held[(mode, corner)]]
+                if direction == "input" and delayed_ports and not any(
+                        key[:3] == (mode, corner, label) for key in worst):
+                    failures.add("timing", f"{mode} {corner}: {label} have port delays but no timed path")
+            if compared == 0:
+                failures.add("timing", f"{mode} {corner}: no port was timed")
+            skipped = ", ".join(f"{label} {count}" for label, count in sorted(untimed.items()))
+            constant = " ".join(sorted(held[(mode, corner)] & set(ports)))
+            print(f"timing {mode} {corner}: {compared} port checks compared; untimed in both: {skipped or 'none'}; "
+                  f"held by case analysis: {constant or 'none'}")
+    print("largest model-minus-flat difference of slack (ps), by mode, corner, port group and check:")
+    groups = [label for label, _, _ in PORT_GROUPS]
+    for (mode, corner, label, check), (name, difference) in sorted(
+            worst.items(), key=lambda item: (MODES.index(item[0][0]), list(CORNERS).index(item[0][1]),
+                                             groups.index(item[0][2]), item[0][3])):
+        print(f"  {mode:12} {corner:4} {label:18} {check:5} {1000 * difference:+7.1f}  {name}")
 
 
 def buses(ports):
@@ -521,6 +629,9 @@ def main():
     parser.add_argument("--spef-dir", type=Path, required=True, help="sign-off's parasitics of the final layout")
     parser.add_argument("--cell-lef", type=Path, nargs="+", required=True, help="the cells' and macros' LEF")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
+    parser.add_argument("--jobs", type=int, default=2, help="timing sessions at once")
+    parser.add_argument("--threads", type=int, default=3, help="threads of each timing session")
     parser.add_argument("--no-timing", action="store_true", help="leave out the timing comparison; the check then never passes")
     args = parser.parse_args()
 
@@ -547,8 +658,9 @@ def main():
     elif ports:
         with tempfile.TemporaryDirectory(prefix="check_views_") as scratch:
             try:
-                check_timing(views, args.spef_dir, args.corners, ports, instances, Path(scratch), failures)
-            except (OSError, RuntimeError, KeyError, subprocess.TimeoutExpired) as error:
+                check_timing(views, args.spef_dir, args.modes, args.corners, ports, instances, Path(scratch),
+                             args.jobs, args.threads, failures)
+            except (OSError, ValueError, RuntimeError, KeyError, subprocess.TimeoutExpired) as error:
                 failures.add("timing", f"could not run: {error}")
     else:
         failures.add("timing", "not run, since the netlist's ports could not be read")

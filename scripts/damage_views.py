@@ -38,6 +38,16 @@ def drop_gate_area(text, name):
     return f"{head}  PIN {name}\n{body}  END {name}\n{rest}"
 
 
+def drop_liberty_pin(text, name):
+    start = text.index(f'pin("{name}")')
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    return text[:start] + text[end + 1:]
+
+
 def shift_pin_timing(text, name, shift):
     start = text.index(f'pin("{name}")')
     end = text.index("pin(", start + 5)
@@ -47,7 +57,8 @@ def shift_pin_timing(text, name, shift):
     return text[:start] + head + "timing()" + block + text[end:]
 
 
-# Each case: name, file, damage, whether the manifest is renewed, the finding expected, timing corners or None
+# Each case: name, file, damage (an edit of its text, another view to copy over it, or None to remove it),
+# whether the manifest is renewed, the finding expected, and the modes and corners to time, or None
 CASES = [
     ("pin missing from the LEF", f"{TOP}.lef", lambda text: drop_pin(text, "tdo"), True,
      r"FAIL pins: tdo is in .* but not in the LEF", None),
@@ -62,9 +73,16 @@ CASES = [
      r"FAIL lef: OBS has a shape on TopMetal2", None),
     ("pin without antenna figures", f"{TOP}.lef", lambda text: drop_gate_area(text, "tms"), True,
      r"FAIL antenna: input tms has no ANTENNAGATEAREA", None),
-    ("clock-to-output 50 ps late in the slow model", f"{TOP}_slow.lib",
+    ("clock-to-output 50 ps late in the functional slow model", f"{TOP}_func_slow.lib",
      lambda text: shift_pin_timing(text, "m_axis_b0_tdata[3]", 0.05), True,
-     r"FAIL timing: slow setup at m_axis_b0_tdata\[3\]", ["slow"]),
+     r"FAIL timing: func slow setup at m_axis_b0_tdata\[3\]", (["func"], ["slow"])),
+    ("scan-out clock-to-output 50 ps late in the scan-shift fast model", f"{TOP}_scan_shift_fast.lib",
+     lambda text: shift_pin_timing(text, "scan_out[1]", 0.05), True,
+     r"FAIL timing: scan_shift fast \w+ at scan_out\[1\]", (["scan_shift"], ["fast"])),
+    ("functional model in place of the tap model", f"{TOP}_tap_slow.lib", f"{TOP}_func_slow.lib", True,
+     r"FAIL timing: tap slow setup at m_axis_b0_tvalid", (["tap"], ["slow"])),
+    ("pin missing from the tap model", f"{TOP}_tap_typ.lib", lambda text: drop_liberty_pin(text, "tdo"), True,
+     r"FAIL pins: tdo is in the LEF but not in cfr_top_tap_typ.lib", None),
     ("constraints source a file outside the folder", f"{TOP}_func_slow.sdc",
      lambda text: "source ../constraints/cfr_ports.sdc\n" + text, True,
      r"FAIL sdc: cfr_top_func_slow.sdc line 1 reads a file outside the folder", None),
@@ -73,7 +91,7 @@ CASES = [
      r"FAIL sdc: cfr_top_bist_fast.sdc line \d+ names a path of this machine", None),
     ("view changed after the manifest", f"{TOP}_tap_typ.sdc", lambda text: text + "\n", False,
      r"FAIL manifest: cfr_top_tap_typ.sdc: checksum differs", None),
-    ("view missing", f"{TOP}_typ.lib", None, True, r"FAIL files: cfr_top_typ.lib is missing", None),
+    ("view missing", f"{TOP}_bist_typ.lib", None, True, r"FAIL files: cfr_top_bist_typ.lib is missing", None),
 ]
 
 
@@ -88,7 +106,7 @@ def main():
         raise SystemExit(f"no views in {args.views}")
 
     refused = 0
-    for index, (name, file, damage, renew, expected, corners) in enumerate(CASES):
+    for index, (name, file, damage, renew, expected, timed) in enumerate(CASES):
         folder = args.out / f"case{index}"
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
@@ -97,12 +115,16 @@ def main():
         target = folder / file
         if damage is None:
             target.unlink()
+        elif isinstance(damage, str):
+            target.unlink()
+            target.write_text((args.views / damage).read_text())
         else:
             edit(target, damage)
         if renew:
             (folder / "MANIFEST.txt").unlink()
             handoff_views.write_manifest(folder, folder / "MANIFEST.txt")
-        options = ["--views", str(folder)] + (["--corners", *corners] if corners else ["--no-timing"])
+        options = ["--views", str(folder)]
+        options += ["--modes", *timed[0], "--corners", *timed[1]] if timed else ["--no-timing"]
         result = subprocess.run(check + options, capture_output=True, text=True)
         (folder.parent / f"case{index}.log").write_text(result.stdout + result.stderr)
         findings = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]

@@ -129,7 +129,9 @@ def kind_of(name):
         detail = "supplies" if detail == "pg" else "all"
     if kind == "scan":
         detail = "all"
-    if kind == "sdc":
+    if kind in ("liberty", "sdc"):
+        if "_" not in detail:
+            raise SystemExit(f"{name}: no mode and corner in the name")
         mode, corner = detail.rsplit("_", 1)
         detail = f"{mode}@{corner}"
     return kind, detail
@@ -143,7 +145,7 @@ def write_manifest(folder, out):
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
         kind, detail = kind_of(path.name)
         rows.append(f"{path.name} {kind} {detail} {digest}")
-    header = ["# Hand-off views of cfr_top: file, kind, corner or mode (mode@corner for", "# constraints), SHA-256"]
+    header = ["# Hand-off views of cfr_top: file, kind, corner or mode (mode@corner for", "# timing models and constraints), SHA-256"]
     Path(out).write_text("\n".join(header + rows) + "\n")
 
 

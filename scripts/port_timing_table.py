@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of the hand-off timing models, per corner and port group, for the integration notes."""
+"""Port timing of the functional hand-off timing models, per corner and port group, for the integration notes."""
 
 import argparse
 import hashlib
@@ -416,7 +416,7 @@ def main():
     parser.add_argument("--load", type=float, default=0.010, help="load outside each output, pF")
     args = parser.parse_args()
 
-    sources = [os.path.join(args.views, "%s_%s.lib" % (TOP, corner)) for corner in CORNERS]
+    sources = [os.path.join(args.views, "%s_func_%s.lib" % (TOP, corner)) for corner in CORNERS]
     models = {}
     try:
         for corner, source in zip(CORNERS, sources):
