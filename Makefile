@@ -79,7 +79,7 @@ signoff: eco-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
 	  $(MAKE) targets || status=1; \
-	  $(MAKE) handoff check-views || status=1; exit $$status
+	  { $(MAKE) handoff && $(MAKE) check-views; } || status=1; exit $$status
 
 # Targets that the sign-off command does not judge, from its report
 targets: clock-report

@@ -110,7 +110,7 @@ def main():
         ok = scaled <= IR_LIMIT_PCT
         missed += not ok
         print(f"{'PASS' if ok else 'FAIL'} static IR drop on {rail} at {IR_LOAD_FACTOR} times full load "
-              f"{scaled:.2f}% ({drop:.3f}% at the workload), at most {IR_LIMIT_PCT}%")
+              f"{scaled:.2f}% ({drop:.3f}% in the power run), at most {IR_LIMIT_PCT}%")
 
     # Clock insertion and skew per clock and corner, recorded for the hand-off
     try:
