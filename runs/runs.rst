@@ -16,6 +16,8 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 7    567f14f   finished, pre-ECO   -0.031      -0.031  +0.072   n/k       n/k         61701  894,500   06_freeze_signoff.rst
 8    567f14f   sign-off (ECO)      +0.303      0       +0.108   n/k       n/k         61701  894,500   06_freeze_signoff.rst (PASS)
 9    7352750   sign-off (ECO)      +0.303      0       +0.108   23 (0)    0, ECO 0    61701  894,500   06_freeze_signoff.rst (PASS)
+10   045073c   finished, pre-ECO   +0.740      0       +0.057   38 (0)    0           61701  894,500   08_closure.rst
+10   045073c   sign-off (ECO)      +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   08_closure.rst (PASS)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -38,3 +40,7 @@ stage, and at the end of the ECO's routing. Runs 5 to 8 ran before these
 columns were kept, and their layout logs were overwritten by later runs, so
 their figures are not known (n/k); run 9's come from its route and ECO
 logs (the ECO's first routing pass had 61 violations and its last none).
+Run 10 is the first with the flow's corrected parasitics, the port buffers
+near their pins and power from the full-load run; its two rows are the
+pre-ECO sign-off of slack and electrical checks and the whole run (ECO's
+first routing pass 113 violations, last none).
