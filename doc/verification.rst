@@ -193,12 +193,12 @@ not reset                   fill counter zeroes every unwritten word
 Coverage
 ~~~~~~~~
 
-The ten runs before the full-load run reached 98.5% of the RTL's lines and
-96.1% of its branches in the sign-off command's coverage check (the sign-off
-run at RTL freeze, commit 7352750, run 9 of the run records; the first
-sign-off run, commit 036ea6d, gave the same figures). Those ten runs pass on
-the synthesised and on the routed netlist, from three random starts and from
-all ones (gatesim). The full_load run has not been run on a netlist yet.
+All eleven runs together reached 98.7% of the RTL's lines and 96.3% of its
+branches in the sign-off command's coverage check (run 10 of the run
+records, commit 045073c; the ten runs before the full-load run reached
+98.5% and 96.1% in run 9). All eleven pass on the synthesised and on the
+routed netlist, from three random starts and from all ones (gatesim, 22 of
+22 items in run 10).
 
 Netlist checks
 --------------

@@ -88,8 +88,10 @@ controller, the monitors and the gain stages meet. Global routing ended
 with 45 gcell edges over the adjusted capacity by 49 tracks (0 short of
 tracks), and after the repairs on the global routes 38 edges by 44 tracks.
 The tightest area is (1022.4, 1339.2) um at 103% of what detailed routing
-can fill. Detailed routing finished with no violation. The routed layout is
-``routed.png`` (the README's picture).
+can fill. Detailed routing finished with no violation. The routed layout
+after the ECO:
+
+.. image:: routed.png
 
 The load of the power run
 -------------------------
