@@ -18,6 +18,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 9    7352750   sign-off (ECO)      +0.303      0       +0.108   23 (0)    0, ECO 0    61701  894,500   06_freeze_signoff.rst (PASS)
 10   045073c   finished, pre-ECO   +0.740      0       +0.057   38 (0)    0           61701  894,500   08_closure.rst
 10   045073c   sign-off (ECO)      +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   08_closure.rst (PASS)
+11   560a3dd   release (ECO)       +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   09_release.rst (PASS; views open)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -43,4 +44,5 @@ logs (the ECO's first routing pass had 61 violations and its last none).
 Run 10 is the first with the flow's corrected parasitics, the port buffers
 near their pins and power from the full-load run; its two rows are the
 pre-ECO sign-off of slack and electrical checks and the whole run (ECO's
-first routing pass 113 violations, last none).
+first routing pass 113 violations, last none). Run 11 is the release run,
+with the same layout as run 10; its views' check failed at one port.
