@@ -201,7 +201,11 @@ of a bus.
 
 The BIST controller's ``func_off`` register holds both tvalid outputs low
 during a BIST run. The bist mode holds it set, so the tvalid outputs have no
-arc there, and the functional mode holds it clear. The tap and scan modes
+arc there, and the functional mode holds it clear. The functional models take
+that clear state as a false path from the register rather than as a
+constant: held constant, the model writer treats its nets as quiet, while
+the sign-off timer still carries their slew into the tvalid gates, which
+put the tvalid arc 12 ps early. The tap and scan modes
 leave it free, so their tvalid arcs also start at that register. The longer
 reset arcs are the test-mode bypass, where each reset pin reaches the reset
 of every flop of its domain. They matter only in test mode, where the test

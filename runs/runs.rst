@@ -19,6 +19,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 10   045073c   finished, pre-ECO   +0.740      0       +0.057   38 (0)    0           61701  894,500   08_closure.rst
 10   045073c   sign-off (ECO)      +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   08_closure.rst (PASS)
 11   560a3dd   release (ECO)       +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   09_release.rst (PASS; views open)
+12   b8932f9   release (ECO)       +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   09_release.rst (PASS, 1.0)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -44,5 +45,6 @@ logs (the ECO's first routing pass had 61 violations and its last none).
 Run 10 is the first with the flow's corrected parasitics, the port buffers
 near their pins and power from the full-load run; its two rows are the
 pre-ECO sign-off of slack and electrical checks and the whole run (ECO's
-first routing pass 113 violations, last none). Run 11 is the release run,
-with the same layout as run 10; its views' check failed at one port.
+first routing pass 113 violations, last none). Runs 11 and 12 are release
+runs with the same layout as run 10. Run 11's views' check failed at one
+port; run 12, with the fix in the timing models, passed and is release 1.0.

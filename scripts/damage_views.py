@@ -80,7 +80,7 @@ CASES = [
      lambda text: shift_pin_timing(text, "scan_out[1]", 0.05), True,
      r"FAIL timing: scan_shift fast \w+ at scan_out\[1\]", (["scan_shift"], ["fast"])),
     ("functional model in place of the tap model", f"{TOP}_tap_slow.lib", f"{TOP}_func_slow.lib", True,
-     r"FAIL timing: tap slow setup at m_axis_b0_tvalid", (["tap"], ["slow"])),
+     r"FAIL timing: tap slow setup at m_axis_b[01]_tvalid", (["tap"], ["slow"])),
     ("pin missing from the tap model", f"{TOP}_tap_typ.lib", lambda text: drop_liberty_pin(text, "tdo"), True,
      r"FAIL pins: tdo is in the LEF but not in cfr_top_tap_typ.lib", None),
     ("constraints source a file outside the folder", f"{TOP}_func_slow.sdc",

@@ -9,20 +9,20 @@ on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout after the ECO of run 11, the release run
-at commit `560a3dd` (`runs/09_release.rst`): slot tables at the north-west,
+The picture is the routed layout after the ECO of run 12, the release run
+at commit `b8932f9` (`runs/09_release.rst`; runs 10 and 11 built the same
+layout): slot tables at the north-west,
 delay macros on the east, skew macros on the south edge, and the trim-fuse
 keep-out in the southeast corner.
 
-**Release 1.0 is not signed off yet.** Run 11, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of `560a3dd`, gave SIGNOFF PASS
-under the release bars (30 checks passed, the record check against run
-10's figures among them; frozen, rebuilt, levels and faults not
-applicable). The netlist checks and the targets script passed. The check of
-the hand-off views failed at one port: the func timing model of
-`m_axis_b0_tvalid` is 12.2 ps away from flat sign-off timing at the slow
-corner, against a limit of 10 ps (see Open items). 1.0 is signed off once
-that check passes.
+**Release 1.0 is signed off at commit `b8932f9`** (run 12). `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS under the
+release bars (30 checks passed, the record check against run 10's figures
+among them; frozen, rebuilt, levels and faults not applicable), and the
+netlist checks, the targets script and the check of the hand-off views all
+passed. The run before it (run 11, `560a3dd`) failed the views' check at
+one port by 12.2 ps, and the fix is in the writing of the functional timing
+models (`runs/09_release.rst`).
 
 The RTL is frozen (commit `90f4b89`): an RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit and in
@@ -31,9 +31,9 @@ which the locked limits now hold as a goal.
 
 ## Targets
 
-Figures are from run 11 (commit `560a3dd`, `runs/09_release.rst`), which
-repeated run 10 (commit `045073c`, `runs/08_closure.rst`) figure for figure,
-unless a row says otherwise. The slow corner is 1.08 V, 125 C and the fast
+Figures are from run 12, the release run (commit `b8932f9`,
+`runs/09_release.rst`), which repeated run 10 (commit `045073c`,
+`runs/08_closure.rst`) figure for figure, unless a row says otherwise. The slow corner is 1.08 V, 125 C and the fast
 one 1.32 V, -40 C.
 
 | target | specification | measured | source | state |
@@ -64,7 +64,7 @@ one 1.32 V, -40 C.
 | scan shift on the final netlist | every chain | 8 chains flushed | `make scan-flush` | met |
 | BIST on the final netlist | March C- passes on every macro | all 10 macros pass; a stuck bit is reported on its macro's bit alone | `make gate-bist`, `make gate-bist-fault` | met |
 | no unknown control output after reset | four-state run | none, RTL and final netlist | `make xcheck`, `make xcheck-rtl` | met |
-| hand-off views | every view, checked against the layout and flat timing within 10 ps | all 39 views written; 6,954 port checks over 5 modes and 3 corners, all within 5.6 ps but one, 12.2 ps apart; 13 of 13 damaged views refused | `make handoff`, `make check-views`, `make check-views-bad` | open |
+| hand-off views | every view, checked against the layout and flat timing within 10 ps | all 39 views written; 6,954 port checks over 5 modes and 3 corners, all within 5.6 ps; 13 of 13 damaged views refused | `make handoff`, `make check-views`, `make check-views-bad` | met |
 
 The specification's first estimate of about 31,000 cells and 12 macros was
 made before any synthesis. Trial synthesis corrected it to about 62,000
@@ -79,7 +79,7 @@ The run table is `runs/runs.rst`. The latest records:
 |---|---|
 | `runs/07_correlation.rst` | the flow's timing against sign-off's on the same layout, the causes of the gap (via resistance, corners, extraction engines, estimates), before and after |
 | `runs/08_closure.rst` | run 10: worst path of each path group by mode and stage, the ECO's buffers, the congestion map, the load of the power run, SIGNOFF PASS against the limits with the die area goal |
-| `runs/09_release.rst` | run 11, the release run: verdict, netlist checks, targets, hand-off views and their check |
+| `runs/09_release.rst` | runs 11 and 12, the release runs: verdict, netlist checks, targets, hand-off views and their check |
 
 ## Using it
 
@@ -109,7 +109,7 @@ targets:
 | `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
 | `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
-| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (47 minutes for run 11 and 92 for run 10 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (54 minutes for run 12 and 92 for run 10 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views of the signed-off layout in `build/handoff/` (GDS, LEF, a timing model and constraints per mode and corner, netlists, SPEF, chain order, manifest), and their check against each other, the layout and flat timing; `make check-views-bad` shows the check refusing damaged views |
 | `make correlation` | the flow's timing of sign-off's worst endpoints against sign-off's, on the finished layout |
 | `make closure-record`, `make congestion-map` | worst path of each path group by mode, corner and stage, and the global-route congestion map (`tools/closure.mk`) |
@@ -136,14 +136,6 @@ targets:
 
 ## Open items
 
-- Hand-off views: the func timing model puts `m_axis_b0_tvalid` 12.2 ps
-  earlier than flat sign-off timing at the slow corner (limit 10 ps). The
-  port's valid passes a gate whose other input, the BIST engine's
-  `func_off`, the func constraints hold at 0. Sign-off's timer still carries
-  that constant net's slew of about 0.6 ns into the gate, and the model
-  writer does not. Sizing that net's buffers up moved the difference to the
-  hold side (+14.8 ps, a trial on run 10's layout), so it was not kept.
-  Every other port of every mode and corner agrees within 6 ps.
 - The global-route estimate still reads long nets light (median 24 ps, up
   to 207 ps optimistic on run 10's layout), so the pre-ECO repairs miss
   such paths and the ECO with sign-off's SPEF closes them. A repair round on
