@@ -11,9 +11,9 @@ on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
 The picture is the routed layout after the ECO of run 12, the release run
 at commit `b8932f9` (`runs/09_release.rst`; runs 10 and 11 built the same
-layout): slot tables at the north-west,
-delay macros on the east, skew macros on the south edge, and the trim-fuse
-keep-out in the southeast corner.
+layout): slot tables at the north-west, delay macros on the east, skew
+macros on the south edge, and the trim-fuse keep-out in the southeast
+corner.
 
 **Release 1.0 is signed off at commit `b8932f9`** (run 12). `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS under the
@@ -33,8 +33,8 @@ which the locked limits now hold as a goal.
 
 Figures are from run 12, the release run (commit `b8932f9`,
 `runs/09_release.rst`), which repeated run 10 (commit `045073c`,
-`runs/08_closure.rst`) figure for figure, unless a row says otherwise. The slow corner is 1.08 V, 125 C and the fast
-one 1.32 V, -40 C.
+`runs/08_closure.rst`) figure for figure, unless a row says otherwise. The
+slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -144,3 +144,11 @@ targets:
 - The ECO repairs hold to a margin of 0.1 ns with sign-off's own SPEF files,
   which cost 473 hold buffers on run 10 where sign-off's hold slack was
   already +0.057 ns before the ECO.
+- The router's timer takes the inputs of a gate that carry one signal as
+  switching together, and sign-off's does not. Only the hand-off sessions
+  turn that off, so the layout stages read hold differently from sign-off.
+- The integration notes' table of the ports where the modes' models differ
+  comes from run 9's layout and says so.
+- The full-load run's input is white across the band, so its 129.9 mW is an
+  upper bound of traffic power; the testbench takes full scale as within
+  0.1 dB of 1.0, since the specification gives no rated level.
