@@ -26,6 +26,14 @@ SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
 
 
+.PHONY: layout-cells
+# Cells that the layout added to the synthesised netlist, by kind (no
+# prerequisites, so it reads finished results without rebuilding them)
+layout-cells:
+	python3 scripts/layout_cells.py $(NETLIST) $(PNR_RESULTS)/final.def $(PNR_RESULTS)/eco.def \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --label "$(UNITS_LABEL)" \
+	  --out $(PNR_RESULTS)/layout_cells.inc
+
 .PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff targets clean
 
 all: place

@@ -586,5 +586,127 @@ The unit figures are from the six-slot synthesis. The split controller needs
 the H and cross-product multipliers and the dead-band compare of its loop,
 and each monitor has four squarers and two 40-bit accumulators. With four
 slots the workload case drops about half of its peaks (106 accepted, 110
-dropped), against 149 and 67 with six. Area recovery is separate work and
-has not been started.
+dropped), against 149 and 67 with six.
+
+Area recovery (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 keeps its outline (2,412.96 x 1,508.22 um), keep-out, pin edges
+and supply taps, and release 1.1 recovers standard-cell area inside them. The
+function does not change: the testbench and its vectors are those of release
+1.0, L_side, L_gain and L_loop keep their values, the split loop keeps its 12
+cycles and the energy accumulators stay one-cycle loops. The aim is at least
+10% less standard-cell area in the synthesised netlist than release 1.0's
+894,500 um\ :sup:`2` at the slow corner, that is at most 805,000
+um\ :sup:`2`, measured with the same synthesis settings.
+
+Release 1.0's netlist, synthesised with every unit kept as a module
+(``make synth-units``), puts 76% of the standard-cell area into six units.
+The layout then adds 10,477 cells, 5,575 of them repair buffers and gates and
+1,200 hold buffers (``runs/10_area.rst``, where the other units and the layout's cells
+are listed):
+
+==================  ======  =====  ============
+unit (copies)       cells   flops  um\ :sup:`2`
+==================  ======  =====  ============
+cfr_hbi (2)         9,063   1,436  141,772
+cfr_split (1)       11,376  688    135,229
+cfr_monitor (2)     10,193  666    123,776
+cfr_gain (2)        8,174   838    111,072
+cfr_mag (2)         5,818   962    95,306
+cfr_peak (1)        4,417   706    69,760
+==================  ======  =====  ============
+
+A flip-flop is 49 um\ :sup:`2` (sg13g2_dfrbpq_1, 63.5 after the scan swap), so
+a register bit costs as much as five or six gates, and the pipeline registers
+are half of the area of the interpolators, the magnitude units and the peak
+detector. The candidates below were judged from these figures. The savings
+are estimates before the RTL change, and ``runs/10_area.rst`` gives the
+measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 38 30
+
+   * - candidate
+     - estimated saving (um\ :sup:`2`)
+     - change, latency and split loop
+     - cost and risk
+   * - split controller arithmetic
+     - 35,000
+     - Four 16x8 multipliers for H and four 38x9 multipliers for the cross
+       products work in every cycle, though they have one result a block. One
+       16x16 multiply-subtract forms H0 in the cycle after the normalisation
+       and H1 in the next, and two 38x8 multipliers form X0 and X1 in two
+       cycles each, low byte then high byte. The compare still registers its
+       step 6 cycles after the block end, so the loop keeps its 12 cycles.
+     - The state of the pipeline changes, so the new unit can't be checked
+       against the old one combinationally. One full 16x16 product per cycle
+       replaces two half products.
+   * - squarers of the monitors
+     - 15,000
+     - Each energy is formed as a product of a component with its own low
+       and high byte, which builds a full 16x16 array for a square. A squarer
+       folds the symmetric partial products and needs about half of them.
+       Same two stages, same sums.
+     - none beyond the rewrite of four squarers a monitor
+   * - magnitude, two CORDIC iterations a stage
+     - 20,000
+     - Twelve one-iteration stages of two 19-bit registers become six. The
+       magnitude leaves 6 cycles earlier, and the delay line's offset
+       (``DELAY_OFFSET``) shrinks with it, so every sample meets the same
+       gain as before. Input-to-output latency falls by 6 cycles. L_side
+       counts from the magnitude register and does not change.
+     - two dependent 19-bit add-subtracts a cycle, about 3 ns at the slow
+       corner
+   * - interpolators, fewer pipeline registers
+     - 20,000
+     - The pre-add, the constant multipliers and the sum of the even phase
+       are registered three times on a path that has two cycles a sample.
+       One stage of pre-add, shift-add products and sum, registered at 17
+       bits, replaces the 102-bit and 161-bit registers.
+     - a longer path (pre-add, about 20 shifted terms and the rounding);
+       the shorter interpolator moves the whole stream by the same number of
+       cycles, which the testbench does not fix
+   * - gain stage sample alignment
+     - 12,000
+     - Each gain unit delays I and Q by six register stages to meet the gain
+       pipeline. The delay line can read the same samples four cycles later
+       instead, with its read distance four words longer (at most
+       D = 255 + L_side + 4 words, still inside 512), which removes four
+       32-bit stages a band.
+     - the delay line and the gain stage change together
+   * - PEAK_LATENCY padding
+     - 3,000
+     - Ten 17-bit stages carry every sample's capped excess, although a local
+       maximum comes at most every second cycle. A queue of five entries
+       would hold the same values.
+     - The queue's pointers and read multiplexer take back more than half of
+       the saving. Held in reserve.
+   * - inferred clock gating
+     - 15,000 to 20,000
+     - 1,863 registers load under an enable through a multiplexer. Clock
+       gates in their place remove the multiplexers.
+     - New clock gates on the tree, their test enables on scan_en, and a
+       changed equivalence set-up. Held in reserve for a third attempt.
+   * - ECO hold margin
+     - layout only, about 470 cells
+     - The ECO repairs hold to 0.1 ns on sign-off's own parasitics, and
+       added 473 hold buffers to a layout whose hold passed at +0.057 ns.
+       0.05 ns keeps twice the 25 ps gap between the ECO's timing and
+       sign-off's.
+     - none at synthesis
+   * - pre-ECO repair aim of 0.12 ns
+     - layout only
+     - The loose global-route estimate (runs/07_correlation.rst) makes the
+       repairs before the ECO aim 0.12 ns above the clock. The recovered
+       netlist has the same paths, so the aim stays until a run shows the
+       estimate closer.
+     - kept
+
+The five changes above the padding add up to an estimated 102,000
+um\ :sup:`2`, or 11%. The padding and clock gating are held back for a
+second or third attempt if the measured saving falls short. The outline that
+the recovered netlist would need at 52% starting utilisation is recorded in
+``runs/10_area.rst`` for a later derivative, and release 1.1 keeps release
+1.0's.
