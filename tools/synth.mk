@@ -39,3 +39,13 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	sed -e "s|@LIBERTY@|$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	  -e 's|@WALL_S@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/cfr_job.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+# Area by unit: the same synthesis with every unit kept as a module
+UNITS_DIR ?= build/synth_units
+UNITS_LABEL ?= the working tree
+
+.PHONY: synth-units
+synth-units:
+	mkdir -p $(UNITS_DIR)
+	gatesyn tools/synth_units.tcl $(UNITS_DIR)/cfr_top.v $(SDC) $(THREADS) $(RTL) > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; exit 1)
+	python3 scripts/unit_area.py $(UNITS_DIR)/synth.log --label "$(UNITS_LABEL)" --out $(UNITS_DIR)/units.inc
