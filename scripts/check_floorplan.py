@@ -19,11 +19,11 @@ SETTINGS = [
     "slot_pattern", "west_pins", "east_pins", "north_pins", "centre_pins",
     "clock_pin_span", "signal_layers", "all_layers", "chip_layers",
     "chain_count", "chain_balance", "sync_first_stage", "lockup_cell",
-    "scan_out_gate", "tech_lef", "cell_lef", "macro_lefs",
+    "scan_out_gate", "tech_lef", "cell_lef", "macro_lefs", "frozen_outline",
 ]
 LIST_SETTINGS = {
     "west_pins", "east_pins", "north_pins", "centre_pins", "signal_layers",
-    "all_layers", "chip_layers", "macro_lefs",
+    "all_layers", "chip_layers", "macro_lefs", "frozen_outline",
 }
 
 
@@ -267,11 +267,21 @@ def main():
     report.check(not pins, "no pin on the keep-out's edges (%d found)" % len(pins))
 
     # Utilisation after the scan swap
+    # Once the outline is frozen, the netlist must fit it at no more than the
+    # starting utilisation; before that, the outline is sized to it.
     cells, macros, utilisation = area(swapped, sizes, core, keepout)
     target = 100 * settings["utilisation"]
-    report.check(abs(utilisation - target) <= 0.5,
-                 "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), target %.0f +/- 0.5%%" %
-                 (utilisation, cells, macros, target))
+    frozen = [float(value) for value in settings["frozen_outline"]]
+    if len(frozen) == 2:
+        report.check(abs(width - frozen[0]) < site and abs(height - frozen[1]) < row,
+                     "outline equal to the one frozen at RTL freeze, %.2f x %.2f um" % tuple(frozen))
+        report.check(utilisation <= target + 0.5,
+                     "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
+                     "at most %.0f + 0.5%% in the frozen outline" % (utilisation, cells, macros, target))
+    else:
+        report.check(abs(utilisation - target) <= 0.5,
+                     "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
+                     "target %.0f +/- 0.5%%" % (utilisation, cells, macros, target))
     cells, macros, utilisation = area(placed, sizes, core, keepout)
     print("     utilisation of the placed design %.2f%% (%.0f um2 of cells)" % (utilisation, cells))
 
