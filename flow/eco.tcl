@@ -77,7 +77,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -154,6 +154,11 @@ set clock_balance_tolerance 0.05
 set setup_margin 0.12
 set eco_setup_margin 0.0
 set hold_margin 0.1
+# The flow's hold on a finished layout came within 12 ps of sign-off's
+# (runs/07_correlation.rst), and the ECO times with sign-off's own parasitics,
+# so 0.05 ns covers the gap with room. 0.1 ns added 473 buffers to a layout
+# whose hold had passed.
+set eco_hold_margin 0.05
 
 # Routing
 set layer_adjustment 0.3
