@@ -8,6 +8,9 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # layout before the ECO
 [vars]
 layout = "eco"
+# The power run's workload: full load for sign-off; -D power_run=test=workload
+# gives the workload run's power on the same layout.
+power_run = "test=full_load"
 
 [files]
 synth = "build/synth/cfr_top.v"
@@ -106,7 +109,7 @@ reason = "no register is wider than 17 bits, so the upper data bits and their by
 [power]
 mode = "func"
 # Both bands at full scale and every slot busy, over the run's steady window
-workload = "test=full_load"
+workload = "$power_run"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 # The ten supply taps of the floorplan, five a rail on TopMetal1 (flow/grid.tcl prints them)
