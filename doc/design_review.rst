@@ -185,3 +185,117 @@ Second reading
        edge register, and a refused bit in BIST_STATUS.
      - ``+test=bist`` (two consecutive starts, a refused start) and
        ``+test=reset_core``
+
+Area recovery review (release 1.1)
+----------------------------------
+
+Release 1.1 changes the microarchitecture of release 1.0 to recover area
+(Size, in :doc:`specification`), so its plan had the same review: one reader
+with no part in it, given the requirements and the plan with its area
+measurement, worked cases through each candidate. The plan was fixed before
+the changes were taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The magnitude and interpolator changes made the input-to-output
+       latency about 8 cycles shorter. A mid-traffic ``rst_cfg_n`` then
+       forces gain one from another sample on, and a THRESHOLD write in
+       traffic reaches another envelope sample, so ports differ from
+       release 1.0.
+     - high
+     - Every port keeps its values and cycles. The two latency-changing
+       candidates were measured and not taken.
+     - ``make bench`` (11 runs, unchanged), unit equivalence with release
+       1.0 (``make unit-equiv``)
+   * - A2
+     - I and Q share the interpolator's datapath in alternate cycles, so a
+       one-stage pre-add, product and sum has one cycle, not two (about
+       6.6 ns at the slow corner with prefix adders).
+     - high
+     - The interpolator change is not taken. The path was measured in a
+       trial at 0.16 ns to spare by synthesis's estimate.
+     - trial synthesis, recorded in the run record "Area recovery of
+       release 1.1"
+   * - A3
+     - The proposed split schedule read the normalised mantissas and LIMIT1
+       after the block-end cycle, when the monitors' sums already hold the
+       next block's first samples (N = 16 with a step).
+     - medium
+     - The mantissas of both bands are registered in the block-end cycle,
+       and LIMIT1 is held from the cycle in which LIMIT0 is read. The cycle
+       table is in the specification.
+     - ``make unit-equiv UNIT=cfr_split``, ``+test=split`` and
+       ``+test=directed``
+   * - A4
+     - The gain-stage alignment had no stage map: the monitors' reference
+       sample, the fill counter's distance and a change of h could each
+       land one to four cycles off.
+     - medium
+     - Two sample stages stay for the bypass and the reference, the fill
+       counter compares with the longer distance, and h reaches the read
+       address four cycles late.
+     - ``+test=reset_cfg`` (h returns to 0 while the stream runs),
+       ``+test=bist``, ``+test=workload``
+   * - A5
+     - The estimates summed to 102,000 um\ :sup:`2`, 12,500 above the aim, with
+       the magnitude and interpolator figures optimistic once wider adders
+       are counted.
+     - medium
+     - Each candidate was measured with ``make synth-units`` before it was
+       taken.
+     - the specification's candidate table, the run record "Area recovery
+       of release 1.1"
+   * - A6
+     - A folded squarer on a 15-bit magnitude gives 0 for -32768.
+     - medium
+     - The squares are taken of the signed 16-bit component.
+     - ``make unit-equiv UNIT=cfr_monitor`` (inputs free, -32768 included).
+       The fixed vectors were not checked for -32768.
+   * - A7
+     - A fixed testbench need not kill mutants of the new arithmetic, such
+       as a stale H0 in the cross-product cycle.
+     - medium
+     - The testbench and vectors are fixed for this release. Each changed
+       unit is compared with release 1.0's over all input sequences, and
+       sign-off's mutants run on the new RTL.
+     - ``make unit-equiv``, sign-off's mutants
+   * - A8
+     - At release 1.0's outline the recovered netlist starts at about 48%,
+       so the floorplan check's 52% +/- 0.5 fails.
+     - medium
+     - The frozen outline is release 1.1's floorplan target. The check holds
+       the outline to it and the utilisation to at most 52.5%.
+     - ``make check-floorplan`` (CI)
+   * - A9
+     - The plan kept the 0.12 ns pre-ECO aim because "the recovered netlist
+       has the same paths", but the one-cycle multiplies are new paths.
+     - medium
+     - The aim stays, for that reason, and the correlation is measured
+       again on the new layout.
+     - ``make correlation`` on the layout run of release 1.1
+   * - A10
+     - The plan cited run records by file name.
+     - low
+     - Run records are cited by title.
+     - the specification
+   * - A11
+     - The layout cell table counted the four antenna diodes among the
+       logic cells' rows but not in their total.
+     - low
+     - Diodes stand below the total, and the synthesised count is given as
+       61,701 standard cells (61,711 with the macros).
+     - ``make layout-cells``
+   * - A12
+     - IDLE rises at most 540 cycles (4.4 us) after the enable is cleared at
+       h = 255, not about 4.6 us.
+     - low
+     - Corrected.
+     - the specification

@@ -286,16 +286,22 @@ is ``n + 18``, where n is the block's last sample.
 step                                            cycles
 ==============================================  ======
 error x_d - y from the gain output register     1
-squares (two stages)                            2
-sum and truncate                                1
+squares, sum and truncate                       1
+two register stages                             2
 accumulate, block end                           1
 normalise E_b and S_b, one shift per band       1
-H_b (two-stage multiply, subtract in the 2nd)   2
-cross products (two stages)                     2
+H0 = L0 S'0 - (E'0 << 20)                       1
+H1, on the same multiplier                      1
+X0 = H0 S'1, on the same multiplier             1
+X1 = H1 S'0, on the same multiplier             1
 compare, step k                                 1
 weight register                                 1
 total                                           12
 ==============================================  ======
+
+The two register stages after the squares only hold the block end in its
+cycle. One 37x16 multiplier serves the four products, so block ends must
+be at least four cycles apart, and they are at least 16.
 
 Side path latency and weight timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +332,7 @@ while the register file is out of reset and no BIST runs. Clearing it stops
 new peaks only: the slots finish their windows. ``STATUS.IDLE`` is set when
 the engine is disabled, every slot is free, no peak is on its way through
 the divider and no BIST runs. It rises at most 2h + 1 + L_side cycles
-(about 4.6 us) after the enable is cleared.
+(540 cycles or 4.4 us at h = 255) after the enable is cleared.
 
 The window table, ``HALF_WINDOW`` and the skews can be accessed only while
 IDLE is set. Otherwise the access completes with SLVERR and has no effect.
@@ -593,18 +599,21 @@ Area recovery (release 1.1)
 
 Release 1.0 keeps its outline (2,412.96 x 1,508.22 um), keep-out, pin edges
 and supply taps, and release 1.1 recovers standard-cell area inside them. The
-function does not change: the testbench and its vectors are those of release
-1.0, L_side, L_gain and L_loop keep their values, the split loop keeps its 12
-cycles and the energy accumulators stay one-cycle loops. The aim is at least
-10% less standard-cell area in the synthesised netlist than release 1.0's
-894,500 um\ :sup:`2` at the slow corner, that is at most 805,000
-um\ :sup:`2`, measured with the same synthesis settings.
+function does not change. Every port shows the same values in the same
+cycles as in release 1.0 for any input and any register access, so the
+input-to-output latency stays as it is, L_side, L_gain and L_loop keep
+their values, the split loop keeps its 12 cycles and the energy accumulators
+stay one-cycle loops. The testbench and its vectors are those of release
+1.0. The aim is at least 10% less standard-cell area in the synthesised
+netlist than release 1.0's 894,458 um\ :sup:`2` at the slow corner (at most
+805,000 um\ :sup:`2`), measured by ``make synth`` with the same settings.
 
 Release 1.0's netlist, synthesised with every unit kept as a module
 (``make synth-units``), puts 76% of the standard-cell area into six units.
-The layout then adds 10,477 cells, 5,575 of them repair buffers and gates and
-1,200 hold buffers (``runs/10_area.rst``, where the other units and the layout's cells
-are listed):
+The layout then adds 10,477 cells to the 61,701 standard cells of the flat
+netlist, 5,575 of them repair buffers and gates and 1,200 hold buffers (the
+run record "Area of release 1.0 by unit and by layout step" lists the other
+units and the layout's cells):
 
 ==================  ======  =====  ============
 unit (copies)       cells   flops  um\ :sup:`2`
@@ -617,96 +626,102 @@ cfr_mag (2)         5,818   962    95,306
 cfr_peak (1)        4,417   706    69,760
 ==================  ======  =====  ============
 
-A flip-flop is 49 um\ :sup:`2` (sg13g2_dfrbpq_1, 63.5 after the scan swap), so
-a register bit costs as much as five or six gates, and the pipeline registers
-are half of the area of the interpolators, the magnitude units and the peak
-detector. The candidates below were judged from these figures. The savings
-are estimates before the RTL change, and ``runs/10_area.rst`` gives the
-measured ones.
+A flip-flop is 49 um\ :sup:`2` (sg13g2_dfrbpq_1, 63.5 after the scan swap),
+so a register bit costs as much as five or six gates, and the pipeline
+registers are half of the area of the interpolators, the magnitude units and
+the peak detector. The candidates below were judged from these figures
+before any RTL changed, and each was then tried in its unit and measured by
+``make synth-units``. The last column gives the outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 38 30
+   :widths: 16 10 40 34
 
    * - candidate
      - estimated saving (um\ :sup:`2`)
      - change, latency and split loop
-     - cost and risk
+     - measured, and the decision
    * - split controller arithmetic
      - 35,000
      - Four 16x8 multipliers for H and four 38x9 multipliers for the cross
-       products work in every cycle, though they have one result a block. One
-       16x16 multiply-subtract forms H0 in the cycle after the normalisation
-       and H1 in the next, and two 38x8 multipliers form X0 and X1 in two
-       cycles each, low byte then high byte. The compare still registers its
-       step 6 cycles after the block end, so the loop keeps its 12 cycles.
-     - The state of the pipeline changes, so the new unit can't be checked
-       against the old one combinationally. One full 16x16 product per cycle
-       replaces two half products.
+       products work in every cycle, though they have one result a block.
+       The block's sums are valid only in the block-end cycle, so the
+       normalised mantissas of both bands are taken there, and LIMIT1 is
+       held from the same cycle as LIMIT0. One 37x16 multiply-subtract then
+       forms H0, H1, X0 = H0 S'1 and X1 = H1 S'0 in four consecutive
+       cycles, and the dead-band compare registers its step 6 cycles after
+       the block end, as before (split loop table below). Block ends are at
+       least 16 cycles apart, and the multiplier is busy for four.
+     - 60,019 um\ :sup:`2` against 135,229 (-75,210). Taken.
    * - squarers of the monitors
      - 15,000
-     - Each energy is formed as a product of a component with its own low
-       and high byte, which builds a full 16x16 array for a square. A squarer
-       folds the symmetric partial products and needs about half of them.
-       Same two stages, same sums.
-     - none beyond the rewrite of four squarers a monitor
+     - Each energy was a product of each component with its own low and
+       high byte, a full 16x16 array for a square. A plain square of the
+       signed component, I and Q squared and summed in one stage, registered
+       at the 24 bits that the truncation keeps, came out smaller than a
+       folded squarer on the magnitude (a magnitude of -32768 needs 16 bits).
+       The two register stages after it keep the block end in its cycle.
+     - 79,703 um\ :sup:`2` against 123,776 (-44,073). Taken.
+   * - gain stage sample alignment
+     - 12,000
+     - Each gain unit delayed I and Q by six register stages to meet the gain
+       pipeline. The delay line now reads every sample four cycles later (its
+       read distance is ``DELAY_OFFSET + 4 - 4 + h``, at most 300 words), so
+       the sample reaches the gain multipliers straight from the line's
+       output register, and two stages remain for the unity-gain bypass and
+       the monitors' reference. h reaches the read address four cycles
+       late, so that a change of h moves the output in the same cycle as
+       before. Each gain multiplier multiplies and rounds in its first stage.
+     - cfr_gain 85,159 against 111,072, cfr_delay 12,052 against 8,926
+       (-22,787 together). Taken.
    * - magnitude, two CORDIC iterations a stage
      - 20,000
      - Twelve one-iteration stages of two 19-bit registers become six. The
-       magnitude leaves 6 cycles earlier, and the delay line's offset
-       (``DELAY_OFFSET``) shrinks with it, so every sample meets the same
-       gain as before. Input-to-output latency falls by 6 cycles. L_side
-       counts from the magnitude register and does not change.
-     - two dependent 19-bit add-subtracts a cycle, about 3 ns at the slow
-       corner
+       magnitude leaves 8 cycles earlier.
+     - -24,698, but the block's input-to-output latency falls by 8 cycles,
+       so every register write and reset lands on another sample than in
+       release 1.0. Padding the magnitude back to 16 cycles keeps about
+       12,000. Not taken, since the three changes above meet the aim.
    * - interpolators, fewer pipeline registers
      - 20,000
      - The pre-add, the constant multipliers and the sum of the even phase
-       are registered three times on a path that has two cycles a sample.
-       One stage of pre-add, shift-add products and sum, registered at 17
-       bits, replaces the 102-bit and 161-bit registers.
-     - a longer path (pre-add, about 20 shifted terms and the rounding);
-       the shorter interpolator moves the whole stream by the same number of
-       cycles, which the testbench does not fix
-   * - gain stage sample alignment
-     - 12,000
-     - Each gain unit delays I and Q by six register stages to meet the gain
-       pipeline. The delay line can read the same samples four cycles later
-       instead, with its read distance four words longer (at most
-       D = 255 + L_side + 4 words, still inside 512), which removes four
-       32-bit stages a band.
-     - the delay line and the gain stage change together
+       are registered three times. I and Q share the datapath in alternate
+       cycles, so a one-stage datapath has one cycle.
+     - -27,376 with one stage and tap lines that swap I and Q every cycle,
+       which makes the 384 tap flip-flops of each band toggle twice as often
+       and moves the stream one cycle. Not taken.
    * - PEAK_LATENCY padding
      - 3,000
      - Ten 17-bit stages carry every sample's capped excess, although a local
        maximum comes at most every second cycle. A queue of five entries
        would hold the same values.
-     - The queue's pointers and read multiplexer take back more than half of
-       the saving. Held in reserve.
+     - Not tried. The queue's pointers and read multiplexer take back more
+       than half of the saving.
    * - inferred clock gating
      - 15,000 to 20,000
      - 1,863 registers load under an enable through a multiplexer. Clock
        gates in their place remove the multiplexers.
-     - New clock gates on the tree, their test enables on scan_en, and a
-       changed equivalence set-up. Held in reserve for a third attempt.
+     - Not tried. It adds clock gates to the tree and test enables to scan.
    * - ECO hold margin
      - layout only, about 470 cells
      - The ECO repairs hold to 0.1 ns on sign-off's own parasitics, and
        added 473 hold buffers to a layout whose hold passed at +0.057 ns.
-       0.05 ns keeps twice the 25 ps gap between the ECO's timing and
-       sign-off's.
-     - none at synthesis
+       The flow's hold came within 12 ps of sign-off's, so 0.05 ns keeps
+       room.
+     - Taken. The layout run of release 1.1 gives the count.
    * - pre-ECO repair aim of 0.12 ns
      - layout only
-     - The loose global-route estimate (runs/07_correlation.rst) makes the
-       repairs before the ECO aim 0.12 ns above the clock. The recovered
-       netlist has the same paths, so the aim stays until a run shows the
-       estimate closer.
-     - kept
+     - The loose global-route estimate (run record "Flow timing against
+       sign-off") makes the setup repairs before the ECO aim 0.12 ns above
+       the clock. The recovered netlist has new critical paths (the split's
+       one-cycle multiply, the monitors' one-stage squares, the gain's
+       multiply and round), so the aim stays, and the correlation is
+       measured again on the first layout of release 1.1.
+     - Kept.
 
-The five changes above the padding add up to an estimated 102,000
-um\ :sup:`2`, or 11%. The padding and clock gating are held back for a
-second or third attempt if the measured saving falls short. The outline that
-the recovered netlist would need at 52% starting utilisation is recorded in
-``runs/10_area.rst`` for a later derivative, and release 1.1 keeps release
-1.0's.
+The three changes taken give a flat netlist of 747,794 um\ :sup:`2` of
+standard cells (50,211 cells), 16.4% below release 1.0, with the clock met
+by synthesis's estimate (0.23 ns to spare against 0.28). The outline that
+this netlist alone would need at 52% starting utilisation is printed by
+the floorplan stage and recorded with the layout run, for a later
+derivative; release 1.1 keeps release 1.0's.
