@@ -1,8 +1,9 @@
 // Block counter and split controller between the two bands.
 // The counter marks the last sample of every block of the output stream. At each
-// block end we normalise both bands' energies with one shift per band, compare the
-// error-vector headroom of the two bands without a division, and step k, and with it
-// both weights, by one toward the band with more headroom.
+// block end we normalise both bands' energies with one shift per band, and one
+// multiplier then forms the two headrooms and the two cross products in the next
+// four cycles. The dead-band compare of the cross products steps k, and with it both
+// weights, by one toward the band with more error-vector headroom.
 module cfr_split
   import cfr_pkg::*;
 (
@@ -113,198 +114,125 @@ module cfr_split
   assign signal1_shifted = 16'((signal1 << shift1) >> 24);
   assign error1_shifted = 16'((error1 << shift1) >> 24);
 
-  logic        valid_normal;
-  logic        step_allowed;
+  // Mantissas and phases
+  // The energies are valid only in the block_done cycle, so the mantissas are taken
+  // there. phase[n] is set n cycles later. The error register serves E'0 in phase 1,
+  // E'1 in phase 2 and zero while the cross products run.
+  logic [6:1]  phase;
+  logic [5:1]  step_allowed;
   logic [15:0] signal0_normal;
-  logic [15:0] error0_normal;
   logic [15:0] signal1_normal;
+  logic [15:0] error_normal;
   logic [15:0] error1_normal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_normal <= 1'b0;
-      step_allowed <= 1'b0;
+      phase <= '0;
+      step_allowed <= '0;
       signal0_normal <= '0;
-      error0_normal <= '0;
       signal1_normal <= '0;
+      error_normal <= '0;
       error1_normal <= '0;
     end else begin
-      valid_normal <= block_done;
-      step_allowed <= enable && ended_settled;
-      signal0_normal <= signal0_shifted;
-      error0_normal <= error0_shifted;
-      signal1_normal <= signal1_shifted;
-      error1_normal <= error1_shifted;
+      phase <= {phase[5:1], block_done};
+      step_allowed <= {step_allowed[4:1], enable && ended_settled};
+      if (block_done) begin
+        signal0_normal <= signal0_shifted;
+        signal1_normal <= signal1_shifted;
+      end
+      error_normal <= block_done ? error0_shifted : error1_normal;
+      error1_normal <= block_done ? error1_shifted : '0;
     end
   end
 
-  // Headroom, two stages
-  logic        valid_limit;
-  logic        step_limit;
-  logic [23:0] limit0_low;
-  logic [23:0] limit0_high;
-  logic [23:0] limit1_low;
-  logic [23:0] limit1_high;
-  logic [15:0] signal0_limit;
-  logic [15:0] error0_limit;
-  logic [15:0] signal1_limit;
-  logic [15:0] error1_limit;
+  // Shared multiplier
+  // One product a cycle: H0 = L0 S'0 - (E'0 << 20) in phase 1, H1 in phase 2,
+  // X0 = H0 S'1 in phase 3 and X1 = H1 S'0 in phase 4. Both limits are read in
+  // phase 1, and L1 waits a cycle in the headroom register. The multiplier is busy
+  // for four cycles, so block_done must come at least four cycles apart (blocks
+  // are at least 16 samples long).
+  logic signed [36:0] multiplicand;
+  logic [15:0]        multiplier;
+  logic signed [36:0] headroom;
+  logic signed [52:0] error_term;
+  logic signed [52:0] product;
+  logic signed [52:0] cross0;
+
+  assign multiplicand = phase[1] ? 37'(limit0) : headroom;
+  assign multiplier = (phase[2] || phase[3]) ? signal1_normal : signal0_normal;
+  assign error_term = {17'h00000, error_normal, 20'h00000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_limit <= 1'b0;
-      step_limit <= 1'b0;
-      limit0_low <= '0;
-      limit0_high <= '0;
-      limit1_low <= '0;
-      limit1_high <= '0;
-      signal0_limit <= '0;
-      error0_limit <= '0;
-      signal1_limit <= '0;
-      error1_limit <= '0;
-    end else begin
-      valid_limit <= valid_normal;
-      step_limit <= step_allowed;
-      limit0_low <= limit0 * signal0_normal[7:0];
-      limit0_high <= limit0 * signal0_normal[15:8];
-      limit1_low <= limit1 * signal1_normal[7:0];
-      limit1_high <= limit1 * signal1_normal[15:8];
-      signal0_limit <= signal0_normal;
-      error0_limit <= error0_normal;
-      signal1_limit <= signal1_normal;
-      error1_limit <= error1_normal;
-    end
-  end
-
-  logic               valid_headroom;
-  logic               step_headroom;
-  logic signed [37:0] headroom0;
-  logic signed [37:0] headroom1;
-  logic [15:0]        signal0_headroom;
-  logic [15:0]        signal1_headroom;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_headroom <= 1'b0;
-      step_headroom <= 1'b0;
-      headroom0 <= '0;
-      headroom1 <= '0;
-      signal0_headroom <= '0;
-      signal1_headroom <= '0;
-    end else begin
-      valid_headroom <= valid_limit;
-      step_headroom <= step_limit;
-      headroom0 <= signed'(38'({limit0_high, 8'h00}) + 38'(limit0_low)) - signed'(38'({error0_limit, 20'h00000}));
-      headroom1 <= signed'(38'({limit1_high, 8'h00}) + 38'(limit1_low)) - signed'(38'({error1_limit, 20'h00000}));
-      signal0_headroom <= signal0_limit;
-      signal1_headroom <= signal1_limit;
-    end
-  end
-
-  // Cross products, two stages
-  logic               valid_cross;
-  logic               step_cross;
-  logic signed [46:0] cross0_low;
-  logic signed [46:0] cross0_high;
-  logic signed [46:0] cross1_low;
-  logic signed [46:0] cross1_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_cross <= 1'b0;
-      step_cross <= 1'b0;
-      cross0_low <= '0;
-      cross0_high <= '0;
-      cross1_low <= '0;
-      cross1_high <= '0;
-    end else begin
-      valid_cross <= valid_headroom;
-      step_cross <= step_headroom;
-      cross0_low <= headroom0 * signed'({1'b0, signal1_headroom[7:0]});
-      cross0_high <= headroom0 * signed'({1'b0, signal1_headroom[15:8]});
-      cross1_low <= headroom1 * signed'({1'b0, signal0_headroom[7:0]});
-      cross1_high <= headroom1 * signed'({1'b0, signal0_headroom[15:8]});
-    end
-  end
-
-  logic               valid_compare;
-  logic               step_compare;
-  logic signed [54:0] cross0;
-  logic signed [54:0] cross1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_compare <= 1'b0;
-      step_compare <= 1'b0;
+      headroom <= '0;
+      product <= '0;
       cross0 <= '0;
-      cross1 <= '0;
     end else begin
-      valid_compare <= valid_cross;
-      step_compare <= step_cross;
-      cross0 <= (55'(cross0_high) <<< 8) + 55'(cross0_low);
-      cross1 <= (55'(cross1_high) <<< 8) + 55'(cross1_low);
+      product <= multiplicand * signed'({1'b0, multiplier}) - error_term;
+      headroom <= phase[1] ? 37'(limit1) : product[36:0];
+      cross0 <= product;
     end
   end
 
   // Dead band
   // k holds while 64 |X0 - X1| <= |X0| + |X1|, where truncation in the monitors
-  // would decide the sign.
-  logic signed [55:0] cross_difference;
-  logic [55:0]        difference_magnitude;
-  logic [55:0]        cross_magnitude;
-  logic               outside_dead_band;
+  // would decide the sign. Since |X0| + |X1| is the larger of |D| and |P|, with
+  // D = X0 - X1 and P = X0 + X1, k steps up when 64 D - P and 64 D + P are both
+  // positive and down when both are negative.
+  logic signed [53:0] cross_difference;
+  logic signed [53:0] cross_sum;
+  logic signed [60:0] difference_less_sum;
+  logic signed [60:0] difference_plus_sum;
+  logic               above_dead_band;
+  logic               below_dead_band;
 
-  assign cross_difference = 56'(cross0) - 56'(cross1);
-  assign difference_magnitude = cross_difference[55] ? 56'(-cross_difference) : 56'(cross_difference);
-  assign cross_magnitude = (cross0[54] ? 56'(-56'(cross0)) : 56'(cross0)) + (cross1[54] ? 56'(-56'(cross1)) : 56'(cross1));
-  assign outside_dead_band = {difference_magnitude, 6'b000000} > {6'b000000, cross_magnitude};
+  assign cross_difference = 54'(cross0) - 54'(product);
+  assign cross_sum = 54'(cross0) + 54'(product);
+  assign difference_less_sum = (61'(cross_difference) <<< 6) - 61'(cross_sum);
+  assign difference_plus_sum = (61'(cross_difference) <<< 6) + 61'(cross_sum);
+  assign above_dead_band = !difference_less_sum[60] && (difference_less_sum != '0)
+                           && !difference_plus_sum[60] && (difference_plus_sum != '0);
+  assign below_dead_band = difference_less_sum[60] && difference_plus_sum[60];
 
   // Compare and step
-  logic valid_step;
   logic step_up;
   logic step_down;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_step <= 1'b0;
       step_up <= 1'b0;
       step_down <= 1'b0;
     end else begin
-      valid_step <= valid_compare;
-      step_up <= valid_compare && step_compare && outside_dead_band && !cross_difference[55] && (split_k < 6'(SPLIT_LIMIT));
-      step_down <= valid_compare && step_compare && outside_dead_band && cross_difference[55] && (split_k > -6'(SPLIT_LIMIT));
+      step_up <= phase[5] && step_allowed[5] && above_dead_band && (split_k < 6'(SPLIT_LIMIT));
+      step_down <= phase[5] && step_allowed[5] && below_dead_band && (split_k > -6'(SPLIT_LIMIT));
     end
   end
 
   assign step_now = step_up || step_down;
 
   // Weight register
-  localparam logic [7:0] WEIGHT_ONE_STEPS = 8'(WEIGHT_ONE / WEIGHT_STEP);
-
-  logic [7:0] weight0_steps;
-  logic [7:0] weight1_steps;
+  // A register of -k keeps a negation out of the paths from weight1 into the
+  // divisor and the gain multipliers.
+  logic signed [5:0] opposite_k;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_k <= '0;
-      weight0_steps <= WEIGHT_ONE_STEPS;
-      weight1_steps <= WEIGHT_ONE_STEPS;
+      opposite_k <= '0;
       block_end <= 1'b0;
     end else begin
-      block_end <= valid_step;
+      block_end <= phase[6];
       if (step_up) begin
         split_k <= split_k + 1'b1;
-        weight0_steps <= weight0_steps + 1'b1;
-        weight1_steps <= weight1_steps - 1'b1;
+        opposite_k <= opposite_k - 1'b1;
       end else if (step_down) begin
         split_k <= split_k - 1'b1;
-        weight0_steps <= weight0_steps - 1'b1;
-        weight1_steps <= weight1_steps + 1'b1;
+        opposite_k <= opposite_k + 1'b1;
       end
     end
   end
 
-  assign weight0 = 16'(weight0_steps * WEIGHT_STEP);
-  assign weight1 = 16'(weight1_steps * WEIGHT_STEP);
+  assign weight0 = 16'(WEIGHT_ONE + WEIGHT_STEP * split_k);
+  assign weight1 = 16'(WEIGHT_ONE + WEIGHT_STEP * opposite_k);
 
 endmodule
