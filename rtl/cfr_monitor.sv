@@ -36,44 +36,55 @@ module cfr_monitor (
     end
   end
 
-  // Squares, two stages
-  // Each energy is built as one dot product of its I and Q parts with themselves,
-  // so the first stage holds two partial sums instead of four partial products.
-  logic signed [25:0] energy_low [2];
-  logic signed [25:0] energy_high [2];
+  // Squares and truncated sums
+  // Each square is a plain signed product, which synthesis builds smaller than a
+  // folded squarer of the magnitude. Two squares of -32768 add up to 2^31, so the
+  // sum is taken unsigned.
+  logic signed [31:0] square [4];
+  logic [31:0]        energy [2];
   logic [23:0]        energy_sum [2];
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      square[index] = signed'(component[index]) * signed'(component[index]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      energy[index] = square[2*index] + square[2*index+1];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 2; index++) begin
-        energy_low[index] <= '0;
-        energy_high[index] <= '0;
         energy_sum[index] <= '0;
       end
     end else begin
       for (int index = 0; index < 2; index++) begin
-        energy_low[index] <= signed'(component[2*index]) * signed'({1'b0, component[2*index][7:0]})
-                             + signed'(component[2*index+1]) * signed'({1'b0, component[2*index+1][7:0]});
-        energy_high[index] <= signed'(component[2*index]) * signed'(component[2*index][15:8])
-                              + signed'(component[2*index+1]) * signed'(component[2*index+1][15:8]);
-        energy_sum[index] <= 24'(((34'(energy_high[index]) <<< 8) + 34'(energy_low[index])) >>> 8);
+        energy_sum[index] <= energy[index][31:8];
       end
     end
   end
 
-  // Truncated sums
-  // A plain register stage, kept so that a block ends five cycles after its last
+  // Delay to the accumulators
+  // Two plain register stages, kept so that a block ends five cycles after its last
   // sample leaves the gain.
+  logic [23:0] energy_delay [2];
   logic [23:0] error_energy;
   logic [23:0] signal_energy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        energy_delay[index] <= '0;
+      end
       error_energy <= '0;
       signal_energy <= '0;
     end else begin
-      error_energy <= energy_sum[0];
-      signal_energy <= energy_sum[1];
+      for (int index = 0; index < 2; index++) begin
+        energy_delay[index] <= energy_sum[index];
+      end
+      error_energy <= energy_delay[0];
+      signal_energy <= energy_delay[1];
     end
   end
 
