@@ -1,10 +1,11 @@
 // Alignment delay of one band's I and Q.
 // Port A writes every sample at the write pointer, and port B reads the word written
-// DELAY_OFFSET + h - 4 cycles earlier, since the wrapper and the output register add
-// four. A fill count of the words written since reset or the end of a BIST run
-// holds every unwritten word at zero and keeps out_valid low until the line is full.
-// Once the stream has started it stays valid, and a longer h reads zeros where the
-// line has not been written yet.
+// DELAY_OFFSET + h cycles earlier. The wrapper and the output register add four
+// cycles, which take the sample past the gain's reduction input straight to its
+// multipliers. A fill count of the words written since reset or the end of a BIST
+// run holds every unwritten word at zero and keeps out_valid low until the line is
+// full. Once the stream has started it stays valid, and a longer h reads zeros where
+// the line has not been written yet.
 module cfr_delay
   import cfr_pkg::*;
 (
@@ -32,17 +33,20 @@ module cfr_delay
   input  logic        bist_data
 );
 
+  // The gain multipliers sit four stages behind the reduction input, which
+  // DELAY_OFFSET is counted to.
   localparam int READ_LATENCY = 4;
-  localparam logic [8:0] READ_DISTANCE = 9'(DELAY_OFFSET - READ_LATENCY);
+  localparam int GAIN_ALIGNMENT = 4;
+  localparam logic [8:0] READ_DISTANCE = 9'(DELAY_OFFSET + GAIN_ALIGNMENT - READ_LATENCY);
 
   logic [8:0] pointer;
   logic [8:0] fill;
+  logic [7:0] window_delay [GAIN_ALIGNMENT];
   logic [8:0] distance;
   logic       read_enable;
   logic       started;
   logic [2:0] read_delay;
   logic [2:0] valid_delay;
-  logic       valid_q;
 
   // Write pointer and fill count
   // Writes that find func_off high are lost in the wrapper, so they must not count.
@@ -61,7 +65,22 @@ module cfr_delay
   end
 
   // Read side
-  assign distance = READ_DISTANCE + 9'(half_window);
+  // A change of h reaches the read address four cycles late, so that it moves the
+  // gain output ten cycles after the register changes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < GAIN_ALIGNMENT; stage++) begin
+        window_delay[stage] <= '0;
+      end
+    end else begin
+      window_delay[0] <= half_window;
+      for (int stage = 1; stage < GAIN_ALIGNMENT; stage++) begin
+        window_delay[stage] <= window_delay[stage-1];
+      end
+    end
+  end
+
+  assign distance = READ_DISTANCE + 9'(window_delay[GAIN_ALIGNMENT-1]);
   assign read_enable = ~func_off & (fill >= distance);
 
   // Stream start
@@ -118,23 +137,25 @@ module cfr_delay
   );
 
   // Output register
+  // out_valid is not cut by func_off, because the words read before BIST takes the
+  // macros still leave the line and drain through the gain into the monitors.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
       valid_delay <= '0;
-      valid_q <= 1'b0;
+      out_valid <= 1'b0;
       out_i <= '0;
       out_q <= '0;
     end else begin
       read_delay <= {read_delay[1:0], read_enable};
       valid_delay <= {valid_delay[1:0], read_enable | (started & ~func_off)};
-      valid_q <= valid_delay[2];
+      out_valid <= valid_delay[2];
       out_i <= read_delay[2] ? ram_i_b_dout : '0;
       out_q <= read_delay[2] ? ram_q_b_dout : '0;
     end
   end
 
-  // The line stops at once when BIST takes the macros.
-  assign out_valid = valid_q & ~func_off;
+  // The fill count stops at 511, so the longest read distance must not exceed it.
+  longest_window_fits : assert property (@(posedge clk) DELAY_OFFSET + GAIN_ALIGNMENT - READ_LATENCY + 255 <= 511);
 
 endmodule

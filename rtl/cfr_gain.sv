@@ -14,9 +14,11 @@ module cfr_gain (
   output logic [15:0] ref_q
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 2;
 
   // Sample alignment
+  // The delay line hands each sample over in the cycle in which its gain reaches
+  // the multipliers, so only the unity bypass and the monitor reference are held.
   logic [STAGES-1:0] valid_delay;
   logic [15:0]       sample_i [STAGES];
   logic [15:0]       sample_q [STAGES];
@@ -40,69 +42,58 @@ module cfr_gain (
   end
 
   // Weighted reduction, two stages
+  // The first stage multiplies and rounds, the second saturates at one.
   logic [15:0] reduction_q;
   logic [15:0] weight_q;
-  logic [23:0] scaled_low;
-  logic [23:0] scaled_high;
-  logic [18:0] scaled_rounded;
+  logic [31:0] scaled;
+  logic [17:0] scaled_rounded;
   logic [16:0] reduction_scaled;
   logic [16:0] gain;
 
-  assign scaled_rounded = 19'(({1'b0, scaled_high, 8'h00} + 33'(scaled_low) + 33'(1 << 13)) >> 14);
+  assign scaled = weight_q * reduction_q + 32'(1 << 13);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reduction_q <= '0;
       weight_q <= '0;
-      scaled_low <= '0;
-      scaled_high <= '0;
+      scaled_rounded <= '0;
       reduction_scaled <= '0;
       gain <= 17'h10000;
     end else begin
       reduction_q <= reduction;
       weight_q <= weight;
-      scaled_low <= weight_q * reduction_q[7:0];
-      scaled_high <= weight_q * reduction_q[15:8];
-      reduction_scaled <= (scaled_rounded > 19'h10000) ? 17'h10000 : scaled_rounded[16:0];
+      scaled_rounded <= scaled[31:14];
+      reduction_scaled <= (scaled_rounded > 18'h10000) ? 17'h10000 : scaled_rounded[16:0];
       gain <= 17'h10000 - reduction_scaled;
     end
   end
 
   // Gain multipliers, two stages
+  // The first stage multiplies and rounds, the second takes the unity bypass.
   // x * g / 2^16 never leaves 16 bits because g is at most one, so no saturation
   // is built after the rounding.
   logic               unity_gain;
-  logic signed [24:0] product_low_i;
-  logic signed [24:0] product_high_i;
-  logic signed [24:0] product_low_q;
-  logic signed [24:0] product_high_q;
-  logic signed [8:0]  gain_low;
-  logic signed [8:0]  gain_high;
+  logic signed [31:0] product_i;
+  logic signed [31:0] product_q;
   logic signed [15:0] rounded_i;
   logic signed [15:0] rounded_q;
 
-  assign gain_low = signed'({1'b0, gain[7:0]});
-  assign gain_high = signed'({1'b0, gain[15:8]});
-  assign rounded_i = 16'(((33'(product_high_i) <<< 8) + 33'(product_low_i) + 33'(1 << 15)) >>> 16);
-  assign rounded_q = 16'(((33'(product_high_q) <<< 8) + 33'(product_low_q) + 33'(1 << 15)) >>> 16);
+  assign product_i = signed'(in_i) * signed'({1'b0, gain[15:0]}) + 32'sd32768;
+  assign product_q = signed'(in_q) * signed'({1'b0, gain[15:0]}) + 32'sd32768;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unity_gain <= 1'b1;
-      product_low_i <= '0;
-      product_high_i <= '0;
-      product_low_q <= '0;
-      product_high_q <= '0;
+      rounded_i <= '0;
+      rounded_q <= '0;
       out_i <= '0;
       out_q <= '0;
     end else begin
       unity_gain <= gain[16];
-      product_low_i <= signed'(sample_i[3]) * gain_low;
-      product_high_i <= signed'(sample_i[3]) * gain_high;
-      product_low_q <= signed'(sample_q[3]) * gain_low;
-      product_high_q <= signed'(sample_q[3]) * gain_high;
-      out_i <= unity_gain ? sample_i[4] : rounded_i;
-      out_q <= unity_gain ? sample_q[4] : rounded_q;
+      rounded_i <= product_i[31:16];
+      rounded_q <= product_q[31:16];
+      out_i <= unity_gain ? sample_i[0] : rounded_i;
+      out_q <= unity_gain ? sample_q[0] : rounded_q;
     end
   end
 
