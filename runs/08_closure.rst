@@ -91,7 +91,7 @@ The tightest area is (1022.4, 1339.2) um at 103% of what detailed routing
 can fill. Detailed routing finished with no violation. The routed layout
 after the ECO:
 
-.. image:: routed.png
+.. image:: routed_1.0.png
 
 The load of the power run
 -------------------------
