@@ -173,32 +173,42 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws mutants from the RTL and reruns the bench on
-each. The bench catches 28 of 30 in the draw over all modules and 18 of 20
-in the control draw (26 and 14 are needed). Four survivors change no output
-that we can find:
+each. On release 1.1's RTL (run 13) the bench catches 28 of 30 in the draw
+over all modules and 18 of 20 in the control draw (26 and 14 are needed).
+Three survivors change no output that we can find, and one does:
 
 ==========================  =================================================
 mutant                      why no output shows it
 ==========================  =================================================
 cfr_skew: port B read       at skew 0 the output takes the input register, and
 enabled at skew 0           the read data reaches only the BIST comparator
-cfr_regs: table strobe      the strobe is captured a register cycle before the
-load condition              earliest table request, so it is always current
 cfr_slot 3: read enable     table reads use slot 0's copy, and slot 3's read
 during a table read         data never reaches its value register
 cfr_delay: write pointer    addresses are relative to the pointer, and the
 not reset                   fill counter zeroes every unwritten word
+cfr_gain: bit 16 of the     it changes the gain only where s_b * r exceeds
+saturation compare of       one, which needs a weight step while a capped
+s_b * r held at 0           window plays; no vector has one, so this is a
+                            gap of the testbench, which is fixed for release
+                            1.1
 ==========================  =================================================
+
+Release 1.0's draw (run 12) had a fourth unobservable survivor in place of
+the last row: the load condition of the register file's table strobe, which
+is captured a register cycle before the earliest table request.
 
 Coverage
 ~~~~~~~~
 
-All eleven runs together reached 98.7% of the RTL's lines and 96.3% of its
-branches in the sign-off command's coverage check (run 10 of the run
-records, commit 045073c; the ten runs before the full-load run reached
-98.5% and 96.1% in run 9). All eleven pass on the synthesised and on the
+All eleven runs together reached 98.7% of the RTL's lines and 96.4% of its
+branches in the sign-off command's coverage check (run 13 of the run
+records, commit ca69168, on the RTL of release 1.1; release 1.0 reached
+98.7% and 96.3% in run 10). All eleven pass on the synthesised and on the
 routed netlist, from three random starts and from all ones (gatesim, 22 of
-22 items in run 10).
+22 items in run 13). Sign-off's mutants on release 1.1's RTL caught 28 of
+30 in all logic and 18 of 20 in the control logic, as on release 1.0. The
+survivors are listed in the run record "Area recovery of release 1.1", since
+the testbench is fixed for that release.
 
 Netlist checks
 --------------

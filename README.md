@@ -9,67 +9,96 @@ on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout after the ECO of run 12, the release run
-at commit `b8932f9` (`runs/09_release.rst`; runs 10 and 11 built the same
-layout): slot tables at the north-west, delay macros on the east, skew
-macros on the south edge, and the trim-fuse keep-out in the southeast
-corner.
+The picture is the routed layout of release 1.1 after the ECO of run 13
+(`runs/12_release_1.1.rst`): slot tables at the north-west, delay macros on
+the east, skew macros on the south edge, and the trim-fuse keep-out in the
+southeast corner. The logic now leaves room at the west and south of the
+core, since the outline is release 1.0's.
 
-**Release 1.0 is signed off at commit `b8932f9`** (run 12). `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS under the
-release bars (30 checks passed, the record check against run 10's figures
-among them; frozen, rebuilt, levels and faults not applicable), and the
-netlist checks, the targets script and the check of the hand-off views all
-passed. The run before it (run 11, `560a3dd`) failed the views' check at
-one port by 12.2 ps, and the fix is in the writing of the functional timing
-models (`runs/09_release.rst`).
+**Release 1.1 (area recovery) is built and passes sign-off in run 13 at
+commit `ca69168`, and its release run is pending.** `make signoff
+THREADS=10 SIGNOFF_FLAGS=--record` from a clean clone gave SIGNOFF PASS (29
+checks passed; frozen, rebuilt, levels and faults not applicable, and
+record because the run wrote `runs/signoff.csv`), and the netlist checks,
+the targets script and the check of the hand-off views passed. Release 1.1
+is not signed off until `make signoff SIGNOFF_FLAGS=--release` passes from a
+clean clone. **Release 1.0 stays signed off at commit `b8932f9`** (run 12),
+and that commit still builds release 1.0 with `make signoff`.
 
-The RTL is frozen (commit `90f4b89`): an RTL change needs a reason from a
-report, a review finding or a failing test, written in its commit and in
-`runs/`. The outline is fixed at 2,412.96 x 1,508.22 um (3,639,275 um2),
-which the locked limits now hold as a goal.
+The RTL of release 1.1 is frozen at commit `ca69168`: a change to it needs
+a reason from a report, a review finding or a failing test, written in its
+commit and in `runs/`. The outline is fixed at 2,412.96 x 1,508.22 um
+(3,639,275 um2), which the locked limits hold as a goal.
+
+## Release 1.1 against release 1.0
+
+Three units were rebuilt for area with every port unchanged cycle for cycle
+(`runs/11_area_recovery.rst`, and the plan under Size in the
+specification): the split controller shares one multiplier over four
+cycles, the monitors square in one stage, and the gain stage takes its
+sample alignment from the delay line. The synthesised standard-cell area
+fell from 894,458 to 747,794 um2 (-16.4%, aim at most 805,000 um2). Figures
+of release 1.0 are from run 12, those of release 1.1 from run 13:
+
+| figure | release 1.0 | release 1.1 | change |
+|---|---|---|---|
+| standard cells, synthesised | 61,701 | 50,211 | -18.6% |
+| standard-cell area, synthesised (um2) | 894,458 | 747,794 | -16.4% |
+| standard cells as placed | 69,208 | 56,997 | -17.6% |
+| standard-cell area as placed (um2) | 1,075,999 | 910,638 | -15.4% |
+| power at full load, typical corner (mW) | 129.9 | 116.2 | -10.6% |
+| power on the workload run, typical corner (mW) | 124.0 | 109.8 | -11.4% |
+| static IR drop at full load, VDD | 0.550% | 0.482% | |
+| worst setup slack, func (ns) | +0.740 | +0.737 | |
+| worst hold slack, every mode (ns) | +0.112 | +0.089 | |
+| hold buffers added by the ECO | 473 | 52 | |
+
+The placed counts include the antenna diodes (4 and 0). The outline that
+release 1.1's netlist alone would need at 52% starting utilisation is
+2,298.24 x 1,436.40 um, recorded for a later derivative. The path groups
+that lost more than 0.1 ns are listed with their causes in
+`runs/12_release_1.1.rst`; no setup group at 122.88 MHz is under 0.7 ns.
 
 ## Targets
 
-Figures are from run 12, the release run (commit `b8932f9`,
-`runs/09_release.rst`), which repeated run 10 (commit `045073c`,
-`runs/08_closure.rst`) figure for figure, unless a row says otherwise. The
+Figures are from run 13, release 1.1's layout and sign-off run (commit
+`ca69168`, `runs/12_release_1.1.rst`), unless a row says otherwise. The
 slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | throughput per band | 1,000 samples per 1,000 cycles | 1,000 | sign-off bench, `+test=workload` | met |
 | function against the model | every output sample | 11 of 11 runs pass, RTL and both netlists | sign-off bench and gatesim | met |
-| coverage | 90% of lines and branches | 98.7% lines, 96.3% branches | sign-off coverage | met |
+| coverage | 90% of lines and branches | 98.7% lines, 96.4% branches | sign-off coverage | met |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants | met |
-| setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.740 ns | sign-off slack | met |
-| setup, scan modes | slack >= 0 at 40 ns | +17.14 ns | sign-off slack | met |
-| hold, every mode | slack >= 0, 50 ps uncertainty | +0.112 ns (fast corner) | sign-off slack | met |
+| setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.737 ns | sign-off slack | met |
+| setup, scan modes | slack >= 0 at 40 ns | +16.54 ns | sign-off slack | met |
+| hold, every mode | slack >= 0, 50 ps uncertainty | +0.089 ns (fast corner) | sign-off slack | met |
 | port budgets | band in 3.3, out 3.7, AXI 8.1, TAP and scan 20 ns | within budget | sign-off sdc, clocks | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off electrical | met |
 | crossings | every crossing by a listed scheme | 14 of 14 items | sign-off crossings | met |
 | netlist structure | no latch, loop or unread input unless listed | the lockup latch and 16 unread data bits, listed | sign-off structure | met |
-| static IR drop | 1.6% at full load (2% at 1.25x) | 0.55% VDD, 0.37% VSS in the full-load run; at 1.25x 0.69% VDD, 0.47% VSS | sign-off ir, `make targets` | met |
-| power at full load | | 129.9 mW at the typical corner (32.4 mW in the macros), both bands at full scale and every slot busy | sign-off power, `+test=full_load` | recorded |
+| static IR drop | 1.6% at full load (2% at 1.25x) | 0.48% VDD, 0.36% VSS in the full-load run; at 1.25x 0.60% VDD, 0.44% VSS | sign-off ir, `make targets` | met |
+| power at full load | | 116.2 mW at the typical corner (32.4 mW in the macros), both bands at full scale and every slot busy | sign-off power, `+test=full_load` | recorded |
 | routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
 | DRC | clean, main and extra rules | 0 markers (sign-off notes that density is not checked and the macros are black boxes) | sign-off drc | met |
 | die area at RTL freeze | 3,637,500 to 3,641,000 um2 | 3,639,274.5 um2 | sign-off goals | met |
-| cells, planned size | about 62,000 (corrected after trial synthesis; first estimate about 31,000) | 61,701 synthesised, 69,204 as placed | sign-off size, `make targets` | met |
+| cells, planned size | about 62,000 (corrected after trial synthesis; first estimate about 31,000) | 50,211 synthesised, 56,997 as placed | sign-off size, `make targets` | met |
 | SRAM macros | 10 at SLOT_COUNT 4 (first estimate 12) | 10 | `runs/01_slot_count.rst` | met |
-| clock tree, per clock | | slow corner: clk_core insertion 1.567 ns mean, skew 0.175 ns over 7,516 flops, memory clocks 0.25 ns early; clk_cfg 1.590 ns, 0.009 ns; tck 0.718 ns, 0.021 ns | `make targets` (`make clock-report`) | recorded |
+| clock tree, per clock | | slow corner: clk_core insertion 1.410 ns mean, skew 0.127 ns over 6,667 flops, memory clocks 0.30 ns early; clk_cfg 1.358 ns, 0.024 ns; tck 0.394 ns, 0.015 ns | `make targets` (`make clock-report`) | recorded |
 | flow against sign-off | 30 ps | extraction: worst setup endpoint within 26 ps optimistic, median 50 ps pessimistic; hold within 12 ps. Global route: median 24 ps, up to 207 ps optimistic | `make correlation`, `runs/07_correlation.rst` | open for the global-route estimate |
-| starting utilisation | 52% | 52.00% | floorplan stage, `make check-floorplan` | met |
+| starting utilisation | 52% at RTL freeze, which fixed the outline | 47.04% in release 1.0's outline (release 1.0: 52.00%) | floorplan stage, `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,412.96 x 1,508.22 um, keep-out 10.0% | floorplan | met |
-| scan chains | 8, within 2% | 8 x 966, one lockup latch | `make check-floorplan` | met |
+| scan chains | 8, within 2% | 7 x 860 and 1 x 859, one lockup latch | `make check-floorplan` | met |
 | scan shift on the final netlist | every chain | 8 chains flushed | `make scan-flush` | met |
 | BIST on the final netlist | March C- passes on every macro | all 10 macros pass; a stuck bit is reported on its macro's bit alone | `make gate-bist`, `make gate-bist-fault` | met |
 | no unknown control output after reset | four-state run | none, RTL and final netlist | `make xcheck`, `make xcheck-rtl` | met |
-| hand-off views | every view, checked against the layout and flat timing within 10 ps | all 39 views written; 6,954 port checks over 5 modes and 3 corners, all within 5.6 ps; 13 of 13 damaged views refused | `make handoff`, `make check-views`, `make check-views-bad` | met |
+| hand-off views | every view, checked against the layout and flat timing within 10 ps | all 39 views written; 6,954 port checks over 5 modes and 3 corners, all within 4.2 ps | `make handoff`, `make check-views` | met |
 
 The specification's first estimate of about 31,000 cells and 12 macros was
 made before any synthesis. Trial synthesis corrected it to about 62,000
 cells and 10 macros at `SLOT_COUNT` 4 (Size, in the specification, with the
-cells of each unit). Area recovery is a separate job and has not started.
+cells of each unit), and release 1.1 brings it to 50,211.
 
 ## Records
 
@@ -79,7 +108,10 @@ The run table is `runs/runs.rst`. The latest records:
 |---|---|
 | `runs/07_correlation.rst` | the flow's timing against sign-off's on the same layout, the causes of the gap (via resistance, corners, extraction engines, estimates), before and after |
 | `runs/08_closure.rst` | run 10: worst path of each path group by mode and stage, the ECO's buffers, the congestion map, the load of the power run, SIGNOFF PASS against the limits with the die area goal |
-| `runs/09_release.rst` | runs 11 and 12, the release runs: verdict, netlist checks, targets, hand-off views and their check |
+| `runs/09_release.rst` | runs 11 and 12, the release runs of release 1.0: verdict, netlist checks, targets, hand-off views and their check |
+| `runs/10_area.rst` | release 1.0's area by unit at synthesis and the cells that its layout added, by kind |
+| `runs/11_area_recovery.rst` | the area recovery of release 1.1: units before and after, trials not taken, the checks of the function |
+| `runs/12_release_1.1.rst` | run 13: release 1.1's layout and sign-off, before and after against release 1.0, path groups against release 1.0 with the causes of each loss, closure record |
 
 ## Using it
 
@@ -101,6 +133,8 @@ targets:
 | `make slot-probe`, `make slot-probe-four-state` | the workload and full-load runs with a probe in the RTL, whose count of cycles with every slot playing must equal the testbench's |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
+| `make synth-units` | the same synthesis with every unit kept, and the table of area by unit (`build/synth_units/units.inc`) |
+| `make layout-cells` | the cells that the layout added to the synthesised netlist, by kind |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make equiv-placed` | the placed netlist against the RTL |
 | `make early` | sign-off's early checks of the placed layout, every mode |
@@ -109,7 +143,7 @@ targets:
 | `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
 | `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
-| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (54 minutes for run 12 and 92 for run 10 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (73 minutes for run 13, 54 for run 12 and 92 for run 10 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views of the signed-off layout in `build/handoff/` (GDS, LEF, a timing model and constraints per mode and corner, netlists, SPEF, chain order, manifest), and their check against each other, the layout and flat timing; `make check-views-bad` shows the check refusing damaged views |
 | `make correlation` | the flow's timing of sign-off's worst endpoints against sign-off's, on the finished layout |
 | `make closure-record`, `make congestion-map` | worst path of each path group by mode, corner and stage, and the global-route congestion map (`tools/closure.mk`) |
