@@ -184,20 +184,12 @@ Each of the five modes has its own model at every corner, and the chip times
 each of its modes with the model of the same name. Most arcs are the same in
 every mode. The models differ only at these ports:
 
-================  ======================  ===============  ===============  =============  =============  =============
-port              arc                     func             bist             tap            scan_shift     scan_capture
-================  ======================  ===============  ===============  =============  =============  =============
-m_axis_b0_tvalid  latest clock to output  3.169 / 1.250    no arc           4.475 / 1.687  4.475 / 1.687  4.475 / 1.687
-m_axis_b1_tvalid  latest clock to output  2.994 / 1.180    no arc           3.425 / 1.346  3.425 / 1.346  3.425 / 1.346
-rst_core_n        setup, clk_core         -0.552 / -0.278  -0.552 / -0.278  3.600 / 1.391  3.600 / 1.391  3.600 / 1.391
-rst_cfg_n         setup, clk_cfg          -0.611 / -0.291  -0.611 / -0.291  0.592 / 0.174  0.592 / 0.174  0.592 / 0.174
-scan_in[7:0]      hold, clk_core          no arc           no arc           no arc         0.532 / 0.261  0.532 / 0.261
-scan_out[7:0]     latest clock to output  no arc           no arc           no arc         3.206 / 1.272  no arc
-================  ======================  ===============  ===============  =============  =============  =============
+.. include:: mode_differences.inc
 
-The values are in ns at the slow and fast corners, from the layout of run 9
-at the operating point of the port timing table, and the worst over the bits
-of a bus.
+The values are in ns at the slow and fast corners, from the layout of run 13
+(release 1.1) at the operating point of the port timing table, and the worst
+over the bits of a bus. ``scripts/mode_table.py`` writes the table from the
+hand-off models (``python3 scripts/mode_table.py build/handoff``).
 
 The BIST controller's ``func_off`` register holds both tvalid outputs low
 during a BIST run. The bist mode holds it set, so the tvalid outputs have no
@@ -212,8 +204,8 @@ of every flop of its domain. They matter only in test mode, where the test
 protocol holds the resets high.
 
 The scan ports are timed at 20 ns of the 40 ns test cycle against clk_core
-and clk_cfg. The earliest ``scan_out`` arc is 2.118 ns at the slow corner and
-0.912 ns at the fast one (from clk_cfg). ``scan_in`` has the same setup arc in
+and clk_cfg. The earliest ``scan_out`` arc is 2.055 ns at the slow corner and
+0.859 ns at the fast one (from clk_cfg, run 13). ``scan_in`` has the same setup arc in
 every mode, which outside the scan modes comes from the bound that the block
 puts on it as an asynchronous input. ``scan_out`` is constant outside shift,
 because ``scan_en`` gates it. No mode times ``scan_en``, so its change

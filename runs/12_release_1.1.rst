@@ -86,6 +86,31 @@ Closure record of run 13
 
 .. include:: 12_closure_groups.inc
 
+Flow timing against sign-off
+----------------------------
+
+The recovered netlist has new critical paths (the split's one-cycle
+multiply, the monitors' one-stage squares, the gain's multiply and round), so
+``make correlation`` ran again on run 13's finished layout, with the 100
+worst endpoints of sign-off's timing before the ECO (flow less sign-off,
+in ps):
+
+.. code-block:: text
+
+   own wire values, global_routing:
+   check   ends    mean     p10  median     p90     max
+   setup    100    51.4   -14.5    21.0   146.5   249.4
+   hold     100    23.0     8.9    21.3    34.7    74.1
+   own wire values, extract:
+   check   ends    mean     p10  median     p90     max
+   setup    100   -33.8   -74.0   -25.0     2.9     5.6
+   hold     100    -0.5    -3.7    -0.3     1.8     7.9
+
+Our extraction stays within 6 ps on the optimistic side for setup and 8 ps
+for hold, as on release 1.0's layout. The global-route estimate is still
+optimistic on long nets (median 21 ps, up to 249 ps, against 24 and 207
+ps on run 10), so the repairs before the ECO keep their 0.12 ns aim.
+
 Drop, ports and clocks
 ----------------------
 

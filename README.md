@@ -86,7 +86,7 @@ slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | cells, planned size | about 62,000 (corrected after trial synthesis; first estimate about 31,000) | 50,211 synthesised, 56,997 as placed | sign-off size, `make targets` | met |
 | SRAM macros | 10 at SLOT_COUNT 4 (first estimate 12) | 10 | `runs/01_slot_count.rst` | met |
 | clock tree, per clock | | slow corner: clk_core insertion 1.410 ns mean, skew 0.127 ns over 6,667 flops, memory clocks 0.30 ns early; clk_cfg 1.358 ns, 0.024 ns; tck 0.394 ns, 0.015 ns | `make targets` (`make clock-report`) | recorded |
-| flow against sign-off | 30 ps | extraction: worst setup endpoint within 26 ps optimistic, median 50 ps pessimistic; hold within 12 ps. Global route: median 24 ps, up to 207 ps optimistic | `make correlation`, `runs/07_correlation.rst` | open for the global-route estimate |
+| flow against sign-off | 30 ps | extraction: worst setup endpoint within 6 ps optimistic, median 25 ps pessimistic; hold within 8 ps. Global route: median 21 ps, up to 249 ps optimistic (run 13) | `make correlation`, `runs/07_correlation.rst`, `runs/12_release_1.1.rst` | open for the global-route estimate |
 | starting utilisation | 52% at RTL freeze, which fixed the outline | 47.04% in release 1.0's outline (release 1.0: 52.00%) | floorplan stage, `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,412.96 x 1,508.22 um, keep-out 10.0% | floorplan | met |
 | scan chains | 8, within 2% | 7 x 860 and 1 x 859, one lockup latch | `make check-floorplan` | met |
@@ -170,19 +170,35 @@ targets:
 
 ## Open items
 
-- The global-route estimate still reads long nets light (median 24 ps, up
-  to 207 ps optimistic on run 10's layout), so the pre-ECO repairs miss
-  such paths and the ECO with sign-off's SPEF closes them. A repair round on
-  our own extraction after detailed routing is the next step
-  (`runs/07_correlation.rst`).
-- The ECO repairs hold to a margin of 0.1 ns with sign-off's own SPEF files,
-  which cost 473 hold buffers on run 10 where sign-off's hold slack was
-  already +0.057 ns before the ECO.
+- Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` from a
+  clean clone) has not finished yet; until it passes, release 1.0 is the
+  signed-off hand-off.
+- The testbench and its vectors are fixed for release 1.1, so they were not
+  extended for the new arithmetic. One surviving mutant of the sign-off draw
+  changes an output: bit 16 of the gain's saturation compare of s_b * r,
+  which only a weight step under a capped window reaches and no vector has
+  (`doc/verification.rst`, Mutants).
+- Sign-off's equivalence of RTL and netlist passed with a note that 718 of
+  22,702 compare points, the rounded outputs of the gain multipliers (which
+  now multiply and round in one stage), rest on 20,000 random cycles, not
+  on a proof. The synthesis flow's own equivalence check (`make equiv`,
+  and `make equiv-placed` in CI) proves the whole netlist.
+- At each BIST start the output `tdata` reads zero for four cycles in which
+  `tvalid` is already low, where release 1.0 showed the samples that the
+  start drops. No transfer differs.
+- The global-route estimate still reads long nets light (median 21 ps, up
+  to 249 ps optimistic on run 13's layout), so the pre-ECO repairs keep
+  their 0.12 ns aim and the ECO with sign-off's SPEF closes the rest. A
+  repair round on our own extraction after detailed routing is the next
+  step (`runs/07_correlation.rst`, `runs/12_release_1.1.rst`).
+- With the ECO's hold margin at 0.05 ns the worst hold slack is 0.089 ns,
+  against 0.112 ns in release 1.0, for 52 hold buffers instead of 473.
 - The router's timer takes the inputs of a gate that carry one signal as
   switching together, and sign-off's does not. Only the hand-off sessions
   turn that off, so the layout stages read hold differently from sign-off.
-- The integration notes' table of the ports where the modes' models differ
-  comes from run 9's layout and says so.
-- The full-load run's input is white across the band, so its 129.9 mW is an
+- The full-load run's input is white across the band, so its 116.2 mW is an
   upper bound of traffic power; the testbench takes full scale as within
   0.1 dB of 1.0, since the specification gives no rated level.
+- The magnitude and interpolator candidates of the area plan saved 24,698
+  and 27,376 um2 in trials but change the block's latency or double the
+  tap lines' toggling, and were not taken (`runs/11_area_recovery.rst`).
