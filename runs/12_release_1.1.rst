@@ -1,5 +1,5 @@
-Layout and sign-off of release 1.1 (run 13)
-===========================================
+Layout and sign-off of release 1.1 (runs 13 and 14)
+====================================================
 
 ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` rebuilt release 1.1 from
 a clean clone of commit ``ca69168`` (the RTL of the area recovery, the ECO's
@@ -25,6 +25,27 @@ views (6,954 port checks over 5 modes and 3 corners, the largest difference
 4.2 ps at ``scan_out[7]``). Sign-off's equivalence of the RTL with the netlist
 passed with a note that 718 of 22,702 compare points, the rounded outputs of
 the gain multipliers, rest on 20,000 random cycles and not on a proof.
+
+Release run (run 14)
+--------------------
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``0d15614`` (run 13's records and ``runs/signoff.csv`` committed)
+ended in SIGNOFF PASS under the release bars after 46 minutes, 25 of them in
+DRC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1524 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its synthesised netlist and the ECO's DEF are byte for byte those of run 13,
+so every figure above holds for it. The netlist checks, the targets script
+and the check of the hand-off views passed again (6,954 port checks, the
+largest difference 4.2 ps). This is release 1.1.
 
 Before and after
 ----------------

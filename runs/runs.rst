@@ -22,6 +22,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 12   b8932f9   release (ECO)       +0.740      0       +0.112   38 (0)    0, ECO 0    61701  894,500   09_release.rst (PASS, 1.0)
 13   ca69168   finished, pre-ECO   +0.737      0       +0.065   44 (0)    0           50211  747,794   12_release_1.1.rst
 13   ca69168   sign-off (ECO)      +0.737      0       +0.089   44 (0)    0, ECO 0    50211  747,794   12_release_1.1.rst (PASS)
+14   0d15614   release (ECO)       +0.737      0       +0.089   44 (0)    0, ECO 0    50211  747,794   12_release_1.1.rst (PASS, 1.1)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -52,4 +53,5 @@ runs with the same layout as run 10. Run 11's views' check failed at one
 port; run 12, with the fix in the timing models, passed and is release 1.0.
 Run 13 is the first layout of the recovered RTL of release 1.1
 (11_area_recovery.rst), at release 1.0's outline and with the ECO's hold
-margin at 0.05 ns (ECO's first routing pass 7 violations, last none).
+margin at 0.05 ns (ECO's first routing pass 7 violations, last none). Run 14 is
+the release run of release 1.1, with the same netlist and layout as run 13.

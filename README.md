@@ -9,21 +9,22 @@ on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of release 1.1 after the ECO of run 13
-(`runs/12_release_1.1.rst`): slot tables at the north-west, delay macros on
+The picture is the routed layout of release 1.1 after the ECO of runs 13
+and 14 (`runs/12_release_1.1.rst`): slot tables at the north-west, delay macros on
 the east, skew macros on the south edge, and the trim-fuse keep-out in the
 southeast corner. The logic now leaves room at the west and south of the
 core, since the outline is release 1.0's.
 
-**Release 1.1 (area recovery) is built and passes sign-off in run 13 at
-commit `ca69168`, and its release run is pending.** `make signoff
-THREADS=10 SIGNOFF_FLAGS=--record` from a clean clone gave SIGNOFF PASS (29
-checks passed; frozen, rebuilt, levels and faults not applicable, and
-record because the run wrote `runs/signoff.csv`), and the netlist checks,
-the targets script and the check of the hand-off views passed. Release 1.1
-is not signed off until `make signoff SIGNOFF_FLAGS=--release` passes from a
-clean clone. **Release 1.0 stays signed off at commit `b8932f9`** (run 12),
-and that commit still builds release 1.0 with `make signoff`.
+**Release 1.1 (area recovery) is signed off at commit `0d15614`** (run 14).
+`make signoff THREADS=10 SIGNOFF_FLAGS=--release` from a clean clone gave
+SIGNOFF PASS under the release bars (30 checks passed, the record check
+against run 13's figures among them; frozen, rebuilt, levels and faults not
+applicable), and the netlist checks, the targets script and the check of
+the hand-off views passed. Its netlist and layout are byte for byte those of
+run 13 (commit `ca69168`, `--record`), whose figures this README gives.
+Release 1.0 (commit `b8932f9`, run 12) stays as it was signed off, and
+`make signoff` from a clean clone of that commit builds release 1.0, as
+run 12 did.
 
 The RTL of release 1.1 is frozen at commit `ca69168`: a change to it needs
 a reason from a report, a review finding or a failing test, written in its
@@ -111,7 +112,7 @@ The run table is `runs/runs.rst`. The latest records:
 | `runs/09_release.rst` | runs 11 and 12, the release runs of release 1.0: verdict, netlist checks, targets, hand-off views and their check |
 | `runs/10_area.rst` | release 1.0's area by unit at synthesis and the cells that its layout added, by kind |
 | `runs/11_area_recovery.rst` | the area recovery of release 1.1: units before and after, trials not taken, the checks of the function |
-| `runs/12_release_1.1.rst` | run 13: release 1.1's layout and sign-off, before and after against release 1.0, path groups against release 1.0 with the causes of each loss, closure record |
+| `runs/12_release_1.1.rst` | runs 13 and 14: release 1.1's layout, sign-off and release run, before and after against release 1.0, path groups against release 1.0 with the causes of each loss, closure record |
 
 ## Using it
 
@@ -143,7 +144,7 @@ targets:
 | `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
 | `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
-| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (73 minutes for run 13, 54 for run 12 and 92 for run 10 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (73 minutes for run 13, 46 for run 14, 54 for run 12 and 92 for run 10 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views of the signed-off layout in `build/handoff/` (GDS, LEF, a timing model and constraints per mode and corner, netlists, SPEF, chain order, manifest), and their check against each other, the layout and flat timing; `make check-views-bad` shows the check refusing damaged views |
 | `make correlation` | the flow's timing of sign-off's worst endpoints against sign-off's, on the finished layout |
 | `make closure-record`, `make congestion-map` | worst path of each path group by mode, corner and stage, and the global-route congestion map (`tools/closure.mk`) |
@@ -170,9 +171,6 @@ targets:
 
 ## Open items
 
-- Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` from a
-  clean clone) has not finished yet; until it passes, release 1.0 is the
-  signed-off hand-off.
 - The testbench and its vectors are fixed for release 1.1, so they were not
   extended for the new arithmetic. One surviving mutant of the sign-off draw
   changes an output: bit 16 of the gain's saturation compare of s_b * r,
