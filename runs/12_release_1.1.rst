@@ -45,7 +45,8 @@ DRC:
 Its synthesised netlist and the ECO's DEF are byte for byte those of run 13,
 so every figure above holds for it. The netlist checks, the targets script
 and the check of the hand-off views passed again (6,954 port checks, the
-largest difference 4.2 ps). This is release 1.1.
+largest difference 4.2 ps). This is release 1.1. ``make check-views-bad``
+on run 14's views then refused 13 of 13 damaged cases.
 
 Before and after
 ----------------

@@ -94,7 +94,7 @@ slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | scan shift on the final netlist | every chain | 8 chains flushed | `make scan-flush` | met |
 | BIST on the final netlist | March C- passes on every macro | all 10 macros pass; a stuck bit is reported on its macro's bit alone | `make gate-bist`, `make gate-bist-fault` | met |
 | no unknown control output after reset | four-state run | none, RTL and final netlist | `make xcheck`, `make xcheck-rtl` | met |
-| hand-off views | every view, checked against the layout and flat timing within 10 ps | all 39 views written; 6,954 port checks over 5 modes and 3 corners, all within 4.2 ps | `make handoff`, `make check-views` | met |
+| hand-off views | every view, checked against the layout and flat timing within 10 ps | all 39 views written; 6,954 port checks over 5 modes and 3 corners, all within 4.2 ps; 13 of 13 damaged views refused (run 14's views) | `make handoff`, `make check-views`, `make check-views-bad` | met |
 
 The specification's first estimate of about 31,000 cells and 12 macros was
 made before any synthesis. Trial synthesis corrected it to about 62,000
