@@ -213,8 +213,9 @@ the changes were taken.
      - high
      - Every port keeps its values and cycles. The two latency-changing
        candidates were measured and not taken.
-     - ``make bench`` (11 runs, unchanged), unit equivalence with release
-       1.0 (``make unit-equiv``)
+     - ``make bench`` (11 runs, unchanged), and every port compared with
+       release 1.0 in every cycle of the 11 runs (run record "Area recovery
+       of release 1.1")
    * - A2
      - I and Q share the interpolator's datapath in alternate cycles, so a
        one-stage pre-add, product and sum has one cycle, not two (about
@@ -232,8 +233,8 @@ the changes were taken.
      - The mantissas of both bands are registered in the block-end cycle,
        and LIMIT1 is held from the cycle in which LIMIT0 is read. The cycle
        table is in the specification.
-     - ``make unit-equiv UNIT=cfr_split``, ``+test=split`` and
-       ``+test=directed``
+     - ``+test=split`` and ``+test=directed``; a random comparison with
+       release 1.0's unit over one million blocks, outside the repository
    * - A4
      - The gain-stage alignment had no stage map: the monitors' reference
        sample, the fill counter's distance and a change of h could each
@@ -257,16 +258,19 @@ the changes were taken.
      - A folded squarer on a 15-bit magnitude gives 0 for -32768.
      - medium
      - The squares are taken of the signed 16-bit component.
-     - ``make unit-equiv UNIT=cfr_monitor`` (inputs free, -32768 included).
-       The fixed vectors were not checked for -32768.
+     - a random comparison with release 1.0's unit over two million cycles,
+       -32768 included, outside the repository. The fixed vectors were not
+       checked for -32768.
    * - A7
      - A fixed testbench need not kill mutants of the new arithmetic, such
        as a stale H0 in the cross-product cycle.
      - medium
      - The testbench and vectors are fixed for this release. Each changed
-       unit is compared with release 1.0's over all input sequences, and
-       sign-off's mutants run on the new RTL.
-     - ``make unit-equiv``, sign-off's mutants
+       unit was compared with release 1.0's in random simulation, and
+       sign-off's mutants run on the new RTL. A formal comparison over all
+       input sequences was started and did not finish, so it is not claimed.
+     - sign-off's mutants (28 of 30 and 18 of 20 on release 1.1, one
+       survivor that changes an output is listed in :doc:`verification`)
    * - A8
      - At release 1.0's outline the recovered netlist starts at about 48%,
        so the floorplan check's 52% +/- 0.5 fails.

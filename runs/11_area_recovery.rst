@@ -85,8 +85,13 @@ Checks of the function
   (monitor) and three million cycles with 910 BIST runs (gain and delay
   line), with every output compared in every cycle and deliberately
   broken copies failing. These harnesses are not part of the repository.
-  The whole block's ports were also dumped cycle by cycle on every testbench
-  run, release 1.0 against release 1.1: every line equal.
+  With all three changes in (commit ca69168), every output port of the
+  block, with the monitors' sums and the weight, was dumped in every cycle
+  of every testbench run, release 1.0 against release 1.1. Every port is
+  equal in every cycle of all 11 runs. The one line that differs is the
+  internal weight in the first cycle, before the reset acts (0 in release
+  1.0, 16384 in release 1.1). This harness is not part of the repository
+  either.
 * One difference was found that no transfer shows: at each BIST start the
   output ``tdata`` reads zero for four cycles in which ``tvalid`` is already
   low, where release 1.0 showed the samples that the start drops.

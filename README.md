@@ -171,6 +171,11 @@ targets:
 
 ## Open items
 
+- The changed units were compared with release 1.0's in random simulations
+  and by dumping every port in every cycle of the 11 testbench runs, all
+  outside the repository (`runs/11_area_recovery.rst`). A formal comparison
+  over all input sequences was started and had not finished, so none is
+  claimed.
 - The testbench and its vectors are fixed for release 1.1, so they were not
   extended for the new arithmetic. One surviving mutant of the sign-off draw
   changes an output: bit 16 of the gain's saturation compare of s_b * r,
