@@ -85,6 +85,7 @@ slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | DRC | clean, main and extra rules | 0 markers (sign-off notes that density is not checked and the macros are black boxes) | sign-off drc | met |
 | die area at RTL freeze | 3,637,500 to 3,641,000 um2 | 3,639,274.5 um2 | sign-off goals | met |
 | cells, planned size | about 62,000 (corrected after trial synthesis; first estimate about 31,000) | 50,211 synthesised, 56,997 as placed | sign-off size, `make targets` | met |
+| area recovery of release 1.1 | synthesised standard-cell area at most 805,000 um2, 10% below release 1.0's 894,458 | 747,794 um2 (-16.4%) | `make synth`, `make synth-units` | met |
 | SRAM macros | 10 at SLOT_COUNT 4 (first estimate 12) | 10 | `runs/01_slot_count.rst` | met |
 | clock tree, per clock | | slow corner: clk_core insertion 1.410 ns mean, skew 0.127 ns over 6,667 flops, memory clocks 0.30 ns early; clk_cfg 1.358 ns, 0.024 ns; tck 0.394 ns, 0.015 ns | `make targets` (`make clock-report`) | recorded |
 | flow against sign-off | 30 ps | extraction: worst setup endpoint within 6 ps optimistic, median 25 ps pessimistic; hold within 8 ps. Global route: median 21 ps, up to 249 ps optimistic (run 13) | `make correlation`, `runs/07_correlation.rst`, `runs/12_release_1.1.rst` | open for the global-route estimate |
