@@ -497,68 +497,156 @@ starting utilisation of 52%, taken as (standard-cell area + macro area) /
 (core area - keep-out area) after the scan-flop swap and before the clock
 tree and repair. The swap adds 14.5 um\ :sup:`2` to each flop
 (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1), so the outline is computed from the
-swapped area. The floorplan script derives the outline from the netlist, and
-with four slots it gives:
+swapped area. The floorplan script derives the outline from the netlist by
+bisection on the die height, rounds it to whole rows and sites, and prints
+it. Every coordinate of the macros, pins, keep-out and taps is derived from
+the outline and from the macros found in the netlist, so a new outline moves
+all of them.
 
-======================================  ===============================
-item                                    value
-======================================  ===============================
-standard cells after the swap           about 1,007,000 um\ :sup:`2`
-macros (2 + 4 + 4)                      658,968 um\ :sup:`2`
-die                                     2,412.96 x 1,508.22 um
-core margin                             10.08 um (x), 11.34 um (y)
-keep-out, southeast corner              724.32 x 502.74 um, 10.0% of the die
-utilisation after the swap              52.00%
-======================================  ===============================
+The outline is fixed at RTL freeze. Releases 1.0 and 1.1 used the outline
+of release 1.0's netlist. Release 1.2 takes the outline of the netlist of
+release 1.1, whose RTL was frozen again at ``ca69168``:
 
-The outline is fixed at RTL freeze (below): 2,412.96 x 1,508.22 um, a die
-area of 3,639,275 um\ :sup:`2`, from the synthesis of the frozen RTL (61,711
-cells), which gives 52.00% after the scan swap. The floorplan stage keeps it
-and prints what the netlist alone would give.
+======================================  ===========================  ===========================
+item                                    releases 1.0 and 1.1         release 1.2
+======================================  ===========================  ===========================
+netlist                                 release 1.0 (61,711 cells)   release 1.1 (50,211 cells)
+standard cells after the swap           about 1,007,000 um\ :sup:`2`  847,884 um\ :sup:`2`
+macros (2 + 4 + 4)                      658,968 um\ :sup:`2`           658,968 um\ :sup:`2`
+die                                     2,412.96 x 1,508.22 um       2,298.24 x 1,436.40 um
+die area                                3,639,275 um\ :sup:`2`         3,301,192 um\ :sup:`2`
+core margin                             10.08 um (x), 11.34 um (y)   10.08 um (x), 11.34 um (y)
+keep-out, southeast corner              724.32 x 502.74 um, 10.0%    689.76 x 476.28 um, 9.95%
+utilisation after the swap              52.00% (release 1.1: 47.04%)  51.88%
+======================================  ===========================  ===========================
+
+The die of release 1.2 is 380 rows tall. The keep-out's west and north
+edges snap down to the site and row grid, so the starting utilisation
+comes out at 51.88% rather than 52.00%. The floorplan check holds it to
+52% +/- 0.5.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from the change that gates the BIST fail bits over the TAP
-by the synchronised done flag. From then on an RTL change needs a reason from
-a report, a review finding or a failing test, written in its commit and in
-the run records.
+The RTL was first frozen from the change that gates the BIST fail bits over
+the TAP by the synchronised done flag, and again at ``ca69168`` for release
+1.1. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit and in the run records.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
 
 The macros are placed from the data flow. The two skew macros sit side by
 side on the south edge west of the keep-out, flipped (MX) so that their pins
-face north towards the input registers and interpolators, with the band
-inputs on the west edge beside them. The slot tables sit at the north-west
-corner, two at the top edge (R0, pins south) and two below them (MX, pins
-north), facing a channel of about 350 um that holds the slot logic. The four
-delay macros sit on the east side, two on the north edge (R0) and two just
-above the keep-out (MX), facing a channel of about 510 um that holds the gain
-stages and the output registers. The outputs leave on the east edge in that
-channel. The north centre, about 1,030 um wide, has no macros and takes the
-AXI4-Lite, TAP, scan, clock and reset pins, the register file, the TAP and the
-BIST controller. Macro halos are 40 um.
+face north towards the input registers and interpolators. The band inputs
+enter on the west edge just above them. The slot tables sit at the
+north-west corner, two at the top edge (R0, pins south) and two below them
+(MX, pins north), facing a channel of about 350 um that holds the slot
+logic. The four delay macros sit on the east side, two on the north edge
+(R0) and two just above the keep-out (MX), facing the channel that holds the
+gain stages, the monitors' inputs and the output registers. The outputs
+leave on the east edge in that channel. The north centre has no macros and
+takes the AXI4-Lite, TAP, scan, clock and reset pins, the register file, the
+TAP and the BIST controller. Macro halos are 40 um.
+
+At the smaller outline the placement rules stay and the channels shrink
+with the die. The figures of release 1.1 come from the placed layout of
+run 13, with each channel taken inside the macros' halos:
+
+=====================================  =============  =============  ==================================
+channel                                release 1.1    release 1.2    load in run 13
+=====================================  =============  =============  ==================================
+slot channel (height)                  353.7 um       353.7 um       64,999 um\ :sup:`2` of cells (30%),
+                                                                     601 nets leave it
+gain and output channel (height)       509.8 um       464.4 um       147,017 um\ :sup:`2` (39.7%),
+                                                                     1,072 nets leave it
+north gap, slot tables to delay        1,033.1 um     918.4 um       AXI4-Lite, TAP, scan pins
+macros (width)
+west column, skew macros to the lower  755.1 um       683.3 um       interpolators, magnitudes, peak
+slot tables (height)
+skew macros to the keep-out (width)    233.0 um       152.8 um
+=====================================  =============  =============  ==================================
+
+The gain and output channel is the one to watch. It held the fullest
+gcells of run 13 (106% in its west mouth at 47% utilisation), and it loses
+45 um of height. Inside the halos it offers 325,000 um\ :sup:`2`, so the
+cells that it held in run 13 would fill 45% of it. The west mouth of 464 um
+gives about 1,100 tracks on each of Metal3 and Metal5, of which the Metal5
+straps take 13%, so about 1,450 horizontal tracks remain after the global
+router's 30% cut. That is 1.35 tracks for each of the 1,072 nets of run 13
+that leave the channel, against 1.48 in release 1.1. The slot channel keeps
+its height and the west column shrinks with the die.
+
+Pins
+~~~~
+
+Ports enter on the edges that face their logic, at 4 um at least between
+pins, on Metal3 on the west and east edges and on Metal4 on the north edge:
+
+=====================  =====  ====================================  ===============
+edge, ports            pins   span in release 1.2                   widest pitch
+=====================  =====  ====================================  ===============
+west, band inputs      66     148.31 to 791.60 um (y), from the     9.7 um
+                              skew macros' top to the lower slot
+                              tables' halo
+east, band outputs     66     777.63 to 1,162.04 um (y), the gain   5.8 um
+                              and output channel inside the halos
+north, AXI4-Lite, TAP  128    563.52 to 1,401.92 um (x), the north  6.5 um
+and scan                      gap inside the halos
+north, clocks and      4      40 um at the centre of the edge       10 um
+resets
+=====================  =====  ====================================  ===============
+
+In releases 1.0 and 1.1 the band inputs could take the west edge from the
+core's bottom to the keep-out's height, and the pin placer put 16 of them
+beside the skew macro, whose west side is only 10 um from the die edge.
+From release 1.2 they start at the skew macros' top edge.
+
+Keep-out
+~~~~~~~~
 
 The keep-out in the southeast corner holds the transceiver's trim fuse bank.
 It has a placement blockage and routing blockages on every layer from Metal1
 to TopMetal1, so nothing of the block lies below TopMetal2 there. Signal
-routing uses Metal1 to TopMetal1; TopMetal2 belongs to the chip.
+routing uses Metal1 to TopMetal1; TopMetal2 belongs to the chip. The scan
+chains are stitched by placement, so no chain crosses the keep-out.
 
 Power grid
 ----------
 
 Metal1 rails follow the rows. Metal5 carries horizontal straps over the
-core, and over each macro a denser set that crosses the macro's Metal4 supply
-pins (VDD!, VDDARRAY! and VSS!). TopMetal1 carries vertical straps of
-16 um, 82 um apart per pair, which stop at the keep-out and connect down to
-the rails and the Metal5 straps. Each rail enters at five TopMetal1 taps:
-three on the north edge and two on the south, interleaved, with one north tap
-of each rail east of the keep-out's west edge, since the region above the
-keep-out can only be fed from the north. A TopMetal1 bar at each tap joins the
-straps of its net next to it.
+core, 2 um wide every four rows (15.12 um), and over each macro a denser set
+that crosses the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+TopMetal1 carries vertical straps of 16 um, 82 um apart per pair, which stop
+at the keep-out and connect down to the rails and the Metal5 straps. Each
+rail enters at five TopMetal1 taps: three on the north edge and two on the
+south, interleaved, with one north tap of each rail east of the keep-out's
+west edge, since the region above the keep-out can only be fed from the
+north. A TopMetal1 bar at each tap joins the straps of its net next to it.
+
+The taps divide the north edge into six equal parts and the south edge west
+of the keep-out into four. In release 1.2 they stand at (x in um):
+
+======  ===========================  ======================
+edge    VDD                          VSS
+======  ===========================  ======================
+north   191.5, 957.6, 1,723.7        574.6, 1,340.6, 2,106.7
+south   603.3, 1,407.7               201.1, 1,005.5
+======  ===========================  ======================
 
 The static IR limit is 2% at 1.25 times full-load power, so the drop allowed
 at the full-load workload (both bands at full scale, every slot busy) is
-2% / 1.25 = 1.6%. The east region above the keep-out, fed from the north
-only, is the place to watch.
+2% / 1.25 = 1.6%. In run 13 the worst drop was 0.482% on VDD, at the east
+edge just above the keep-out, the point farthest from the north taps, and
+0.356% on VSS. For release 1.2 the same power is drawn from a core 9.3%
+smaller, so the current density rises by 10%, while the straps from the
+north edge down to the keep-out shorten from 1,005 to 960 um, which lowers
+their drop by the square of the length (0.91). The estimate is therefore
+0.49% on VDD at full load and 0.61% at 1.25 times, against the 2% limit.
+The pitch stays at 82 um, which gives 27 strap pairs across the new core
+(29 before). A wider pitch would save TopMetal1 tracks that signal routing
+does not need, and the region above the keep-out keeps the margin for the
+longer feed.
 
 Size
 ----

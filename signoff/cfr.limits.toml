@@ -84,9 +84,10 @@ load_ff = 10.0
 figure = "bench_samples_per_kcycle"
 min = 1000
 
-# Outline fixed at RTL freeze: 52% starting utilisation after the scan swap,
-# 1.6:1, 2,412.96 x 1,508.22 um.
+# Outline fixed at the RTL freeze of release 1.1: 52% starting utilisation
+# after the scan swap, 1.6:1, 2,298.24 x 1,436.40 um. Releases 1.0 and 1.1
+# had 2,412.96 x 1,508.22 um.
 [[goal]]
 figure = "die_area_um2"
-min = 3637500
-max = 3641000
+min = 3299400
+max = 3303000
