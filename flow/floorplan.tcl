@@ -206,8 +206,12 @@ proc port_names {patterns} {
 set centre [expr {$die_width / 2.0}]
 set channel_y0 [expr {$south_y + $delay_height + $macro_halo}]
 set channel_y1 [expr {$north_y - $macro_halo}]
+# Band inputs start above the skew macros, whose west side is too close to
+# the die edge to route round
+set west_y0 [expr {$core_y0 + $skew_height}]
+set west_y1 [expr {$lower_y - $macro_halo}]
 set_io_pin_constraint -pin_names [port_names $west_pins] \
-  -region left:[expr {$core_y0}]-[expr {$keepout_y1}]
+  -region left:$west_y0-$west_y1
 set_io_pin_constraint -pin_names [port_names $east_pins] \
   -region right:[expr {$channel_y0}]-[expr {$channel_y1}]
 set_io_pin_constraint -pin_names [port_names $north_pins] \

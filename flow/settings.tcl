@@ -43,7 +43,7 @@ set utilisation 0.52
 set aspect_ratio 1.6
 # The outline fixed at RTL freeze (width, height in um): 52% after the scan
 # swap at 1.6:1 on the netlist of the freeze. Empty, it follows the netlist.
-set frozen_outline {2412.96 1508.22}
+set frozen_outline {2298.24 1436.40}
 # Margins of whole sites and rows keep the rows and tracks on the cells' grid
 set core_margin_x 10.08
 set core_margin_y 11.34

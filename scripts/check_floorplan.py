@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -214,6 +215,8 @@ def main():
     parser.add_argument("--swapped", required=True, help="DEF right after the scan swap, before any repair")
     parser.add_argument("--chains", required=True, help="chain order written by the stitch step")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--taps", required=True, help="supply taps written by the grid stage")
+    parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "cfr.toml"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -267,21 +270,17 @@ def main():
     report.check(not pins, "no pin on the keep-out's edges (%d found)" % len(pins))
 
     # Utilisation after the scan swap
-    # Once the outline is frozen, the netlist must fit it at no more than the
-    # starting utilisation; before that, the outline is sized to it.
+    # A frozen outline is the one of the frozen netlist, so it holds the same
+    # starting utilisation as the outline that follows the netlist.
     cells, macros, utilisation = area(swapped, sizes, core, keepout)
     target = 100 * settings["utilisation"]
     frozen = [float(value) for value in settings["frozen_outline"]]
     if len(frozen) == 2:
         report.check(abs(width - frozen[0]) < site and abs(height - frozen[1]) < row,
                      "outline equal to the one frozen at RTL freeze, %.2f x %.2f um" % tuple(frozen))
-        report.check(utilisation <= target + 0.5,
-                     "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
-                     "at most %.0f + 0.5%% in the frozen outline" % (utilisation, cells, macros, target))
-    else:
-        report.check(abs(utilisation - target) <= 0.5,
-                     "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
-                     "target %.0f +/- 0.5%%" % (utilisation, cells, macros, target))
+    report.check(abs(utilisation - target) <= 0.5,
+                 "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
+                 "target %.0f +/- 0.5%%" % (utilisation, cells, macros, target))
     cells, macros, utilisation = area(placed, sizes, core, keepout)
     print("     utilisation of the placed design %.2f%% (%.0f um2 of cells)" % (utilisation, cells))
 
@@ -368,7 +367,23 @@ def main():
                  (", ".join(sorted(forbidden)), ", ".join(sorted(used))))
 
     check_chains(args.chains, placed, directions, settings, report)
+    check_taps(args.taps, args.config, report)
     return finish(report)
+
+
+def check_taps(taps_path, config_path, report):
+    """The power run's sources must be the taps that the grid stage drew."""
+    with open(taps_path, "rb") as handle:
+        drawn = tomllib.load(handle)["sources"]
+    with open(config_path, "rb") as handle:
+        named = tomllib.load(handle).get("power", {}).get("sources", {})
+    for net in sorted(set(drawn) | set(named)):
+        wanted = sorted(tuple(point) for point in drawn.get(net, []))
+        given = sorted(tuple(point) for point in named.get(net, []))
+        same = len(wanted) == len(given) and all(
+            a[0] == b[0] and abs(a[1] - b[1]) < 0.01 and abs(a[2] - b[2]) < 0.01 for a, b in zip(wanted, given))
+        report.check(same, "%d %s sources of the power run at the %d taps of the grid%s" %
+                     (len(given), net, len(wanted), "" if same else ": %s against %s" % (given, wanted)))
 
 
 def check_chains(path, placed, directions, settings, report):
