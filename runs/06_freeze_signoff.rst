@@ -131,8 +131,9 @@ setup +0.303 ns, hold +0.108 ns, power 100.8 mW, 69,081 placed cells, 0 DRC
 markers. ``runs/signoff.csv`` holds this run's figures. The netlist checks
 passed on ``eco.v`` again, and the targets script gave 0.58% of drop at
 1.25 times full load and 69,077 cells as placed (its one miss). The whole
-``make signoff`` took 88 minutes; the picture ``runs/routed.png`` is this
-run's layout.
+``make signoff`` took 88 minutes; the picture ``runs/routed_run9.png`` is
+this run's layout (it stood as ``runs/routed.png`` until later releases
+replaced that picture).
 
 After run 9 the targets script was extended to each rail's drop and to
 insertion delay and skew per clock, which a session of the router's timer

@@ -112,6 +112,7 @@ mode = "func"
 workload = "$power_run"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-# The ten supply taps of the floorplan, five a rail on TopMetal1 (flow/grid.tcl prints them)
-sources.VDD = [["TopMetal1", 201.08, 1503.22], ["TopMetal1", 1005.40, 1503.22], ["TopMetal1", 1809.72, 1503.22], ["TopMetal1", 633.40, 5.00], ["TopMetal1", 1477.94, 5.00]]
-sources.VSS = [["TopMetal1", 603.24, 1503.22], ["TopMetal1", 1407.56, 1503.22], ["TopMetal1", 2211.88, 1503.22], ["TopMetal1", 211.13, 5.00], ["TopMetal1", 1055.67, 5.00]]
+# The ten supply taps of the floorplan, five a rail on TopMetal1, as the grid
+# stage writes them to supply_taps.toml; the floorplan check compares the two
+sources.VDD = [["TopMetal1", 191.52, 1431.40], ["TopMetal1", 957.60, 1431.40], ["TopMetal1", 1723.68, 1431.40], ["TopMetal1", 603.29, 5.00], ["TopMetal1", 1407.67, 5.00]]
+sources.VSS = [["TopMetal1", 574.56, 1431.40], ["TopMetal1", 1340.64, 1431.40], ["TopMetal1", 2106.72, 1431.40], ["TopMetal1", 201.10, 5.00], ["TopMetal1", 1005.48, 5.00]]
