@@ -303,3 +303,77 @@ the changes were taken.
      - low
      - Corrected.
      - the specification
+
+Floorplan review (release 1.2)
+------------------------------
+
+Release 1.2 moves the block to the outline of release 1.1's netlist
+(Floorplan and Power grid, in :doc:`specification`). The new floorplan plan
+had the same review before the layout run that decided it: one reader with
+no part in it, given only the requirements and the plan, worked cases
+through the pins, channels, taps, drop, congestion, chains and hold. It
+rebuilt every macro coordinate of the plan from the stated sizes to
+0.01 um, and found the outline, the areas and utilisations, the pin counts
+and layers, the tap positions and the drop estimate to hold. It showed no
+failing case for the chains round the keep-out or for hold on the shorter
+wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The gain and output channel shrank from 509.8 to 464.4 um between
+       the macro edges (429.8 to 384.4 inside the halos). Scaled from run
+       13's fullest gcell in its west mouth, 106% would become about 118%.
+     - high
+     - The lower delay pair stands one row above the keep-out instead of a
+       halo above it, since nothing is placed in the keep-out. The channel
+       is 502.2 um again. The halos on the channel's side stay at 40 um.
+       The floorplan was judged at global route before detailed routing.
+     - the run record "Release 1.2 at the outline of release 1.1's
+       netlist" (runs 15 and 16), ``make congestion-map``, and the
+       floorplan check's "delay memories just above the keep-out"
+   * - B2
+     - The requirements name 12 macros with six slot tables. With six
+       slots the macros take 715,222 um\ :sup:`2` and the outline starts at
+       53.82%, which fails the plan's 52% +/- 0.5.
+     - medium
+     - The plan states the slot count of four and points to the trial
+       synthesis under Size that chose it. The floorplan script stops on
+       another count of skew or delay memories, or of slot tables outside
+       four to eight.
+     - the floorplan stage, ``make check-floorplan`` (CI)
+   * - B3
+     - The 40 um of the clock and reset pins lie inside the north span of
+       the other 128 pins, so their widest pitch is 6.2 um, not 6.5.
+     - low
+     - Corrected.
+     - the specification; pin spacing by sign-off's routing and DRC checks
+   * - B4
+     - The skew macros' Metal3 blockage reaches their top edge at
+       148.31 um, where the band inputs' span began, so a wire from the
+       lowest pin would run along it.
+     - low
+     - The band inputs start at the top of the skew macros' halo,
+       188.31 um. The floorplan check refuses a band input below it; on
+       release 1.1's layout it found 26.
+     - ``make check-floorplan`` (CI)
+   * - B5
+     - The plan put 51.88% down to the keep-out's snapping. It comes from
+       rounding the die to 380 rows (379 rows give 52.16%); the snapping
+       moves it by 0.03 points.
+     - low
+     - Corrected.
+     - the specification
+   * - B6
+     - The channel table gave heights between the macro edges under a
+       heading that said inside the halos.
+     - low
+     - Both are given, each named.
+     - the specification

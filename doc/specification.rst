@@ -507,23 +507,22 @@ The outline is fixed at RTL freeze. Releases 1.0 and 1.1 used the outline
 of release 1.0's netlist. Release 1.2 takes the outline of the netlist of
 release 1.1, whose RTL was frozen again at ``ca69168``:
 
-======================================  ===========================  ===========================
-item                                    releases 1.0 and 1.1         release 1.2
-======================================  ===========================  ===========================
-netlist                                 release 1.0 (61,711 cells)   release 1.1 (50,211 cells)
-standard cells after the swap           about 1,007,000 um\ :sup:`2`  847,884 um\ :sup:`2`
-macros (2 + 4 + 4)                      658,968 um\ :sup:`2`           658,968 um\ :sup:`2`
-die                                     2,412.96 x 1,508.22 um       2,298.24 x 1,436.40 um
-die area                                3,639,275 um\ :sup:`2`         3,301,192 um\ :sup:`2`
-core margin                             10.08 um (x), 11.34 um (y)   10.08 um (x), 11.34 um (y)
-keep-out, southeast corner              724.32 x 502.74 um, 10.0%    689.76 x 476.28 um, 9.95%
-utilisation after the swap              52.00% (release 1.1: 47.04%)  51.88%
-======================================  ===========================  ===========================
+==============================  ==============================  ==============================
+item                            releases 1.0 and 1.1            release 1.2
+==============================  ==============================  ==============================
+netlist                         release 1.0 (61,711 cells)      release 1.1 (50,211 cells)
+standard cells after the swap   about 1,007,000 um\ :sup:`2`    847,884 um\ :sup:`2`
+macros (2 + 4 + 4)              658,968 um\ :sup:`2`            658,968 um\ :sup:`2`
+die                             2,412.96 x 1,508.22 um          2,298.24 x 1,436.40 um
+die area                        3,639,275 um\ :sup:`2`          3,301,192 um\ :sup:`2`
+core margin                     10.08 um (x), 11.34 um (y)      10.08 um (x), 11.34 um (y)
+keep-out, southeast corner      724.32 x 502.74 um, 10.0%       689.76 x 476.28 um, 9.95%
+utilisation after the swap      52.00% (release 1.1: 47.04%)    51.88%
+==============================  ==============================  ==============================
 
-The die of release 1.2 is 380 rows tall. The keep-out's west and north
-edges snap down to the site and row grid, so the starting utilisation
-comes out at 51.88% rather than 52.00%. The floorplan check holds it to
-52% +/- 0.5.
+The height that gives exactly 52% lies between 379 and 380 rows, and the
+script rounds it to the nearest row, 380. At 379 rows the start would be
+52.16%; at 380 it is 51.88%. The floorplan check holds it to 52% +/- 0.5.
 
 RTL freeze
 ~~~~~~~~~~
@@ -535,6 +534,11 @@ finding or a failing test, written in its commit and in the run records.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
+
+With four slots (``SLOT_COUNT`` 4, under Size) the block has ten macros:
+two skew memories, four delay memories and four slot tables. The floorplan
+script stops if the netlist holds another number of skew or delay memories,
+or fewer than four or more than eight slot tables.
 
 The macros are placed from the data flow. The two skew macros sit side by
 side on the south edge west of the keep-out, flipped (MX) so that their pins
@@ -549,33 +553,40 @@ leave on the east edge in that channel. The north centre has no macros and
 takes the AXI4-Lite, TAP, scan, clock and reset pins, the register file, the
 TAP and the BIST controller. Macro halos are 40 um.
 
-At the smaller outline the placement rules stay and the channels shrink
-with the die. The figures of release 1.1 come from the placed layout of
-run 13, with each channel taken inside the macros' halos:
+The lower delay pair stands one row above the keep-out. Nothing is placed
+in the keep-out, so a halo on that side would only take height from the
+gain channel. At the smaller outline the other placement rules stay and the
+channels shrink with the die. Heights and widths are given between the
+macro edges, which the router can use in full, and inside the halos, which
+bound the placement. The load comes from the placed layout of run 13,
+counted inside the halos. The north gap lies between the slot tables and
+the delay macros, and the west column between the skew macros and the
+lower slot tables. Figures in parentheses are inside the halos:
 
-=====================================  =============  =============  ==================================
-channel                                release 1.1    release 1.2    load in run 13
-=====================================  =============  =============  ==================================
-slot channel (height)                  353.7 um       353.7 um       64,999 um\ :sup:`2` of cells (30%),
-                                                                     601 nets leave it
-gain and output channel (height)       509.8 um       464.4 um       147,017 um\ :sup:`2` (39.7%),
-                                                                     1,072 nets leave it
-north gap, slot tables to delay        1,033.1 um     918.4 um       AXI4-Lite, TAP, scan pins
-macros (width)
-west column, skew macros to the lower  755.1 um       683.3 um       interpolators, magnitudes, peak
-slot tables (height)
-skew macros to the keep-out (width)    233.0 um       152.8 um
-=====================================  =============  =============  ==================================
+================================  ===================  ===================  ===================================
+channel                           release 1.1          release 1.2          load in run 13
+================================  ===================  ===================  ===================================
+slot channel, height              353.7 um (273.7)     353.7 um (273.7)     64,999 um\ :sup:`2` of cells (30%),
+                                                                            601 nets leave it
+gain and output channel, height   509.8 um (429.8)     502.2 um (422.2)     147,017 um\ :sup:`2` (39.7%),
+                                                                            1,072 nets leave it
+north gap, width                  1,033.1 um (953.1)   918.4 um (838.4)     AXI4-Lite, TAP and scan pins
+west column, height               755.1 um (675.1)     683.3 um (603.3)     interpolators, magnitudes, peak
+skew macros to keep-out, width    233.0 um (193.0)     152.8 um (112.8)
+================================  ===================  ===================  ===================================
 
 The gain and output channel is the one to watch. It held the fullest
-gcells of run 13 (106% in its west mouth at 47% utilisation), and it loses
-45 um of height. Inside the halos it offers 325,000 um\ :sup:`2`, so the
-cells that it held in run 13 would fill 45% of it. The west mouth of 464 um
-gives about 1,100 tracks on each of Metal3 and Metal5, of which the Metal5
-straps take 13%, so about 1,450 horizontal tracks remain after the global
-router's 30% cut. That is 1.35 tracks for each of the 1,072 nets of run 13
-that leave the channel, against 1.48 in release 1.1. The slot channel keeps
-its height and the west column shrinks with the die.
+gcells of run 13 (106% in its west mouth at 47% utilisation). Had the lower
+pair kept its halo above the keep-out, the channel would have lost 45 um of
+height. Standing one row above the keep-out, it loses 7.6 um. The west mouth
+of 502 um gives 1,196 tracks on Metal3 and 984 on Metal5, where each strap
+of 2 um and its spacing take 17.7%, so about 1,530 horizontal tracks remain
+after the global router's 30% cut. That is 1.42 tracks for each of the
+1,072 nets of run 13 that leave the channel, against 1.44 in release 1.1
+(1.32 with the halo above the keep-out). Inside the halos the channel
+offers 357,000 um\ :sup:`2`, so the cells that it held in run 13 would
+fill 41% of it. The slot channel keeps its height and the west column
+shrinks with the die.
 
 Pins
 ~~~~
@@ -583,24 +594,24 @@ Pins
 Ports enter on the edges that face their logic, at 4 um at least between
 pins, on Metal3 on the west and east edges and on Metal4 on the north edge:
 
-=====================  =====  ====================================  ===============
-edge, ports            pins   span in release 1.2                   widest pitch
-=====================  =====  ====================================  ===============
-west, band inputs      66     148.31 to 791.60 um (y), from the     9.7 um
-                              skew macros' top to the lower slot
-                              tables' halo
-east, band outputs     66     777.63 to 1,162.04 um (y), the gain   5.8 um
-                              and output channel inside the halos
-north, AXI4-Lite, TAP  128    563.52 to 1,401.92 um (x), the north  6.5 um
-and scan                      gap inside the halos
-north, clocks and      4      40 um at the centre of the edge       10 um
-resets
-=====================  =====  ====================================  ===============
+=======================  =====  ===============================================  ============
+edge and ports           pins   span in release 1.2                              widest pitch
+=======================  =====  ===============================================  ============
+west, band inputs        66     188.31 to 791.60 um (y), skew macros' halo to    9.1 um
+                                lower slot tables' halo
+east, band outputs       66     739.83 to 1,162.04 um (y), the gain channel      6.4 um
+                                inside the halos
+north, bus, TAP, scan    128    563.52 to 1,401.92 um (x), the north gap         6.2 um
+                                inside the halos, less 48 um for the clocks
+north, clocks, resets    4      40 um at the centre of the edge                  10 um
+=======================  =====  ===============================================  ============
 
 In releases 1.0 and 1.1 the band inputs could take the west edge from the
 core's bottom to the keep-out's height, and the pin placer put 16 of them
 beside the skew macro, whose west side is only 10 um from the die edge.
-From release 1.2 they start at the skew macros' top edge.
+From release 1.2 they start at the top of the skew macros' halo, since the
+macros' Metal3 blockage reaches up to their top edge, and a pin level
+with that edge would start its wire along the blockage.
 
 Keep-out
 ~~~~~~~~

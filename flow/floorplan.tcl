@@ -176,7 +176,9 @@ if {[llength $delay_names] != 4} {
 set east_x [snap_x [expr {$core_x1 - $delay_width}]]
 set west_x [snap_x [expr {$east_x - $macro_halo - $delay_width - $site_width}]]
 set north_y [snap_y [expr {$core_y1 - $delay_height}]]
-set south_y [expr {[snap_y [expr {$keepout_y1 + $macro_halo}]] + $row_height}]
+# Nothing is placed in the keep-out, so the lower pair keeps only one row
+# from it, and the gain channel gets the height of the halo
+set south_y [expr {$keepout_y1 + $row_height}]
 foreach name $delay_names x [list $west_x $east_x $west_x $east_x] \
     y [list $north_y $north_y $south_y $south_y] orient {R0 R0 MX MX} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -206,9 +208,10 @@ proc port_names {patterns} {
 set centre [expr {$die_width / 2.0}]
 set channel_y0 [expr {$south_y + $delay_height + $macro_halo}]
 set channel_y1 [expr {$north_y - $macro_halo}]
-# Band inputs start above the skew macros, whose west side is too close to
-# the die edge to route round
-set west_y0 [expr {$core_y0 + $skew_height}]
+# Band inputs start above the skew macros' halo. The macros' west side is
+# too close to the die edge to route round, and their Metal3 blockage
+# reaches up to their top edge.
+set west_y0 [expr {$core_y0 + $skew_height + $macro_halo}]
 set west_y1 [expr {$lower_y - $macro_halo}]
 set_io_pin_constraint -pin_names [port_names $west_pins] \
   -region left:$west_y0-$west_y1

@@ -317,6 +317,12 @@ def main():
     report.check(len(skew) == 2 and all(v[5] == "FS" and abs(v[2] - core[1]) < tolerance and v[3] <= keepout[0] - halo
                                         for _, v in skew),
                  "skew memories: %d on the south edge west of the keep-out, flipped (MX) with pins north" % len(skew))
+    if skew:
+        skew_top = max(v[4] for _, v in skew)
+        low = sorted((y, name) for name, shapes in placed.pins.items() for _, x, y in shapes
+                     if x - die[0] < min(die[2] - x, y - die[1], die[3] - y) and y < skew_top + halo - tolerance)
+        report.check(not low, "band inputs above the skew memories' halo at %.2f um (%d below%s)" %
+                     (skew_top + halo, len(low), ", such as %s at %.2f um" % (low[0][1], low[0][0]) if low else ""))
     upper = [v for _, v in slot if v[5] == "N" and abs(v[4] - core[3]) <= row]
     lower = [v for _, v in slot if v[5] == "FS"]
     report.check(4 <= len(slot) <= 8 and len(upper) == (len(slot) + 1) // 2 and len(upper) + len(lower) == len(slot)
@@ -325,10 +331,10 @@ def main():
     if upper and lower:
         print("     slot channel %.1f um" % (min(v[2] for v in upper) - max(v[4] for v in lower)))
     north = [v for _, v in delay if v[5] == "N" and abs(v[4] - core[3]) <= row]
-    south = [v for _, v in delay if v[5] == "FS" and v[2] >= keepout[3] + halo - tolerance]
+    south = [v for _, v in delay if v[5] == "FS" and keepout[3] - tolerance <= v[2] <= keepout[3] + halo + row]
     report.check(len(delay) == 4 and len(north) == 2 and len(south) == 2 and
                  all(abs(v[3] - core[2]) <= site or v[3] < core[2] for v in north + south),
-                 "delay memories: %d on the north edge (R0), %d above the keep-out (MX)" % (len(north), len(south)))
+                 "delay memories: %d on the north edge (R0), %d just above the keep-out (MX)" % (len(north), len(south)))
     if north and south:
         print("     delay channel %.1f um" % (min(v[2] for v in north) - max(v[4] for v in south)))
     everything = skew + slot + delay
