@@ -95,3 +95,82 @@ slot-probe-four-state-%: $(POPPY_PROBE_FILES)
 	  +period_ns=$(CLOCK_PERIOD_NS) > $(SIM_DIR)/poppy/probe_$*.log 2>&1; true
 	$(call bench_verdict,$(SIM_DIR)/poppy/probe_$*.log)
 	$(call probe_verdict,$(SIM_DIR)/poppy/probe_$*.log)
+
+# Port comparison with an earlier release. The testbench runs once on that
+# release's RTL and once on the current RTL, each with a port dump bound into
+# cfr_top, and every line of the two dumps must agree.
+COMPARE_RELEASE ?= b8932f9
+COMPARE_DIR ?= build/compare
+COMPARE_RELEASE_SIDE ?= $(COMPARE_DIR)/release
+COMPARE_RELEASE_ROOT = $(COMPARE_RELEASE_SIDE)/$(COMPARE_RELEASE)
+COMPARE_CURRENT_ROOT ?= .
+COMPARE_CURRENT_SIDE ?= $(COMPARE_DIR)/current
+COMPARE_CURRENT_LABEL ?= $(if $(filter .,$(COMPARE_CURRENT_ROOT)),RTL $(shell git log -1 --format=%h -- rtl $(DESIGN_JSON))$\
+  $(shell git diff --quiet HEAD -- rtl $(DESIGN_JSON) || echo ' with local changes'),RTL in $(COMPARE_CURRENT_ROOT))
+COMPARE_SUMMARY ?= $(COMPARE_DIR)/summary.txt
+COMPARE_SOURCE = compare/cfr_port_dump.sv
+BENCH_DATA ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["data"]))' $(DESIGN_JSON))
+
+# RTL files of the design.json in a folder, with the folder's path
+compare_rtl = python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[1], name) \
+  for name in json.load(open(os.path.join(sys.argv[1], "design.json")))["files"]))' $(1)
+
+COMPARE_PORTS = python3 scripts/compare_ports.py --runs $(BENCH_RUNS)
+COMPARE_DUMPS = $(foreach side,$(COMPARE_RELEASE_SIDE) $(COMPARE_CURRENT_SIDE),$(BENCH_RUNS:%=$(side)/%.dump))
+
+.PHONY: compare-release compare-release-dumps compare-release-bad
+
+compare-release: compare-release-dumps
+	git diff --quiet $(COMPARE_RELEASE) -- $(BENCH) $(BENCH_DATA) \
+	  || { echo "the testbench or its cases differ from $(COMPARE_RELEASE)"; exit 1; }
+	$(COMPARE_PORTS) --release $(COMPARE_RELEASE_SIDE) --current $(COMPARE_CURRENT_SIDE) \
+	  --labels "release $(COMPARE_RELEASE)" "$(COMPARE_CURRENT_LABEL)" --summary $(COMPARE_SUMMARY)
+
+compare-release-dumps: $(COMPARE_DUMPS)
+
+# Release RTL, taken from its commit
+$(COMPARE_RELEASE_ROOT)/design.json:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git show $(COMPARE_RELEASE):design.json > $(@D)/release.json
+	git archive $(COMPARE_RELEASE) $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(@D)/release.json) | tar -x -C $(@D)
+	mv $(@D)/release.json $@
+
+define compare_build
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) -Mdir $(@D)/obj -o ../Vcfr_tb $$($(call compare_rtl,$(1))) \
+	  $(BENCH) $(SRAM_MODELS) $(CELL_MODELS) $(COMPARE_SOURCE) > $(@D)/build.log 2>&1 \
+	  || (tail -20 $(@D)/build.log; exit 1)
+endef
+
+$(COMPARE_RELEASE_SIDE)/Vcfr_tb: $(COMPARE_RELEASE_ROOT)/design.json $(BENCH) $(COMPARE_SOURCE)
+	$(call compare_build,$(COMPARE_RELEASE_ROOT))
+
+$(COMPARE_CURRENT_SIDE)/Vcfr_tb: $(COMPARE_CURRENT_ROOT)/design.json $(BENCH) $(COMPARE_SOURCE) \
+    $(if $(wildcard $(COMPARE_CURRENT_ROOT)/design.json),$(shell $(call compare_rtl,$(COMPARE_CURRENT_ROOT))))
+	$(call compare_build,$(COMPARE_CURRENT_ROOT))
+
+# The verdict of each run is read by the comparison, so a failing run still leaves its dump
+define compare_run
+	$< +test=$* +period_ns=$(CLOCK_PERIOD_NS) +port_dump=$@ > $(basename $@).log 2>&1; true
+endef
+
+$(COMPARE_RELEASE_SIDE)/%.dump: $(COMPARE_RELEASE_SIDE)/Vcfr_tb
+	$(compare_run)
+
+$(COMPARE_CURRENT_SIDE)/%.dump: $(COMPARE_CURRENT_SIDE)/Vcfr_tb
+	$(compare_run)
+
+# Bad inputs, each of which the comparison must refuse: the current RTL with
+# one bit planted, and damaged copies of the current dumps
+COMPARE_BAD_DIR ?= build/compare_bad
+COMPARE_PLANTED = $(COMPARE_BAD_DIR)/planted
+
+$(COMPARE_PLANTED)/source/design.json: $(RTL) $(DESIGN_JSON) scripts/damage_compare.py
+	python3 scripts/damage_compare.py plant --design $(DESIGN_JSON) --out $(@D)
+
+compare-release-bad: compare-release-dumps $(COMPARE_PLANTED)/source/design.json
+	$(MAKE) compare-release-dumps COMPARE_CURRENT_ROOT=$(COMPARE_PLANTED)/source COMPARE_CURRENT_SIDE=$(COMPARE_PLANTED)
+	python3 scripts/damage_compare.py check --release $(COMPARE_RELEASE_SIDE) --current $(COMPARE_CURRENT_SIDE) \
+	  --planted $(COMPARE_PLANTED) --out $(COMPARE_BAD_DIR) -- $(COMPARE_PORTS)
