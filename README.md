@@ -132,6 +132,7 @@ targets:
 | target | does |
 |---|---|
 | `make bench-four-state` | the testbench in the four-state simulator |
+| `make compare-release` | every port of `cfr_top` at every rising clock edge of the 11 testbench runs, release 1.0's RTL (`COMPARE_RELEASE=b8932f9`) against the current RTL, with a summary in `build/compare/summary.txt`; `make compare-release-bad` shows the comparison refusing a planted one-bit change and damaged dumps |
 | `make slot-probe`, `make slot-probe-four-state` | the workload and full-load runs with a probe in the RTL, whose count of cycles with every slot playing must equal the testbench's |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
@@ -163,6 +164,7 @@ targets:
 | `model/` | bit-exact reference model, vector generator and its tests |
 | `tests/cases/` | generated vectors (written by `model/gen_cases.py`) |
 | `tb/` | the self-checking testbench |
+| `compare/` | the port dump that the comparison with an earlier release binds into `cfr_top` |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stage scripts and settings |
 | `scripts/` | the project's own checks |
@@ -173,10 +175,10 @@ targets:
 ## Open items
 
 - The changed units were compared with release 1.0's in random simulations
-  and by dumping every port in every cycle of the 11 testbench runs, all
-  outside the repository (`runs/11_area_recovery.rst`). A formal comparison
-  over all input sequences was started and had not finished, so none is
-  claimed.
+  outside the repository (`runs/11_area_recovery.rst`). Every port in every
+  cycle of the 11 testbench runs is compared with release 1.0's by
+  `make compare-release`. A formal comparison over all input sequences was
+  started and had not finished, so none is claimed.
 - The testbench and its vectors are fixed for release 1.1, so they were not
   extended for the new arithmetic. One surviving mutant of the sign-off draw
   changes an output: bit 16 of the gain's saturation compare of s_b * r,
