@@ -21,6 +21,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/closure.mk
+include formal/formal.mk
 
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def

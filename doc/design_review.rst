@@ -214,8 +214,8 @@ the changes were taken.
      - Every port keeps its values and cycles. The two latency-changing
        candidates were measured and not taken.
      - ``make bench`` (11 runs, unchanged), and every port compared with
-       release 1.0 in every cycle of the 11 runs (run record "Area recovery
-       of release 1.1")
+       release 1.0 at every clock edge of the 11 runs by
+       ``make compare-release``
    * - A2
      - I and Q share the interpolator's datapath in alternate cycles, so a
        one-stage pre-add, product and sum has one cycle, not two (about
@@ -267,10 +267,12 @@ the changes were taken.
      - medium
      - The testbench and vectors are fixed for this release. Each changed
        unit was compared with release 1.0's in random simulation, and
-       sign-off's mutants run on the new RTL. A formal comparison over all
-       input sequences was started and did not finish, so it is not claimed.
+       sign-off's mutants run on the new RTL. A formal comparison with
+       release 1.0 proves the monitor equal and leaves the split controller
+       undecided, stalled before the end of the first block.
      - sign-off's mutants (28 of 30 and 18 of 20 on release 1.1, one
-       survivor that changes an output is listed in :doc:`verification`)
+       survivor that changes an output is listed in :doc:`verification`),
+       ``make unit-equiv`` and ``make unit-equiv-bad``
    * - A8
      - At release 1.0's outline the recovered netlist starts at about 48%,
        so the floorplan check's 52% +/- 0.5 fails.

@@ -210,6 +210,55 @@ routed netlist, from three random starts and from all ones (gatesim, 22 of
 survivors are listed in the run record "Area recovery of release 1.1", since
 the testbench is fixed for that release.
 
+Comparisons with release 1.0
+----------------------------
+
+Release 1.1 rebuilt the split controller, the monitors and the gain stage
+with its delay line, and every port must keep its values and cycles
+(Size, in :doc:`specification`). Two checks compare it with release 1.0.
+
+``make compare-release`` takes release 1.0's RTL from its commit
+(``COMPARE_RELEASE``, b8932f9) into ``build/compare/`` and runs the 11
+testbench runs on it and on the current RTL, each with a port dump bound
+into ``cfr_top`` (``compare/cfr_port_dump.sv``). The dump holds all 14 output
+and 20 input ports at every rising edge of clk_core, clk_cfg and tck, and
+``scripts/compare_ports.py`` compares the two dumps line by line. On the RTL
+of ca69168 every port was equal on all 225,495 lines, in 67 s.
+``make compare-release-bad`` must see it refuse 13 bad cases: a one-bit
+change of the gain's output reset, which the testbench itself passes, and
+12 damaged dumps and logs. It refused all 13.
+
+``make unit-equiv UNIT=cfr_monitor`` (or ``cfr_split``) proves a unit equal
+to its release 1.0 copy with SymbiYosys, Yosys and ABC (``formal/``). Both
+copies see the same inputs from a common reset, and every output is
+compared in every cycle over every input sequence that the miter's input
+rules allow. For the monitor, each gained component lies between zero and
+its reference sample. For the split controller, ``block_done`` follows
+``block_last`` by five cycles and ``block_len`` is at least 15. Only PROVED
+passes; an undecided engine or a time-out fails the target.
+
+=============  ===========  ====================================================
+unit           verdict      how
+=============  ===========  ====================================================
+cfr_monitor    PROVED       the two squaring stages by trying every value of the
+                            16-bit components, the rest with the squares cut
+                            out by k-induction at depth 12, and the first five
+                            cycles after reset by a bounded check (200 s)
+cfr_split      not decided  k-induction at depth 24 is not inductive, signal
+                            correspondence is undecided after 478 s, and the
+                            bounded check is clean for steps 0 to 27 and stalls
+                            at step 28, the first block's compare; the target
+                            fails with TIMEOUT after 1,220 s
+=============  ===========  ====================================================
+
+The gain stage and the delay line are not compared one by one, because the
+sample alignment moved from one to the other, and no miter of the pair has
+been written. They rest on the testbench and the port comparison.
+``make unit-equiv-bad`` plants four one-bit faults, two in each unit, and
+must see each refused with a counterexample. All four were refused (at
+steps 6, 6, 2 and 28). The team's equivalence checker could not compare
+these units, whose registers differ (``tools/README.rst``).
+
 Netlist checks
 --------------
 

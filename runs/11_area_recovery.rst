@@ -90,8 +90,18 @@ Checks of the function
   of every testbench run, release 1.0 against release 1.1. Every port is
   equal in every cycle of all 11 runs. The one line that differs is the
   internal weight in the first cycle, before the reset acts (0 in release
-  1.0, 16384 in release 1.1). This harness is not part of the repository
-  either.
+  1.0, 16384 in release 1.1). This harness was not part of the repository.
+  The port comparison is now ``make compare-release``, which dumps every
+  input and output port of ``cfr_top`` at every rising edge of each clock
+  in the 11 runs, release 1.0's RTL taken from its commit against the
+  current RTL. On the RTL of ca69168 it found every port equal on all
+  225,495 lines, and it refused a planted one-bit change and 12 damaged
+  dumps (run record "Release 1.2 at the outline of release 1.1's netlist").
+* A formal comparison of each changed unit with its release 1.0 copy
+  (``make unit-equiv``, Comparisons with release 1.0 in the verification
+  notes) was finished after this release had landed. It proves the monitor
+  equal and leaves the split controller undecided. The gain stage and the
+  delay line are not compared by it.
 * One difference was found that no transfer shows: at each BIST start the
   output ``tdata`` reads zero for four cycles in which ``tvalid`` is already
   low, where release 1.0 showed the samples that the start drops.
