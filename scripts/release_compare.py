@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""Release 1.1 beside release 1.0: the before-and-after table and the path groups.
+"""One release beside the one before it: the before-and-after table and the path groups.
 
 Usage: release_compare.py --before REPORT.json --after REPORT.json
            --before-workload REPORT.json --after-workload REPORT.json
            --before-groups GROUPS.inc --after-groups GROUPS.inc
            --before-label TEXT --after-label TEXT --out-dir DIR
+           [--before-layout PNR_DIR --after-layout PNR_DIR]
 
 The reports are sign-off's report.json of the whole runs and of the power runs
-on the workload; the group files are closure-record tables. Writes
-release_compare.inc and group_compare.inc. A missing figure, group or table
-fails the script.
+on the workload; the group files are closure-record tables. With the layout
+folders, the table also gives the outline, the starting utilisation, the
+layout's cells by kind (layout_cells.inc), the global route's overflow, each
+rail's drop (from the sign-off run's ir folder beside the report) and the
+clock trees (clock_report_*.txt). Writes release_compare.inc and
+group_compare.inc. A missing figure, group, table or line fails the script.
 """
 import argparse
 import json
@@ -79,6 +83,65 @@ def groups(path):
     return table
 
 
+def read(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        sys.exit(f"release_compare: {error}")
+
+
+def found(pattern, text, path, last=False):
+    matches = re.findall(pattern, text, re.M)
+    if not matches:
+        sys.exit(f"release_compare: {path}: no line matching {pattern!r}")
+    return matches[-1] if last else matches[0]
+
+
+def layout(folder, report_path):
+    """Figures of one layout folder that sign-off's report does not hold."""
+    values = {}
+    path = os.path.join(folder, "1_floorplan.log")
+    values["start_pct"] = float(found(r"^Utilisation after the scan swap ([\d.]+)%", read(path), path))
+    path = os.path.join(folder, "layout_cells.inc")
+    text = read(path)
+    for key, label in (("repair", "repair buffers and gates"), ("hold", "hold buffers before the ECO"),
+                       ("eco_hold", "hold buffers added by the ECO"), ("tree", "clock tree buffers"),
+                       ("ports", "port buffers")):
+        values[key] = int(found(r"^" + re.escape(label) + r".*?\s{2,}([\d,]+)\s{2,}[\d,]+$", text, path)
+                          .replace(",", ""))
+    path = os.path.join(folder, "7_route.log")
+    text = read(path)
+    edges = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks|"
+                       r"GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges", text)
+    if not edges:
+        sys.exit(f"release_compare: {path}: no overflow line")
+    last = edges[-1]
+    values["overflow"] = int(last[0]) if last[0] else int(last[3])
+    folder_ir = os.path.join(os.path.dirname(report_path), "ir")
+    for net in ("VDD", "VSS"):
+        path = os.path.join(folder_ir, net + ".voltage.csv")
+        lines = read(path).splitlines()[1:]
+        if not lines:
+            sys.exit(f"release_compare: {path}: empty")
+        try:
+            volts = [float(line.rsplit(",", 1)[1]) for line in lines]
+        except (IndexError, ValueError):
+            sys.exit(f"release_compare: {path}: unparsed line")
+        drop = (1.2 - min(volts)) if net == "VDD" else max(volts)
+        values["drop_" + net] = 100.0 * drop / 1.2
+    for corner in ("slow", "fast"):
+        path = os.path.join(folder, f"clock_report_{corner}.txt")
+        for line in read(path).splitlines():
+            fields = line.split()
+            if fields and fields[0] == "CLOCK":
+                values[("clock", fields[1], corner)] = (float(fields[5]), float(fields[7]))
+    for clock in ("clk_core", "clk_cfg", "tck"):
+        for corner in ("slow", "fast"):
+            if ("clock", clock, corner) not in values:
+                sys.exit(f"release_compare: {folder}: no {clock} at the {corner} corner")
+    return values
+
+
 def rst_table(header, rows):
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -94,7 +157,11 @@ def main():
     for name in ("before", "after", "before-workload", "after-workload", "before-groups", "after-groups",
                  "before-label", "after-label", "out-dir"):
         parser.add_argument("--" + name, required=True)
+    parser.add_argument("--before-layout")
+    parser.add_argument("--after-layout")
     arguments = parser.parse_args()
+    if bool(arguments.before_layout) != bool(arguments.after_layout):
+        sys.exit("release_compare: give both layout folders or neither")
     before, after = figures(arguments.before), figures(arguments.after)
     before_load, after_load = figures(arguments.before_workload), figures(arguments.after_workload)
 
@@ -118,6 +185,41 @@ def main():
          f"{load[0]:,.1f}", f"{load[1]:,.1f}", f"{100.0 * (load[1] - load[0]) / load[0]:+.1f}%"],
         ["static IR drop at full load (%)"] + pair("ir_drop_pct", digits=3),
     ]
+    if arguments.before_layout:
+        old = layout(arguments.before_layout, arguments.before)
+        new = layout(arguments.after_layout, arguments.after)
+
+        def compare(label, first, second, digits=0, unit=""):
+            change = f"{100.0 * (second - first) / first:+.1f}%" if first else ""
+            return [label, f"{first:,.{digits}f}{unit}", f"{second:,.{digits}f}{unit}", change]
+
+        def outline(report, path):
+            return "%.2f x %.2f um" % (figure(report, "die_width_um", path), figure(report, "die_height_um", path))
+
+        rows = [
+            ["die", outline(before, arguments.before), outline(after, arguments.after), ""],
+            ["die area (um2)"] + pair("die_area_um2"),
+            compare("starting utilisation after the scan swap (%)", old["start_pct"], new["start_pct"], 2),
+        ] + rows[:5] + [
+            compare("repair buffers and gates", old["repair"], new["repair"]),
+            compare("clock tree buffers", old["tree"], new["tree"]),
+            compare("port buffers", old["ports"], new["ports"]),
+            compare("hold buffers before the ECO", old["hold"], new["hold"]),
+            compare("hold buffers added by the ECO", old["eco_hold"], new["eco_hold"]),
+        ] + rows[5:6] + [
+            compare("global route overflow after repair (gcell edges)", old["overflow"], new["overflow"]),
+            ["worst setup slack, every mode (ns)"] + pair("setup_slack_ns", digits=3)[:2] + [""],
+            ["worst hold slack, every mode (ns)"] + pair("hold_slack_ns", digits=3)[:2] + [""],
+        ] + rows[6:8]
+        for net in ("VDD", "VSS"):
+            rows.append(compare(f"static IR drop on {net} at full load (%)", old["drop_" + net], new["drop_" + net], 3))
+            rows.append(compare(f"static IR drop on {net} at 1.25 times full load (%)",
+                                1.25 * old["drop_" + net], 1.25 * new["drop_" + net], 3))
+        for clock in ("clk_core", "clk_cfg", "tck"):
+            for corner in ("slow", "fast"):
+                first, second = old[("clock", clock, corner)], new[("clock", clock, corner)]
+                rows.append(compare(f"{clock} insertion delay, {corner} corner (ns)", first[0], second[0], 3))
+                rows.append(compare(f"{clock} skew, {corner} corner (ns)", first[1], second[1], 3))
     header = ["figure", arguments.before_label, arguments.after_label, "change"]
     os.makedirs(arguments.out_dir, exist_ok=True)
     text = (".. Generated by scripts/release_compare.py from sign-off's reports; do not edit.\n\n"
