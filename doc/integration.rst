@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``cfr_top`` goes into the chip as one hard macro of 2,412.96 x 1,508.22 um in
+``cfr_top`` goes into the chip as one hard macro of 2,298.24 x 1,436.40 um in
 IHP SG13G2. It routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 Its southeast corner is empty on every layer of the block, so that the
 transceiver's trim fuse bank can sit there. This page lists the views of the
@@ -53,15 +53,20 @@ must be dropped there, so that no driver is counted twice.
 Floorplan and keep-out
 ----------------------
 
-=====  ==========================================  =========  ==================
-edge   pins                                        layer      span (um)
-=====  ==========================================  =========  ==================
-west   band inputs                                 Metal3     y 85.6 to 358.6
-east   band outputs, above the keep-out            Metal3     y 892.0 to 1,165.0
-north  AXI4-Lite, TAP, scan, clocks and resets     Metal4     x 567.7 to 1,513.8
-=====  ==========================================  =========  ==================
+Release 1.2 has a smaller outline than releases 1.0 and 1.1
+(2,412.96 x 1,508.22 um), so its pins, keep-out and supply taps all moved.
+The pin centres of release 1.2 are:
 
-The keep-out spans x 1,688.64 to 2,412.96 um and y 0 to 502.74 um, 10% of
+=====  ==========================================  =========  ====================
+edge   pins                                        layer      span (um)
+=====  ==========================================  =========  ====================
+west   band inputs                                 Metal3     y 190.7 to 463.7
+east   band outputs, above the keep-out            Metal3     y 791.3 to 1,131.5
+north  AXI4-Lite, TAP and scan                     Metal4     x 567.8 to 1,401.6
+north  clocks and resets                           Metal4     x 1,129.4 to 1,142.4
+=====  ==========================================  =========  ====================
+
+The keep-out spans x 1,608.48 to 2,298.24 um and y 0 to 476.28 um, 10% of
 the die. The LEF covers the rest of the block with obstructions on Metal1 to
 TopMetal1 and leaves the keep-out free on every layer. Nothing of the block
 is drawn on TopMetal2, so the chip can route over the whole block on that
@@ -87,16 +92,16 @@ which joins the block's straps of that net.
 =====  =====  ==============  ====================
 net    edge   x centre (um)   pin y (um)
 =====  =====  ==============  ====================
-VDD    north  201.08          1,500.22 to 1,508.22
-VSS    north  603.24          1,500.22 to 1,508.22
-VDD    north  1,005.40        1,500.22 to 1,508.22
-VSS    north  1,407.56        1,500.22 to 1,508.22
-VDD    north  1,809.72        1,500.22 to 1,508.22
-VSS    north  2,211.88        1,500.22 to 1,508.22
-VSS    south  211.13          0 to 8
-VDD    south  633.40          0 to 8
-VSS    south  1,055.67        0 to 8
-VDD    south  1,477.94        0 to 8
+VDD    north  191.52          1,428.40 to 1,436.40
+VSS    north  574.56          1,428.40 to 1,436.40
+VDD    north  957.60          1,428.40 to 1,436.40
+VSS    north  1,340.64        1,428.40 to 1,436.40
+VDD    north  1,723.68        1,428.40 to 1,436.40
+VSS    north  2,106.72        1,428.40 to 1,436.40
+VSS    south  201.10          0 to 8
+VDD    south  603.29          0 to 8
+VSS    south  1,005.48        0 to 8
+VDD    south  1,407.67        0 to 8
 =====  =====  ==============  ====================
 
 The block's sign-off takes its static IR drop from these ten points. It
@@ -186,8 +191,8 @@ every mode. The models differ only at these ports:
 
 .. include:: mode_differences.inc
 
-The values are in ns at the slow and fast corners, from the layout of run 13
-(release 1.1) at the operating point of the port timing table, and the worst
+The values are in ns at the slow and fast corners, from the layout of run 17
+(release 1.2) at the operating point of the port timing table, and the worst
 over the bits of a bus. ``scripts/mode_table.py`` writes the table from the
 hand-off models (``python3 scripts/mode_table.py build/handoff``).
 
@@ -204,8 +209,8 @@ of every flop of its domain. They matter only in test mode, where the test
 protocol holds the resets high.
 
 The scan ports are timed at 20 ns of the 40 ns test cycle against clk_core
-and clk_cfg. The earliest ``scan_out`` arc is 2.055 ns at the slow corner and
-0.859 ns at the fast one (from clk_cfg, run 13). ``scan_in`` has the same setup arc in
+and clk_cfg. The earliest ``scan_out`` arc is 2.008 ns at the slow corner and
+0.854 ns at the fast one (from clk_cfg, run 17). ``scan_in`` has the same setup arc in
 every mode, which outside the scan modes comes from the bound that the block
 puts on it as an asynchronous input. ``scan_out`` is constant outside shift,
 because ``scan_en`` gates it. No mode times ``scan_en``, so its change

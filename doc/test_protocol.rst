@@ -116,8 +116,8 @@ scan_en is high and 0 otherwise. The scan ports have 20 ns of the 40 ns
 cycle. scan_in and scan_en may change from a rising edge of the clocks to
 20 ns after it, and scan_out is valid from 20 ns after a rising edge until
 the next one. Both are counted from the clocks' mean arrival at the flops,
-which at the slow corner of run 13 trails the pins by 1.34 ns (clk_core) and
-1.29 ns (clk_cfg).
+which at the slow corner of run 17 trails the pins by 1.26 ns (clk_core) and
+1.30 ns (clk_cfg).
 
 The four slot clock gates (``u_slot[s].u_clock_gate``) take scan_en on
 their test enable, so their clocks run through the whole shift. In capture
@@ -160,7 +160,7 @@ Flops on no chain
 
 The 55 flops on tck stay off the chains. They hold test_mode and the
 instruction that sets it during the test, and tck is not a test clock. In
-the final netlist of run 13 they are exactly the flops without a scan input
+the final netlist of run 17 they are exactly the flops without a scan input
 (sg13g2_dfrbpq_1), and their count agrees with the RTL:
 
 =================================================  =====  ============
@@ -268,17 +268,18 @@ bit  macro instance                  macro                            placed at 
 ===  ==============================  ===============================  ================================================
 4    ``u_skew[0].u_ram.u_macro``     RM_IHPSG13_2P_256x32_c2_bm_bist  10.08, 11.34, FS (south edge, west end)
 5    ``u_skew[1].u_ram.u_macro``     RM_IHPSG13_2P_256x32_c2_bm_bist  753.12, 11.34, FS (south edge)
-6    ``u_delay[0].u_ram_i.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  1,556.64, 1,273.86, N (north edge, east)
-7    ``u_delay[0].u_ram_q.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  2,000.16, 1,273.86, N (north-east corner)
-8    ``u_delay[1].u_ram_i.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  1,556.64, 544.32, FS (above the keep-out)
-9    ``u_delay[1].u_ram_q.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  2,000.16, 544.32, FS (above the keep-out, east)
-10   ``u_slot[0].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  10.08, 1,375.92, N (north-west, top row)
-11   ``u_slot[1].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 1,375.92, N (north-west, top row)
-12   ``u_slot[2].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  10.08, 903.42, FS (north-west, second row)
-13   ``u_slot[3].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 903.42, FS (north-west, second row)
+6    ``u_delay[0].u_ram_i.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  1,441.92, 1,202.04, N (north edge, east)
+7    ``u_delay[0].u_ram_q.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  1,885.44, 1,202.04, N (north-east corner)
+8    ``u_delay[1].u_ram_i.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  1,441.92, 480.06, FS (above the keep-out)
+9    ``u_delay[1].u_ram_q.u_macro``  RM_IHPSG13_2P_512x16_c2_bm_bist  1,885.44, 480.06, FS (above the keep-out, east)
+10   ``u_slot[0].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  10.08, 1,304.10, N (north-west, top row)
+11   ``u_slot[1].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 1,304.10, N (north-west, top row)
+12   ``u_slot[2].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  10.08, 831.60, FS (north-west, second row)
+13   ``u_slot[3].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 831.60, FS (north-west, second row)
 ===  ==============================  ===============================  ================================================
 
-The positions are those of the ECO's DEF of run 13, the same as in release 1.0.
+The positions are those of the ECO's DEF of run 17 (release 1.2). Releases
+1.0 and 1.1 had another outline and other positions.
 
 Refused starts and the state after a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,9 +302,7 @@ Results
 -------
 
 The checks below ran on the hand-off netlist (``eco.v``) of the run named,
-as the run table and the release record give them. Run 14, the release run
-of release 1.1 at commit 0d15614, built the same netlist and layout and
-passed each of them again.
+as the run table and the release record give them.
 :doc:`verification` (Netlist checks) describes each check.
 
 .. list-table::
@@ -316,26 +315,26 @@ passed each of them again.
    * - the chain order above, 7 chains of 860 cells and one of 859, with one
        lockup latch
      - the layout's chain file
-     - 13
-     - ca69168
-   * - scan shift and capture timed at 25 MHz with setup slack +16.543 ns
-       (slow corner) and hold slack +0.089 ns (fast corner)
+     - 17
+     - 78a2e6b
+   * - scan shift and capture timed at 25 MHz with setup slack +16.534 ns
+       (slow corner) and hold slack +0.084 ns (fast corner)
      - sign-off slack
-     - 13
-     - ca69168
+     - 17
+     - 78a2e6b
    * - every chain loaded and read back with each cell at its listed
        position, and the flush pattern out after exactly 860 cycles (859
        on chain 7)
      - ``make scan-flush``
-     - 13
-     - ca69168
+     - 17
+     - 78a2e6b
    * - March C- passes on all 10 macros with no fail bit, and every
        operation is counted at the pins of every macro
      - ``make gate-bist``
-     - 13
-     - ca69168
+     - 17
+     - 78a2e6b
    * - read bit A_DOUT[5] of ``u_slot[2]`` held at 0 gives fail and bit 12
        alone at the end, and running alone over the TAP halfway through
      - ``make gate-bist-fault``
-     - 13
-     - ca69168
+     - 17
+     - 78a2e6b

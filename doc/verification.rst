@@ -76,32 +76,32 @@ Verilator, and ``make bench-four-state`` runs it in the four-state simulator.
 ============  ================================================================  ==============
 run           checks                                                            findings
 ============  ================================================================  ==============
-workload      two carriers at -12 dBFS rms with peaks dropped; every sample    throughput
+workload      two carriers at -12 dBFS rms with peaks dropped; every sample     throughput
               against the model; prints ``FIGURE samples_per_kcycle``
               (1,000 expected) and the load figures below
-full_load     both bands at full scale and every slot playing; every sample    power, IR drop
+full_load     both bands at full scale and every slot playing; every sample     power, IR drop
               against the model; the load figures, each at 99% or more
-directed      split held at k = +21 and -21 with the composite at every peak   R1, R3, S1, S2
+directed      split held at k = +21 and -21 with the composite at every peak    R1, R3, S1, S2
               checked against T; two overlapping peaks; the end-stop and
               capped-step cases; excess above 0.8 at k = 0; four windows
               overlapping in their tails with every slot setting r
-split         weak band at -10 dB, SPLIT read after every block, within one    R2
+split         weak band at -10 dB, SPLIT read after every block, within one     R2
               step of k = 0 and equal to the model's trace
-stream        skews 255/254 and 0/0 with tvalid on and off the tick cycle;     R6
+stream        skews 255/254 and 0/0 with tvalid on and off the tick cycle;      R6
               underrun and overrun counts
-regs          register map, strobes, SLVERR and DECERR, read and write in one  R7
+regs          register map, strobes, SLVERR and DECERR, read and write in one   R7
               cycle, IDLE interlock with a window playing, BLOCK_LEN floor,
               a second write offered while a response is held
-reset_core    rst_core_n alone mid-traffic, accesses during and in the first   R5, S4, S6
+reset_core    rst_core_n alone mid-traffic, accesses during and in the first    R5, S4, S6
               cycle after it, first 1,000 outputs against the restarted model,
               a byte-strobed table write cut by the reset, tables read back
               after it
-reset_cfg     rst_cfg_n alone with windows playing, readies low, registers     R11, S3
+reset_cfg     rst_cfg_n alone with windows playing, readies low, registers      R11, S3
               back to reset values, gain one from the disable on, first access
-reset_tap     trst_n alone mid-traffic, no BIST start, stream unchanged        R4, S6
+reset_tap     trst_n alone mid-traffic, no BIST start, stream unchanged         R4, S6
 tap           IR capture, IDCODE, BYPASS, unknown codes, SCAN_MODE, TDO on the
               falling edge
-bist          BIST through the TAP on every macro, status over the TAP and     R4, S5, S6
+bist          BIST through the TAP on every macro, status over the TAP and      R4, S5, S6
               AXI4-Lite (over the TAP also during a run: running alone),
               refused start, two consecutive runs, interlocks during a run,
               tables read as zero and TABLE_INVALID after it, traffic

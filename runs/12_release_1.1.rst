@@ -154,4 +154,4 @@ channel between the delay macros:
 
 .. image:: congestion_1.1.png
 
-.. image:: routed.png
+.. image:: routed_1.1.png

@@ -23,6 +23,10 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 13   ca69168   finished, pre-ECO   +0.737      0       +0.065   44 (0)    0           50211  747,794   12_release_1.1.rst
 13   ca69168   sign-off (ECO)      +0.737      0       +0.089   44 (0)    0, ECO 0    50211  747,794   12_release_1.1.rst (PASS)
 14   0d15614   release (ECO)       +0.737      0       +0.089   44 (0)    0, ECO 0    50211  747,794   12_release_1.1.rst (PASS, 1.1)
+15   2b5287e   clock tree          +0.970      0       +0.100   72 (0)    n/a         50211  747,794   13_release_1.2.rst
+16   78a2e6b   clock tree          +0.976      0       +0.100   33 (0)    n/a         50211  747,794   13_release_1.2.rst
+17   78a2e6b   finished, pre-ECO   +0.675      0       +0.071   17 (0)    0           50211  747,794   13_release_1.2.rst
+17   78a2e6b   sign-off (ECO)      +0.675      0       +0.084   17 (0)    0, ECO 0    50211  747,794   13_release_1.2.rst (PASS)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -55,3 +59,11 @@ Run 13 is the first layout of the recovered RTL of release 1.1
 (11_area_recovery.rst), at release 1.0's outline and with the ECO's hold
 margin at 0.05 ns (ECO's first routing pass 7 violations, last none). Run 14 is
 the release run of release 1.1, with the same netlist and layout as run 13.
+Runs 15 to 18 are release 1.2, at the outline of release 1.1's netlist
+(2,298.24 x 1,436.40 um). Runs 15 and 16 stopped at the clock tree and were
+judged by the route stage's first global route redone on that database
+(``make congestion-map``): their overflow is that route's, before any
+repair, and their slack the clock tree stage's own at the slow corner
+(hold at the fast one). Run 15 had the lower delay pair a halo above the
+keep-out, run 16 one row above it. Run 17 is the whole sign-off run of run
+16's floorplan (ECO's first routing pass 9 violations, last none).
