@@ -70,6 +70,28 @@ port checks over 5 modes and 3 corners, the largest difference 2.5 ps at
 damaged cases. The floorplan check passed on the layout with 51.88% after
 the scan swap.
 
+Release run (run 18)
+--------------------
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``3a72779`` (run 17's records and ``runs/signoff.csv`` committed)
+ended in SIGNOFF PASS under the release bars after 35 minutes, 19 of them
+in DRC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1132 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its synthesised netlist and the ECO's DEF are byte for byte those of run
+17, and its GDS has the same size with 2,658 bytes different, so every
+figure above holds for it. The netlist checks, the targets script and the
+check of the hand-off views passed again (6,954 port checks, the largest
+difference 2.5 ps). This is release 1.2.
+
 The layout added these cells to the synthesised netlist:
 
 .. include:: 13_area_layout_1.2.inc
@@ -170,10 +192,30 @@ Other results
   release 1.0, in the verification notes).
 * The workload run's power on run 17's layout is 109.6 mW.
 
+Flow timing against sign-off
+----------------------------
+
+``make correlation`` ran on run 17's finished layout with the 100 worst
+endpoints of sign-off's timing before the ECO (flow less sign-off, in ps):
+
+.. code-block:: text
+
+   own wire values, global_routing:
+   check   ends    mean     p10  median     p90     max
+   setup    100    43.8   -15.6    12.5   145.5   178.5
+   hold     100    21.4     4.4    20.6    38.4    62.3
+   own wire values, extract:
+   check   ends    mean     p10  median     p90     max
+   setup    100   -21.4   -66.1    -0.4     7.6     8.8
+   hold     100    -0.7    -3.5    -0.8     2.0     3.6
+
+Our extraction stays within 9 ps on the optimistic side for setup and 4 ps
+for hold. The global-route estimate is still optimistic on long nets
+(median 12.5 ps, up to 179 ps, against 21 and 249 ps on run 13), so the
+repairs before the ECO keep their 0.12 ns aim.
+
 Not run or not checked
 ----------------------
 
-* ``make correlation`` was not run again on run 17's layout, so the
-  global-route estimate's error is known only from run 13.
 * ``make unit-equiv UNIT=cfr_split`` was not repeated after the TIMEOUT
   recorded in the verification notes.

@@ -27,6 +27,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 16   78a2e6b   clock tree          +0.976      0       +0.100   33 (0)    n/a         50211  747,794   13_release_1.2.rst
 17   78a2e6b   finished, pre-ECO   +0.675      0       +0.071   17 (0)    0           50211  747,794   13_release_1.2.rst
 17   78a2e6b   sign-off (ECO)      +0.675      0       +0.084   17 (0)    0, ECO 0    50211  747,794   13_release_1.2.rst (PASS)
+18   3a72779   release (ECO)       +0.675      0       +0.084   17 (0)    0, ECO 0    50211  747,794   13_release_1.2.rst (PASS, 1.2)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -66,4 +67,5 @@ judged by the route stage's first global route redone on that database
 repair, and their slack the clock tree stage's own at the slow corner
 (hold at the fast one). Run 15 had the lower delay pair a halo above the
 keep-out, run 16 one row above it. Run 17 is the whole sign-off run of run
-16's floorplan (ECO's first routing pass 9 violations, last none).
+16's floorplan (ECO's first routing pass 9 violations, last none). Run 18 is
+the release run of release 1.2, with the same netlist and layout as run 17.

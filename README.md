@@ -14,18 +14,18 @@ The picture is the routed layout of release 1.2 after the ECO of run 17
 the east with the gain and output channel between them, skew macros on the
 south edge, and the trim-fuse keep-out in the southeast corner.
 
-**Release 1.2 (the outline of release 1.1's netlist) is signed off by run
-17** at commit `78a2e6b`: `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
-from a clean clone gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
-levels, faults and record not applicable), and the netlist checks, the
-targets script and the check of the hand-off views passed. This README
-gives run 17's figures. The release run with the release bars is run 18,
-from the commit that holds these records.
+**Release 1.2 (the outline of release 1.1's netlist) is signed off at
+commit `3a72779`** (run 18). `make signoff THREADS=10
+SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS under the
+release bars (30 checks passed, the record check against run 17's figures
+among them; frozen, rebuilt, levels and faults not applicable), and the
+netlist checks, the targets script and the check of the hand-off views
+passed. Its netlist and ECO DEF are byte for byte those of run 17 (commit
+`78a2e6b`, `--record`), whose figures this README gives.
 
-Release 1.1 (commit `0d15614`, run 14) stays the hand-off for the current
-chip until release 1.2's release run passes, and release 1.0 (commit
-`b8932f9`, run 12) stays as it was signed off. `make signoff` from a clean
-clone of either commit builds that release; neither was rebuilt here.
+Release 1.1 (commit `0d15614`, run 14) and release 1.0 (commit `b8932f9`,
+run 12) stay as they were signed off, and `make signoff` from a clean clone
+of either commit builds that release; neither was rebuilt here.
 
 The RTL is release 1.1's, frozen at commit `ca69168`: a change to it needs
 a reason from a report, a review finding or a failing test, written in its
@@ -97,7 +97,7 @@ slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C.
 | area recovery of release 1.1 | synthesised standard-cell area at most 805,000 um2, 10% below release 1.0's 894,458 | 747,794 um2 (-16.4%) | `make synth`, `make synth-units` | met |
 | SRAM macros | 10 at SLOT_COUNT 4 (first estimate 12) | 10 | `runs/01_slot_count.rst` | met |
 | clock tree, per clock | | slow corner: clk_core insertion 1.319 ns mean, skew 0.115 ns over 6,667 flops, memory clocks 0.28 ns early; clk_cfg 1.365 ns, 0.024 ns; tck 0.468 ns, 0.010 ns | `make targets` (`make clock-report`) | recorded |
-| flow against sign-off | 30 ps | extraction: worst setup endpoint within 6 ps optimistic, median 25 ps pessimistic; hold within 8 ps. Global route: median 21 ps, up to 249 ps optimistic (run 13; not measured again on run 17) | `make correlation`, `runs/07_correlation.rst`, `runs/12_release_1.1.rst` | open for the global-route estimate |
+| flow against sign-off | 30 ps | extraction: worst setup endpoint within 9 ps optimistic, median 0.4 ps pessimistic; hold within 4 ps. Global route: median 12.5 ps, up to 179 ps optimistic | `make correlation`, `runs/07_correlation.rst`, `runs/13_release_1.2.rst` | open for the global-route estimate |
 | starting utilisation | 52% at RTL freeze, which fixed the outline | 51.88% after the scan swap (380 rows; 379 would give 52.16%) | floorplan stage, `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,298.24 x 1,436.40 um, keep-out 689.76 x 476.28 um, 10.0% | floorplan, `make check-floorplan` | met |
 | scan chains | 8, within 2% | 7 x 860 and 1 x 859, one lockup latch | `make check-floorplan` | met |
@@ -160,7 +160,7 @@ targets:
 | `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
 | `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
-| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (71 minutes for run 17, 73 for run 13, 46 for run 14 and 54 for run 12 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (71 minutes for run 17, 35 for run 18, 73 for run 13 and 46 for run 14 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views of the signed-off layout in `build/handoff/` (GDS, LEF, a timing model and constraints per mode and corner, netlists, SPEF, chain order, manifest), and their check against each other, the layout and flat timing; `make check-views-bad` shows the check refusing damaged views |
 | `make correlation` | the flow's timing of sign-off's worst endpoints against sign-off's, on the finished layout |
 | `make closure-record`, `make congestion-map` | worst path of each path group by mode, corner and stage, and the global-route congestion map (`tools/closure.mk`) |
@@ -209,10 +209,10 @@ targets:
   `tvalid` is already low, where release 1.0 showed the samples that the
   start drops. No transfer differs, and the 11 testbench runs do not reach
   it.
-- The global-route estimate read long nets light (median 21 ps, up to 249
-  ps optimistic on run 13's layout), so the pre-ECO repairs keep their
-  0.12 ns aim and the ECO with sign-off's SPEF closes the rest. It was not
-  measured again on release 1.2's layout. The setup repairs before the ECO
+- The global-route estimate reads long nets light (median 12.5 ps, up to
+  179 ps optimistic on run 17's layout), so the pre-ECO repairs keep their
+  0.12 ns aim and the ECO with sign-off's SPEF closes the rest. The setup
+  repairs before the ECO
   did not grow at the denser outline (4,467 cells against 4,736), so the
   repair round on our own extraction after detailed routing is still only
   a plan (`runs/07_correlation.rst`).
