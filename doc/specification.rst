@@ -659,6 +659,126 @@ The pitch stays at 82 um, which gives 27 strap pairs across the new core
 does not need, and the region above the keep-out keeps the margin for the
 longer feed.
 
+Spare cells
+-----------
+
+Release 1.2 is the layout that goes to the mask shop, so a later fix can
+change metal only. From release 1.3 the block carries spare cells that such
+a fix can wire up: small groups of the design's common gates, its reset
+flop and tie cells, spread in a regular grid over the standard-cell area.
+The RTL, the synthesised netlist and the outline stay those of release 1.2.
+Every spare instance is named ``spare_c<column>_r<row>_<kind>_<index>``,
+after its place in the grid.
+
+Group
+~~~~~
+
+One group holds the gates that a small logic fix needs most often, as the
+netlist uses them:
+
+==============  ===================  =====  ================================
+kind            cell                 count  inputs and output
+==============  ===================  =====  ================================
+inverter        sg13g2_inv_1         2      input low, output open
+buffer          sg13g2_buf_2         1      input low, output open
+nand2           sg13g2_nand2_1       2      inputs low, output open
+nor2            sg13g2_nor2_1        2      inputs low, output open
+and2            sg13g2_and2_1        1      inputs low, output open
+or2             sg13g2_or2_1         1      inputs low, output open
+mux2            sg13g2_mux2_1        1      inputs and select low, output open
+xnor2           sg13g2_xnor2_1       1      inputs low, output open
+reset flop      sg13g2_dfrbpq_1      1      D low, RESET_B high, CLK on a
+                                            clock tree leaf, Q open
+tie low         sg13g2_tielo         3      at most 8 inputs each
+tie high        sg13g2_tiehi         1      the flop's RESET_B
+==============  ===================  =====  ================================
+
+The 12 logic cells have 21 inputs to hold low. The design's fanout limit is
+8, so three low ties serve them, and one high tie holds the flop out of
+reset. The group's 16 cells take 177.8 um\ :sup:`2` and stand in two rows
+of 24.5 um. The reset flop is the plain one that synthesis uses, not its
+scan twin, so the spares are outside the scan chains. An xor is an xnor
+with one of the group's inverters. The larger complex gates (a22oi, a21oi,
+o21ai) are left out, since two nand2 or nor2 cells build each of them.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Release 1.2 placed 57,026 logic cells (run 17). One percent of that is 570
+cells, or 48 groups of 12. The spare stage lays a grid over the core whose
+places are near square, drops every place whose group box, with 5 um and
+one row around it, is not on free rows (the rows are already cut at the
+macro halos) or touches the keep-out, and takes the grid with the fewest
+places that still holds 48 groups. On release 1.2's outline that grid is
+11 x 8 places at a pitch of 207.1 x 176.7 um, of which 50 are free:
+
+========================================  =====================================
+item                                      value
+========================================  =====================================
+groups                                    50 (600 logic cells, 1.05% of 57,026)
+instances with the ties                   800
+area                                      8,891 um\ :sup:`2`
+starting utilisation                      51.88% without, 52.18% with the spares
+largest distance to a group (planned)     300 um, Manhattan
+========================================  =====================================
+
+Inside the grid every standard cell lies within half a pitch in x and y of
+a group, 104 + 88 = 192 um. Where a place falls in a halo, the nearest group
+is the next one in y, so a cell there can be 104 + 177 = 281 um from the
+group's centre, and up to 12 um more from a given cell of it. The floorplan
+check holds the farthest standard cell from each kind to 300 um. The
+farthest cells lie along the top of the gain channel, under the north delay
+macros' halo. Each group holds every kind, so the distance is the same for
+every kind to within the group's width.
+
+Eight groups stand in the gain channel, on the lines at 807 and 984 um
+(columns 7 to 10), so a fix of 20 gates there takes the two nearest of
+them. The slot channel holds three, on the line at 1,160 um.
+
+Ties, clocks and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data input of a spare is tied low by a tie cell of its own group, and
+every output is left open with no net, so that a spare draws only leakage.
+The tie cells are not shared between groups, so a fix that uses one group
+leaves the others' ties unchanged.
+
+The spare flop's clock pin is a leaf of a clock tree from the start. The
+spare stage connects it, before the tree is built, to the clock of the
+registers within 100 um of the group. That is clk_core for 49 groups and
+clk_cfg for one in the north centre, where more clk_cfg registers stand
+within reach. The tree builder then balances it with the other sinks, so a fix that uses the
+flop needs no clock wiring and does not load a leaf that is already full.
+Leaf clusters stay at 7 sinks, one below the fanout limit. A fix on the
+other clock moves the flop's clock pin to the nearest leaf net of that
+tree, which has room for one more sink. The 50 flops add 0.7% to the 6,934
+registers on the trees.
+
+The spares are kept as placed:
+
+* Every spare gate, tie cell and tie net is marked dont-touch, so that
+  repair, resizing and buffering leave them alone.
+* The spare flop is marked only once the clock tree stands, since the tree
+  builder must connect its clock. It has no timing path (D is constant, Q
+  is open), so repair has nothing to change on it before then.
+* After detailed placement the spares are fixed in place, so that the
+  clock tree stage, the ECO and the filler insertion do not move them.
+
+Sign-off and the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Equivalence compares the final netlist with the synthesised one. The
+  spares drive no output, register or macro, so they add no compare point.
+* Structure sees constant inputs and open outputs. A spare output is not a
+  port, so no constant output is reported.
+* Timing sees the flops as clock sinks without data paths. Their clock pins
+  count in the clock slew, skew and fanout checks.
+* Gate-level simulation runs the spares with their inputs constant.
+* LVS sees them as ordinary cells in both the layout and the netlist.
+* Power counts their leakage and the flops' clock pins.
+* Scan sees none of them: the chains are stitched before the spares are
+  placed, and the spare flop has no scan input.
+
 Size
 ----
 
