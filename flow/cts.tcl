@@ -340,6 +340,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flops join the other spares now that their clocks are in the tree
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Constraints again, every mode, with the port budgets now on the tree
 set ::clock_tree_built 1
 dict for {mode sdc} $timing_modes {

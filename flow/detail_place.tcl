@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $results/4_scan_stitch.odb
+read_db $results/4_spares.odb
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
@@ -20,6 +20,15 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where they are from here on, so that a metal-only change
+# finds them in the place that the plan gives
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Timing at the slow corner
 estimate_parasitics -placement
@@ -36,7 +45,6 @@ write_verilog $results/5_detail_place.v
 # The regions follow the macros: the slot channel, the gap in the north
 # centre, the channel between the delay memories, the south strip west of
 # the keep-out with the skew memories, and the rest in the centre.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc macro_box {cell pattern orient} {
   set box {}

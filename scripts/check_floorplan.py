@@ -21,10 +21,12 @@ SETTINGS = [
     "clock_pin_span", "signal_layers", "all_layers", "chip_layers",
     "chain_count", "chain_balance", "sync_first_stage", "lockup_cell",
     "scan_out_gate", "tech_lef", "cell_lef", "macro_lefs", "frozen_outline",
+    "spare_kinds", "spare_groups", "spare_low_cell", "spare_high_cell", "spare_tie_fanout",
+    "spare_clock_pin", "spare_reset_pin", "spare_clocks", "spare_reach",
 ]
 LIST_SETTINGS = {
     "west_pins", "east_pins", "north_pins", "centre_pins", "signal_layers",
-    "all_layers", "chip_layers", "macro_lefs", "frozen_outline",
+    "all_layers", "chip_layers", "macro_lefs", "frozen_outline", "spare_kinds", "spare_clocks",
 }
 
 
@@ -143,6 +145,11 @@ class Layout:
             if place.group(3) in ("E", "W", "FE", "FW"):
                 width, height = height, width
             self.components[name] = (cell, x, y, x + width, y + height, place.group(3))
+
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, _, step, _ = (float(value) for value in match.groups())
+            self.rows.append((x / self.scale, y / self.scale, (x + count * step) / self.scale))
 
         self.pins = {}
         for statement in parts["PINS"].split(";"):
@@ -281,6 +288,12 @@ def main():
     report.check(abs(utilisation - target) <= 0.5,
                  "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
                  "target %.0f +/- 0.5%%" % (utilisation, cells, macros, target))
+    spare_area = sum(sizes[value[0]][0] * sizes[value[0]][1] for name, value in placed.components.items()
+                     if name.startswith("spare_"))
+    with_spares = utilisation * (cells + spare_area + macros) / (cells + macros)
+    report.check(abs(with_spares - target) <= 0.5,
+                 "utilisation after the scan swap with the spares %.2f%% (%.0f um2 of spares), target %.0f +/- 0.5%%" %
+                 (with_spares, spare_area, target))
     cells, macros, utilisation = area(placed, sizes, core, keepout)
     print("     utilisation of the placed design %.2f%% (%.0f um2 of cells)" % (utilisation, cells))
 
@@ -373,6 +386,7 @@ def main():
                  (", ".join(sorted(forbidden)), ", ".join(sorted(used))))
 
     check_chains(args.chains, placed, directions, settings, report)
+    check_spares(placed, sizes, directions, settings, keepout, args.chains, report)
     check_taps(args.taps, args.config, report)
     return finish(report)
 
@@ -390,6 +404,150 @@ def check_taps(taps_path, config_path, report):
             a[0] == b[0] and abs(a[1] - b[1]) < 0.01 and abs(a[2] - b[2]) < 0.01 for a, b in zip(wanted, given))
         report.check(same, "%d %s sources of the power run at the %d taps of the grid%s" %
                      (len(given), net, len(wanted), "" if same else ": %s against %s" % (given, wanted)))
+
+
+def net_driver(placed, directions, net):
+    for instance, pin in placed.members.get(net, []):
+        if instance == "PIN":
+            continue
+        if directions.get(placed.components.get(instance, ("",))[0], {}).get(pin) == "OUTPUT":
+            return instance, pin
+    return None
+
+
+def nets_upstream(placed, directions, net):
+    """The net and those behind it through buffers, nearest first."""
+    nets = []
+    for _ in range(64):
+        if net is None:
+            break
+        nets.append(net)
+        source = net_driver(placed, directions, net)
+        if not source or not placed.components[source[0]][0].startswith("sg13g2_buf_"):
+            break
+        net = placed.net_of.get((source[0], "A"))
+    return nets
+
+
+def net_reaches_port(placed, directions, net, port):
+    return any(("PIN", port) in placed.members.get(each, []) for each in nets_upstream(placed, directions, net))
+
+
+def check_spares(placed, sizes, directions, settings, keepout, chains_path, report):
+    """Spare groups against the plan: make-up, count, spread, ties, open outputs, halos and chains."""
+    flat = settings["spare_kinds"]
+    plan = [(flat[i], flat[i + 1], int(flat[i + 2])) for i in range(0, len(flat), 3)]
+    clock_pin, reset_pin = settings["spare_clock_pin"], settings["spare_reset_pin"]
+    low_cell, high_cell = settings["spare_low_cell"], settings["spare_high_cell"]
+    fanout = int(settings["spare_tie_fanout"])
+    inputs = sum(count for kind, master, count in plan for pin, way in directions.get(master, {}).items()
+                 if way == "INPUT" and pin not in (clock_pin, reset_pin))
+    ties = {"low": (low_cell, -(-inputs // fanout)), "high": (high_cell, 1)}
+    wanted = {kind: (master, count) for kind, master, count in plan}
+    wanted.update(ties)
+
+    groups = defaultdict(lambda: defaultdict(list))
+    odd = []
+    for name, value in placed.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"(spare_c\d+_r\d+)_([a-z0-9]+)_(\d+)", name)
+        if not match or match.group(2) not in wanted or wanted[match.group(2)][0] != value[0]:
+            odd.append(name)
+            continue
+        groups[match.group(1)][match.group(2)].append(name)
+    incomplete = [group for group, members in groups.items()
+                  if any(len(members.get(kind, [])) != count for kind, (_, count) in wanted.items())]
+    least = int(settings["spare_groups"])
+    by_cell = defaultdict(int)
+    for members in groups.values():
+        for kind, names in members.items():
+            by_cell[wanted[kind][0]] += len(names)
+    report.check(least <= len(groups) <= 1.1 * least and not incomplete and not odd,
+                 "%d spare groups, at least %d, each of %s (%d incomplete, %d cells not of the plan%s)" %
+                 (len(groups), least, ", ".join("%d %s" % (count, master) for master, count in wanted.values()),
+                  len(incomplete), len(odd), ", such as " + (odd + incomplete)[0] if odd or incomplete else ""))
+    print("     spare cells by kind: " + ", ".join("%s %d" % item for item in sorted(by_cell.items())))
+    if not groups:
+        return
+
+    # Ties and open outputs
+    faults = []
+    for group, members in groups.items():
+        tie_nets = {}
+        for kind in ("low", "high"):
+            for name in members.get(kind, []):
+                pins = [pin for pin, way in directions.get(wanted[kind][0], {}).items() if way == "OUTPUT"]
+                net = placed.net_of.get((name, pins[0])) if pins else None
+                if net is None:
+                    faults.append("%s drives nothing" % name)
+                    continue
+                tie_nets[net] = kind
+                loads = [member for member in placed.members.get(net, []) if member != (name, pins[0])]
+                if len(loads) > fanout or any(not member[0].startswith(group + "_") for member in loads):
+                    faults.append("%s drives %d pins, or pins outside its group" % (name, len(loads)))
+        for kind, names in members.items():
+            if kind in ties:
+                continue
+            master = wanted[kind][0]
+            for name in names:
+                for pin, way in directions.get(master, {}).items():
+                    net = placed.net_of.get((name, pin))
+                    if way == "OUTPUT" and net is not None and len(placed.members.get(net, [])) > 1:
+                        faults.append("%s/%s is not left open" % (name, pin))
+                    elif way == "INPUT" and pin == clock_pin:
+                        if not any(net_reaches_port(placed, directions, net, clock) for clock in settings["spare_clocks"]):
+                            faults.append("%s/%s is on no clock tree" % (name, pin))
+                    elif way == "INPUT":
+                        if tie_nets.get(net) != ("high" if pin == reset_pin else "low"):
+                            faults.append("%s/%s is not tied %s" % (name, pin, "high" if pin == reset_pin else "low"))
+    report.check(not faults, "spare inputs tied in their group, clocks on a tree, outputs open (%d faults%s)" %
+                 (len(faults), ", " + faults[0] if faults else ""))
+
+    # Halos, keep-out and chains
+    spares = [name for members in groups.values() for names in members.values() for name in names]
+    halo = settings["macro_halo"]
+    macros = [value[1:5] for value in placed.components.values() if value[0].startswith("RM_") and value[1] is not None]
+    walls = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in macros] + [keepout]
+    inside_walls = [name for name in spares if any(inside(placed.components[name][1:5], wall) for wall in walls)]
+    report.check(not inside_walls, "no spare in a macro's halo of %.0f um or in the keep-out (%d found%s)" %
+                 (halo, len(inside_walls), ", such as " + inside_walls[0] if inside_walls else ""))
+    chained = set()
+    for line in open(chains_path):
+        words = line.split()
+        if len(words) > 3 and words[0] in ("cell", "lockup"):
+            chained.add(words[3] if words[0] == "cell" else words[2])
+    scan = [name for name in spares if name in chained or "SCD" in directions.get(placed.components[name][0], {})
+            or any(net_reaches_port(placed, directions, placed.net_of.get((name, pin)), "scan_en")
+                   for pin in directions.get(placed.components[name][0], {}))]
+    report.check(not scan, "no spare on a scan chain or on scan_en (%d found%s)" %
+                 (len(scan), ", such as " + scan[0] if scan else ""))
+
+    # Spread: the farthest standard cell from a spare of each kind, on cells
+    # binned to 10 um
+    step = 10.0
+    points = set()
+    for name, value in placed.components.items():
+        if value[1] is None or value[0].startswith("RM_") or name.startswith("spare_"):
+            continue
+        points.add((round((value[1] + value[3]) / 2 / step) * step, round((value[2] + value[4]) / 2 / step) * step))
+    reach = settings["spare_reach"]
+    farthest = {}
+    for kind, (master, _) in sorted(wanted.items()):
+        places = [((placed.components[name][1] + placed.components[name][3]) / 2,
+                   (placed.components[name][2] + placed.components[name][4]) / 2)
+                  for members in groups.values() for name in members.get(kind, [])]
+        worst = (0.0, None)
+        for x, y in points:
+            distance = min(abs(x - px) + abs(y - py) for px, py in places)
+            if distance > worst[0]:
+                worst = (distance, (x, y))
+        farthest[kind] = worst
+    over = {kind: worst for kind, worst in farthest.items() if worst[0] > reach}
+    report.check(not over, "farthest standard cell from a spare of each kind within %.0f um (Manhattan): %s" %
+                 (reach, ", ".join("%s %.0f" % (kind, worst[0]) for kind, worst in sorted(farthest.items()))))
+    for kind, (distance, point) in sorted(over.items()):
+        print("     %s: %.0f um at (%.0f, %.0f)" % (kind, distance, point[0], point[1]))
 
 
 def check_chains(path, placed, directions, settings, report):
@@ -419,28 +577,13 @@ def check_chains(path, placed, directions, settings, report):
         return next((pin for pin in pins if directions.get(cell, {}).get(pin) == "OUTPUT"), None)
 
     def driver(net):
-        for instance, pin in placed.members.get(net, []):
-            if instance == "PIN":
-                continue
-            if directions.get(placed.components.get(instance, ("",))[0], {}).get(pin) == "OUTPUT":
-                return instance, pin
-        return None
+        return net_driver(placed, directions, net)
 
     def upstream(net):
-        """The net and those behind it through buffers, nearest first."""
-        nets = []
-        for _ in range(64):
-            if net is None:
-                break
-            nets.append(net)
-            source = driver(net)
-            if not source or not placed.components[source[0]][0].startswith("sg13g2_buf_"):
-                break
-            net = placed.net_of.get((source[0], "A"))
-        return nets
+        return nets_upstream(placed, directions, net)
 
     def reaches_port(net, port):
-        return any(("PIN", port) in placed.members.get(each, []) for each in upstream(net))
+        return net_reaches_port(placed, directions, net, port)
 
     on_chains = set()
     faults = []

@@ -21,6 +21,8 @@ KINDS = [
     ("port buffers", r"^(input|output|port_buffer)\d"),
     ("scan enable tree and scan-out gates", r"^scan_(en_buffer|out_gate)_"),
     ("scan lockup latches and ties", r"^scan_lockup_"),
+    ("spare gates and flops", None),
+    ("spare ties", None),
     ("tie cells", None),
     ("antenna diodes", None),
     ("fill", None),
@@ -110,6 +112,8 @@ def main():
             kind = "antenna diodes"
         elif name.startswith("scan_lockup_"):
             kind = "scan lockup latches and ties"
+        elif name.startswith("spare_"):
+            kind = "spare ties" if master.startswith("sg13g2_tie") else "spare gates and flops"
         elif master.startswith("sg13g2_tie"):
             kind = "tie cells"
         elif re.match(r"^hold\d", name):
