@@ -53,7 +53,10 @@ $(PNR_RESULTS)/4_place.odb: flow/place.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/3_grid.
 $(PNR_RESULTS)/4_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/4_place.odb
 	$(call pnr_stage,)
 
-$(PNR_RESULTS)/5_detail_place.odb: flow/detail_place.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/4_scan_stitch.odb $(PNR_SDC)
+$(PNR_RESULTS)/4_spares.odb: flow/spares.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/4_scan_stitch.odb $(PNR_SDC)
+	$(call pnr_stage,)
+
+$(PNR_RESULTS)/5_detail_place.odb: flow/detail_place.tcl $(PNR_SCRIPTS) $(PNR_RESULTS)/4_spares.odb $(PNR_SDC)
 	$(call pnr_stage,placement power_grid clocked timed)
 
 # Layout from the clock tree to GDS. Every stage times all modes, so each
