@@ -61,6 +61,12 @@ check-floorplan: $(PNR_RESULTS)/5_detail_place.odb
 	python3 scripts/check_floorplan.py --placed $(PLACED_DEF) --swapped $(PNR_RESULTS)/2_scan_swap.def \
 	  --chains $(PNR_RESULTS)/scan_chains.txt --taps $(PNR_RESULTS)/supply_taps.toml
 
+# The floorplan check must refuse a placed layout whose spares are damaged
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(PNR_RESULTS)/5_detail_place.odb
+	python3 scripts/damage_spares.py --placed $(PLACED_DEF) --swapped $(PNR_RESULTS)/2_scan_swap.def \
+	  --chains $(PNR_RESULTS)/scan_chains.txt --taps $(PNR_RESULTS)/supply_taps.toml
+
 # The placed netlist, scan chains and repair buffers included, against the RTL
 equiv-placed: $(PNR_RESULTS)/5_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/5_detail_place.v
