@@ -14,5 +14,18 @@ foreach lef $macro_lefs {
 read_def $layout
 
 # Supply wires drawn over the cells would hide them
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+
+# Cells picked out by name, such as the spares, over the cells alone. Only
+# the viewer's own session can select, so it runs there without a window.
+set highlight [setting_from_env PICTURE_HIGHLIGHT ""]
+if {$highlight eq ""} {
+  save_image -width 2000 {*}$options $image
+} else {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  gui::show [list apply {{pattern options image} {
+    select -type Inst -name $pattern -highlight 0
+    save_image -width 2000 {*}$options $image
+  }} $highlight $options $image] false
+}
 puts "Wrote $image"
