@@ -114,6 +114,15 @@ $(PNR_RESULTS)/eco.png: flow/picture.tcl $(PNR_RESULTS)/9_eco.odb
 	PICTURE_DEF=$(abspath $(PNR_RESULTS)/eco.def) PICTURE_PNG=$(abspath $@) PNR_RESULTS=$(abspath $(PNR_RESULTS)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_RESULTS)/eco_picture.log 2>&1
 
+# The same layout with the spare groups picked out
+.PHONY: spare-picture
+spare-picture: $(PNR_RESULTS)/eco_spares.png
+
+$(PNR_RESULTS)/eco_spares.png: flow/picture.tcl $(PNR_RESULTS)/9_eco.odb
+	PICTURE_DEF=$(abspath $(PNR_RESULTS)/eco.def) PICTURE_PNG=$(abspath $@) PICTURE_HIGHLIGHT='spare_*' \
+	  PNR_RESULTS=$(abspath $(PNR_RESULTS)) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(PNR_RESULTS)/eco_spares_picture.log 2>&1
+
 # Insertion delay and skew per clock on the ECO's layout, one corner a
 # session, with the SPEF files of the whole sign-off run (run it first)
 SIGNOFF_PARASITICS ?= build/signoff/cfr/parasitics
