@@ -259,6 +259,440 @@ must see each refused with a counterexample. All four were refused (at
 steps 6, 6, 2 and 28). The team's equivalence checker could not compare
 these units, whose registers differ (``tools/README.rst``).
 
+Sized casts and truncations
+---------------------------
+
+Every size and sign cast, every part-select that drops bits of a wider
+result, every narrowing assignment and every sized literal in ``rtl/`` and
+``tb/`` was read against the widths and number formats of
+:doc:`specification` and :doc:`interface`, on the RTL of 008db8f. A pattern
+search listed the candidates, and ``verilator --lint-only -Wall`` on the
+files of ``design.json`` with the kit's SRAM and cell models listed the
+implicit ones. The design gives no WIDTH warning at any ``SLOT_COUNT`` from
+4 to 8, because each narrowing in it is written as an explicit cast or
+select. The testbench gives seven WIDTHEXPAND warnings, at lines 1495, 1803
+and 1810, each an ``int`` widened to a ``longint``. A script checked all 908
+sized literals against their widths.
+
+We then simulated each unit whose arithmetic the casts serve on its own in
+Verilator, against the formulas of the specification, with its inputs at
+their extremes. The magnitude unit took every pair of \|I| and \|Q| from 0
+to 32,768 and a sample of negative inputs, 1,084,883,283 in all. The
+interpolator took 400,000 ticks with its sum at both of its extremes, the
+gain every reduction at each of the 43 weights, the slot every table word
+value at e = 65,535, the peak detector 2,000,000 peaks, the split controller
+199,999 blocks including the exact edge of the dead band, and the monitor
+blocks of 65,536 samples at (-32768, -32768). No output differed from the
+specification, and each harness was seen to fail once against a
+deliberately wrong reference. The harnesses were scratch work and are not
+kept in the repository.
+
+A site is one source line that holds a cast or a truncation (the cap
+table of ``cfr_peak.sv`` counts as one), and a row groups the sites of one
+quantity. A verdict of *open* means that the specification gives the result
+but not the width of the intermediate. The row then says what the RTL keeps
+and how close a reachable input comes.
+
+.. list-table:: RTL
+   :header-rows: 1
+   :widths: 18 24 18 22 18
+
+   * - file and lines
+     - cast or truncation
+     - width in the RTL
+     - specification
+     - verdict
+   * - cfr_hbi.sv 41, 42
+     - I and Q taken from ``skew_data``
+     - [15:0] and [31:16]
+     - I in [15:0], Q in [31:16]
+     - correct
+   * - cfr_hbi.sv 64, 66, 93-98, 105-108
+     - pre-add, constant products and their sum
+     - 17-bit pairs, products of 20 to 32 bits, 32-bit sum
+     - sum of C[k] x_s[t - k], width not given
+     - open. The sum reaches -1,931,726,044 and 1,931,693,276, inside 2\ :sup:`31`
+   * - cfr_hbi.sv 116, 124, 125, 127
+     - ``sum >>> 15``, clamp, low 16 bits
+     - 17 bits signed, then 16
+     - sat16((sum + 2\ :sup:`14`) >>> 15)
+     - correct. -58,952 to 58,951 fits 17 bits ahead of the clamp
+   * - cfr_mag.sv 34, 35
+     - ``16'(-in)``
+     - 16 bits unsigned
+     - \|-32768| = 32768
+     - correct
+   * - cfr_mag.sv 47, 48, 62, 63, 66, 71, 72, 74, 75, 91, 97, 99
+     - x and y of each iteration, y narrowed by ``Y_BITS``
+     - x 19 bits, y 18, 17, 16, 16, 15, 14, 13, 12, 11 and 10 bits after iterations 1 to
+       10
+     - two guard bits, widths not given
+     - open. x reaches 305,248. After iterations 1 and 2 y reaches -131,072 and -65,536,
+       the least value of its width, for (-32768, -32768) only
+   * - cfr_mag.sv 109, 110
+     - x split at bit 10 for x 39797
+     - 25- and 26-bit products
+     - not given
+     - open. At most 20,336,267 and 40,712,331
+   * - cfr_mag.sv 122, 123
+     - rounding as ((p >> 17) + 1) >> 1
+     - 17, then 16 bits
+     - M = (x 39797 + 2\ :sup:`17`) >> 18, at most 46,341
+     - correct. The two roundings agree for every p, and M reaches 46,341
+   * - cfr_peak.sv 45, 85
+     - envelope and N = A - T
+     - 17 bits
+     - A unsigned, 17 bits. N is used only when A > T
+     - correct
+   * - cfr_peak.sv 74
+     - ``5'(-split_k)``
+     - 5 bits
+     - \|k| at most 21
+     - correct
+   * - cfr_peak.sv 87, 88, 99
+     - divisor in byte halves, then >> 14
+     - 25-bit halves, 33-bit sum, Dv 17 bits
+     - Dv = (s0 M0 + s1 M1) >> 14, width not given
+     - open. Dv is at most 92,682
+   * - cfr_peak.sv 138-141, 157
+     - divider trials, remainder [16:0] or [15:0], quotient [13:0] shifted
+     - 18-bit trial, 17-bit remainder, 16-bit q
+     - q = floor(N 65536 / Dv) for N < Dv
+     - correct. The remainder stays below Dv < 2\ :sup:`17`, so the bit that [15:0]
+       drops is zero
+   * - cfr_peak.sv 169-190, 195
+     - cap table and e
+     - 16 bits
+     - e = min(q, CAP[\|k|], 65535), unsigned Q0.16
+     - correct. CAP[0] is held as 65,535, which is the min with 65,535
+   * - cfr_peak.sv 226
+     - lowest free slot
+     - ``SLOT_COUNT`` bits
+     - lowest-numbered free slot
+     - correct
+   * - cfr_slot.sv 57, 62
+     - tap address steps
+     - 8 bits, 0 to h
+     - h from 0 to 255
+     - correct
+   * - cfr_slot.sv 161, 169, 170
+     - e w in byte halves, + 2\ :sup:`15`, >> 16
+     - 24-bit halves, 32-bit sum, 16-bit v
+     - v = (e w + 2\ :sup:`15`) >> 16, width of the sum not given
+     - open. e = w = 65,535 (k = 0 with w[0] = 65,535) gives 4,294,868,993, which is
+       98,303 below 2\ :sup:`32`
+   * - cfr_combine.sv 20
+     - slot values padded to eight
+     - 128 bits
+     - ``SLOT_COUNT`` 4 to 8
+     - correct. Above 8 the cast would drop slots without an error
+   * - cfr_gain.sv 53
+     - s r + 2\ :sup:`13`
+     - 32 bits
+     - not given
+     - open. At most 1,426,049,792
+   * - cfr_gain.sv 65, 66, 67
+     - ``scaled[31:14]``, min, g
+     - 18, 17 and 17 bits
+     - u = min(..., 65536), g unsigned Q1.16 from 0 to 65536
+     - correct
+   * - cfr_gain.sv 81, 82, 93, 94
+     - x g + 2\ :sup:`15`, then [31:16]
+     - 32 bits signed, then 16
+     - y = sat16((x g + 2\ :sup:`15`) >>> 16)
+     - correct. No clamp is built, and none is needed because g is at most one. At x =
+       32,767 and g = 65,535 the sum is 65,535 below 2\ :sup:`31`
+   * - cfr_delay.sv 40, 58, 83, 107, 128
+     - read distance and 9-bit pointers
+     - 9 bits, distance at most 300
+     - D = h + L_side, below 512
+     - correct
+   * - cfr_skew.sv 87, 109
+     - 8-bit pointer, p - d
+     - 8 bits
+     - d from 0 to 255, 256 words
+     - correct
+   * - cfr_monitor.sv 32, 33
+     - x - y
+     - 16 bits signed
+     - \|x - y| at most \|x|
+     - correct. -32,768 occurs at x = -32,768 with g = 0
+   * - cfr_monitor.sv 49, 52
+     - squares and their sum
+     - 32 bits signed, sum taken unsigned
+     - not given
+     - open. The sum reaches 2\ :sup:`31` at (-32768, -32768)
+   * - cfr_monitor.sv 63
+     - ``energy[31:8]``
+     - 24 bits
+     - pe and ps, >> 8, 24 bits
+     - correct
+   * - cfr_monitor.sv 104, 105, 107, 108
+     - ``40'()`` and the accumulation
+     - 40 bits
+     - E and S, 40 bits
+     - correct. A block of 65,536 samples at (-32768, -32768) gives 2\ :sup:`39`
+   * - cfr_split.sv 50, 52
+     - samples left in the block
+     - 16 bits
+     - N - 1 at most 65,535
+     - correct
+   * - cfr_split.sv 104, 107, 112-115
+     - sh_b, S'_b and E'_b
+     - 6 bits, then 16 bits
+     - leading zeros in 40 bits, S' and E' 16 bits
+     - correct. E never exceeds S, so E << sh_b stays inside 40 bits
+   * - cfr_split.sv 161, 163, 172
+     - limits widened, E' << 20, ``product[36:0]`` into the headroom register
+     - 37 bits signed
+     - H = L S' - (E' << 20), one 37x16 multiplier
+     - correct. H lies from -68,718,428,160 to 4,294,836,225, 2\ :sup:`20` inside 37
+       bits
+   * - cfr_split.sv 171, 173
+     - cross products
+     - 53 bits signed
+     - X0 = H0 S'1 and X1 = H1 S'0, width not given
+     - open. \|X| stays below 2\ :sup:`52`
+   * - cfr_split.sv 189-192
+     - D = X0 - X1, P = X0 + X1, 64 D - P and 64 D + P
+     - 54 and 61 bits signed
+     - 64 \|X0 - X1| > \|X0| + \|X1|, width not given
+     - open. \|64 D +/- P| stays below 2\ :sup:`60`
+   * - cfr_split.sv 206, 207, 226, 227, 229, 230, 235, 236
+     - clamp of k, steps of k, weights
+     - 6 bits signed, 16-bit weights
+     - k from -21 to 21, s0 and s1 in Q2.14
+     - correct
+   * - cfr_regs.sv 229-231, 285, 286
+     - write data [16:0], strobes [2:0] and their merge
+     - 17 bits
+     - widest field 17 bits (THRESHOLD)
+     - correct
+   * - cfr_regs.sv 345-348, 350, 353, 356, 357
+     - stored fields
+     - T 17, h 8, d 8, BLOCK_LEN 16 with its floor, LIMIT 16 bits
+     - register table of :doc:`interface`
+     - correct
+   * - cfr_regs.sv 378, 385-392, 394
+     - read fields
+     - SPLIT {s0, zeros, k}, E and S in [31:0] and [39:32], BIST_STATUS 20 bits
+     - register table
+     - correct
+   * - cfr_regs.sv 475, 479-481, 515, 516, 536
+     - table index [9:2], word, strobes, byte merge, read count
+     - 8, 16, 2 and 2 bits
+     - WINDOW at 0x400 + 4i, 16-bit words
+     - correct
+   * - cfr_regs.sv 588, 591, 594, 597, 600, 603, 606
+     - event and block counters
+     - 32 bits wrapping, 16 bits saturating
+     - register table
+     - correct
+   * - cfr_mbist.sv 115, 121, 131
+     - drain count and address steps
+     - 2 and 9 bits
+     - 512-address sweep
+     - correct. ``drain_count`` wraps to 3 as the run leaves the drain, where it is no
+       longer read
+   * - cfr_mbist.sv 206, 211, 215, 254, 256
+     - compare selects and status packing
+     - 32 or 16 bits, fail bits from bit 4
+     - macro order of :doc:`interface`
+     - correct
+   * - cfr_sram_dp256x32.sv 70, cfr_sram_sp256x16.sv 61
+     - BIST address [7:0]
+     - 8 bits, upper half gated off
+     - the 256-word macros take the first 256 addresses
+     - correct
+   * - cfr_tap.sv 137, 144, 146
+     - BIST_STATUS capture and the shifts
+     - 20 and 32 bits
+     - 20-bit BIST_STATUS, 32-bit IDCODE
+     - correct
+   * - cfr_top.sv 294, 295, 357, 360, 532
+     - slot packing, tdata, TAP status
+     - 16 bits a slot, {Q, I}, 20 bits
+     - Q in tdata[31:16], status bit order
+     - correct
+
+.. list-table:: Testbench
+   :header-rows: 1
+   :widths: 18 24 18 22 18
+
+   * - file and lines
+     - cast or truncation
+     - width in the testbench
+     - specification
+     - verdict
+   * - cfr_tb.sv 391, 392, 806, 807, 1105, 1106, 1358, 1359
+     - ``longint'($signed())`` of I and Q
+     - 64 bits
+     - Q1.15 samples
+     - correct
+   * - cfr_tb.sv 820
+     - ``int'()`` of M after a 64-bit CORDIC
+     - 32 bits
+     - M at most 46,341
+     - correct
+   * - cfr_tb.sv 826-828
+     - gain with sat16, then [15:0]
+     - 64, then 16 bits
+     - y
+     - correct
+   * - cfr_tb.sv 854, 855, 857-859
+     - interpolator sums and sat16
+     - 64, then 16 bits
+     - x_i
+     - correct
+   * - cfr_tb.sv 284, 840
+     - stream entry [31:0]
+     - 32 of 33 bits
+     - {valid, Q, I}
+     - correct
+   * - cfr_tb.sv 904, 905, 1052, 1053, 1116
+     - setup and status words
+     - 12-bit address, 32-bit data
+     - vector format
+     - correct
+   * - cfr_tb.sv 907
+     - table index (address - 0x400) / 4, w = data[15:0]
+     - 12-bit arithmetic
+     - WINDOW at 0x400 + 4i
+     - correct. An address above 0x7FC would index past the array, but its setup write
+       would not answer OKAY
+   * - cfr_tb.sv 910-917
+     - configuration fields
+     - 1, 17, 8, 8, 8, 16, 16 and 16 bits
+     - register table
+     - correct
+   * - cfr_tb.sv 972, 973
+     - ``int'()`` of length.hex
+     - 32 bits
+     - range checked on the next line
+     - correct
+   * - cfr_tb.sv 995, 996
+     - in_b*.hex [32:0]
+     - 33 of 36 bits
+     - {3'b000, valid, Q, I}
+     - correct. The three top bits are not checked to be zero
+   * - cfr_tb.sv 1186, 1224
+     - k from SPLIT[5:0]
+     - 6-bit two's complement
+     - SPLIT [5:0]
+     - correct
+   * - cfr_tb.sv 1225
+     - ``16'(16384 + 256 * k)`` and [15:6] zero
+     - 16 bits
+     - SPLIT [31:16] s0
+     - correct
+   * - cfr_tb.sv 1289, 1290, 1303, 1449
+     - peaks.hex fields
+     - j 24 bits, e 16 bits
+     - vector format
+     - correct
+   * - cfr_tb.sv 1300, 1306
+     - v = (e w + 2\ :sup:`15`) >>> 16
+     - 64 bits
+     - v
+     - correct
+   * - cfr_tb.sv 1341, 1856, 2061, 2083, 2092, 2163, 2364, 2398, 2405
+     - register and table addresses
+     - 12 bits, at most 0x7FC
+     - 12-bit byte address
+     - correct
+   * - cfr_tb.sv 1345
+     - ``int'()`` of BLOCK_COUNT
+     - 32 bits
+     - wrapping count
+     - correct
+   * - cfr_tb.sv 1363, 1364, 1366-1368
+     - per-sample >>> 8, block sums, [39:0] compare, [31:8] zero
+     - 64, then 40 bits
+     - pe, ps, E and S
+     - correct
+   * - cfr_tb.sv 1490, 1495, 1497, 1509, 1510, 1512
+     - load figures
+     - 64 bits and real
+     - the testbench's own figures
+     - correct
+   * - cfr_tb.sv 1579, 1580
+     - ``16'()`` of the ramps of the counter segment
+     - 16 bits
+     - every value lies from -21,147 to 29,703
+     - correct
+   * - cfr_tb.sv 1624, 1649
+     - strobe merge, field mask, BLOCK_LEN floor
+     - 32 bits
+     - strobes and floor of the register table
+     - correct
+   * - cfr_tb.sv 1802-1804
+     - Dv, q and e at k = 0
+     - 64 bits, e at most 65,535
+     - Dv, q and e
+     - correct
+   * - cfr_tb.sv 1810, 1812-1814
+     - v and r of the bench model
+     - 64 and 32 bits
+     - v and r
+     - correct
+   * - cfr_tb.sv 1819, 1820
+     - u and g at s = 16,384
+     - 64 bits
+     - u and g
+     - correct
+   * - cfr_tb.sv 2055
+     - ``8'()`` bytes of a table word
+     - 8 bits
+     - 16-bit words
+     - correct
+   * - cfr_tb.sv 770, 779, 787, 788, 2338, 2341
+     - IDCODE, bypass and BIST_STATUS selects
+     - 32, 10 and 20 bits
+     - TAP data registers
+     - correct
+   * - cfr_tb.sv 1138, 1140, 1142, 1144
+     - UNDERRUN and OVERRUN against the bench's own counts
+     - 32 bits against ``int``
+     - 16-bit saturating counts
+     - correct. The bench does not saturate, and no run reaches 65,535 (at most 8,192
+       ticks)
+   * - cfr_slot_probe.sv 33
+     - walking flags of four slots
+     - 4 bits
+     - ``SLOT_COUNT`` 4, checked at elaboration
+     - correct
+
+===========  =====  =====  =======  ====  ======
+files        rows   sites  correct  open  faults
+===========  =====  =====  =======  ====  ======
+``rtl/``     41     160    119      41    0
+``tb/``      27     92     92       0     0
+===========  =====  =====  =======  ====  ======
+
+No fault was found, so no test was added and no RTL change is proposed.
+Every open site holds every value that an input can reach. Three quantities
+come close to their limit:
+
+* y after the first two CORDIC iterations, which reaches the least value of
+  its width for the input (-32768, -32768),
+* the slot's 32-bit sum, 98,303 below 2\ :sup:`32`,
+* the gain's 32-bit signed product, 65,535 below 2\ :sup:`31`.
+
+The 40-bit monitor accumulators reach 2\ :sup:`39` only with a block of
+65,536 samples at (-32768, -32768). No testbench run drives such a block,
+and the monitor harness covered it.
+
+One literal reads oddly. ``cfr_hbi.sv`` line 125 writes the lower clamp as
+``-16'sh8000``, which negates -32,768 and wraps back to 16'h8000 in 16 bits.
+The value is right, and the interpolator harness drove the sum to its lowest
+value, but ``16'sh8000`` says the same thing directly.
+
+Shift registers written as concatenations, which drop their oldest bit by
+design, and ``void'()`` of a function result were not counted as sites. The
+reference model, ``compare/``, ``formal/`` and the kit's models were not
+read. The testbench was not run again, because neither ``rtl/`` nor ``tb/``
+changed.
+
 Netlist checks
 --------------
 
