@@ -379,3 +379,101 @@ wires.
      - low
      - Both are given, each named.
      - the specification
+
+Spare-cell review (release 1.3)
+-------------------------------
+
+Release 1.3 adds spare cells for a later metal-only fix (Spare cells, in
+:doc:`specification`). The first spare-cell plan had the same review before
+the layout run that decided it: one reader with no part in it, given only
+the requirements and the plan, worked a 20-gate fix in the gain channel, in
+the slot channel and above the keep-out, a fix flop on clk_core and on
+clk_cfg, the routing over the groups, utilisation and hold with the spares,
+and what each sign-off check sees. The first plan had groups of 12 with one
+plain reset flop, its reset tied high, on an 11 x 8 grid. The reader found
+the group's area and ties, the utilisation with the spares (52.19%), the
+routing cross-section of the gain channel (1.42 tracks a net, 1.40 with a
+fix's nets), leakage and fanout to hold, and showed no unconstrained
+endpoint or hold case from the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan called release 1.2 the layout that goes to the mask shop,
+       yet the spares come only with release 1.3, whose placement differs.
+       No silicon would carry them.
+     - high
+     - Release 1.3 replaces release 1.2 as the base-layer release and gets
+       its own full sign-off.
+     - the specification; the release run of release 1.3
+   * - C2
+     - A two-flop fix needs a second group, up to 455 um away at the east
+       end of the gain channel and 471 um in the slot channel, past the
+       plan's 300 um. The reader also placed cells in the row between the
+       keep-out and the lower delay pair, 432 um from a group.
+     - medium
+     - Each group holds two flops (44 groups of 13 make the 1%). The row
+       above the keep-out lies in the delay pair's halo and is cut, so no
+       cell stands there; the floorplan check measures the farthest placed
+       cell.
+     - ``make check-floorplan`` (CI), the spare count and farthest-cell
+       items
+   * - C3
+     - The 300 um bound had no timing behind it. One spare gate driving
+       300 um adds 1.13 to 1.49 ns at the slow corner, 14 to 19% of the
+       7.888 ns left after uncertainty.
+     - medium
+     - No change of pitch: a denser grid in the channels would take more
+       than the 1% of cells. The specification gives the cost, and a fix
+       drives a long wire from the group's buf_2. The fix's own sign-off
+       times it.
+     - the specification; the sign-off of the metal-only fix
+   * - C4
+     - The spare flop's RESET_B was tied high. A fix flop needs its domain's
+       reset, and repair leaves every reset leaf at 8 loads, so one more
+       load breaks the fanout limit.
+     - high
+     - The spare stage connects each spare flop's RESET_B to the reset of
+       its clock, on the nearest register's reset net, and repair keeps
+       the nets within the limit.
+     - ``make check-floorplan`` (CI), "flops on a clock tree and its
+       reset"; sign-off's fanout check
+   * - C5
+     - The spare flop was the plain cell, so every flop that a fix adds
+       would stay off the scan chains, with no metal-only way back.
+     - medium
+     - The spare flop is the scan twin, sg13g2_sdfrbpq_1, with its scan
+       enable and scan input tied low. It stays off the chains, and a fix
+       can stitch it in metal only.
+     - ``make check-floorplan`` (CI), "no spare on a scan chain or on
+       scan_en"; the test protocol
+   * - C6
+     - The dont-touch marks stop a fix: the database refuses to disconnect
+       a pin of a marked spare or tie net, the planned clock-pin move too.
+     - low
+     - The fix removes the mark from exactly the spares and tie nets that
+       it rewires. Written in the specification and the integration notes.
+     - the metal-only fix's script and sign-off
+   * - C7
+     - Only one group had a clk_cfg flop, and moving a spare flop to
+       clk_cfg had no bound. An 800 um branch shifts a clk_cfg leaf by 21
+       to 80 ps at the fast corner, against 50 ps of hold uncertainty.
+     - low
+     - The second flop of a group takes the other clock where any of its
+       registers is within 100 um (five clk_cfg flops in four groups). A
+       move stays within 100 um of a leaf of the new clock.
+     - the spare stage's log; the integration notes
+   * - C8
+     - The plan said that two nand2 or nor2 cells build a21oi, o21ai and
+       a22oi. None of the three can be built so.
+     - low
+     - Corrected: a21oi is an and2 and a nor2, o21ai an or2 and a nand2,
+       a22oi two nand2 and an and2.
+     - the specification

@@ -662,23 +662,24 @@ longer feed.
 Spare cells
 -----------
 
-Release 1.2 is the layout that goes to the mask shop, so a later fix can
-change metal only. From release 1.3 the block carries spare cells that such
-a fix can wire up: small groups of the design's common gates, its reset
-flop and tie cells, spread in a regular grid over the standard-cell area.
-The RTL, the synthesised netlist and the outline stay those of release 1.2.
-Every spare instance is named ``spare_c<column>_r<row>_<kind>_<index>``,
-after its place in the grid.
+From release 1.3 on, a fix to the block must change metal only, so release
+1.3 replaces release 1.2 as the layout whose base layers go to the mask
+shop. It carries spare cells that such a fix can wire up: small groups of
+the design's common gates, two of its reset scan flops and tie cells, spread
+in a regular grid over the standard-cell area. The RTL, the synthesised
+netlist and the outline stay those of release 1.2. Every spare instance is
+named ``spare_c<column>_r<row>_<kind>_<index>``, after its place in the
+grid.
 
 Group
 ~~~~~
 
-One group holds the gates that a small logic fix needs most often, as the
-netlist uses them:
+One group holds the gates that a small logic fix needs most often, in the
+sizes that the netlist uses most:
 
-==============  ===================  =====  ================================
-kind            cell                 count  inputs and output
-==============  ===================  =====  ================================
+==============  ===================  =====  ========================================
+kind            cell                 count  connections
+==============  ===================  =====  ========================================
 inverter        sg13g2_inv_1         2      input low, output open
 buffer          sg13g2_buf_2         1      input low, output open
 nand2           sg13g2_nand2_1       2      inputs low, output open
@@ -687,82 +688,100 @@ and2            sg13g2_and2_1        1      inputs low, output open
 or2             sg13g2_or2_1         1      inputs low, output open
 mux2            sg13g2_mux2_1        1      inputs and select low, output open
 xnor2           sg13g2_xnor2_1       1      inputs low, output open
-reset flop      sg13g2_dfrbpq_1      1      D low, RESET_B high, CLK on a
-                                            clock tree leaf, Q open
-tie low         sg13g2_tielo         3      at most 8 inputs each
-tie high        sg13g2_tiehi         1      the flop's RESET_B
-==============  ===================  =====  ================================
+reset flop      sg13g2_sdfrbpq_1     2      D, SCD and SCE low, CLK on a clock tree
+                                            leaf, RESET_B on that clock's reset,
+                                            Q open
+tie low         sg13g2_tielo         4      at most 8 inputs each
+tie high        sg13g2_tiehi         1      output open, for a fix that needs a one
+==============  ===================  =====  ========================================
 
-The 12 logic cells have 21 inputs to hold low. The design's fanout limit is
-8, so three low ties serve them, and one high tie holds the flop out of
-reset. The group's 16 cells take 177.8 um\ :sup:`2` and stand in two rows
-of 24.5 um. The reset flop is the plain one that synthesis uses, not its
-scan twin, so the spares are outside the scan chains. An xor is an xnor
-with one of the group's inverters. The larger complex gates (a22oi, a21oi,
-o21ai) are left out, since two nand2 or nor2 cells build each of them.
+The 13 logic cells have 26 inputs to hold low. The design's fanout limit is
+8, so four low ties serve them. The group's 18 cells take
+263.1 um\ :sup:`2` and stand in two rows of 35.0 um. The flop is the scan
+twin that every functional flop becomes at the scan swap, with its scan
+enable and scan input tied low, so the spares stay outside the scan chains
+while a fix can still stitch a new flop into a chain in metal only. A fix
+needs more flops than the 1 in 12 of a group of single gates, since 12% of
+the design's cells are flops, so each group has two. Complex gates take two
+or three spares each: a21oi is an and2 and a nor2, o21ai an or2 and a nand2,
+a22oi two nand2 and an and2, and an xor is the xnor with an inverter.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
 
 Release 1.2 placed 57,026 logic cells (run 17). One percent of that is 570
-cells, or 48 groups of 12. The spare stage lays a grid over the core whose
-places are near square, drops every place whose group box, with 5 um and
-one row around it, is not on free rows (the rows are already cut at the
-macro halos) or touches the keep-out, and takes the grid with the fewest
-places that still holds 48 groups. On release 1.2's outline that grid is
-11 x 8 places at a pitch of 207.1 x 176.7 um, of which 50 are free:
+cells, or 44 groups of 13. The spare stage lays a grid over the core whose
+places are near square (within 1.25:1), drops every place whose group box,
+with 5 um and one row around it, is not on free rows (the rows are already
+cut at the macro halos) or touches the keep-out, and takes the grid with
+the fewest places that still holds 44 groups. On release 1.2's outline
+that grid is 11 x 7 places at a pitch of 207.1 x 202.0 um, of which 46 are
+free:
 
 ========================================  =====================================
 item                                      value
 ========================================  =====================================
-groups                                    50 (600 logic cells, 1.05% of 57,026)
-instances with the ties                   800
-area                                      8,891 um\ :sup:`2`
-starting utilisation                      51.88% without, 52.18% with the spares
-largest distance to a group (planned)     300 um, Manhattan
+groups                                    46 (598 logic cells, 1.05% of 57,026)
+instances with the ties                   828
+area                                      12,102 um\ :sup:`2`
+starting utilisation                      51.88% without, 52.30% with the spares
+farthest standard cell from each kind     300 um at most, Manhattan
 ========================================  =====================================
 
 Inside the grid every standard cell lies within half a pitch in x and y of
-a group, 104 + 88 = 192 um. Where a place falls in a halo, the nearest group
-is the next one in y, so a cell there can be 104 + 177 = 281 um from the
-group's centre, and up to 12 um more from a given cell of it. The floorplan
-check holds the farthest standard cell from each kind to 300 um. The
-farthest cells lie along the top of the gain channel, under the north delay
-macros' halo. Each group holds every kind, so the distance is the same for
-every kind to within the group's width.
+a group, 104 + 101 = 205 um. Where a place falls in a halo, the nearest
+group can be the next one in y, up to 104 + 202 = 306 um from the group's
+centre where no cell is kept out by the halo. The floorplan check holds the
+farthest placed standard cell from each kind to 300 um, measured on the
+placed layout. The rows between the keep-out and the lower delay pair lie in that
+pair's halo and are cut, so no cell stands there. Each group holds every
+kind, so the distance is about the same for every kind.
 
-Eight groups stand in the gain channel, on the lines at 807 and 984 um
+Eight groups stand in the gain channel, on the lines at 920 and 1,122 um
 (columns 7 to 10), so a fix of 20 gates there takes the two nearest of
-them. The slot channel holds three, on the line at 1,160 um.
+them. The slot channel holds three, on the line at 1,122 um (columns 0 to
+2). A wire of 300 um adds about 1 ns at the slow corner when a spare gate
+of drive 1 drives it (design review, finding C3), so a fix that reaches a
+far group drives the long wire from the group's buf_2 and is timed by its
+own sign-off.
 
-Ties, clocks and protection
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clocks and resets
+~~~~~~~~~~~~~~~~~
 
-Every data input of a spare is tied low by a tie cell of its own group, and
-every output is left open with no net, so that a spare draws only leakage.
-The tie cells are not shared between groups, so a fix that uses one group
-leaves the others' ties unchanged.
+Each spare flop is a clock tree leaf from the start. Before the tree is
+built, the spare stage connects the group's first flop to the clock that
+most registers within 100 um use, and the second to the other clock where
+any of its registers is within 100 um, else to the same clock. The tree
+builder then balances them with the other sinks, so a fix that uses a flop
+needs no clock wiring and loads no leaf that is already full. Leaf clusters
+stay at 7 sinks, one below the fanout limit. On release 1.2's placement 87
+flops are on clk_core and 5 on clk_cfg, in four groups of the north
+centre.
 
-The spare flop's clock pin is a leaf of a clock tree from the start. The
-spare stage connects it, before the tree is built, to the clock of the
-registers within 100 um of the group. That is clk_core for 49 groups and
-clk_cfg for one in the north centre, where more clk_cfg registers stand
-within reach. The tree builder then balances it with the other sinks, so a fix that uses the
-flop needs no clock wiring and does not load a leaf that is already full.
-Leaf clusters stay at 7 sinks, one below the fanout limit. A fix on the
-other clock moves the flop's clock pin to the nearest leaf net of that
-tree, which has room for one more sink. The 50 flops add 0.7% to the 6,934
-registers on the trees.
+Each spare flop's RESET_B joins the reset of its clock, on the net of the
+nearest register of that clock whose reset comes from the same root (the
+reset synchroniser's output, through buffers and inverter pairs). Repair
+then keeps those nets within the fanout limit, so a fix flop is reset like
+its neighbours without a new load on a full reset net.
 
-The spares are kept as placed:
+A fix that needs a flop on the other clock moves the flop's clock pin to a
+leaf net of that tree within 100 um, which has room for one more sink, and
+its reset pin to that clock's reset. The fix's sign-off then times the
+moved leaf for hold.
+
+Protection
+~~~~~~~~~~
 
 * Every spare gate, tie cell and tie net is marked dont-touch, so that
   repair, resizing and buffering leave them alone.
-* The spare flop is marked only once the clock tree stands, since the tree
-  builder must connect its clock. It has no timing path (D is constant, Q
-  is open), so repair has nothing to change on it before then.
+* The spare flops are marked only once the clock tree stands, since the
+  tree builder must connect their clocks. Before then they have no data
+  path (D is constant, Q is open), so repair has nothing to change on them.
 * After detailed placement the spares are fixed in place, so that the
   clock tree stage, the ECO and the filler insertion do not move them.
+* A metal-only fix removes the dont-touch mark from exactly the spares and
+  tie nets that it rewires, since the database refuses to disconnect a
+  pin of a marked cell or net, and leaves the others marked.
 
 Sign-off and the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -771,13 +790,15 @@ Sign-off and the spares
   spares drive no output, register or macro, so they add no compare point.
 * Structure sees constant inputs and open outputs. A spare output is not a
   port, so no constant output is reported.
-* Timing sees the flops as clock sinks without data paths. Their clock pins
-  count in the clock slew, skew and fanout checks.
-* Gate-level simulation runs the spares with their inputs constant.
+* Timing sees the flops as clock sinks without data paths. Their clock and
+  reset pins count in the slew, fanout and skew checks.
+* Gate-level simulation runs the spares with their inputs constant. The
+  flops are reset with their neighbours, so the four-state check sees them
+  at zero after reset.
 * LVS sees them as ordinary cells in both the layout and the netlist.
 * Power counts their leakage and the flops' clock pins.
 * Scan sees none of them: the chains are stitched before the spares are
-  placed, and the spare flop has no scan input.
+  placed, and their scan enables are tied low.
 
 Size
 ----
