@@ -174,20 +174,21 @@ set eco_parasitics [setting_from_env ECO_PARASITICS ""]
 set eco_spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
 # Spare cells
-# One group holds the design's common gates, the reset flop and its ties.
-# 48 groups of 12 are 1% of the 57,026 cells that release 1.2 placed.
+# One group holds the design's common gates, two of its reset scan flops
+# and their ties. 44 groups of 13 are 1% of the 57,026 cells that release
+# 1.2 placed.
 set spare_kinds {
-  inv   sg13g2_inv_1    2
-  buf   sg13g2_buf_2    1
-  nand2 sg13g2_nand2_1  2
-  nor2  sg13g2_nor2_1   2
-  and2  sg13g2_and2_1   1
-  or2   sg13g2_or2_1    1
-  mux2  sg13g2_mux2_1   1
-  xnor2 sg13g2_xnor2_1  1
-  flop  sg13g2_dfrbpq_1 1
+  inv   sg13g2_inv_1     2
+  buf   sg13g2_buf_2     1
+  nand2 sg13g2_nand2_1   2
+  nor2  sg13g2_nor2_1    2
+  and2  sg13g2_and2_1    1
+  or2   sg13g2_or2_1     1
+  mux2  sg13g2_mux2_1    1
+  xnor2 sg13g2_xnor2_1   1
+  flop  sg13g2_sdfrbpq_1 2
 }
-set spare_groups 48
+set spare_groups 44
 set spare_low_cell sg13g2_tielo
 set spare_high_cell $tie_high_cell
 set spare_tie_fanout 8

@@ -47,14 +47,12 @@ foreach row [$block getRows] {
 
 # One group
 set group_cells {}
-set group_width 0
 foreach {kind master count} $spare_kinds {
   if {[$db findMaster $master] eq "NULL"} {
     error "spare cell $master not in the library"
   }
   for {set index 0} {$index < $count} {incr index} {
     lappend group_cells [list ${kind}_$index $master]
-    incr group_width [[$db findMaster $master] getWidth]
   }
 }
 set low_inputs 0
@@ -69,13 +67,21 @@ foreach cell $group_cells {
 set low_ties [expr {($low_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 for {set index 0} {$index < $low_ties} {incr index} {
   lappend group_cells [list low_$index $spare_low_cell]
-  incr group_width [[$db findMaster $spare_low_cell] getWidth]
 }
 lappend group_cells [list high_0 $spare_high_cell]
-incr group_width [[$db findMaster $spare_high_cell] getWidth]
+
+# Two rows, the widest cells first, each cell into the shorter row
 set group_rows 2
-set line_width [expr {(($group_width / $group_rows + $site_dbu - 1) / $site_dbu + 2) * $site_dbu}]
-set group_dx $line_width
+set row_widths [lrepeat $group_rows 0]
+set slots {}
+foreach cell [lsort -command {apply {{a b} {
+    expr {[[[ord::get_db] findMaster [lindex $b 1]] getWidth] - [[[ord::get_db] findMaster [lindex $a 1]] getWidth]}
+  }}} $group_cells] {
+  set row [lsearch -exact $row_widths [tcl::mathfunc::min {*}$row_widths]]
+  dict set slots [lindex $cell 0] [list $row [lindex $row_widths $row]]
+  lset row_widths $row [expr {[lindex $row_widths $row] + [[$db findMaster [lindex $cell 1]] getWidth]}]
+}
+set group_dx [tcl::mathfunc::max {*}$row_widths]
 set group_dy [expr {$group_rows * $row_dbu}]
 puts [format "Spare group: %d cells, %d inputs tied low by %d ties, %.2f x %.2f um" \
   [llength $group_cells] $low_inputs $low_ties [expr {double($group_dx) / $dbu}] [expr {double($group_dy) / $dbu}]]
@@ -152,37 +158,107 @@ lassign [grid_places [lindex $best 2] [lindex $best 3]] places step_x step_y
 puts [format "Spare grid: %d groups on %d x %d places at a pitch of %.1f x %.1f um over %.0f um2 of free rows" \
   [llength $places] [lindex $best 2] [lindex $best 3] [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $row_area]
 
-# Clock of each group's flop
+# Clocks and resets of the spare flops
 # A spare flop hangs on the tree of the registers around it, so that a fix
-# finds its clock already balanced. Before the tree is built the registers
-# sit on the clock ports' nets.
-set clock_nets {}
-foreach clock $spare_clocks {
-  lappend clock_nets $clock [[$block findBTerm $clock] getNet]
+# finds its clock already balanced, and takes the reset of that clock's
+# registers. Before the tree is built the registers sit on the clock ports'
+# nets. The first flop of a group takes the clock that most registers
+# within reach use, the second the other clock where any of its registers
+# is within reach.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
-proc clock_near {x y} {
-  global block spare_clocks spare_clock_reach dbu clock_nets
+
+# Back through buffers and inverters to the net that repair split, with the
+# number of inversions on the way; a register held by a tie has no reset
+proc reset_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $cell]} {
+      return ""
+    }
+    if {[string match sg13g2_inv_* $cell]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $cell]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "[$net getName]/[expr {$inversions % 2}]"
+}
+
+set registers {}
+set reset_nets {}
+foreach clock $spare_clocks {
+  set clock_net [[$block findBTerm $clock] getNet]
+  dict set clock_nets $clock $clock_net
+  set roots {}
+  set found {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set reset [$inst findITerm $spare_reset_pin]
+    if {[[$inst getMaster] isBlock] || $reset eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    set root [reset_root [$reset getNet]]
+    if {$root eq ""} {
+      continue
+    }
+    dict incr roots $root
+    lassign [$inst getLocation] x y
+    lappend found [list $x $y [$reset getNet] $root]
+  }
+  set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+  set kept {}
+  foreach register $found {
+    if {[lindex $register 3] eq $main} {
+      lappend kept $register
+    }
+  }
+  dict set registers $clock $kept
+  puts [format "%-9s %5d registers, %5d of them reset from %s" $clock [llength $found] [llength $kept] $main]
+}
+
+proc near_clocks {x y} {
+  global spare_clocks spare_clock_reach dbu registers
   set reach [expr {$spare_clock_reach * $dbu}]
   set counts {}
   foreach clock $spare_clocks {
     dict set counts $clock 0
-  }
-  foreach {clock net} $clock_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      lassign [$inst getLocation] ix iy
-      if {abs($ix - $x) + abs($iy - $y) <= $reach} {
+    foreach register [dict get $registers $clock] {
+      if {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y) <= $reach} {
         dict incr counts $clock
       }
     }
   }
-  set best [lindex $spare_clocks 0]
-  foreach clock $spare_clocks {
-    if {[dict get $counts $clock] > [dict get $counts $best]} {
-      set best $clock
+  set order [lsort -integer -decreasing -index 1 [lmap clock $spare_clocks {list $clock [dict get $counts $clock]}]]
+  set first [lindex $order 0 0]
+  set second [lindex $order 1 0]
+  if {[lindex $order 1 1] == 0} {
+    set second $first
+  }
+  return [list $first $second]
+}
+
+proc nearest_reset {clock x y} {
+  global registers
+  set best ""
+  set distance ""
+  foreach register [dict get $registers $clock] {
+    set length [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+    if {$distance eq "" || $length < $distance} {
+      set distance $length
+      set best [lindex $register 2]
     }
   }
   return $best
@@ -194,62 +270,67 @@ set flops_by_clock {}
 foreach place $places {
   lassign $place column line x0 y0
   set prefix [format "spare_c%02d_r%02d" $column $line]
-  set clock [clock_near [expr {$x0 + $group_dx / 2}] [expr {$y0 + $group_dy / 2}]]
-  dict incr flops_by_clock $clock
+  set centre_x [expr {$x0 + $group_dx / 2}]
+  set centre_y [expr {$y0 + $group_dy / 2}]
+  set flop_clocks [near_clocks $centre_x $centre_y]
 
   set ties {}
   for {set index 0} {$index < $low_ties} {incr index} {
     lappend ties [odb::dbNet_create $block ${prefix}_low_net_$index]
   }
-  set high [odb::dbNet_create $block ${prefix}_high_net]
-  set x $x0
-  set y $y0
   set used 0
+  set flop_index 0
   foreach cell $group_cells {
     lassign $cell name master_name
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master ${prefix}_$name]
-    if {$x + [$master getWidth] > $x0 + $line_width} {
-      set x $x0
-      incr y $row_dbu
-    }
-    $inst setLocation $x $y
+    lassign [dict get $slots $name] row offset
+    set y [expr {$y0 + $row * $row_dbu}]
+    $inst setLocation [expr {$x0 + $offset}] $y
     $inst setOrient [dict get $row_orient $y]
     $inst setPlacementStatus PLACED
-    incr x [$master getWidth]
 
+    # Low ties drive the group's inputs; the high tie is there for a fix
+    if {[string match low_* $name]} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          [$inst findITerm [$mterm getName]] connect [lindex $ties [string range $name 4 end]]
+        }
+      }
+    }
+    if {[string match low_* $name] || [string match high_* $name]} {
+      $inst setDoNotTouch 1
+      continue
+    }
+
+    set clock ""
+    if {[$master findMTerm $spare_clock_pin] ne "NULL"} {
+      set clock [lindex $flop_clocks $flop_index]
+      incr flop_index
+      dict incr flops_by_clock $clock
+    }
     foreach mterm [$master getMTerms] {
       set pin [$mterm getName]
-      if {[$mterm getIoType] ne "INPUT" && [$mterm getIoType] ne "OUTPUT"} {
-        continue
-      }
-      if {$name eq "high_0" || [string match low_* $name]} {
-        if {[$mterm getIoType] eq "OUTPUT"} {
-          [$inst findITerm $pin] connect [expr {$name eq "high_0" ? $high : [lindex $ties [string range $name 4 end]]}]
-        }
-        continue
-      }
-      if {[$mterm getIoType] eq "OUTPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       if {$pin eq $spare_clock_pin} {
         [$inst findITerm $pin] connect [dict get $clock_nets $clock]
       } elseif {$pin eq $spare_reset_pin} {
-        [$inst findITerm $pin] connect $high
+        [$inst findITerm $pin] connect [nearest_reset $clock $centre_x $centre_y]
       } else {
         [$inst findITerm $pin] connect [lindex $ties [expr {$used / $spare_tie_fanout}]]
         incr used
       }
     }
 
-    # The tree builder must connect the flop's clock, so the flop alone
-    # stays free of the dont-touch mark until the tree stands.
-    if {[$master findMTerm $spare_clock_pin] ne "NULL"} {
-      continue
+    # The tree builder must connect the flops' clocks, so they stay free of
+    # the dont-touch mark until the tree stands.
+    if {$clock eq ""} {
+      $inst setDoNotTouch 1
     }
-    $inst setDoNotTouch 1
   }
-  foreach net [concat $ties [list $high]] {
+  foreach net $ties {
     $net setDoNotTouch 1
   }
   incr low_pins $used

@@ -429,6 +429,24 @@ def nets_upstream(placed, directions, net):
     return nets
 
 
+def reset_root(placed, directions, net):
+    """Back through buffers and inverters to the net that repair split, with the inversions' parity.
+
+    A register held by a tie has no reset (None)."""
+    inversions = 0
+    for _ in range(64):
+        source = net_driver(placed, directions, net)
+        cell = placed.components[source[0]][0] if source else ""
+        if cell.startswith("sg13g2_tie"):
+            return None
+        if cell.startswith("sg13g2_inv_"):
+            inversions += 1
+        elif not cell.startswith("sg13g2_buf_"):
+            break
+        net = placed.net_of.get((source[0], "A"))
+    return net, inversions % 2
+
+
 def net_reaches_port(placed, directions, net, port):
     return any(("PIN", port) in placed.members.get(each, []) for each in nets_upstream(placed, directions, net))
 
@@ -471,7 +489,24 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
     if not groups:
         return
 
-    # Ties and open outputs
+    # The reset of each clock: the root behind most of its registers' resets
+    def port_of(net):
+        return next((clock for clock in settings["spare_clocks"]
+                     if net_reaches_port(placed, directions, net, clock)), None)
+
+    roots = defaultdict(lambda: defaultdict(int))
+    for name, value in placed.components.items():
+        if name.startswith("spare_") or reset_pin not in directions.get(value[0], {}) or \
+                clock_pin not in directions.get(value[0], {}):
+            continue
+        clock = port_of(placed.net_of.get((name, clock_pin)))
+        reset = placed.net_of.get((name, reset_pin))
+        root = reset_root(placed, directions, reset) if reset else None
+        if clock and root:
+            roots[clock][root] += 1
+    domain_reset = {clock: max(counts, key=counts.get) for clock, counts in roots.items()}
+
+    # Ties, clocks, resets and open outputs
     faults = []
     for group, members in groups.items():
         tie_nets = {}
@@ -479,11 +514,15 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
             for name in members.get(kind, []):
                 pins = [pin for pin, way in directions.get(wanted[kind][0], {}).items() if way == "OUTPUT"]
                 net = placed.net_of.get((name, pins[0])) if pins else None
-                if net is None:
+                loads = [member for member in placed.members.get(net, []) if member != (name, pins[0])]
+                if kind == "high":
+                    if loads:
+                        faults.append("%s is not left open" % name)
+                    continue
+                if not loads:
                     faults.append("%s drives nothing" % name)
                     continue
                 tie_nets[net] = kind
-                loads = [member for member in placed.members.get(net, []) if member != (name, pins[0])]
                 if len(loads) > fanout or any(not member[0].startswith(group + "_") for member in loads):
                     faults.append("%s drives %d pins, or pins outside its group" % (name, len(loads)))
         for kind, names in members.items():
@@ -496,13 +535,17 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
                     if way == "OUTPUT" and net is not None and len(placed.members.get(net, [])) > 1:
                         faults.append("%s/%s is not left open" % (name, pin))
                     elif way == "INPUT" and pin == clock_pin:
-                        if not any(net_reaches_port(placed, directions, net, clock) for clock in settings["spare_clocks"]):
+                        if port_of(net) is None:
                             faults.append("%s/%s is on no clock tree" % (name, pin))
+                    elif way == "INPUT" and pin == reset_pin:
+                        clock = port_of(placed.net_of.get((name, clock_pin)))
+                        if net is None or reset_root(placed, directions, net) != domain_reset.get(clock):
+                            faults.append("%s/%s is not on the reset of %s" % (name, pin, clock))
                     elif way == "INPUT":
-                        if tie_nets.get(net) != ("high" if pin == reset_pin else "low"):
-                            faults.append("%s/%s is not tied %s" % (name, pin, "high" if pin == reset_pin else "low"))
-    report.check(not faults, "spare inputs tied in their group, clocks on a tree, outputs open (%d faults%s)" %
-                 (len(faults), ", " + faults[0] if faults else ""))
+                        if tie_nets.get(net) != "low":
+                            faults.append("%s/%s is not tied low" % (name, pin))
+    report.check(not faults, "spare inputs tied in their group, flops on a clock tree and its reset, outputs open "
+                 "(%d faults%s)" % (len(faults), ", " + faults[0] if faults else ""))
 
     # Halos, keep-out and chains
     spares = [name for members in groups.values() for names in members.values() for name in names]
@@ -517,7 +560,7 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
         words = line.split()
         if len(words) > 3 and words[0] in ("cell", "lockup"):
             chained.add(words[3] if words[0] == "cell" else words[2])
-    scan = [name for name in spares if name in chained or "SCD" in directions.get(placed.components[name][0], {})
+    scan = [name for name in spares if name in chained
             or any(net_reaches_port(placed, directions, placed.net_of.get((name, pin)), "scan_en")
                    for pin in directions.get(placed.components[name][0], {}))]
     report.check(not scan, "no spare on a scan chain or on scan_en (%d found%s)" %
@@ -630,7 +673,9 @@ def check_chains(path, placed, directions, settings, report):
             gate_found = any(last in upstream(a) and reaches_port(b, "scan_en") for a, b in (inputs, inputs[::-1]))
         if not gate_found:
             faults.append("chain %s does not reach %s through a gate on scan_en" % (chain["port"], chain["out"]))
-    scan_cells = {name for name, value in placed.components.items() if "SCD" in directions.get(value[0], {})}
+    # Spare flops are scan cells kept off the chains; the spare check holds them
+    scan_cells = {name for name, value in placed.components.items()
+                  if "SCD" in directions.get(value[0], {}) and not name.startswith("spare_")}
     missing = sorted(scan_cells - on_chains)
     if missing:
         faults.append("%d scan cells on no chain, such as %s" % (len(missing), missing[0]))

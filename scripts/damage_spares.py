@@ -69,6 +69,8 @@ def main():
         ("an input off its tie", drop_pin(text, "%s_nor2_1" % first, "B"), None, "nor2_1/B is not tied low"),
         ("a flop clock off the tree", drop_pin(text, "%s_flop_0" % first, "CLK"), None,
          "flop_0/CLK is on no clock tree"),
+        ("a flop reset on a data net", add_pin(drop_pin(text, "%s_flop_1" % first, "RESET_B"), other_net,
+                                               "%s_flop_1" % first, "RESET_B"), None, "flop_1/RESET_B is not on the reset"),
         ("a spare in a macro halo", move(text, "%s_buf_0" % first, int(macro.group(2)) + 5 * scale,
                                          int(macro.group(3)) - 10 * scale), None, "macro's halo"),
         ("a spare flop on a chain", text, "cell 0 9999 %s_flop_0 clk_core\n" % first, "scan chain"),
