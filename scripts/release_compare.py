@@ -101,9 +101,27 @@ def layout(folder, report_path):
     """Figures of one layout folder that sign-off's report does not hold."""
     values = {}
     path = os.path.join(folder, "1_floorplan.log")
-    values["start_pct"] = float(found(r"^Utilisation after the scan swap ([\d.]+)%", read(path), path))
+    text = read(path)
+    values["start_pct"] = float(found(r"^Utilisation after the scan swap ([\d.]+)%", text, path))
+    started = [float(found(pattern, text, path)) for pattern in
+               (r"^Cells (\d+) um2", r"scan swap of \d+ flops adds (\d+) um2", r"macros (\d+) um2")]
     path = os.path.join(folder, "layout_cells.inc")
     text = read(path)
+
+    # Spares, counted where the table has them; a layout without that row
+    # must hold no spare at all
+    values["spares"], values["spare_ties"], spare_area = 0, 0, 0.0
+    rows = {label: re.search(r"^" + re.escape(label) + r"\s{2,}([\d,]+)\s{2,}([\d,]+)$", text, re.M)
+            for label in ("spare gates and flops", "spare ties")}
+    if all(rows.values()):
+        values["spares"] = int(rows["spare gates and flops"].group(1).replace(",", ""))
+        values["spare_ties"] = int(rows["spare ties"].group(1).replace(",", ""))
+        spare_area = sum(float(row.group(2).replace(",", "")) for row in rows.values())
+    else:
+        def_path = os.path.join(folder, "eco.def")
+        if re.search(r"^\s*- spare_", read(def_path), re.M):
+            sys.exit(f"release_compare: {def_path} holds spares that {path} does not count")
+    values["start_spares_pct"] = values["start_pct"] * (sum(started) + spare_area) / sum(started)
     for key, label in (("repair", "repair buffers and gates"), ("hold", "hold buffers before the ECO"),
                        ("eco_hold", "hold buffers added by the ECO"), ("tree", "clock tree buffers"),
                        ("ports", "port buffers")):
@@ -200,7 +218,10 @@ def main():
             ["die", outline(before, arguments.before), outline(after, arguments.after), ""],
             ["die area (um2)"] + pair("die_area_um2"),
             compare("starting utilisation after the scan swap (%)", old["start_pct"], new["start_pct"], 2),
+            compare("starting utilisation with the spares (%)", old["start_spares_pct"], new["start_spares_pct"], 2),
         ] + rows[:5] + [
+            compare("spare gates and flops", old["spares"], new["spares"]),
+            compare("spare ties", old["spare_ties"], new["spare_ties"]),
             compare("repair buffers and gates", old["repair"], new["repair"]),
             compare("clock tree buffers", old["tree"], new["tree"]),
             compare("port buffers", old["ports"], new["ports"]),
