@@ -45,6 +45,7 @@
       "+test=full_load",
       "+test=directed",
       "+test=split",
+      "+test=changes",
       "+test=stream",
       "+test=regs",
       "+test=reset_core",

@@ -36,6 +36,8 @@ split direction (R2)                   each step and hold against L_b - E_b/S_b
 weak band within one step (R2)         100 blocks of the r2_weak_band case, and
                                        four more seeds with h = 64
 gain range across a step (S2)          no gain below zero or above one
+s_b r above one on each band (S2)      both case_weight_cap cases: gain zero on
+                                       every such sample, k beyond the peak's
 weight timing                          new weights at n + 18, divisor at
                                        j - h - 28, no step before they land
 =====================================  ==========================================
@@ -87,6 +89,11 @@ directed      split held at k = +21 and -21 with the composite at every peak    
               overlapping in their tails with every slot setting r
 split         weak band at -10 dB, SPLIT read after every block, within one     R2
               step of k = 0 and equal to the model's trace
+changes       on each band a capped window whose weight takes four steps after  S2, R5
+              its divisor has read k, so that s_b r passes one (below); every
+              sample against the model, SPLIT against its trace, the band's
+              gain at zero on at least 40 samples; a skew change from 0 after
+              a core reset, with every output zero
 stream        skews 255/254 and 0/0 with tvalid on and off the tick cycle;      R6
               underrun and overrun counts
 regs          register map, strobes, SLVERR and DECERR, read and write in one   R7
@@ -169,46 +176,123 @@ add assertions of their own: the macro enables are low in the cycle before
 and after every BIST_EN change (R4), and the two ports of a dual-port macro
 never address one word in one cycle (R6).
 
+Weight steps under a capped window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain stops s_b r at one (Gain, in :doc:`specification`). The product
+can only pass one when a window capped for one split plays under a steeper
+one, so the window must meet weight steps towards its band after its
+divisor has read k. Before release 1.3 only case_cap_step did this, on band
+0 alone and on 9 samples. The ``changes`` run plays one such window on each
+band.
+
+Take case_weight_cap_b1. Its limits (2,621 for band 0, 26,214 for band 1)
+walk k from 0 to -17, one step every 34 samples with blocks of 17. Band 1
+then goes silent, so no block can step (S1 is zero), while the divisor of a
+peak of 0.90 in band 0 reads k = -17. The quotient of 0.90 is capped at
+CAP[17] = 51,781. Band 1 comes back as the divisor reads k, and k steps on
+to the clamp at -21 while r is still below 0.11, the last step landing 178
+samples before the centre. Band 1 is silent again while r rises, so that no
+block steps k back, and returns 60 samples before the centre. From 35
+samples before the centre to 25 after it, s1 r lies above one on 61
+samples, every one with band 1 signal. At the centre k is back at -20 and
+(s1 r + 2^13) >> 14 is 67,961, which the gain must stop at 65,536, so band
+1 leaves zero there. case_weight_cap_b0 is the mirror image, with k at +17
+and +21 and the same 61 samples on band 0. The generator asserts the peak,
+the cap, the steps and the saturated samples, and the testbench checks
+every sample and that the band's gain is zero on at least 40 of them.
+
+The run then checks a skew change after a core reset. It fills both skew
+lines with a loud stream at skew 0, resets the core alone and feeds
+silence. Well within the line's first pass after the reset it writes SKEW0 =
+5 and SKEW1 = 9. Every word that the new skews can reach was written with
+silence since the reset, and the loud words from before it read as zero, so
+every output must stay zero, whichever tick the new skews take effect on.
+The run checks 451 outputs of each band.
+
 Mutants
 ~~~~~~~
 
 The sign-off command draws mutants from the RTL and reruns the bench on
-each. On release 1.1's RTL (run 13) the bench catches 28 of 30 in the draw
-over all modules and 18 of 20 in the control draw (26 and 14 are needed).
-Three survivors change no output that we can find, and one does:
+each. The draw made with the sign-off command's mutants check on commit
+008db8f plus these changes (the RTL of release 1.1 with the testbench of
+release 1.3) caught every mutant in the draw over all modules and 18 of 20
+in the control draw, where 26 of 30 and 14 of 20 are needed. The draw holds
+the four mutants that survived run 13:
+
+=============  ====================  =====================
+draw           run 13 (11 runs)      release 1.3 (12 runs)
+=============  ====================  =====================
+all modules    28 of 30              30 of 30
+control logic  18 of 20              18 of 20
+=============  ====================  =====================
+
+Two control mutants were proved to change no output, and the command set
+one mutant of each draw aside by its rule for macro pins (a delay line's
+port B enable and a skew line's port A write enable, each stuck at 1). All
+four were redrawn.
+
+The ``changes`` run catches two survivors of run 13:
+
+* Bit 16 of the gain's saturation compare of s_b r, held at 0 in band 1's
+  copy (``u_gain[1]``). Only case_cap_step took s_b r above one before, and
+  only on band 0. With the compare broken in band 1's copy alone, the
+  directed run still passes and case_weight_cap_b1 fails on band 1 from the
+  first saturated sample on. The sign-off fault
+  ``tests/faults/gain_saturation_bit16.patch`` breaks both copies, and the
+  directed and changes runs fail.
+* Port B of band 1's skew line enabled at a skew of 0 (``u_skew[1]``). We
+  had listed it as unobservable, which was wrong. The read enable also
+  loads the read pipeline that selects port B's data for the output, so on
+  the one or two ticks in flight when the skew leaves 0, the output takes
+  the word that port B read at the write address. The macro model returns
+  the word before the write, and within 256 ticks of a core reset that word
+  is from before the reset. The wrapper's assertion that the ports never
+  meet on one word stopped each of the four runs that we tried with this
+  fault, since every run starts at skew 0, but the mutants check simulates
+  the RTL without assertions. The sign-off fault
+  ``tests/faults/skew_read_at_zero.patch`` takes the assertion out with it,
+  and only the changes run fails (26 outputs show words from before the
+  reset).
+
+Two survivors remain, both in the control draw, and neither can change an
+output:
 
 ==========================  =================================================
 mutant                      why no output shows it
 ==========================  =================================================
-cfr_skew: port B read       at skew 0 the output takes the input register, and
-enabled at skew 0           the read data reaches only the BIST comparator
-cfr_slot 3: read enable     table reads use slot 0's copy, and slot 3's read
-during a table read         data never reaches its value register
-cfr_delay: write pointer    addresses are relative to the pointer, and the
-not reset                   fill counter zeroes every unwritten word
-cfr_gain: bit 16 of the     it changes the gain only where s_b * r exceeds
-saturation compare of       one, which needs a weight step while a capped
-s_b * r held at 0           window plays; no vector has one, so this is a
-                            gap of the testbench, which is fixed for release
-                            1.1
+cfr_delay, band 0: write    port B reads the pointer less the read distance,
+pointer not reset           so the pointer's start value only decides which
+                            word holds a sample. The fill counter holds the
+                            read off until the line has that many words
+                            written since the reset or the BIST run, and the
+                            interpolator writes a word in every cycle from
+                            its first output on, so every word read was
+                            written since then
+cfr_slot 3: table read      table reads are answered from slot 0's copy.
+enable held at 0            Slot 3's read data goes only to its scaling, whose
+                            result reaches the value register only on a tap
+                            of a walk, and to the BIST comparator, which
+                            compares BIST reads only. A table read needs
+                            IDLE, so no walk is in flight, and the macro sees
+                            MEN without a read or a write, which does nothing
 ==========================  =================================================
 
-Release 1.0's draw (run 12) had a fourth unobservable survivor in place of
-the last row: the load condition of the register file's table strobe, which
-is captured a register cycle before the earliest table request.
+In release 1.0's draw (run 12) the fourth survivor was the load condition
+of the register file's table strobe in place of the gain's compare. The
+strobe is captured a register cycle before the earliest table request.
 
 Coverage
 ~~~~~~~~
 
-All eleven runs together reached 98.7% of the RTL's lines and 96.4% of its
-branches in the sign-off command's coverage check (run 13 of the run
-records, commit ca69168, on the RTL of release 1.1; release 1.0 reached
-98.7% and 96.3% in run 10). All eleven pass on the synthesised and on the
-routed netlist, from three random starts and from all ones (gatesim, 22 of
-22 items in run 13). Sign-off's mutants on release 1.1's RTL caught 28 of
-30 in all logic and 18 of 20 in the control logic, as on release 1.0. The
-survivors are listed in the run record "Area recovery of release 1.1", since
-the testbench is fixed for that release.
+All twelve runs together reached 98.7% of the RTL's lines (1,099 of 1,114)
+and 96.4% of its branches (479 of 497) in the sign-off command's coverage
+check, made on commit 008db8f plus these changes. The eleven runs of run 13
+gave the same figures on the same RTL (commit ca69168), and release 1.0
+reached 98.7% and 96.3% in run 10. The eleven runs of run 13 pass on the
+synthesised and on the routed netlist, from three random starts and from
+all ones (gatesim, 22 of 22 items). The changes run has not been run on a
+netlist yet.
 
 Comparisons with release 1.0
 ----------------------------

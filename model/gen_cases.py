@@ -312,6 +312,75 @@ def case_cap_step():
     return case
 
 
+def saturated_samples(result, band):
+    """Output samples on which s_b * r rounds above one, so the band's gain is held at zero."""
+    direction = 1 - 2 * band
+    weight = model.WEIGHT_ONE + direction * model.WEIGHT_STEP * result.gain_k
+    product = (weight * result.reduction + 2**(model.WEIGHT_SHIFT - 1)) >> model.WEIGHT_SHIFT
+    return np.flatnonzero(product > model.GAIN_ONE)
+
+
+def weight_cap(band, seeds):
+    """Capped window whose weight steps four times toward band after its divisor has read k.
+
+    The limits walk k toward the band, and the band goes quiet once |k| has
+    reached 17, so k holds while the peak's divisor reads it. The band's
+    background returns as the divisor reads k, while the window's taps are small,
+    and k steps on to the clamp. It goes quiet again while r rises, so that
+    no block can step k back, and returns shortly before the centre, where
+    s_b * r passes one and the gain must stop at zero.
+    """
+    half_window = model.HALF_WINDOW_MAX
+    ticks = 600
+    held = 17
+    direction = 1 - 2 * band
+    other = 1 - band
+    limit = [model.LIMIT_DEFAULT, model.LIMIT_DEFAULT]
+    limit[band] = 26214
+
+    # With N = 17 only the one block after a step is held, so k can move every 34 samples
+    settings = settings_for(half_window, threshold=9830, block_len=16, limit=tuple(limit))
+    background = [carrier(seed, ticks, BACKGROUND_DBFS, "16qam") for seed in seeds]
+    valid = [always_valid(ticks)] * 2
+
+    run_up = model.run(settings, background, valid, 2 * ticks)
+    reached = next(block.end for block in run_up.blocks if block.k == direction * held)
+    peak_index = reached + 100 + half_window + model.L_SIDE - 1
+    peak_index += 1 - peak_index % 2
+    peak_tick = (peak_index - 1) // 2 - model.HBI_ODD_DELAY
+    divisor_sample = peak_index - half_window - model.L_SIDE + 1
+    drive_tick = (divisor_sample - 30) // 2
+
+    # Band quiet from the step to 17 on, except for 60 ticks of drive around the divisor's read
+    inputs = [background[0].copy(), background[1].copy()]
+    inputs[band][(reached - 20) // 2:drive_tick] = 0
+    inputs[band][drive_tick + 60:(peak_index - 60) // 2] = 0
+    for offset, share in enumerate(PULSE):
+        inputs[other][peak_tick - 1 + offset] = polar(0.90 * share, 2.5)
+    name = f"case_weight_cap_b{band}"
+    case = Case(name, settings, inputs, valid, tracks_split=True, directed=[peak_sample(peak_tick, 0)])
+    result = simulate(case)
+
+    assert [peak.index for peak in result.peaks] == case.directed, f"{name}: unexpected peaks"
+    (peak,) = result.peaks
+    assert peak.k == direction * held and peak.quotient > model.CAP[held], f"{name}: peak not capped"
+    steps = direction * result.gain_k[divisor_sample:peak.index + 1]
+    assert steps.max() == model.SPLIT_LIMIT, f"{name}: k never reaches the clamp"
+    saturated = saturated_samples(result, band)
+    live = saturated[result.interpolated[band][saturated].any(axis=1)]
+    assert len(live) >= 40, f"{name}: s_b * r above one on only {len(live)} samples with signal"
+    assert not len(saturated_samples(result, other)), f"{name}: band {other} saturates too"
+    return case
+
+
+def case_weight_cap_b0():
+    return weight_cap(0, (121, 122))
+
+
+def case_weight_cap_b1():
+    return weight_cap(1, (131, 132))
+
+
 def ramp_case(name, skew):
     ticks = 700
     time = np.arange(ticks)
@@ -473,7 +542,8 @@ def skew_zero():
 
 
 CASES = (workload, full_load, r1_split_b0, r1_split_b1, r2_weak_band, r3_two_peaks,
-         case_end_stop, case_cap_step, case_high_excess, case_four_slots, skew, skew_zero)
+         case_end_stop, case_cap_step, case_high_excess, case_four_slots, skew, skew_zero,
+         case_weight_cap_b0, case_weight_cap_b1)
 
 
 # Files
@@ -535,7 +605,10 @@ def summary(case):
     splits = [block.k for block in result.blocks]
     split = (f"k {min(splits)} .. {max(splits)} over {len(splits)} blocks, final {result.final_k}"
              if splits else "no block")
-    return (f"{case.name:16s} ticks {case.ticks:5d}  outputs {result.output_count:5d}  "
+    saturated = [len(saturated_samples(result, band)) for band in range(2)]
+    if any(saturated):
+        split += f"  s_b * r above one on {saturated[0]} and {saturated[1]} samples"
+    return (f"{case.name:18s} ticks {case.ticks:5d}  outputs {result.output_count:5d}  "
             f"peaks {len(result.peaks):3d} accepted, {len(result.dropped):3d} dropped  {split}")
 
 

@@ -379,6 +379,23 @@ def test_no_negative_gain_across_step_while_capped():
         assert (output * reference >= 0).all()
 
 
+@pytest.mark.parametrize("band", [0, 1])
+def test_gain_saturates_after_steps_under_capped_window(band):
+    case = built(f"case_weight_cap_b{band}")
+    result = case.result
+    direction = 1 - 2 * band
+    (peak,) = result.peaks
+    assert peak.k == 17 * direction and peak.excess == model.CAP[17]
+    saturated = gen_cases.saturated_samples(result, band)
+    assert len(saturated) >= 40
+    assert (direction * result.gain_k[saturated] > 17).all()
+    assert (result.gain[band][saturated] == 0).all()
+    assert not len(gen_cases.saturated_samples(result, 1 - band))
+    for sample in saturated:
+        weight = model.weights(int(result.gain_k[sample]))[band]
+        assert weight * int(result.reduction[sample]) > 2**30
+
+
 # Weight timing
 
 @pytest.mark.parametrize("name", ["r2_weak_band", "r1_split_b0"])

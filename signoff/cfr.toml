@@ -116,3 +116,13 @@ to_ns = "steady_to_ns"
 # stage writes them to supply_taps.toml; the floorplan check compares the two
 sources.VDD = [["TopMetal1", 191.52, 1431.40], ["TopMetal1", 957.60, 1431.40], ["TopMetal1", 1723.68, 1431.40], ["TopMetal1", 603.29, 5.00], ["TopMetal1", 1407.67, 5.00]]
 sources.VSS = [["TopMetal1", 574.56, 1431.40], ["TopMetal1", 1340.64, 1431.40], ["TopMetal1", 2106.72, 1431.40], ["TopMetal1", 201.10, 5.00], ["TopMetal1", 1005.48, 5.00]]
+
+# Faults
+
+[[fault]]
+patch = "tests/faults/gain_saturation_bit16.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skew_read_at_zero.patch"
+fails = "bench:run/test=changes"

@@ -1563,6 +1563,88 @@ module cfr_tb;
       finish_case("r2_weak_band", 1'b0, 1'b1, 1'b0);
     endtask
 
+    // Output samples of a band that the gain took to zero from a nonzero delayed input
+    function automatic int zeroed_samples(input int band, input int count);
+      int zeroed;
+      zeroed = 0;
+      for (int i = 0; i < count && i < got_count[band]; i++)
+        if (got[band][i] === 32'h0 && interpolated[band][i] !== 32'h0)
+          zeroed++;
+      return zeroed;
+    endfunction
+
+    // Capped window across four weight steps toward one band, each band in turn. Near the
+    // window's centre s_b * r exceeds one, and the gain of that band must stop at zero.
+    task automatic test_weight_cap();
+      string name;
+      int zeroed;
+      for (int band = 0; band < 2; band++) begin
+        name = $sformatf("case_weight_cap_b%0d", band);
+        start_case(name, 1 - band, band, 1'b1);
+        expect_that(has_split && peak_count == 1, $sformatf("%s: needs split.hex and one peak", name));
+        finish_case(name, 1'b0, 1'b0, 1'b0);
+        zeroed = zeroed_samples(band, case_samples);
+        note($sformatf("%s: band %0d output zero from a nonzero input on %0d samples", name, band, zeroed));
+        expect_that(zeroed >= 40, $sformatf("%s: band %0d gain at zero on only %0d samples", name, band, zeroed));
+      end
+    endtask
+
+    // A skew that leaves 0 within one pass of the line after a core reset. The line still
+    // holds loud words from before the reset, and silence after it must keep every output at
+    // zero, whichever tick the new skews take effect on.
+    task automatic test_skew_change();
+      string label;
+      int count;
+      int loud;
+      label = "skew change";
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
+      write_expect(ADDR_SKEW0, 0, OKAY, label);
+      write_expect(ADDR_SKEW1, 0, OKAY, label);
+      write_expect(ADDR_CTRL, 0, OKAY, label);
+
+      // loud stream over more than one pass of the 256-word lines
+      clear_stream();
+      stream_length = 400;
+      for (int tick = 1; tick < 400; tick++) begin
+        stream[0][tick] = {1'b1, 16'(20000 - tick * 37), 16'(tick * 53 - 25000)};
+        stream[1][tick] = {1'b1, 16'(tick * 29 - 18000), 16'(21000 - tick * 41)};
+      end
+      stream_phase = '{1, 0};
+      pulse_core_reset();
+      stream_on = 1'b1;
+      interpolate(0, 0);
+      interpolate(1, 0);
+      wait_outputs(600, 2000, label);
+      void'(compare_band(0, label, 0, 0, 600, 1'b0));
+      void'(compare_band(1, label, 0, 0, 600, 1'b0));
+
+      // core reset alone, then silence and new skews
+      clear_stream();
+      pulse_core_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+      wait_core_cycles(20);
+      write_expect(ADDR_SKEW0, 5, OKAY, label);
+      write_expect(ADDR_SKEW1, 9, OKAY, label);
+      expect_that(core_cycle() < 2 * 200, $sformatf("%s: skews written in cycle %0d, late for the line's first pass",
+                                                    label, core_cycle()));
+      wait_core_cycles(2 * 256 - core_cycle());
+      count = got_count[0] < got_count[1] ? got_count[0] : got_count[1];
+      loud = 0;
+      for (int band = 0; band < 2; band++)
+        for (int i = 0; i < count && i < SAMPLE_MAX; i++)
+          if (got[band][i] !== 32'h0)
+            loud++;
+      note($sformatf("%s: %0d outputs of each band after the reset, %0d not zero", label, count, loud));
+      expect_that(count >= 400, $sformatf("%s: only %0d outputs after the reset", label, count));
+      expect_that(loud == 0, $sformatf("%s: %0d outputs show words from before the core reset", label, loud));
+    endtask
+
+    task automatic test_changes();
+      test_weight_cap();
+      test_skew_change();
+    endtask
+
     // Engine disabled: the output is the interpolated input, which the bench computes itself
     task automatic counter_segment();
       int ticks;
@@ -2458,6 +2540,7 @@ module cfr_tb;
       "full_load": runs.test_full_load();
       "directed": runs.test_directed();
       "split": runs.test_split();
+      "changes": runs.test_changes();
       "stream": runs.test_stream();
       "regs": runs.test_regs();
       "reset_core": runs.test_reset_core();

@@ -3,7 +3,7 @@
 DESIGN_JSON ?= design.json
 RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
-BENCH_RUNS ?= workload full_load directed split stream regs reset_core reset_cfg reset_tap tap bist
+BENCH_RUNS ?= workload full_load directed split changes stream regs reset_core reset_cfg reset_tap tap bist
 CLOCK_PERIOD_NS ?= 8.138
 SIM_DIR ?= build/tb
 THREADS ?= 4
