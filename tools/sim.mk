@@ -98,7 +98,8 @@ slot-probe-four-state-%: $(POPPY_PROBE_FILES)
 
 # Port comparison with an earlier release. The testbench runs once on that
 # release's RTL and once on the current RTL, each with a port dump bound into
-# cfr_top, and every line of the two dumps must agree.
+# cfr_top, and every line of the two dumps must agree. The testbench and its
+# cases may only have gained lines since that release.
 COMPARE_RELEASE ?= b8932f9
 COMPARE_DIR ?= build/compare
 COMPARE_RELEASE_SIDE ?= $(COMPARE_DIR)/release
@@ -121,8 +122,8 @@ COMPARE_DUMPS = $(foreach side,$(COMPARE_RELEASE_SIDE) $(COMPARE_CURRENT_SIDE),$
 .PHONY: compare-release compare-release-dumps compare-release-bad
 
 compare-release: compare-release-dumps
-	git diff --quiet $(COMPARE_RELEASE) -- $(BENCH) $(BENCH_DATA) \
-	  || { echo "the testbench or its cases differ from $(COMPARE_RELEASE)"; exit 1; }
+	test -z "$$(git diff --numstat $(COMPARE_RELEASE) -- $(BENCH) $(BENCH_DATA) | awk '$$2 != 0')" \
+	  || { echo "the testbench or its cases drop lines of $(COMPARE_RELEASE)"; exit 1; }
 	$(COMPARE_PORTS) --release $(COMPARE_RELEASE_SIDE) --current $(COMPARE_CURRENT_SIDE) \
 	  --labels "release $(COMPARE_RELEASE)" "$(COMPARE_CURRENT_LABEL)" --summary $(COMPARE_SUMMARY)
 
