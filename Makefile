@@ -27,6 +27,13 @@ SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
 
 
+# Spare groups of the ECO's layout for the integration notes (reads the
+# finished layout without rebuilding it)
+SPARE_LABEL ?= the ECO's layout
+.PHONY: spare-table
+spare-table:
+	python3 scripts/spare_table.py $(PNR_RESULTS)/eco.def --label "$(SPARE_LABEL)" --output doc/spare_groups.inc
+
 .PHONY: layout-cells
 # Cells that the layout added to the synthesised netlist, by kind (no
 # prerequisites, so it reads finished results without rebuilding them)

@@ -246,3 +246,42 @@ with the lockup latch in its place, is the hand-off view
 ``cfr_top_scan_chains.txt``, written from the same layout as the netlist.
 :doc:`test_protocol` gives the procedures for scan, the TAP and the memory
 BIST, and their results on the hand-off netlist.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 46 groups of spare cells for a fix that
+changes metal only, so release 1.3 is the layout whose base layers the chip
+keeps. Each group holds two inverters, a buffer, two nand2, two nor2, an
+and2, an or2, a mux2, an xnor2 and two reset scan flops, with four low ties
+and one high tie. The spares appear in every view like any other cell: the
+netlists, the GDS, the SPEF and the abstract's obstructions. No spare
+drives a port, so the timing models and constraints do not change.
+
+The groups stand on a grid of 11 x 7 places at a pitch of 207.1 x 202.0 um,
+off the macro halos and the keep-out. The table gives each group's lower
+left corner and the clocks of its two flops. It is written by
+``scripts/spare_table.py`` from the layout that its first line names.
+
+.. include:: spare_groups.inc
+
+A metal-only fix uses them as follows.
+
+1. Pick the nearest groups to the logic that changes. Complex gates take
+   two or three spares (a21oi is an and2 and a nor2, o21ai an or2 and a
+   nand2), and a long wire is driven from the group's buffer.
+2. Remove the dont-touch mark from exactly the spares and tie nets that are
+   rewired. The database refuses to disconnect a pin of a marked cell or
+   net.
+3. Take the spare's inputs off the group's low tie and connect them and its
+   output to the changed nets. An unused tie output can stay open.
+4. A spare flop already has its clock and reset. Connect D and Q. To put it
+   on a scan chain, connect its SCE to the nearest scan enable buffer's net
+   and insert it between two cells of one chain of the same clock, then
+   give the new order in the chain file and the test protocol. A flop on
+   the other clock moves its CLK to a leaf net of that tree within 100 um
+   and its RESET_B to that clock's reset.
+5. Destroy the wires of every net that changed, tie nets included, and
+   route them again. Cells, fill and their places stay, so the base layers
+   are those of release 1.3. The fix has its own sign-off with the base
+   layers frozen.

@@ -178,6 +178,11 @@ BIST done, running and refused synchronisers       6      rising
 total                                              55
 =================================================  =====  ============
 
+The 92 spare flops (Spare cells, in :doc:`specification`) are scan cells
+with their scan enable and scan input tied low, and they are on no chain.
+They hold zero after reset and drive nothing until a metal-only fix uses
+them, so they add no fault that a pattern could observe.
+
 The four clock-gate latches and the lockup latch are not scan cells either.
 Faults in the tck domain are therefore not covered by the scan patterns, and
 the TAP is tested through its own instructions instead: the IR capture,
