@@ -416,14 +416,20 @@ def net_driver(placed, directions, net):
 
 
 def nets_upstream(placed, directions, net):
-    """The net and those behind it through buffers, nearest first."""
+    """The net and those behind it through buffers, delay cells and inverter
+    pairs, nearest first: every net that carries the same value."""
     nets = []
-    for _ in range(64):
+    inversions = 0
+    for _ in range(128):
         if net is None:
             break
-        nets.append(net)
+        if inversions % 2 == 0:
+            nets.append(net)
         source = net_driver(placed, directions, net)
-        if not source or not placed.components[source[0]][0].startswith("sg13g2_buf_"):
+        cell = placed.components[source[0]][0] if source else ""
+        if cell.startswith("sg13g2_inv_"):
+            inversions += 1
+        elif not (cell.startswith("sg13g2_buf_") or cell.startswith("sg13g2_dlygate")):
             break
         net = placed.net_of.get((source[0], "A"))
     return nets
@@ -434,14 +440,14 @@ def reset_root(placed, directions, net):
 
     A register held by a tie has no reset (None)."""
     inversions = 0
-    for _ in range(64):
+    for _ in range(128):
         source = net_driver(placed, directions, net)
         cell = placed.components[source[0]][0] if source else ""
         if cell.startswith("sg13g2_tie"):
             return None
         if cell.startswith("sg13g2_inv_"):
             inversions += 1
-        elif not cell.startswith("sg13g2_buf_"):
+        elif not (cell.startswith("sg13g2_buf_") or cell.startswith("sg13g2_dlygate")):
             break
         net = placed.net_of.get((source[0], "A"))
     return net, inversions % 2
@@ -665,9 +671,10 @@ def check_chains(path, placed, directions, settings, report):
         gate_found = False
         port_net = next((net for net, members in placed.members.items() if ("PIN", chain["out"]) in members), None)
         source = driver(port_net) if port_net else None
-        while source and placed.components[source[0]][0].startswith("sg13g2_buf_"):
+        while source and placed.components[source[0]][0].startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             source = driver(placed.net_of.get((source[0], "A")))
-        if source and placed.components[source[0]][0] == settings["scan_out_gate"]:
+        # The gate may have been resized by repair, so its function is compared, not its drive
+        if source and placed.components[source[0]][0].rsplit("_", 1)[0] == settings["scan_out_gate"].rsplit("_", 1)[0]:
             inputs = [placed.net_of.get((source[0], pin)) for pin in ("A", "B")]
             last = placed.net_of.get((previous, "Q"))
             gate_found = any(last in upstream(a) and reaches_port(b, "scan_en") for a, b in (inputs, inputs[::-1]))

@@ -34,17 +34,19 @@ def main():
             net_of[pin] = name.group(1)
 
     def root_clock(net):
-        """Follows a clock net back through the tree's buffers to its port."""
+        """Follows a clock net back through the tree's buffers and inverters to its port."""
+        inversions = 0
         for _ in range(64):
             pins = members.get(net, [])
             port = [pin for instance, pin in pins if instance == "PIN" and pin in CLOCKS]
             if port:
-                return port[0]
-            drivers = [instance for instance, pin in pins if instance != "PIN" and pin == "X"
-                       and components.get(instance, ("",))[0].startswith("sg13g2_buf_")]
-            if not drivers:
+                return port[0] if inversions % 2 == 0 else None
+            drivers = [(instance, components.get(instance, ("",))[0]) for instance, pin in pins
+                       if instance != "PIN" and pin in ("X", "Y")]
+            if not drivers or not drivers[0][1].startswith(("sg13g2_buf_", "sg13g2_inv_")):
                 return None
-            net = net_of.get((drivers[0], "A"))
+            inversions += drivers[0][1].startswith("sg13g2_inv_")
+            net = net_of.get((drivers[0][0], "A"))
         return None
 
     groups = defaultdict(list)
