@@ -19,7 +19,7 @@ def main():
     text = open(args.def_file).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     components = {}
-    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+    for match in re.finditer(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
         components[match.group(1)] = (match.group(2), float(match.group(3)) / scale, float(match.group(4)) / scale)
     nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
     net_of = {}
