@@ -587,6 +587,9 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
                    (placed.components[name][2] + placed.components[name][4]) / 2)
                   for members in groups.values() for name in members.get(kind, [])]
         worst = (0.0, None)
+        if not places:
+            farthest[kind] = (float("inf"), None)
+            continue
         for x, y in points:
             distance = min(abs(x - px) + abs(y - py) for px, py in places)
             if distance > worst[0]:
@@ -596,7 +599,8 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
     report.check(not over, "farthest standard cell from a spare of each kind within %.0f um (Manhattan): %s" %
                  (reach, ", ".join("%s %.0f" % (kind, worst[0]) for kind, worst in sorted(farthest.items()))))
     for kind, (distance, point) in sorted(over.items()):
-        print("     %s: %.0f um at (%.0f, %.0f)" % (kind, distance, point[0], point[1]))
+        print("     %s: %s" % (kind, "no spare of this kind" if point is None else
+                                "%.0f um at (%.0f, %.0f)" % (distance, point[0], point[1])))
 
 
 def check_chains(path, placed, directions, settings, report):
