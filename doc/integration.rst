@@ -55,7 +55,8 @@ Floorplan and keep-out
 
 Release 1.2 has a smaller outline than releases 1.0 and 1.1
 (2,412.96 x 1,508.22 um), so its pins, keep-out and supply taps all moved.
-The pin centres of release 1.2 are:
+Release 1.3 keeps them where release 1.2 has them.
+The pin centres of releases 1.2 and 1.3 are:
 
 =====  ==========================================  =========  ====================
 edge   pins                                        layer      span (um)
@@ -191,8 +192,8 @@ every mode. The models differ only at these ports:
 
 .. include:: mode_differences.inc
 
-The values are in ns at the slow and fast corners, from the layout of run 17
-(release 1.2) at the operating point of the port timing table, and the worst
+The values are in ns at the slow and fast corners, from the layout of run 21
+(release 1.3) at the operating point of the port timing table, and the worst
 over the bits of a bus. ``scripts/mode_table.py`` writes the table from the
 hand-off models (``python3 scripts/mode_table.py build/handoff``).
 
@@ -209,8 +210,8 @@ of every flop of its domain. They matter only in test mode, where the test
 protocol holds the resets high.
 
 The scan ports are timed at 20 ns of the 40 ns test cycle against clk_core
-and clk_cfg. The earliest ``scan_out`` arc is 2.008 ns at the slow corner and
-0.854 ns at the fast one (from clk_cfg, run 17). ``scan_in`` has the same setup arc in
+and clk_cfg. The earliest ``scan_out`` arc is 2.012 ns at the slow corner and
+0.861 ns at the fast one (from clk_cfg, run 21). ``scan_in`` has the same setup arc in
 every mode, which outside the scan modes comes from the bound that the block
 puts on it as an asynchronous input. ``scan_out`` is constant outside shift,
 because ``scan_en`` gates it. No mode times ``scan_en``, so its change

@@ -116,8 +116,8 @@ scan_en is high and 0 otherwise. The scan ports have 20 ns of the 40 ns
 cycle. scan_in and scan_en may change from a rising edge of the clocks to
 20 ns after it, and scan_out is valid from 20 ns after a rising edge until
 the next one. Both are counted from the clocks' mean arrival at the flops,
-which at the slow corner of run 17 trails the pins by 1.26 ns (clk_core) and
-1.30 ns (clk_cfg).
+which at the slow corner of run 21 trails the pins by 1.20 ns (clk_core) and
+1.17 ns (clk_cfg).
 
 The four slot clock gates (``u_slot[s].u_clock_gate``) take scan_en on
 their test enable, so their clocks run through the whole shift. In capture
@@ -160,7 +160,7 @@ Flops on no chain
 
 The 55 flops on tck stay off the chains. They hold test_mode and the
 instruction that sets it during the test, and tck is not a test clock. In
-the final netlist of run 17 they are exactly the flops without a scan input
+the final netlist of run 21 they are exactly the flops without a scan input
 (sg13g2_dfrbpq_1), and their count agrees with the RTL:
 
 =================================================  =====  ============
@@ -283,8 +283,9 @@ bit  macro instance                  macro                            placed at 
 13   ``u_slot[3].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 831.60, FS (north-west, second row)
 ===  ==============================  ===============================  ================================================
 
-The positions are those of the ECO's DEF of run 17 (release 1.2). Releases
-1.0 and 1.1 had another outline and other positions.
+The positions are those of the ECO's DEF of run 21 (release 1.3), the same
+as in release 1.2. Releases 1.0 and 1.1 had another outline and other
+positions.
 
 Refused starts and the state after a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,9 +308,7 @@ Results
 -------
 
 The checks below ran on the hand-off netlist (``eco.v``) of the run named,
-as the run table and the release record give them. Run 18, the release run
-of release 1.2 at commit 3a72779, built the same netlist and layout and
-passed each of them again.
+as the run table and the release record give them.
 :doc:`verification` (Netlist checks) describes each check.
 
 .. list-table::
@@ -322,26 +321,26 @@ passed each of them again.
    * - the chain order above, 7 chains of 860 cells and one of 859, with one
        lockup latch
      - the layout's chain file
-     - 17
-     - 78a2e6b
-   * - scan shift and capture timed at 25 MHz with setup slack +16.534 ns
-       (slow corner) and hold slack +0.084 ns (fast corner)
+     - 21
+     - 9bb8af9
+   * - scan shift and capture timed at 25 MHz with setup slack +16.499 ns
+       (slow corner) and hold slack +0.086 ns (fast corner)
      - sign-off slack
-     - 17
-     - 78a2e6b
+     - 21
+     - 9bb8af9
    * - every chain loaded and read back with each cell at its listed
        position, and the flush pattern out after exactly 860 cycles (859
        on chain 7)
      - ``make scan-flush``
-     - 17
-     - 78a2e6b
+     - 21
+     - 9bb8af9
    * - March C- passes on all 10 macros with no fail bit, and every
        operation is counted at the pins of every macro
      - ``make gate-bist``
-     - 17
-     - 78a2e6b
+     - 21
+     - 9bb8af9
    * - read bit A_DOUT[5] of ``u_slot[2]`` held at 0 gives fail and bit 12
        alone at the end, and running alone over the TAP halfway through
      - ``make gate-bist-fault``
-     - 17
-     - 78a2e6b
+     - 21
+     - 9bb8af9

@@ -214,11 +214,10 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws mutants from the RTL and reruns the bench on
-each. The draw made with the sign-off command's mutants check on commit
-008db8f plus these changes (the RTL of release 1.1 with the testbench of
-release 1.3) caught every mutant in the draw over all modules and 18 of 20
-in the control draw, where 26 of 30 and 14 of 20 are needed. The draw holds
-the four mutants that survived run 13:
+each. In run 21 of the run records (commit 9bb8af9, the RTL of release 1.1
+with the testbench of release 1.3) the bench caught every mutant in the
+draw over all modules and 18 of 20 in the control draw, where 26 of 30 and
+14 of 20 are needed. The draw holds the four mutants that survived run 13:
 
 =============  ====================  =====================
 draw           run 13 (11 runs)      release 1.3 (12 runs)
@@ -287,12 +286,11 @@ Coverage
 
 All twelve runs together reached 98.7% of the RTL's lines (1,099 of 1,114)
 and 96.4% of its branches (479 of 497) in the sign-off command's coverage
-check, made on commit 008db8f plus these changes. The eleven runs of run 13
-gave the same figures on the same RTL (commit ca69168), and release 1.0
-reached 98.7% and 96.3% in run 10. The eleven runs of run 13 pass on the
-synthesised and on the routed netlist, from three random starts and from
-all ones (gatesim, 22 of 22 items). The changes run has not been run on a
-netlist yet.
+check of run 21 (commit 9bb8af9). The eleven runs of run 13 gave the same
+figures on the same RTL (commit ca69168), and release 1.0 reached 98.7% and
+96.3% in run 10. In run 21 all twelve runs pass on the synthesised and on
+the routed netlist with its spare cells, from three random starts and from
+all ones (gatesim, 24 of 24 items).
 
 Comparisons with release 1.0
 ----------------------------
@@ -823,3 +821,11 @@ Not covered
 * Counter saturation is not exercised at the top level.
 * The SCAN_MODE check only shows the reset bypass at work; scan_en is raised
   only in the scan shift simulation of the netlist.
+* The split check's closing note prints the largest \|k\| that SPLIT read.
+  Under Verilator it reads 0 in every run, while the four-state simulator
+  prints 21 for the same runs. Only the printed figure is wrong: the SPLIT
+  reads themselves are compared with the model's trace in both simulators,
+  and the runs fail on a wrong value. The cause has not been found.
+* The spare cells are not simulated beyond gate-level simulation of the
+  final netlist, where their inputs are constant. Their use in a fix is
+  tested by that fix's own runs.

@@ -176,7 +176,7 @@ over 100%, the fullest at 106% at (964.8, 1173.6) um, in the north centre:
 
 .. image:: congestion_1.2.png
 
-.. image:: routed.png
+.. image:: routed_1.2.png
 
 Other results
 -------------
