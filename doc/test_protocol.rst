@@ -308,7 +308,9 @@ Results
 -------
 
 The checks below ran on the hand-off netlist (``eco.v``) of the run named,
-as the run table and the release record give them.
+as the run table and the release record give them. Run 22, the release
+run of release 1.3 at commit c1bfe61, built the same netlist and layout and
+passed each of them again.
 :doc:`verification` (Netlist checks) describes each check.
 
 .. list-table::

@@ -77,6 +77,28 @@ check keeps its note that 719 of 22,700 compare points, the gain's rounded
 products, rest on random cycles (718 of 22,702 in run 17). LVS and DRC saw
 the spares as ordinary cells.
 
+Release run (run 22)
+--------------------
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``c1bfe61`` (run 21's records and ``runs/signoff.csv`` committed)
+ended in SIGNOFF PASS under the release bars after 50 minutes, 26 of them
+in DRC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1549 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  faults       2 of 2 items passed, 32 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its synthesised netlist, the ECO's DEF and netlist are byte for byte those
+of run 21, and its GDS has the same size with 2,676 bytes different, so
+every figure above holds for it. The netlist checks, the targets script and
+the check of the hand-off views passed again (6,954 port checks, the
+largest difference 2.7 ps). This is release 1.3.
+
 Spares in the layout
 --------------------
 

@@ -32,6 +32,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 20   52833e5   finished            +0.993 cts  0       +0.100   21 (0)    0           50211  747,794   14_release_1.3.rst
 21   9bb8af9   finished, pre-ECO   +0.721      0       +0.068   21 (0)    0           50211  747,794   14_release_1.3.rst
 21   9bb8af9   sign-off (ECO)      +0.721      0       +0.086   21 (0)    0, ECO 0    50211  747,794   14_release_1.3.rst (PASS)
+22   c1bfe61   release (ECO)       +0.721      0       +0.086   21 (0)    0, ECO 0    50211  747,794   14_release_1.3.rst (PASS, 1.3)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -72,10 +73,11 @@ repair, and their slack the clock tree stage's own at the slow corner
 (hold at the fast one). Run 15 had the lower delay pair a halo above the
 keep-out, run 16 one row above it. Run 17 is the whole sign-off run of run
 16's floorplan (ECO's first routing pass 9 violations, last none). Run 18 is
-the release run of release 1.2, with the same netlist and layout as run 17. Runs 19 to 21 are release 1.3, release 1.2 with spare cells. Run 19 built
+the release run of release 1.2, with the same netlist and layout as run 17. Runs 19 to 22 are release 1.3, release 1.2 with spare cells. Run 19 built
 the first spare-cell plan and was stopped in its whole sign-off run when the
 plan's review had shown it wrong; its row is its pre-ECO sign-off. Run 20
 built the revised plan and was stopped before the ECO, so its slack is the
 clock tree stage's own (hold at the fast one). Run 21 is the whole
 sign-off run of the revised plan (ECO's first routing pass 5 violations,
-last none).
+last none). Run 22 is the release run of release 1.3, with the same netlist and
+layout as run 21.

@@ -15,13 +15,14 @@ the east with the gain and output channel between them, skew macros on the
 south edge, and the trim-fuse keep-out in the southeast corner. The spare
 groups are picked out in `runs/spares.png`.
 
-**Release 1.3 (release 1.2 with spare cells for metal-only fixes) gave
-SIGNOFF PASS in run 21** (commit `9bb8af9`, `make signoff THREADS=10
-SIGNOFF_FLAGS=--record` from a clean clone: 30 checks passed, the netlist
-checks, the targets script and the check of the hand-off views passed too).
-This README gives run 21's figures. The release run under the release bars
-(`SIGNOFF_FLAGS=--release`) is made from this commit and recorded in
-`runs/14_release_1.3.rst`. Release
+**Release 1.3 (release 1.2 with spare cells for metal-only fixes) is
+signed off at commit `c1bfe61`** (run 22). `make signoff THREADS=10
+SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS under the
+release bars (31 checks passed, the record check against run 21's figures
+and both sign-off faults among them; frozen, rebuilt and levels not
+applicable), and the netlist checks, the targets script and the check of
+the hand-off views passed. Its netlist and ECO DEF are byte for byte those
+of run 21 (commit `9bb8af9`, `--record`), whose figures this README gives. Release
 1.3 replaces release 1.2 as the layout whose base layers the chip keeps, so
 that a later fix can change metal only.
 
@@ -177,7 +178,7 @@ targets:
 | `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
 | `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
-| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (66 minutes for run 21, 71 for run 17, 35 for run 18 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO, GDS, the whole sign-off run, the netlist checks, the targets script, and the hand-off views with their check (66 minutes for run 21, 50 for run 22, 71 for run 17, 35 for run 18 at `THREADS=10`, most of it in DRC; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views of the signed-off layout in `build/handoff/` (GDS, LEF, a timing model and constraints per mode and corner, netlists, SPEF, chain order, manifest), and their check against each other, the layout and flat timing; `make check-views-bad` shows the check refusing damaged views |
 | `make correlation` | the flow's timing of sign-off's worst endpoints against sign-off's, on the finished layout |
 | `make closure-record`, `make congestion-map` | worst path of each path group by mode, corner and stage, and the global-route congestion map (`tools/closure.mk`) |
