@@ -22,6 +22,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/closure.mk
 include formal/formal.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def

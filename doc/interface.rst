@@ -134,7 +134,7 @@ clocks are synchronous.
 offset   name            type  side  reset         fields
 =======  ==============  ====  ====  ============  =====================================================
 0x000    ID              RO    cfg   0x4346_5201   block identifier
-0x004    CTRL            RW    cfg   0             [0] ENABLE
+0x004    CTRL            RW    cfg   0             [0] ENABLE, [1] SPLIT_HOLD (release 1.4)
 0x008    STATUS          RO    cfg                 [0] IDLE, [1] TABLE_INVALID, [2] BIST_ACTIVE,
                                                    [3] CORE_RESET
 0x00C    THRESHOLD       RW    cfg   0x1FFFF       [16:0] T, unsigned Q2.15
@@ -187,6 +187,65 @@ The fields of STATUS: IDLE as in :doc:`specification`. TABLE_INVALID is set
 at the end of a BIST run and cleared by a write to WINDOW[255] that completes
 with OKAY, and by rst_core_n. BIST_ACTIVE is high from a BIST start to its
 end. CORE_RESET is high while rst_core_n is asserted.
+
+Split hold
+~~~~~~~~~~
+
+``CTRL.SPLIT_HOLD`` stops the split controller from stepping, so that a
+predistortion capture downstream sees fixed weights, while the engine keeps
+reducing peaks. It was added in release 1.4 as a metal-only change. Release
+1.3 reads CTRL[1] as zero and ignores writes to it; nothing else differs.
+
+The bit is written, read back and reset like ENABLE. Both bits are in byte 0,
+so a CTRL write with ``wstrb[0]`` low changes neither, and a CTRL write that
+is refused with SLVERR (ENABLE set during BIST or with TABLE_INVALID) leaves
+SPLIT_HOLD unchanged too. Setting SPLIT_HOLD alone is never refused.
+
+While SPLIT_HOLD is 1, a block end makes no step: k, SPLIT and both weights
+keep their values. The monitors, ERROR0 .. SIGNAL1, BLOCK_COUNT, the peak
+path and the outputs run exactly as with the bit clear. A held block counts
+as a block that makes no step, so it does not restart the settling count of
+the last step (:doc:`specification`, "Split controller"). Once SPLIT_HOLD is
+0 again, the next block end that the two rules of the split controller allow
+makes its step.
+
+SPLIT_HOLD is sampled once per block, in its block-end cycle, together with
+ENABLE. Take block *b* with last sample y[n], and let clk_core cycle *c* be
+the cycle in which y[n] is on ``m_axis_b0_tdata`` with ``tvalid`` high. Its
+block-end cycle is *c* + 5. A CTRL write changes SPLIT_HOLD at the clk_cfg
+edge at which its ``bvalid`` rises, so:
+
+=========================================  ===========================================
+``bvalid`` of the CTRL write first high    block *b* is decided by
+=========================================  ===========================================
+in cycle *c* + 5 or earlier                the value written
+in cycle *c* + 6 or later                  the value before the write
+=========================================  ===========================================
+
+A write that sets SPLIT_HOLD with its ``bvalid`` first high in cycle *c* + 5
+therefore holds block *b* first, and a write that clears it in that cycle
+lets block *b* step first (if the two rules allow it). With ``bvalid`` in
+cycle *c* + 6 the next block is the first one decided by the new value. A
+step that block *b* has already decided (its block-end cycle came before
+the write) is completed: the new k is in SPLIT from cycle *c* + 12, and the
+first output sample gained with the new weights is y[n + 18], even though
+SPLIT_HOLD reads 1 by then.
+
+A block steps only when, in its block-end cycle, ENABLE is 1, SPLIT_HOLD is
+0, no BIST runs and rst_cfg_n has not been seen by the core. Clearing
+ENABLE and setting it again leaves SPLIT_HOLD as it is, so the split stays
+held until SPLIT_HOLD is cleared.
+
+Each reset alone:
+
+* rst_cfg_n clears SPLIT_HOLD, ENABLE and the other configuration
+  registers two register cycles after the core has seen it, as described
+  for rst_cfg_n in :doc:`specification`. k keeps its value, and no step is
+  made until ENABLE is written again. CTRL then reads zero.
+* rst_core_n leaves CTRL as written, SPLIT_HOLD included, and returns k to
+  0 and both weights to one as before. If SPLIT_HOLD is still 1 after the
+  reset, k stays at 0 over every block end until it is cleared. CTRL can be
+  read and written during the core reset.
 
 Macro order
 ~~~~~~~~~~~
