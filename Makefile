@@ -47,11 +47,22 @@ layout-cells:
 
 all: place
 
-# Tests: the reference model and every run of the testbench
-test: model-test bench
+# Tests: the reference model and every run of the testbench, for release
+# 1.3 and for the patched copy of release 1.4
+test: model-test bench eco-model-test eco-bench
 
+# The frozen model's tests run in a copy that sees only the vector folders
+# that its own generator writes; the folders that release 1.4's patched
+# model adds are covered by eco-model-test.
+FROZEN_MODEL_DIR = build/model_frozen
 model-test:
-	python3 -m pytest -q model
+	rm -rf $(FROZEN_MODEL_DIR)
+	mkdir -p $(FROZEN_MODEL_DIR)/tests/cases
+	cp -r model $(FROZEN_MODEL_DIR)/
+	names=$$(cd model && python3 -c 'import gen_cases; print(" ".join(builder.__name__ for builder in gen_cases.CASES))') \
+	  && test -n "$$names" && for name in $$names; do \
+	    ln -s $(abspath tests/cases)/$$name $(FROZEN_MODEL_DIR)/tests/cases/$$name || exit 1; done
+	python3 -m pytest -q $(FROZEN_MODEL_DIR)/model
 
 # The vectors are committed; this rebuilds them from the model
 cases:
@@ -79,7 +90,12 @@ check-floorplan-bad: $(PNR_RESULTS)/5_detail_place.odb
 equiv-placed: $(PNR_RESULTS)/5_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/5_detail_place.v
 
-ci: test signoff-function place equiv-placed early check-floorplan
+# Release 1.4's function: lock, design description and every bench run of the patched copy
+.PHONY: eco-signoff-function
+eco-signoff-function: eco-source
+	signoff run signoff/cfr_eco.toml --only lock,design,bench -j $(THREADS)
+
+ci: test signoff-function eco-signoff-function place equiv-placed early check-floorplan
 
 # Sign-off's timing and electrical checks on the finished layout, before the
 # ECO. Their misses are what the ECO is for, so the verdict is not judged

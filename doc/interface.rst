@@ -105,7 +105,8 @@ DECERR (11) no register at that address; reads return zero
 Requests that can meet:
 
 * A read and a write presented in the same cycle are independent. When both
-  name one register, the read returns the value before the write.
+  name one register, the read returns the value before the write, except in
+  the first cycle after rst_cfg_n (below).
 * A table access while IDLE is clear, or a write to HALF_WINDOW, SKEW0 or
   SKEW1 while IDLE is clear, completes with SLVERR and has no effect. Reads
   of HALF_WINDOW and the skews are always allowed.
@@ -117,7 +118,10 @@ Requests that can meet:
   reset asserts completes with SLVERR as well.
 * While rst_cfg_n is asserted, ``awready``, ``wready``, ``arready``,
   ``bvalid`` and ``rvalid`` are low. An access in the first cycle after its
-  release is served normally.
+  release is served normally. ``arready`` rises only at the first clk_cfg
+  edge after the release, so a read presented in that cycle is taken one
+  register cycle after a write presented with it. When both name one
+  register, that read returns the value after the write.
 * A table access and the slots' reads never meet on one macro, since table
   accesses need IDLE. A BIST run and the table never meet either, since BIST
   needs IDLE and clears it.

@@ -248,8 +248,9 @@ weights are
    s0 = 16384 + 256 k,   s1 = 16384 - 256 k     (Q2.14, s0 + s1 = 2)
 
 so each step is 1/64 and both weights stay within 0.672 .. 1.328, inside
-2/3 .. 4/3. At the end of each block, if the engine is enabled and both S0
-and S1 are nonzero, the controller compares the error-vector headroom
+2/3 .. 4/3. At the end of each block, if the engine is enabled,
+``CTRL.SPLIT_HOLD`` is clear (release 1.4) and both S0 and S1 are nonzero,
+the controller compares the error-vector headroom
 ``L_b - E_b / S_b`` of the two bands without a division. Per band, with sh_b
 the number of leading zeros of S_b in 40 bits:
 
@@ -337,8 +338,11 @@ the divider and no BIST runs. It rises at most 2h + 1 + L_side cycles
 The window table, ``HALF_WINDOW`` and the skews can be accessed only while
 IDLE is set. Otherwise the access completes with SLVERR and has no effect.
 Table writes go to every slot's copy at once, and table reads come from slot
-0's copy. The split keeps stepping only while the engine is enabled; the
-monitors run always.
+0's copy. The split keeps stepping only while the engine is enabled and
+``CTRL.SPLIT_HOLD`` is clear; the monitors run always. Release 1.4 adds the
+hold bit in metal only, with the spare cells of release 1.3. Its outcomes
+at the ports are in :doc:`interface`, "Split hold", and the plan of the fix
+is in the ECO notes, "Split hold in metal only".
 
 Clocks
 ------
