@@ -477,3 +477,118 @@ endpoint or hold case from the spares.
      - Corrected: a21oi is an and2 and a nor2, o21ai an or2 and a nand2,
        a22oi two nand2 and an and2.
      - the specification
+
+Metal-only fix review (release 1.4)
+-----------------------------------
+
+Release 1.4 adds CTRL.SPLIT_HOLD to release 1.3 in metal only. Its plan
+(the ECO notes, "Split hold in metal only", with the interface's "Split
+hold") had the same review before the layout run that decided it: one
+reader with no part in it, given only the requirements and the plan, worked
+a CTRL write that sets or clears the hold in the block-end cycle, the hold
+set while a step is in the 12-cycle loop, each reset alone with the hold
+set, ENABLE cleared and set again while held, the new flop's paths at both
+corners, the scan stitching, the equivalence of a spare flop that stands
+for a named register, and what the frozen comparison of sign-off counts
+(on a small layout of its own). It recomputed the delays from the kit's
+Liberty files and found the block-end outcomes, the resets, the scan chains
+(861, 860 and 859 flops, 0.23% apart), the net count of 25 and the choice
+of the inverter over the tie-high as the plan gives them.
+
+Two questions it could not settle from the plan were answered from the
+design. ``u_split.step_allowed`` is a five-stage shift register whose last
+stage gates both step directions, so its first stage, which the fix gates,
+is the only entry. The router's scratch design carries the keep-out's
+blockages, and every wire of the 25 nets on the development layout lies
+within x = 770 to 1,029 um and y = 864 to 1,386 um, far from the keep-out
+(x above 1,608.8 um, y below 478.8 um). The split_hold run holds the split
+only while k climbs; a hold against a step toward band 0 is not simulated,
+and rests on the shared stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A CTRL write of 0x3 during BIST, or with TABLE_INVALID set, is
+       refused with SLVERR. The plan's formula had no refusal term, so
+       SPLIT_HOLD would become 1 and CTRL read 2 instead of 0. The
+       script's query checks the form of the load net, not its function.
+     - medium
+     - The plan defines ``load_ctrl`` as the accepted CTRL write that loads
+       ENABLE, the refusal included, and says that the function of the
+       found nets is proved by equivalence, not by the query.
+     - ``+test=split +then=split_hold`` ("CTRL during BIST", "CTRL with
+       TABLE_INVALID": 0x3 refused and CTRL reads 0 or 2, 0x2 accepted);
+       sign-off's equivalence of the fixed layout
+   * - D2
+     - The read-back splice is right only if the o21ai input that it takes
+       is active low and an A input beside the read select. The plan
+       called it the values of bit 1; with active-high values, bit 1 would
+       always read 0.
+     - low
+     - The plan names the net the inverted values of bit 1, on an A input,
+       active low. Its polarity is proved by equivalence.
+     - sign-off's equivalence; CTRL read as 2 with ENABLE clear in
+       ``+test=split +then=split_hold``
+   * - D3
+     - The interface said that clearing ENABLE and setting it again leaves
+       SPLIT_HOLD as it is. A release 1.3 driver that writes 0x0 and then
+       0x1 clears the hold with the first write.
+     - low
+     - The interface now says that every CTRL write with ``wstrb[0]`` high
+       writes both bits: 0x2 then 0x3 keeps the hold, 0x0 then 0x1 clears
+       it.
+     - ``+test=split +then=split_hold`` (ENABLE cleared and set while
+       held; a write of 0x1 releases the hold and the next block steps)
+   * - D4
+     - The fix runs on the database that ``make`` rebuilds. If a rebuild
+       differed from release 1.3 as signed off, the frozen comparison,
+       which compares the fix with that same rebuild, would still report
+       no change.
+     - medium
+     - ``eco/release_1.3.sha256`` holds the digests of the rebuilt netlist
+       and of the ECO's DEF and netlist; the fix's first step stops on any
+       difference. The netlist's digest is the one recorded for run 21.
+     - the fix's first step in every ``make signoff``; seen to fail on a
+       DEF with one placement status changed
+   * - D5
+     - The plan's nine masks were never checked on the GDS, which the
+       frozen comparison does not read, and the plan did not say how
+       metal fill is handled.
+     - medium
+     - ``eco/mask_diff.py`` compares the two GDS files layer by layer;
+       ``make eco-masks`` fails if a layer other than Metal2 to Metal5 and
+       Via1 to Via4 differs. The block has no metal fill, and sign-off's
+       DRC runs on the fixed GDS. Metal1 turned out unchanged (eight
+       masks).
+     - ``make eco-masks`` in ``make signoff``; ``make eco-masks-bad``
+       (Metal5 left out of the plan) fails
+   * - D6
+     - If a new path missed hold, the plan's fallbacks (the group's buffer,
+       an inverter pair of another group) route 26 to 30 nets, past the
+       goal of 25.
+     - low
+     - The plan gives each fallback's count and says that the goal would
+       be raised to the counted figure, with its net list, before the run.
+       No fallback was needed.
+     - the goal ``nets_rerouted`` in the fix's sign-off
+   * - D7
+     - The 400 um leg to ``or2_0`` and the 360 um leg to ``mux2_0`` can
+       break the antenna ratio, and a diode would be an added cell.
+     - low
+     - Antennas are repaired by layer changes only; the fix's last stage
+       fails if any net is over the ratio.
+     - the antenna check of ``eco/finish_fix.tcl``; sign-off's antenna
+       check on the fix
+   * - D8
+     - The plan said that four groups hold the other clk_cfg flops and
+       named three.
+     - low
+     - Three groups hold the other four clk_cfg flops.
+     - the floorplan check's list of unused spares

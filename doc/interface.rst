@@ -94,13 +94,13 @@ write needs both its address and its data; ``awready`` and ``wready`` rise
 together once both are valid. Writes take effect at the write response;
 ``wstrb`` bits that are zero leave their bytes unchanged.
 
-==========  ===================================================================
-response    when
-==========  ===================================================================
-OKAY (00)   the access was carried out
-SLVERR (10) refused by an interlock or the core reset (below); nothing changed
-DECERR (11) no register at that address; reads return zero
-==========  ===================================================================
+===========  ===================================================================
+response     when
+===========  ===================================================================
+OKAY (00)    the access was carried out
+SLVERR (10)  refused by an interlock or the core reset (below); nothing changed
+DECERR (11)  no register at that address; reads return zero
+===========  ===================================================================
 
 Requests that can meet:
 
@@ -236,9 +236,11 @@ first output sample gained with the new weights is y[n + 18], even though
 SPLIT_HOLD reads 1 by then.
 
 A block steps only when, in its block-end cycle, ENABLE is 1, SPLIT_HOLD is
-0, no BIST runs and rst_cfg_n has not been seen by the core. Clearing
-ENABLE and setting it again leaves SPLIT_HOLD as it is, so the split stays
-held until SPLIT_HOLD is cleared.
+0, no BIST runs and rst_cfg_n has not been seen by the core. Both bits lie
+in byte 0, so every CTRL write with ``wstrb[0]`` high writes both. To stop
+and restart the engine while the split stays held, software writes 0x2 and
+then 0x3. A release 1.3 driver that writes 0x0 and then 0x1 clears the hold
+on the way, and the next block end that the rules allow steps.
 
 Each reset alone:
 

@@ -35,11 +35,15 @@ Logic
 -----
 
 The RTL change is three lines of function. The register is a configuration
-register like ENABLE: written by a CTRL write with byte 0 strobed, read back
-on bit 1, and cleared synchronously by the core's copy of rst_cfg_n
-(``cfg_in_reset``), so the core never sees it change between clock edges.
-The split adds ``!hold`` to the term that it samples in the block-end
-cycle:
+register like ENABLE: written by an accepted CTRL write with byte 0
+strobed, read back on bit 1, and cleared synchronously by the core's copy
+of rst_cfg_n (``cfg_in_reset``), so the core never sees it change between
+clock edges. ``load_ctrl`` is the term that loads ENABLE, an accepted CTRL
+write: a write refused with SLVERR (ENABLE set during BIST or with
+TABLE_INVALID) loads neither bit. The split adds ``!hold`` to the term that
+it samples in the block-end cycle. ``step_allowed`` is a five-stage shift
+register whose last stage gates both step directions, so its first stage
+is the only entry:
 
 .. code-block:: text
 
@@ -61,15 +65,19 @@ not ``cfg_in_reset``       the nearest inverted copy of ``u_cfg_in_reset_sync.q`
                            buffer tree with room for a load
 ``read_ctrl``              the pin that pairs with ``u_regs.enable`` in the AOI of the
                            read data's bit 0
-values of read bit 1       the input of the o21ai before ``u_regs.s_axil_rdata[1]`` whose
-                           cone holds ``u_regs.skew0[1]``
+inverted values of bit 1   the A input of the o21ai before ``u_regs.s_axil_rdata[1]``
+                           whose cone holds ``u_regs.skew0[1]`` (active low)
 not ``core_enable``        the input of the nor2 before ``u_split.step_allowed[1]`` that
                            no flop drives
 =========================  ============================================================
 
 The script stops with an error if any of these is missing or has another
 form, so a netlist that synthesis built differently cannot be patched
-silently.
+silently. The queries check the form of each net, not its function: the
+polarity of the read values and the refusal term inside ``load_ctrl`` are
+proved by sign-off's equivalence of the fixed layout with the synthesised
+patched RTL, and the testbench reads CTRL as 2 with ENABLE clear and after
+refused writes.
 
 Spare cells
 -----------
@@ -99,9 +107,9 @@ The flop's RESET_B leaves the cfg reset net and is held high by ``inv_1``,
 whose input stays on the group's low tie. The group's tie-high is kept for
 a later fix: its output was open in release 1.3, so sign-off's frozen
 comparison counts it as an added cell once it drives a net, while the
-inverter was connected already. The group keeps ``inv``, ``buf_2``, one
-``nor2``, ``xnor2``, the clk_core flop ``flop_0``, its four low ties and
-its tie-high.
+inverter was connected already. The group keeps its buffer ``buf_0``
+(sg13g2_buf_2), ``nor2_1``, ``xnor2_0`` and the clk_core flop ``flop_0``,
+with its four low ties and its tie-high.
 
 Nets and masks
 --------------
@@ -114,12 +122,23 @@ before (``scan_en_buffer_0_327_out`` over ``mux2_0/X`` and ``net8731`` over
 or Metal2 within 0.25 um of such a pin, except clock nets. That is 25 nets,
 the bound of the sign-off goal ``nets_rerouted``.
 
-Each changed net loses its whole wiring and is routed again below
-TopMetal1. Their old wires reach Metal5, so the masks that change are
-Metal1 to Metal5 and Via1 to Via4 (nine masks). TopVia1 and TopMetal1,
-which carry the power grid, do not change, and neither do TopVia2 and
-TopMetal2, on which the block has nothing. No base layer changes: the
-cells, fill included, keep their masters and places.
+Each changed net loses its whole wiring and is routed again from Metal2 to
+Metal5, below the grid's TopMetal1. Their old wires reach Metal5, so the
+masks that change are Metal2 to Metal5 and Via1 to Via4 (eight masks).
+The new Via1 cuts land on cell pins, and their Metal1 pads lie inside the
+pins' own Metal1, so the Metal1 mask keeps its drawn area; sign-off's
+frozen comparison still counts those pads as Metal1 shapes, so Metal1 is
+not among its frozen layers. TopVia1 and TopMetal1, which carry the power
+grid, do not change, and neither do TopVia2 and TopMetal2, on which the
+block has nothing. No base layer changes: the cells, fill cells included,
+keep their masters and places. The block has no metal fill of its own.
+``eco/mask_diff.py`` compares the two GDS files layer by layer, and
+``make eco-masks`` fails if any layer other than these eight differs.
+
+The start must be release 1.3 as it was signed off. Routed databases and
+DEF files are not kept in the repository, so ``eco/release_1.3.sha256``
+holds the digests of the rebuilt netlist, the ECO's DEF and netlist, and
+the fix's first step stops if the rebuild differs from them.
 
 The router must not move anything else, so it works on a scratch copy of
 the database in which every other routed net is special wiring, drawn out
@@ -146,8 +165,20 @@ Hold is the tighter side. The register's own loop (Q, mux, and, D) has
 three gates on one leaf, and the scan path to ``u_regs.limit1[14]`` leaves
 from the same leaf, so clock skew on them is near zero. With about 0.15 ns
 of clock to Q at the fast corner and a hold requirement below 0.05 ns,
-each new path has above 0.1 ns. If a path misses, the group's ``buf_2`` and
-spare inverter pairs of the next group delay it; no new cell is added.
+each new path has above 0.1 ns, and still above 0.05 ns once the 50 ps
+hold uncertainty is taken off. If a path misses, the group's buffer ``buf_0`` or
+an inverter pair of the next group delays it, and no new cell is added.
+Either fallback routes more nets than the goal of 25 allows: ``buf_0`` on
+the scan hop adds at least its output net (26 or more), and an inverter
+pair of another group adds two nets, that group's tie nets and any wire
+over the newly used outputs (28 to 30). The goal would then be raised to
+the counted figure, with the net list, before the run.
+
+Antennas are repaired by layer changes only, since a diode is a cell and
+no group holds one. ``eco/finish_fix.tcl`` runs the antenna check on the
+fixed design, and the stage fails if any net is over the ratio. The new
+paths are checked in every mode and at both corners by sign-off; the
+stage's own first look covers func, scan_shift and tap.
 
 The first look of ``eco/finish_fix.tcl`` with our own extraction confirms
 the estimate on the design that ``make`` rebuilds from run 21's: the new
@@ -181,6 +212,12 @@ Verification
   RTL. The changed existing lines of the testbench are the CTRL readback
   after a write of all ones (3, was 1) and the testbench's copy of CTRL,
   which keeps both bits.
+* The sign-off takes at most twelve runs and release 1.3 already has
+  twelve, so ``split_hold`` runs inside the ``split`` run, as
+  ``+test=split +then=split_hold``. When ``split`` has made its checks, the
+  testbench asserts all three resets again and starts ``split_hold`` from
+  there. The run passes only if both parts pass, and an unknown name after
+  ``+then`` fails it. ``make eco-bench`` runs the twelve runs this way.
 * Equivalence proves the fixed layout's netlist against the synthesised
   patched RTL, register by register. The spare flop keeps its name, so
   the comparison pairs it with ``u_regs.split_hold`` by its function.
@@ -206,7 +243,7 @@ The next fix
 
 A later fix takes its cells from the group nearest to the cells it joins,
 as this one did, and needs a flop on the clock of the register it adds.
-Four groups of the north centre hold the other clk_cfg flops
+Three groups of the north centre hold the other four clk_cfg flops
 (``spare_c03_r06`` two, ``spare_c04_r06`` one, ``spare_c05_r06`` one). The
 used cells of ``spare_c04_r05`` are no longer spares, and the floorplan
 check lists them as used.
