@@ -3,9 +3,12 @@
 
 The patched sources stand in the copy folder (rtl/, tb/, model/ with the
 patches of eco/ applied). The description is the project's design.json
-with every RTL, bench and model path moved into the copy and the runs
-that the patches add appended to the bench's list. Vectors stay in
-tests/cases, where the locked folders and the new ones lie side by side.
+with every RTL, bench and model path moved into the copy. The sign-off
+allows twelve bench runs and release 1.3 has twelve, so a run that the
+patches add is not appended: it continues an existing run through the
+bench's +then plusarg ("+test=split" becomes "+test=split +then=split_hold").
+Vectors stay in tests/cases, where the locked folders and the new ones lie
+side by side.
 """
 
 import argparse
@@ -18,7 +21,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json", help="the frozen design's description")
     parser.add_argument("--copy", required=True, help="folder of the patched copy, relative to the root")
-    parser.add_argument("--run", action="append", default=[], help="a bench run that the patch adds")
+    parser.add_argument("--then", action="append", default=[], metavar="RUN=NAME",
+                        help="run NAME after the bench's run RUN, in the same plusargs entry")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -34,11 +38,18 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    for run in arguments.run:
-        plusarg = f"+test={run}"
-        if plusarg in design["bench"]["plusargs"]:
-            sys.exit(f"design_json: run {run} is already in the bench's list")
-        design["bench"]["plusargs"].append(plusarg)
+    plusargs = design["bench"]["plusargs"]
+    for pair in arguments.then:
+        run, equals, name = pair.partition("=")
+        if not equals or not run or not name or "=" in name:
+            sys.exit(f"design_json: --then {pair} is not RUN=NAME")
+        entries = [index for index, entry in enumerate(plusargs) if f"+test={run}" in entry.split()]
+        if not entries:
+            sys.exit(f"design_json: the bench has no run +test={run}")
+        words = plusargs[entries[0]].split()
+        if any(word.startswith("+then=") for word in words):
+            sys.exit(f"design_json: run {run} already continues ({plusargs[entries[0]]})")
+        plusargs[entries[0]] = " ".join(words + [f"+then={name}"])
 
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)

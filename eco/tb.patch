@@ -62,7 +62,7 @@
        read_register(ADDR_STATUS, data);
        expect_that(data[STATUS_IDLE] === 1'b0, "STATUS.IDLE set while enabled");
        write_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL");
-@@ -2520,6 +2557,535 @@
+@@ -2520,11 +2557,605 @@
        start_case("r3_two_peaks", 1, 1, 1'b0);
        finish_case("r3_two_peaks after BIST", 1'b0, 1'b0, 1'b0);
      endtask
@@ -595,14 +595,101 @@
 +      hold_in_traffic();
 +      hold_after_core_reset();
 +    endtask
++
++    // Run selection
++    task automatic run_named(input string name);
++      case (name)
++        "workload": test_workload();
++        "full_load": test_full_load();
++        "directed": test_directed();
++        "split": test_split();
++        "changes": test_changes();
++        "stream": test_stream();
++        "regs": test_regs();
++        "reset_core": test_reset_core();
++        "reset_cfg": test_reset_cfg();
++        "reset_tap": test_reset_tap();
++        "tap": test_tap();
++        "bist": test_bist();
++        "split_hold": test_split_hold();
++        default: expect_that(1'b0, $sformatf("unknown run '%s'", name));
++      endcase
++    endtask
++
++    // Back to the state of time 0: all three resets asserted and the watches off. trst_n is
++    // released as at the start, and the other two are left for the next run to release.
++    task automatic restart_bench();
++      stop_poller();
++      poll_pause = 1'b0;
++      stream_on = 1'b0;
++      junk_inputs = 1'b0;
++      monitor_on = 1'b0;
++      gap_allowed = 1'b0;
++      axi_watch = 1'b0;
++      axi_protocol_watch = 1'b0;
++      tdo_watch = 1'b0;
++      tap_tms_request = 1'b1;
++      tap_tdi_request = 1'b0;
++      @(negedge clk_core);
++      #(period_ns * 0.3);
++      rst_core_n_request = 1'b0;
++      rst_cfg_n_request = 1'b0;
++      trst_n_request = 1'b0;
++      -> reset_change;
++      wait_core_cycles(12);
++      #(period_ns * 0.2);
++      trst_n_request = 1'b1;
++      -> reset_change;
++    endtask
++
++    // A second run after the first has made all its checks. The errors of both count toward the
++    // verdict, so the combined run passes only if both parts do.
++    task automatic run_then(input string name);
++      string first_name;
++      int checks_before;
++      int errors_before;
++      first_name = test_name;
++      $display("%s: %0d checks, %0d errors", first_name, check_count, error_count);
++      checks_before = check_count;
++      errors_before = error_count;
++      restart_bench();
++      test_name = name;
++      run_named(name);
++      expect_that(check_count > checks_before, $sformatf("run '%s' after '%s' made no checks", name, first_name));
++      $display("%s: %0d checks, %0d errors", name, check_count - checks_before, error_count - errors_before);
++      test_name = {first_name, " then ", name};
++    endtask
    endclass
  
    // Run selection and watchdog
-@@ -2548,6 +3114,7 @@
-       "reset_tap": runs.test_reset_tap();
-       "tap": runs.test_tap();
-       "bist": runs.test_bist();
-+      "split_hold": runs.test_split_hold();
-       default: expect_that(1'b0, $sformatf("unknown run '%s'", test_name));
-     endcase
+   initial begin
+     bench_runs runs;
++    string then_name;
+     runs = new;
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("cases=%s", cases_dir));
+@@ -2535,21 +3166,9 @@
+     #100.0;
+     trst_n_request = 1'b1;
+     -> reset_change;
+-    case (test_name)
+-      "workload": runs.test_workload();
+-      "full_load": runs.test_full_load();
+-      "directed": runs.test_directed();
+-      "split": runs.test_split();
+-      "changes": runs.test_changes();
+-      "stream": runs.test_stream();
+-      "regs": runs.test_regs();
+-      "reset_core": runs.test_reset_core();
+-      "reset_cfg": runs.test_reset_cfg();
+-      "reset_tap": runs.test_reset_tap();
+-      "tap": runs.test_tap();
+-      "bist": runs.test_bist();
+-      default: expect_that(1'b0, $sformatf("unknown run '%s'", test_name));
+-    endcase
++    runs.run_named(test_name);
++    if ($value$plusargs("then=%s", then_name))
++      runs.run_then(then_name);
      finish_bench();
+   end
+ 

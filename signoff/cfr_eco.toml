@@ -146,11 +146,19 @@ sources.VDD = [["TopMetal1", 191.52, 1431.40], ["TopMetal1", 957.60, 1431.40], [
 sources.VSS = [["TopMetal1", 574.56, 1431.40], ["TopMetal1", 1340.64, 1431.40], ["TopMetal1", 2106.72, 1431.40], ["TopMetal1", 201.10, 5.00], ["TopMetal1", 1005.48, 5.00]]
 
 # Faults
+# The frozen design's faults patch rtl/, so the patched copy is made again
+# from it; the new one patches the copy itself.
 
 [[fault]]
 patch = "tests/faults/gain_saturation_bit16.patch"
+build = "make -B eco-source"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/skew_read_at_zero.patch"
+build = "make -B eco-source"
 fails = "bench:run/test=changes"
+
+[[fault]]
+patch = "tests/faults/split_hold_ignored.patch"
+fails = "bench:run/test=split,then=split_hold"
