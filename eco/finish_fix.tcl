@@ -1,4 +1,5 @@
-# Split hold, release 1.4: the database of the fix from its spliced DEF,
+# Split hold, release 1.4: the database of the fix from its spliced DEF
+# (9_eco.odb, the name that the hand-off reads),
 # with the spares that it leaves unused marked again, and a first look at
 # the new paths' timing with our own extraction
 
@@ -89,5 +90,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set antennas [check_antennas -report_file $work/eco_antenna.rpt]
 puts "ECO: nets over the antenna ratio: $antennas"
 
-write_db $work/12_eco.odb
+write_db $work/9_eco.odb
 write_verilog $work/eco.v

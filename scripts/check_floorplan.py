@@ -224,7 +224,16 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--taps", required=True, help="supply taps written by the grid stage")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "cfr.toml"))
+    parser.add_argument("--used", help="spares that a metal-only fix has taken, one 'instance master' a line")
     args = parser.parse_args()
+    used_spares = {}
+    if args.used:
+        for line in open(args.used):
+            if line.strip() and not line.startswith("#"):
+                instance, master = line.split()
+                used_spares[instance] = master
+        if not used_spares:
+            sys.exit("check_floorplan: %s lists no spare" % args.used)
 
     settings = read_settings(args.settings)
     sizes, directions = read_lef([settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"])
@@ -386,7 +395,7 @@ def main():
                  (", ".join(sorted(forbidden)), ", ".join(sorted(used))))
 
     check_chains(args.chains, placed, directions, settings, report)
-    check_spares(placed, sizes, directions, settings, keepout, args.chains, report)
+    check_spares(placed, sizes, directions, settings, keepout, args.chains, report, used_spares)
     check_taps(args.taps, args.config, report)
     return finish(report)
 
@@ -457,8 +466,13 @@ def net_reaches_port(placed, directions, net, port):
     return any(("PIN", port) in placed.members.get(each, []) for each in nets_upstream(placed, directions, net))
 
 
-def check_spares(placed, sizes, directions, settings, keepout, chains_path, report):
-    """Spare groups against the plan: make-up, count, spread, ties, open outputs, halos and chains."""
+def check_spares(placed, sizes, directions, settings, keepout, chains_path, report, used=None):
+    """Spare groups against the plan: make-up, count, spread, ties, open outputs, halos and chains.
+
+    used: the spares that a metal-only fix has taken. They must drive a load, and the plan's
+    rules on ties, open outputs and chains then hold for the others alone.
+    """
+    used = used or {}
     flat = settings["spare_kinds"]
     plan = [(flat[i], flat[i + 1], int(flat[i + 2])) for i in range(0, len(flat), 3)]
     clock_pin, reset_pin = settings["spare_clock_pin"], settings["spare_reset_pin"]
@@ -521,12 +535,16 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
                 pins = [pin for pin, way in directions.get(wanted[kind][0], {}).items() if way == "OUTPUT"]
                 net = placed.net_of.get((name, pins[0])) if pins else None
                 loads = [member for member in placed.members.get(net, []) if member != (name, pins[0])]
+                if name in used:
+                    continue
                 if kind == "high":
                     if loads:
                         faults.append("%s is not left open" % name)
                     continue
                 if not loads:
-                    faults.append("%s drives nothing" % name)
+                    # a fix may have taken every input that this tie held
+                    if not any(member in used for kinds in members.values() for member in kinds):
+                        faults.append("%s drives nothing" % name)
                     continue
                 tie_nets[net] = kind
                 if len(loads) > fanout or any(not member[0].startswith(group + "_") for member in loads):
@@ -536,6 +554,8 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
                 continue
             master = wanted[kind][0]
             for name in names:
+                if name in used:
+                    continue
                 for pin, way in directions.get(master, {}).items():
                     net = placed.net_of.get((name, pin))
                     if way == "OUTPUT" and net is not None and len(placed.members.get(net, [])) > 1:
@@ -552,13 +572,27 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
                             faults.append("%s/%s is not tied low" % (name, pin))
     report.check(not faults, "spare inputs tied in their group, flops on a clock tree and its reset, outputs open "
                  "(%d faults%s)" % (len(faults), ", " + faults[0] if faults else ""))
+    if used:
+        spare_names = {name for members in groups.values() for names in members.values() for name in names}
+        wrong = []
+        for name, master in sorted(used.items()):
+            if name not in spare_names or placed.components[name][0] != master:
+                wrong.append("%s is not a spare %s of the plan" % (name, master))
+                continue
+            outputs = [pin for pin, way in directions.get(master, {}).items() if way == "OUTPUT"]
+            nets = [placed.net_of.get((name, pin)) for pin in outputs]
+            if not any(net is not None and len(placed.members.get(net, [])) > 1 for net in nets):
+                wrong.append("%s drives nothing" % name)
+        report.check(not wrong, "%d spares used by the fix as listed, each driving a load (%d faults%s)" %
+                     (len(used), len(wrong), ", " + wrong[0] if wrong else ""))
 
     # Halos, keep-out and chains
-    spares = [name for members in groups.values() for names in members.values() for name in names]
+    all_spares = [name for members in groups.values() for names in members.values() for name in names]
+    spares = [name for name in all_spares if name not in used]
     halo = settings["macro_halo"]
     macros = [value[1:5] for value in placed.components.values() if value[0].startswith("RM_") and value[1] is not None]
     walls = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in macros] + [keepout]
-    inside_walls = [name for name in spares if any(inside(placed.components[name][1:5], wall) for wall in walls)]
+    inside_walls = [name for name in all_spares if any(inside(placed.components[name][1:5], wall) for wall in walls)]
     report.check(not inside_walls, "no spare in a macro's halo of %.0f um or in the keep-out (%d found%s)" %
                  (halo, len(inside_walls), ", such as " + inside_walls[0] if inside_walls else ""))
     chained = set()
@@ -585,7 +619,7 @@ def check_spares(placed, sizes, directions, settings, keepout, chains_path, repo
     for kind, (master, _) in sorted(wanted.items()):
         places = [((placed.components[name][1] + placed.components[name][3]) / 2,
                    (placed.components[name][2] + placed.components[name][4]) / 2)
-                  for members in groups.values() for name in members.get(kind, [])]
+                  for members in groups.values() for name in members.get(kind, []) if name not in used]
         worst = (0.0, None)
         if not places:
             farthest[kind] = (float("inf"), None)

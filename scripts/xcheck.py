@@ -224,6 +224,7 @@ module xcheck_tb;
                 $sformatf("%s: THRESHOLD read 0x%08h, %02b", label, data, response));
     axi_read(12'h084, data, response);
     axi_read(12'h008, data, response);
+@READS@
   endtask
 
   // TAP
@@ -373,13 +374,33 @@ def main():
     parser.add_argument("--force-x", metavar="SIGNAL", help="force SIGNAL of the design unknown for four cycles")
     parser.add_argument("--force-at-ns", type=float, default=3000.0)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--read-expect", action="append", default=[], metavar="ADDRESS=VALUE",
+                        help="a register that must read this value after power-up and after each reset")
     args = parser.parse_args()
 
+    reads = []
+    for item in args.read_expect:
+        try:
+            address, value = (int(part, 0) for part in item.split("="))
+        except ValueError:
+            print("xcheck: FAIL, --read-expect %r is not ADDRESS=VALUE" % item)
+            return 1
+        reads.append("    axi_read(12'h%03X, data, response);\n"
+                     "    expect_that(data === 32'h%08X && response === 2'b00,\n"
+                     "                $sformatf(\"%%s: read of 0x%03X gave 0x%%08h, %%02b, expected 0x%08X\", label, data, response));"
+                     % (address, value, address, value))
+
+    if reads:
+        print("xcheck: read after power-up and each reset, and expected: %s" % ", ".join(args.read_expect))
     os.makedirs(args.out, exist_ok=True)
     if args.rtl:
         with open(args.rtl) as handle:
             design = json.load(handle)
-        sources = [os.path.join(os.path.dirname(os.path.abspath(args.rtl)), path) for path in design["files"]]
+        # Paths are relative to the description's folder, or to the project's root
+        # for a description written into the build folder
+        here = os.path.dirname(os.path.abspath(args.rtl))
+        sources = [os.path.join(here, path) if os.path.isfile(os.path.join(here, path)) else os.path.abspath(path)
+                   for path in design["files"]]
     else:
         sources = [args.netlist]
     for path in sources + args.models:
@@ -396,7 +417,8 @@ def main():
     for key, value in (("@HALF@", "%.4f" % (CORE_PERIOD_NS / 2)), ("@TCK_HALF@", "%.1f" % (TCK_PERIOD_NS / 2)),
                        ("@CHECKS@", checks_block()), ("@FORCE@", force_block(args.force_x, args.force_at_ns)),
                        ("@ACTED@", str(args.acted)), ("@RESET_REST@", str(reset_cycles - args.acted)),
-                       ("@IDCODE@", "%08X" % IDCODE), ("@BLOCK_ID@", "%08X" % BLOCK_ID)):
+                       ("@IDCODE@", "%08X" % IDCODE), ("@BLOCK_ID@", "%08X" % BLOCK_ID),
+                       ("@READS@", "\n".join(reads))):
         bench_text = bench_text.replace(key, value)
     bench = os.path.abspath(os.path.join(args.out, "xcheck_tb.sv"))
     with open(bench, "w") as handle:
