@@ -108,17 +108,29 @@ $(PRE_ECO_OUT)/report.json: $(PNR_RESULTS)/8_final.odb $(SIGNOFF_CONFIG) $(PNR_M
 
 $(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITICS)),$(PRE_ECO_OUT)/report.json)
 
-# Every level from a clean checkout to the ECO's GDS, then the sign-off
-# command and the project's own simulations of the final netlist. The second
-# part always runs, so a failing sign-off still leaves the scan, BIST and
-# reset results. It ends with the hand-off views and their check.
+# Every level from a clean checkout to GDS, for release 1.3 and for the
+# metal-only fix of release 1.4 on its database, then the sign-off command
+# on both and the project's own checks of each netlist. Every part runs
+# even when one before it fails, so a failing sign-off still leaves the
+# scan, BIST and reset results. Each release ends with its hand-off views
+# and their check; the damaged views of release 1.4 must be refused.
 # SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: eco-gds
+ECO_SIGNOFF_CONFIG = signoff/cfr_eco.toml
+ECO_HANDOFF = PNR_RESULTS=$(ECO_PNR) SIGNOFF_OUT=build/signoff/cfr_eco HANDOFF_DIR=$(ECO_DIR)/handoff \
+  HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_BAD=$(ECO_DIR)/handoff_bad
+signoff: eco-gds eco-gds-fix eco-synth $(ECO_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
 	  $(MAKE) targets || status=1; \
-	  { $(MAKE) handoff && $(MAKE) check-views; } || status=1; exit $$status
+	  { $(MAKE) handoff && $(MAKE) check-views; } || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco-netlist-checks eco-xcheck-bad || status=1; \
+	  $(MAKE) eco-check-floorplan eco-check-floorplan-bad || status=1; \
+	  $(MAKE) -j 2 eco-masks eco-masks-bad || status=1; \
+	  { $(MAKE) handoff $(ECO_HANDOFF) && $(MAKE) check-views check-views-bad $(ECO_HANDOFF); } || status=1; \
+	  $(MAKE) eco-compare || status=1; \
+	  exit $$status
 
 # Targets that the sign-off command does not judge, from its report
 targets: clock-report
