@@ -252,3 +252,18 @@ eco-compare:
 	  --before-label "$(ECO_BEFORE_LABEL)" --after-label "$(ECO_AFTER_LABEL)" --def $(ECO_PNR)/eco.def \
 	  --used $(ECO_USED_SPARES) --changed $(ECO_PNR)/changed_nets.txt --masks $(ECO_DIR)/masks.inc \
 	  --output $(ECO_DIR)/eco_compare.inc
+
+# Pictures of the fix: the whole block and a zoom on the changed nets, each
+# with the nets and the used spares picked out. The router draws no
+# pictures, so OpenROAD's viewer does.
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR)/eco_changed.png
+
+$(ECO_PNR)/eco_changed.png: eco/picture.tcl flow/settings.tcl $(ECO_PNR)/eco.def
+	PICTURE_DEF=$(abspath $(ECO_PNR)/eco.def) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_ZOOM_PNG=$(abspath $(ECO_PNR)/eco_changed_zoom.png) PICTURE_NETS=$(abspath $(ECO_PNR)/changed_nets.txt) \
+	  PICTURE_CELLS=$(abspath $(ECO_USED_SPARES)) PNR_RESULTS=$(abspath $(ECO_PNR)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit eco/picture.tcl > $(ECO_PNR)/eco_picture.log 2>&1 \
+	  || (grep -v '^\[INFO' $(ECO_PNR)/eco_picture.log | tail -20; rm -f $@ $(ECO_PNR)/eco_changed_zoom.png; exit 1)
+
+$(ECO_PNR)/eco_changed_zoom.png: $(ECO_PNR)/eco_changed.png ;
