@@ -10,9 +10,12 @@ block and what the chip must provide around it.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the layout and
-the parasitics that the last sign-off run judged, and ``make check-views``
-checks them against each other and against that layout. The layout is the
+The block handed over is release 1.4, the metal-only fix of release 1.3
+(Split hold fix, below). ``make signoff`` writes its views into
+``build/eco/handoff/`` from the fix's layout and the parasitics that the
+fix's sign-off run judged, and checks them against each other and against
+that layout. ``make handoff`` and ``make check-views`` alone do the same for
+release 1.3 in ``build/handoff/``. The layout is the
 ECO's, and sign-off timed it flat in all five modes at the three corners, so
 there is no partition view to merge.
 
@@ -286,3 +289,51 @@ A metal-only fix uses them as follows.
    route them again. Cells, fill and their places stay, so the base layers
    are those of release 1.3. The fix has its own sign-off with the base
    layers frozen.
+
+Split hold fix (release 1.4)
+----------------------------
+
+Release 1.4 adds ``CTRL.SPLIT_HOLD`` (CTRL bit 1, described in
+:doc:`interface`, "Split hold"). Software that leaves the bit at 0 sees
+release 1.3. A release 1.3 part reads the bit as 0 and ignores a write to
+it, so a driver can tell the two releases apart by writing 0x2 to CTRL and
+reading it back. The ports, pins, outline, supply taps, clock tree and
+every cell are those of release 1.3, so the abstract, the netlist's cells
+and the chip's floorplan do not change; the netlists, the SPEF, the timing
+models and the GDS do.
+
+The fix takes nine spares of one group, ``spare_c04_r05`` at (923.0,
+1115.1) um, the group whose clk_cfg flop lies nearest to the enable
+register, the read data of bit 1 and the split controller:
+
+============  ================  =================================================
+spare         cell              use
+============  ================  =================================================
+``flop_1``    sg13g2_sdfrbpq_1  the register ``u_regs.split_hold`` (clk_cfg)
+``nor2_0``    sg13g2_nor2_1     write load of the register
+``mux2_0``    sg13g2_mux2_1     next value
+``and2_0``    sg13g2_and2_1     synchronous clear by the register reset
+``inv_1``     sg13g2_inv_1      holds the flop's RESET_B high
+``nand2_0``   sg13g2_nand2_1    read term of CTRL bit 1
+``nand2_1``   sg13g2_nand2_1    read data bit 1
+``inv_0``     sg13g2_inv_1      read data bit 1
+``or2_0``     sg13g2_or2_1      stops the split's step while held
+============  ================  =================================================
+
+The group keeps its buffer, one nor2, the xnor2, the clk_core flop
+``flop_0``, its four low ties and its tie-high. The other 45 groups are
+untouched, so 589 spare gates and flops are left, with four clk_cfg flops in
+three groups of the north centre (``spare_c03_r06`` two, ``spare_c04_r06``
+and ``spare_c05_r06`` one each).
+
+The masks that change are Metal2, Metal3, Metal4 and Metal5 and the cuts
+Via1 to Via4. Metal1, TopVia1, TopMetal1 and every base layer are those of
+release 1.3. The new flop is on scan chain 3, which grows to 861 cells
+(:doc:`test_protocol`).
+
+The next fix picks its group in the same way: the nearest group that holds
+a flop on the clock of the register it adds, and every other kind it needs,
+so that its nets stay within one group. It first checks the cells listed
+above as used, which are no longer spares, and gives its own list to the
+floorplan check. Groups whose flops are both on clk_core serve logic on
+that clock alone.

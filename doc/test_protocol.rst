@@ -146,12 +146,20 @@ Leaving test mode
 Chains
 ~~~~~~
 
-The table below is written by ``scripts/chain_table.py`` from the chain file
-of the layout's stitching step (``python3 scripts/chain_table.py
-build/pnr/scan_chains.txt``), and its first line names that file. The full
-order, cell by cell with the lockup latch in its place, is a hand-off view
-that make writes from the final layout into ``build/handoff/``. The run whose
-layout both describe is given under Results.
+The table below describes release 1.4. It is written by
+``scripts/chain_table.py`` from the chain file of the fix
+(``python3 scripts/chain_table.py build/eco/pnr/scan_chains.txt``), and its
+first line names that file. The full order, cell by cell with the lockup
+latch in its place, is a hand-off view that make writes from the fix's
+layout into ``build/eco/handoff/``. The run whose layout both describe is
+given under Results.
+
+Release 1.4 adds one flop, the register ``u_regs.split_hold``, which is the
+spare flop ``spare_c04_r05_flop_1`` rewired in metal only. It sits on chain
+3 between ``u_regs.limit1[10]`` and ``u_regs.limit1[14]``, both on the same
+clk_cfg leaf, so chain 3 grows from 860 to 861 cells and a pattern from 860
+to 861 shift cycles. Every other position of chain 3 after the new flop
+moves up by one, and the other chains are those of release 1.3.
 
 .. include:: scan_chains.inc
 
@@ -178,10 +186,14 @@ BIST done, running and refused synchronisers       6      rising
 total                                              55
 =================================================  =====  ============
 
-The 92 spare flops (Spare cells, in :doc:`specification`) are scan cells
-with their scan enable and scan input tied low, and they are on no chain.
-They hold zero after reset and drive nothing until a metal-only fix uses
-them, so they add no fault that a pattern could observe.
+The 91 unused spare flops (Spare cells, in :doc:`specification`) are scan
+cells with their scan enable and scan input tied low, and they are on no
+chain. They hold zero after reset and drive nothing until a metal-only fix
+uses them, so they add no fault that a pattern could observe. The one that
+release 1.4 uses is on chain 3 (above), with its scan enable on
+``scan_en_buffer_0_299_out``. Its RESET_B is held high by a spare inverter,
+so it is cleared only by the synchronous register reset, like every other
+configuration register.
 
 The four clock-gate latches and the lockup latch are not scan cells either.
 Faults in the tck domain are therefore not covered by the scan patterns, and

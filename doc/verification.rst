@@ -775,6 +775,66 @@ reference model, ``compare/``, ``formal/`` and the kit's models were not
 read. The testbench was not run again, because neither ``rtl/`` nor ``tb/``
 changed.
 
+Split hold (release 1.4)
+------------------------
+
+Release 1.4's RTL, model and testbench are patches (``eco/``) that make
+applies to a copy in ``build/eco/src``, so release 1.3's sources stay as
+they are. ``make eco-model-test`` runs the patched model's tests, and
+``make eco-bench`` runs the patched testbench on the patched RTL. The
+patched model writes two new vector cases, ``split_hold`` and
+``split_hold_reset``, into folders of their own. The frozen model's tests
+(``make model-test``) see only the folders that its own generator writes.
+
+The new run, ``split_hold``, checks the outcomes of the interface, "Split
+hold", cycle by cycle:
+
+* the hold set in traffic over at least three block ends, with k, SPLIT and
+  both weights constant while ERROR0 .. SIGNAL1 and BLOCK_COUNT update and
+  every output sample matches the model;
+* release of the hold, and the next block that the rules allow stepping;
+* set and clear with ``bvalid`` in the last cycle that decides a block
+  (*c* + 5) and in the first that does not (*c* + 6), on blocks of both
+  phases of clk_cfg;
+* ENABLE cleared and set again with writes of 0x2 and 0x3 while held, and
+  the hold set while a step is in its 12-cycle loop;
+* rst_core_n alone with the hold set, mid-traffic (CTRL kept, k back to 0
+  and held from block 0), and rst_cfg_n alone with the hold set (CTRL back
+  to zero, k kept, no step until ENABLE is written);
+* a CTRL write and read in the first register cycle after each reset ends;
+* readback of both bits, writes with ``wstrb[0]`` low, and writes refused
+  during BIST and with TABLE_INVALID set, which change neither bit.
+
+The sign-off command takes at most twelve runs, and release 1.3 has twelve,
+so ``split_hold`` runs after ``split`` in one run (``+test=split
++then=split_hold``): once ``split`` has made its checks, the testbench
+asserts all three resets again and starts ``split_hold`` from there. The
+run fails if either part fails, and an unknown name after ``+then`` fails
+it too. Every run of release 1.3 passes on the patched RTL with the same
+number of checks.
+
+The patch changes two existing lines of the testbench (line numbers of
+release 1.3's ``tb/cfr_tb.sv``), both because CTRL now has two bits:
+
+* line 910, the testbench's copy of CTRL after a write, keeps bits 1:0
+  instead of bit 0;
+* line 1743, the readback of CTRL after a write of all ones, expects 3
+  instead of 1.
+
+Working the first-cycle cases showed one statement of the interface wrong
+for release 1.3 as well: in the first register cycle after rst_cfg_n ends,
+``arready`` is still low, so a read presented together with a write is
+taken one register cycle later and returns the written value, not the value
+before the write. The interface now says so, and ``split_hold`` expects it.
+
+Three faults planted by hand in the patched RTL were caught: the hold
+ignored by the split (1,521 errors), the hold sampled a cycle late (172)
+and bit 1 dropped from the readback (30). The first stands in the fix's
+sign-off configuration as a fault that the combined run must catch. The
+mutant draw of the fix's sign-off (30 of 30 over all modules, 18 of 20 in
+control logic) drew no mutant in the new lines; its two survivors are
+release 1.3's (Mutants, above).
+
 Netlist checks
 --------------
 
@@ -822,10 +882,20 @@ Not covered
 * The SCAN_MODE check only shows the reset bypass at work; scan_en is raised
   only in the scan shift simulation of the netlist.
 * The split check's closing note prints the largest \|k\| that SPLIT read.
-  Under Verilator it reads 0 in every run, while the four-state simulator
-  prints 21 for the same runs. Only the printed figure is wrong: the SPLIT
+  Under Verilator it reads 0 in every run. The four-state simulator prints
+  1 in the split run (case r2_weak_band keeps k within one step of 0) and
+  21 in the directed and changes runs, whose cases reach the split limit,
+  as the model's traces do. The figure is wrong only under Verilator, and
+  only in the print: the C++ that Verilator 5.046 writes for the testbench
+  holds the text "largest \|k\| read 0" as a constant. Its liveness pass
+  takes ``worst`` in ``check_split_records`` (testbench lines 1208 to 1230)
+  for its value before the loop and folds the print, although the loop
+  raises it. The same testbench built with ``-fno-life`` prints 1 in the
+  split run and 21 in the changes run, as the four-state simulator does.
+  The testbench and its make rules are frozen with release 1.3, so the
+  flag is not applied. The SPLIT
   reads themselves are compared with the model's trace in both simulators,
-  and the runs fail on a wrong value. The cause has not been found.
+  and the runs fail on a wrong value.
 * The spare cells are not simulated beyond gate-level simulation of the
   final netlist, where their inputs are constant. Their use in a fix is
   tested by that fix's own runs.
