@@ -799,11 +799,15 @@ hold", cycle by cycle:
 * ENABLE cleared and set again with writes of 0x2 and 0x3 while held, and
   the hold set while a step is in its 12-cycle loop;
 * rst_core_n alone with the hold set, mid-traffic (CTRL kept, k back to 0
-  and held from block 0), and rst_cfg_n alone with the hold set (CTRL back
-  to zero, k kept, no step until ENABLE is written);
-* a CTRL write and read in the first register cycle after each reset ends;
-* readback of both bits, writes with ``wstrb[0]`` low, and writes refused
-  during BIST and with TABLE_INVALID set, which change neither bit.
+  and held from block 0), and rst_cfg_n alone with the hold set (CTRL read
+  as zero in the first register cycle after it, k kept, no step until
+  ENABLE is written);
+* a CTRL access in the first register cycle after each reset ends, and,
+  after rst_cfg_n with the engine idle, a write and a read presented
+  together there, where the read returns the value written;
+* readback of both bits, writes with ``wstrb[0]`` low, writes of other
+  registers with bit 1 set or clear, and writes refused during BIST and
+  with TABLE_INVALID set, none of which changes SPLIT_HOLD.
 
 The sign-off command takes at most twelve runs, and release 1.3 has twelve,
 so ``split_hold`` runs after ``split`` in one run (``+test=split
@@ -827,13 +831,48 @@ for release 1.3 as well: in the first register cycle after rst_cfg_n ends,
 taken one register cycle later and returns the written value, not the value
 before the write. The interface now says so, and ``split_hold`` expects it.
 
-Three faults planted by hand in the patched RTL were caught: the hold
-ignored by the split (1,521 errors), the hold sampled a cycle late (172)
-and bit 1 dropped from the readback (30). The first stands in the fix's
-sign-off configuration as a fault that the combined run must catch. The
-mutant draw of the fix's sign-off (30 of 30 over all modules, 18 of 20 in
-control logic) drew no mutant in the new lines; its two survivors are
-release 1.3's (Mutants, above).
+The mutant draw of the fix's sign-off (30 of 30 over all modules, 18 of 20
+in control logic) drew no mutant in the new lines, and neither did a second
+draw (``--seed 2``), so the new lines were mutated by hand, one mutant at a
+time in the patched copy, each judged by the combined run:
+
+==============================================  ======  =================
+mutant of the patched RTL                       errors  verdict
+==============================================  ======  =================
+rst_cfg_n no longer clears SPLIT_HOLD           1       caught
+SPLIT_HOLD loaded from bit 0 of the write       1,672   caught
+read data bit 1 stuck at 0                      33      caught
+SPLIT_HOLD read back on bit 0                   33      caught
+the hold left out of the step term              1,521   caught
+the hold inverted in the step term              1,189   caught
+SPLIT_HOLD loaded by a write of any register    2       caught
+bit 1 of the old value stuck at 0               1       caught
+==============================================  ======  =================
+
+The first and the seventh survived the first version of the run, which
+wrote CTRL in the first cycle after rst_cfg_n together with its read, and
+never wrote another register with bit 1 set while checking CTRL. The run
+now reads CTRL alone in that cycle and checks CTRL after writes of
+THRESHOLD and LIMIT0. The hold sampled a cycle late was caught with 172
+errors by the first version and was not tried again. The fifth mutant of
+the table stands in the fix's sign-off configuration as a fault that the
+combined run must catch.
+
+The second draw (``--seed 2``, 27 of 30 and 16 of 20) left three survivors
+over all modules and four in control logic, all in release 1.3's logic:
+bit 7 of the peak's saturated divide stuck at 0, bit 43 of the split's
+difference stuck at 0, slot 3's abort term stuck at 1, the test-mode term
+of the register reset's synchroniser, the BIST read enable inverted, slot
+2's table read request, and a delay line's BIST write enable stuck at 1.
+The frozen testbench was not extended for them, and they are listed here
+as weaknesses of release 1.3's tests.
+
+In the testbench the first register cycle after rst_cfg_n is counted from
+the release at the pin. Through the reset's two-flop synchroniser, a
+request presented one register cycle later is taken at the same edge, so
+the window in which a read follows a write presented with it is two
+register cycles wide. The interface counts from the release and was left
+as it is.
 
 Netlist checks
 --------------

@@ -62,7 +62,7 @@
        read_register(ADDR_STATUS, data);
        expect_that(data[STATUS_IDLE] === 1'b0, "STATUS.IDLE set while enabled");
        write_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL");
-@@ -2520,11 +2557,605 @@
+@@ -2520,11 +2557,631 @@
        start_case("r3_two_peaks", 1, 1, 1'b0);
        finish_case("r3_two_peaks after BIST", 1'b0, 1'b0, 1'b0);
      endtask
@@ -350,15 +350,24 @@
 +    // CTRL: both bits, strobes of byte 0, and the refusals of ENABLE during BIST and with TABLE_INVALID
 +    task automatic check_hold_register();
 +      logic [1:0] response;
++      logic [1:0] read_response;
 +      logic [31:0] data;
++      logic [31:0] ctrl_data;
 +      int duration;
 +      string label;
 +      label = "CTRL";
 +      full_reset();
 +      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
 +      read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL reset value");
++
++      // Writes of other registers, one with bit 1 set while SPLIT_HOLD is clear and one with it clear while
++      // SPLIT_HOLD is set, must leave CTRL alone. Both get their reset values, which the cases that follow assume.
++      write_expect(ADDR_THRESHOLD, 32'h0001_FFFF, OKAY, "THRESHOLD");
++      read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL after a THRESHOLD write");
 +      write_expect(ADDR_CTRL, 32'h2, OKAY, label);
 +      read_expect(ADDR_CTRL, 32'h2, OKAY, "SPLIT_HOLD alone");
++      write_expect(ADDR_LIMIT0, 32'd2621, OKAY, "LIMIT0");
++      read_expect(ADDR_CTRL, 32'h2, OKAY, "SPLIT_HOLD after a LIMIT0 write");
 +      write_expect(ADDR_CTRL, 32'hFFFF_FFFF, OKAY, label);
 +      read_expect(ADDR_CTRL, 32'h3, OKAY, "both bits");
 +      axi_write(ADDR_CTRL, 32'h0, 4'hE, response);
@@ -370,6 +379,29 @@
 +      read_expect(ADDR_CTRL, 32'h1, OKAY, "CTRL byte 0 alone, ENABLE");
 +      axi_write(ADDR_CTRL, 32'h0000_0303, 4'h2, response);
 +      read_expect(ADDR_CTRL, 32'h1, OKAY, "CTRL byte 1 alone");
++
++      // rst_cfg_n alone with both bits set, then CTRL written and read in the first cycle after it
++      write_expect(ADDR_CTRL, 32'h3, OKAY, label);
++      axi_watch = 1'b1;
++      #(period_ns * 0.37);
++      rst_cfg_n_request = 1'b0;
++      -> reset_change;
++      repeat (10) cfg_drive();
++      #(period_ns * 0.2);
++      rst_cfg_n_request = 1'b1;
++      -> reset_change;
++      axi_watch = 1'b0;
++      fork
++        axi_write(ADDR_CTRL, 32'h2, 4'hF, response);
++        axi_read(ADDR_CTRL, ctrl_data, read_response);
++      join
++
++      // arready is still low in this cycle, so the read is taken after the write and sees it, not the
++      // reset value or the value before the reset
++      expect_that(response === OKAY && read_response === OKAY && ctrl_data === 32'h2,
++                  $sformatf("CTRL access in the first cycle after rst_cfg_n: %02b %02b 0x%08h", response,
++                            read_response, ctrl_data));
++      read_expect(ADDR_CTRL, 32'h2, OKAY, "CTRL written in the first cycle after rst_cfg_n");
 +      write_expect(ADDR_CTRL, 32'h0, OKAY, label);
 +      read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL clear");
 +      wait_status_bit(STATUS_IDLE, 1'b1, 400, "idle after CTRL");
@@ -548,16 +580,10 @@
 +      -> reset_change;
 +      axi_watch = 1'b0;
 +
-+      // first register cycle after it: CTRL back to zero, SPLIT_HOLD written again
-+      fork
-+        axi_write(ADDR_CTRL, 32'h2, 4'hF, write_response);
-+        axi_read(ADDR_CTRL, ctrl_data, read_response);
-+      join
-+      // arready is still low in this cycle, so the read is taken after the write and sees it
-+      expect_that(write_response === OKAY && read_response === OKAY && ctrl_data === 32'h2,
-+                  $sformatf("CTRL access in the first cycle after rst_cfg_n: %02b %02b 0x%08h", write_response,
-+                            read_response, ctrl_data));
-+      read_expect(ADDR_CTRL, 32'h2, OKAY, "CTRL written in the first cycle after rst_cfg_n");
++      // first register cycle after it: CTRL back to zero, then SPLIT_HOLD written again
++      read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL read in the first cycle after rst_cfg_n");
++      write_expect(ADDR_CTRL, 32'h2, OKAY, "SPLIT_HOLD after rst_cfg_n");
++      read_expect(ADDR_CTRL, 32'h2, OKAY, "SPLIT_HOLD written after rst_cfg_n");
 +      write_expect(ADDR_BLOCK_LEN, cfg_block_len, OKAY, "after rst_cfg_n");
 +      write_expect(ADDR_LIMIT0, cfg_limit[0], OKAY, "after rst_cfg_n");
 +      write_expect(ADDR_LIMIT1, cfg_limit[1], OKAY, "after rst_cfg_n");
@@ -668,7 +694,7 @@
      runs = new;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("cases=%s", cases_dir));
-@@ -2535,21 +3166,9 @@
+@@ -2535,21 +3192,9 @@
      #100.0;
      trst_n_request = 1'b1;
      -> reset_change;
