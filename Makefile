@@ -110,24 +110,29 @@ $(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITI
 
 # Every level from a clean checkout to GDS, for release 1.3 and for the
 # metal-only fix of release 1.4 on its database, then the sign-off command
-# on both and the project's own checks of each netlist. Every part runs
-# even when one before it fails, so a failing sign-off still leaves the
-# scan, BIST and reset results. Each release ends with its hand-off views
-# and their check; the damaged views of release 1.4 must be refused.
+# on both, side by side (their long checks use few cores), and the
+# project's own checks of each netlist. Every part runs even when one
+# before it fails, so a failing sign-off still leaves the scan, BIST and
+# reset results. Each release ends with its hand-off views and their
+# check; the damaged views of release 1.4 must be refused.
 # SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG = signoff/cfr_eco.toml
 ECO_HANDOFF = PNR_RESULTS=$(ECO_PNR) SIGNOFF_OUT=build/signoff/cfr_eco HANDOFF_DIR=$(ECO_DIR)/handoff \
   HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_BAD=$(ECO_DIR)/handoff_bad
 signoff: eco-gds eco-gds-fix eco-synth $(ECO_CHAINS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 & release_1_3=$$!; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/cfr_eco.log 2>&1 & release_1_4=$$!; \
+	  status=0; \
+	  $(MAKE) -j 2 eco-masks eco-masks-bad || status=1; \
+	  wait $$release_1_3 || status=1; grep -v '^ *note:' build/signoff/cfr.log | tail -n 45; \
+	  wait $$release_1_4 || status=1; grep -v '^ *note:' build/signoff/cfr_eco.log | tail -n 45; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
 	  $(MAKE) targets || status=1; \
 	  { $(MAKE) handoff && $(MAKE) check-views; } || status=1; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco-netlist-checks eco-xcheck-bad || status=1; \
 	  $(MAKE) eco-check-floorplan eco-check-floorplan-bad || status=1; \
-	  $(MAKE) -j 2 eco-masks eco-masks-bad || status=1; \
 	  { $(MAKE) handoff $(ECO_HANDOFF) && $(MAKE) check-views check-views-bad $(ECO_HANDOFF); } || status=1; \
 	  $(MAKE) eco-compare || status=1; \
 	  exit $$status
