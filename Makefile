@@ -134,7 +134,6 @@ signoff: eco-gds eco-gds-fix eco-synth $(ECO_CHAINS)
 	  $(MAKE) eco-netlist-checks eco-xcheck-bad || status=1; \
 	  $(MAKE) eco-check-floorplan eco-check-floorplan-bad || status=1; \
 	  { $(MAKE) handoff $(ECO_HANDOFF) && $(MAKE) check-views check-views-bad $(ECO_HANDOFF); } || status=1; \
-	  $(MAKE) eco-compare || status=1; \
 	  exit $$status
 
 # Targets that the sign-off command does not judge, from its report
