@@ -115,15 +115,17 @@ $(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITI
 # before it fails, so a failing sign-off still leaves the scan, BIST and
 # reset results. Each release ends with its hand-off views and their
 # check; the damaged views of release 1.4 must be refused.
-# SIGNOFF_FLAGS may add --record or --release.
+# SIGNOFF_FLAGS may add --record or --release; SIGNOFF_JOBS sets each
+# sign-off run's jobs, THREADS every build step's.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 ECO_SIGNOFF_CONFIG = signoff/cfr_eco.toml
 ECO_HANDOFF = PNR_RESULTS=$(ECO_PNR) SIGNOFF_OUT=build/signoff/cfr_eco HANDOFF_DIR=$(ECO_DIR)/handoff \
   HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_BAD=$(ECO_DIR)/handoff_bad
 signoff: eco-gds eco-gds-fix eco-synth $(ECO_CHAINS)
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 & release_1_3=$$!; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/cfr_eco.log 2>&1 & release_1_4=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 & release_1_3=$$!; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/cfr_eco.log 2>&1 & release_1_4=$$!; \
 	  status=0; \
 	  $(MAKE) -j 2 eco-masks eco-masks-bad || status=1; \
 	  wait $$release_1_3 || status=1; grep -v '^ *note:' build/signoff/cfr.log | tail -n 45; \
