@@ -249,7 +249,7 @@ ECO_AFTER_LABEL ?= release 1.4
 
 eco-compare:
 	python3 eco/eco_compare.py --before build/signoff/cfr/report.json --after build/signoff/cfr_eco/report.json \
-	  --before-label "$(ECO_BEFORE_LABEL)" --after-label "$(ECO_AFTER_LABEL)" --def $(ECO_PNR)/eco.def \
+	  --before-label "$(ECO_BEFORE_LABEL)" --after-label "$(ECO_AFTER_LABEL)" --def $(ECO_PNR)/eco.def --start-def $(ECO_START_DEF) \
 	  --used $(ECO_USED_SPARES) --changed $(ECO_PNR)/changed_nets.txt --masks $(ECO_DIR)/masks.inc \
 	  --output $(ECO_DIR)/eco_compare.inc
 
