@@ -187,7 +187,8 @@ eco-check-floorplan-bad: $(ECO_PNR)/eco.def $(ECO_CHAINS)
 	! python3 scripts/check_floorplan.py $(ECO_FLOORPLAN_ARGS) --used $(ECO_PNR)/used_spares_bad.txt
 
 # Flow timing against sign-off's on the fix's layout, with the ECO's own
-# sign-off run as the reference
+# sign-off run as the reference. Extraction only: the fix's database is
+# read from its DEF and holds no global route to estimate from.
 ECO_CORRELATION_DIR = $(ECO_DIR)/correlation
 ECO_CORRELATION_TIMING = build/signoff/cfr_eco/timing/func
 ECO_CORRELATION_ARGS = --setup-timing $(ECO_CORRELATION_TIMING)/slow_1p08V_125C \
@@ -198,7 +199,7 @@ eco-correlation:
 	test -s $(ECO_PNR)/9_eco.odb && test -d $(ECO_CORRELATION_TIMING)
 	mkdir -p $(ECO_CORRELATION_DIR)
 	python3 scripts/correlation.py $(ECO_CORRELATION_ARGS) endpoints --output $(ECO_CORRELATION_DIR)/endpoints.txt
-	for parasitics in global_routing extract; do \
+	for parasitics in extract; do \
 	  CORRELATION_DB=$(abspath $(ECO_PNR))/9_eco.odb CORRELATION_WIRE_RC=$(CORRELATION_WIRE_RC) \
 	  CORRELATION_PARASITICS=$$parasitics CORRELATION_ENDPOINTS=$(abspath $(ECO_CORRELATION_DIR))/endpoints.txt \
 	  CORRELATION_REPORT=$(abspath $(ECO_CORRELATION_DIR))/$(CORRELATION_WIRE_RC)_$$parasitics.tsv \
