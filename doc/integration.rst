@@ -298,9 +298,10 @@ Release 1.4 adds ``CTRL.SPLIT_HOLD`` (CTRL bit 1, described in
 release 1.3. A release 1.3 part reads the bit as 0 and ignores a write to
 it, so a driver can tell the two releases apart by writing 0x2 to CTRL and
 reading it back. The ports, pins, outline, supply taps, clock tree and
-every cell are those of release 1.3, so the abstract, the netlist's cells
-and the chip's floorplan do not change; the netlists, the SPEF, the timing
-models and the GDS do.
+every cell are those of release 1.3, so the chip's floorplan does not
+change, and the abstract has the same pins and obstructions (in run 26 the
+same lines, with the supply pins in another order). The netlists, the
+SPEF, the timing models and the GDS change.
 
 The fix takes nine spares of one group, ``spare_c04_r05`` at (923.0,
 1115.1) um, the group whose clk_cfg flop lies nearest to the enable
