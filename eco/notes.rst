@@ -12,19 +12,24 @@ model, constraints and flow are untouched, and ``make`` rebuilds release
 What the fix consists of
 ------------------------
 
-==========================  ===================================================
-file                        role
-==========================  ===================================================
-``eco/rtl.patch``           the register, its readback and the split's gate
-``eco/model.patch``         the hold in the reference model, new vector cases
-``eco/tb.patch``            the testbench run ``split_hold``
-``eco/split_hold.tcl``      the netlist change on release 1.3's database
-``eco/hold_wires.py``       routing of the changed nets alone, other wires held
-``eco/route_changed.tcl``   the router's session on the held design
-``eco/finish_fix.tcl``      database, netlist and a first timing look
-``eco/chain_order.py``      the chain order file with the new flop
-``signoff/cfr_eco.toml``    sign-off of release 1.4, with the base layers frozen
-==========================  ===================================================
+============================  ===================================================
+file                          role
+============================  ===================================================
+``eco/rtl.patch``             the register, its readback and the split's gate
+``eco/model.patch``           the hold in the reference model, new vector cases
+``eco/tb.patch``              the testbench run ``split_hold``
+``eco/split_hold.tcl``        the netlist change on release 1.3's database
+``eco/hold_wires.py``         routing of the changed nets alone, other wires held
+``eco/route_changed.tcl``     the router's session on the held design
+``eco/finish_fix.tcl``        database, netlist and a first timing look
+``eco/route_violations.py``   the router's violations on the changed nets
+``eco/chain_order.py``        the chain order file with the new flop
+``eco/release_1.3.sha256``    digests of release 1.3 as signed off
+``eco/mask_diff.py``          the two GDS files compared layer by layer
+``eco/eco_compare.py``        the before-and-after table
+``eco/picture.tcl``           pictures of the changed nets
+``signoff/cfr_eco.toml``      sign-off of release 1.4, with the base layers frozen
+============================  ===================================================
 
 ``make eco-source`` applies the three patches to a copy in ``build/eco/src``
 and writes its design description. The copy is synthesised with the frozen
