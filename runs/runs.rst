@@ -33,6 +33,11 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 21   9bb8af9   finished, pre-ECO   +0.721      0       +0.068   21 (0)    0           50211  747,794   14_release_1.3.rst
 21   9bb8af9   sign-off (ECO)      +0.721      0       +0.086   21 (0)    0, ECO 0    50211  747,794   14_release_1.3.rst (PASS)
 22   c1bfe61   release (ECO)       +0.721      0       +0.086   21 (0)    0, ECO 0    50211  747,794   14_release_1.3.rst (PASS, 1.3)
+23   68f3142*  fix, sign-off       n/k         n/k     n/k      n/a       n/k         50211  747,794   15_release_1.4.rst (stopped)
+24   68f3142*  fix, sign-off       n/k         n/k     n/k      n/a       n/k         50211  747,794   15_release_1.4.rst (stopped)
+25   68f3142*  fix, sign-off       +0.721      0       +0.086   n/a       fix 0       50211  747,794   15_release_1.4.rst (record)
+26   47d23b2   1.3 and fix         +0.721      0       +0.086   21 (0)    0, fix 0    50211  747,794   15_release_1.4.rst (PASS, both)
+27   acb2ee9   release, 1.3, fix   +0.721      0       +0.086   21 (0)    0, fix 0    50211  747,794   15_release_1.4.rst (PASS, 1.4)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -80,4 +85,14 @@ built the revised plan and was stopped before the ECO, so its slack is the
 clock tree stage's own (hold at the fast one). Run 21 is the whole
 sign-off run of the revised plan (ECO's first routing pass 5 violations,
 last none). Run 22 is the release run of release 1.3, with the same netlist and
-layout as run 21.
+layout as run 21. Runs 23 to 27 are release 1.4, the metal-only fix
+of release 1.3 (\* marks a working tree on top of that commit). Runs 23 and
+24 were whole sign-off runs of the fix stopped at their first failure
+(frozen goal ``cells_added``, and the thirteenth testbench run); their logs
+were not kept (n/k). Run 25 is the first whole sign-off run of the fix,
+which failed only the record check. Run 26 is ``make signoff`` with
+``--record``, both releases signed off side by side; run 27 is the release
+run. In the fix's rows, overflow is not applicable (the fix routes its 25
+nets without a global route of the block), router DRC counts the
+violations on the changed nets in the fix's routing, and cells and area
+are release 1.3's netlist, which the fix's layout carries.
