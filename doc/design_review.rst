@@ -503,7 +503,7 @@ blockages, and every wire of the 25 nets on the development layout lies
 within x = 770 to 1,029 um and y = 864 to 1,386 um, far from the keep-out
 (x above 1,608.8 um, y below 478.8 um). The split_hold run holds the split
 only while k climbs; a hold against a step toward band 0 is not simulated,
-and rests on the shared stage.
+and rests on the one stage that both directions read.
 
 .. list-table::
    :header-rows: 1
