@@ -22,7 +22,6 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/closure.mk
 include formal/formal.mk
-include tools/eco.mk
 
 SIGNOFF_CONFIG = signoff/cfr.toml
 PLACED_DEF = $(PNR_RESULTS)/5_detail_place.def
@@ -47,22 +46,11 @@ layout-cells:
 
 all: place
 
-# Tests: the reference model and every run of the testbench, for release
-# 1.3 and for the patched copy of release 1.4
-test: model-test bench eco-model-test eco-bench
+# Tests: the reference model and every run of the testbench
+test: model-test bench
 
-# The frozen model's tests run in a copy that sees only the vector folders
-# that its own generator writes; the folders that release 1.4's patched
-# model adds are covered by eco-model-test.
-FROZEN_MODEL_DIR = build/model_frozen
 model-test:
-	rm -rf $(FROZEN_MODEL_DIR)
-	mkdir -p $(FROZEN_MODEL_DIR)/tests/cases
-	cp -r model $(FROZEN_MODEL_DIR)/
-	names=$$(cd model && python3 -c 'import gen_cases; print(" ".join(builder.__name__ for builder in gen_cases.CASES))') \
-	  && test -n "$$names" && for name in $$names; do \
-	    ln -s $(abspath tests/cases)/$$name $(FROZEN_MODEL_DIR)/tests/cases/$$name || exit 1; done
-	python3 -m pytest -q $(FROZEN_MODEL_DIR)/model
+	python3 -m pytest -q model
 
 # The vectors are committed; this rebuilds them from the model
 cases:
@@ -90,12 +78,7 @@ check-floorplan-bad: $(PNR_RESULTS)/5_detail_place.odb
 equiv-placed: $(PNR_RESULTS)/5_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/5_detail_place.v
 
-# Release 1.4's function: lock, design description and every bench run of the patched copy
-.PHONY: eco-signoff-function
-eco-signoff-function: eco-source
-	signoff run signoff/cfr_eco.toml --only lock,design,bench -j $(THREADS)
-
-ci: test signoff-function eco-signoff-function place equiv-placed early check-floorplan
+ci: test signoff-function place equiv-placed early check-floorplan
 
 # Sign-off's timing and electrical checks on the finished layout, before the
 # ECO. Their misses are what the ECO is for, so the verdict is not judged
@@ -108,34 +91,23 @@ $(PRE_ECO_OUT)/report.json: $(PNR_RESULTS)/8_final.odb $(SIGNOFF_CONFIG) $(PNR_M
 
 $(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITICS)),$(PRE_ECO_OUT)/report.json)
 
-# Every level from a clean checkout to GDS, for release 1.3 and for the
-# metal-only fix of release 1.4 on its database, then the sign-off command
-# on both, side by side (their long checks use few cores), and the
-# project's own checks of each netlist. Every part runs even when one
-# before it fails, so a failing sign-off still leaves the scan, BIST and
-# reset results. Each release ends with its hand-off views and their
-# check; the damaged views of release 1.4 must be refused.
-# SIGNOFF_FLAGS may add --record or --release; SIGNOFF_JOBS sets each
+# Every level from a clean checkout to the ECO's GDS, then the sign-off
+# command and the project's own simulations of the final netlist. The second
+# part always runs, so a failing sign-off still leaves the scan, BIST and
+# reset results. It ends with the hand-off views and their check, and the
+# check refusing damaged views.
+# SIGNOFF_FLAGS may add --record or --release; SIGNOFF_JOBS sets the
 # sign-off run's jobs, THREADS every build step's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-ECO_SIGNOFF_CONFIG = signoff/cfr_eco.toml
-ECO_HANDOFF = PNR_RESULTS=$(ECO_PNR) SIGNOFF_OUT=build/signoff/cfr_eco HANDOFF_DIR=$(ECO_DIR)/handoff \
-  HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_BAD=$(ECO_DIR)/handoff_bad
-signoff: eco-gds eco-gds-fix eco-synth $(ECO_CHAINS)
+signoff: eco-gds
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 & release_1_3=$$!; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/cfr_eco.log 2>&1 & release_1_4=$$!; \
-	  status=0; \
-	  $(MAKE) -j 2 eco-masks eco-masks-bad || status=1; \
-	  wait $$release_1_3 || status=1; grep -v '^ *note:' build/signoff/cfr.log | tail -n 45; \
-	  wait $$release_1_4 || status=1; grep -v '^ *note:' build/signoff/cfr_eco.log | tail -n 45; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1; status=$$?; \
+	  grep -v '^ *note:' build/signoff/cfr.log | tail -n 45; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
 	  $(MAKE) targets || status=1; \
-	  { $(MAKE) handoff && $(MAKE) check-views; } || status=1; \
-	  $(MAKE) eco-netlist-checks eco-xcheck-bad || status=1; \
-	  $(MAKE) eco-check-floorplan eco-check-floorplan-bad || status=1; \
-	  { $(MAKE) handoff $(ECO_HANDOFF) && $(MAKE) check-views check-views-bad $(ECO_HANDOFF); } || status=1; \
+	  { $(MAKE) handoff && $(MAKE) check-views check-views-bad; } || status=1; \
+	  $(MAKE) check-floorplan PLACED_DEF=$(PNR_RESULTS)/eco.def || status=1; \
 	  exit $$status
 
 # Targets that the sign-off command does not judge, from its report

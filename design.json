@@ -44,7 +44,7 @@
       "+test=workload",
       "+test=full_load",
       "+test=directed",
-      "+test=split",
+      "+test=split +then=split_hold",
       "+test=changes",
       "+test=stream",
       "+test=regs",

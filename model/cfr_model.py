@@ -220,6 +220,8 @@ class Settings:
     limit: tuple = (LIMIT_DEFAULT, LIMIT_DEFAULT)
     enable: bool = True
     slot_count: int = SLOT_COUNT
+    # Blocks whose block end sees CTRL.SPLIT_HOLD set, counted from block 0
+    held_blocks: frozenset = frozenset()
 
     @property
     def block_size(self):
@@ -241,6 +243,8 @@ class Block:
     error: tuple
     signal: tuple
     k: int
+    held: bool = False
+    proposed: int = 0
 
 
 @dataclass
@@ -354,12 +358,17 @@ def run(settings, inputs, valid, output_count):
                 signal.append(int(energy(reference).sum()) & (2**ACCUMULATOR_BITS - 1))
             # A block with samples gained before the last step landed would
             # count that step's evidence again, and makes no step.
+            proposed = k
             if settings.enable and signal[0] and signal[1] and first >= landing:
-                stepped = split_step(k, error, signal, settings.limit)
-                if stepped != k:
-                    landing = sample + L_LOOP + L_GAIN
-                k = stepped
-            blocks.append(Block(sample, tuple(error), tuple(signal), k))
+                proposed = split_step(k, error, signal, settings.limit)
+
+            # A held block makes no step. It changes no k, so the landing
+            # sample stays where the last step put it.
+            held = len(blocks) in settings.held_blocks
+            if proposed != k and not held:
+                landing = sample + L_LOOP + L_GAIN
+                k = proposed
+            blocks.append(Block(sample, tuple(error), tuple(signal), k, held, proposed))
             pending.append((sample + L_LOOP + L_GAIN, k))
 
     return Result(settings, output_count, interpolated, magnitudes, envelope, output,

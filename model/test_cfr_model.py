@@ -1,7 +1,9 @@
 """Properties of the reference model and the committed test vectors."""
 
+import dataclasses
 import filecmp
 import functools
+import os
 import pathlib
 import subprocess
 import sys
@@ -432,6 +434,113 @@ def test_divisor_weight_timing(half_window, offset):
     assert peak.k == (after if offset == 0 else before)
 
 
+# Split hold
+
+def hold_stream_run(held_blocks):
+    """The split_hold stream without its writes, and with the given blocks held."""
+    plan = gen_cases.HoldPlan("hold_test", 211, 2400, [], initial=1)
+    settings = dataclasses.replace(plan.case.settings, held_blocks=frozenset(held_blocks))
+    return model.run(settings, plan.case.inputs, plan.case.valid, 2 * 2400)
+
+
+def test_held_block_makes_no_step():
+    free = hold_stream_run(())
+    steps = [number for number in range(len(free.blocks)) if gen_cases.would_step(free.blocks, number)]
+    assert len(steps) >= 4
+    held = hold_stream_run(range(steps[1], steps[1] + 3))
+    for number in range(steps[1], steps[1] + 3):
+        assert held.blocks[number].held and held.blocks[number].k == held.blocks[steps[1] - 1].k
+        assert gen_cases.would_step(held.blocks, number)
+
+    # everything before the first held block end is as without the hold
+    last = free.blocks[steps[1]].end
+    for band in range(2):
+        assert (held.output[band][:last + 18] == free.output[band][:last + 18]).all()
+    assert [block.k for block in held.blocks[:steps[1]]] == [block.k for block in free.blocks[:steps[1]]]
+
+
+def test_monitors_run_on_while_held():
+    result = hold_stream_run(range(100))
+    block_size = result.settings.block_size
+    assert all(block.k == 0 and block.held for block in result.blocks)
+    assert (result.gain_k == 0).all()
+    assert sum(gen_cases.would_step(result.blocks, number) for number in range(len(result.blocks))) >= 10
+    for block in result.blocks:
+        first = block.end + 1 - block_size
+        for band in range(2):
+            reference = result.interpolated[band][first:block.end + 1]
+            difference = reference - result.output[band][first:block.end + 1]
+            assert block.error[band] == int(model.energy(difference).sum())
+            assert block.signal[band] == int(model.energy(reference).sum())
+    assert len({block.error for block in result.blocks}) > len(result.blocks) // 2
+
+
+def test_held_block_does_not_restart_settling():
+    free = hold_stream_run(())
+    step = next(number for number in range(1, len(free.blocks)) if gen_cases.would_step(free.blocks, number))
+
+    # the block after a step makes no step, held or not; the next one steps at once
+    assert not gen_cases.would_step(free.blocks, step + 1)
+    held = hold_stream_run([step + 1])
+    assert held.blocks[step + 2].k == held.blocks[step + 1].k + 1
+
+    # released after held blocks that would have stepped, the first free block steps
+    held = hold_stream_run([step + 2, step + 3])
+    assert held.blocks[step + 3].k == held.blocks[step + 1].k
+    assert held.blocks[step + 4].k == held.blocks[step + 3].k + 1
+    assert not gen_cases.would_step(held.blocks, step + 5)
+
+
+def test_write_decides_block_on_its_side_of_the_boundary():
+    events = [gen_cases.HoldEvent(4, 3, "first"), gen_cases.HoldEvent(6, 1, "after"),
+              gen_cases.HoldEvent(9, 2, "loop"), gen_cases.HoldEvent(11, 0, "mid"),
+              gen_cases.HoldEvent(12, gen_cases.CORE_RESET, "mid")]
+    schedule = gen_cases.ctrl_schedule(1, events, 14)
+    assert schedule == [1, 1, 1, 1, 3, 3, 3, 1, 1, 1, 2, 0, 0, 0]
+    with pytest.raises(AssertionError):
+        gen_cases.ctrl_schedule(1, events + [gen_cases.HoldEvent(10, 3, "first")], 14)
+
+
+@pytest.mark.parametrize("name", ["split_hold", "split_hold_reset"])
+def test_hold_cases_follow_their_writes(name):
+    case = built(name)
+    result = case.result
+    initial = 3 if 0 in case.settings.held_blocks else 1
+    schedule = gen_cases.ctrl_schedule(initial, case.events, len(result.blocks))
+    previous = 0
+    for number, block in enumerate(result.blocks):
+        assert block.held == bool(schedule[number] & 2)
+        if block.held:
+            assert block.k == previous
+        elif gen_cases.would_step(result.blocks, number):
+            assert block.k == block.proposed
+        previous = block.k
+    assert sum(block.held and gen_cases.would_step(result.blocks, number)
+               for number, block in enumerate(result.blocks)) >= 6
+
+
+def test_split_hold_boundaries_cover_both_phases():
+    case = built("split_hold")
+    result = case.result
+    kinds = {}
+    for event in case.events:
+        if event.timing in ("first", "after"):
+            kinds.setdefault((event.action, event.timing), set()).add(event.block % 2)
+            assert gen_cases.would_step(result.blocks, event.block)
+    assert kinds == {(3, "first"): {0, 1}, (1, "first"): {0, 1}, (3, "after"): {0, 1}, (1, "after"): {0, 1}}
+
+
+def test_hold_from_block_zero_keeps_split_at_zero():
+    case = built("split_hold_reset")
+    blocks = case.result.blocks
+    released = case.events[0].block
+    assert all(block.held and block.k == 0 for block in blocks[:released])
+    assert all(gen_cases.would_step(blocks, number) for number in range(released))
+    assert blocks[released].k == 1
+    setup = dict(gen_cases.register_writes(case.settings))
+    assert setup[model.ADDRESS_CTRL] == 3
+
+
 # Committed vectors
 
 def test_generator_reproduces_committed_files(tmp_path):
@@ -439,7 +548,8 @@ def test_generator_reproduces_committed_files(tmp_path):
     script = pathlib.Path(gen_cases.__file__)
     subprocess.run([sys.executable, str(script), "--output", str(tmp_path)], check=True,
                    capture_output=True)
-    names = sorted(builder.__name__ for builder in gen_cases.CASES)
+    new = sorted(builder.__name__ for builder in gen_cases.NEW_CASES)
+    names = sorted(builder.__name__ for builder in gen_cases.CASES + gen_cases.NEW_CASES)
     assert sorted(path.name for path in committed.iterdir()) == names
     for name in names:
         generated = sorted(path.name for path in (tmp_path / name).iterdir())
@@ -447,5 +557,33 @@ def test_generator_reproduces_committed_files(tmp_path):
         match, mismatch, errors = filecmp.cmpfiles(committed / name, tmp_path / name, generated,
                                                    shallow=False)
         assert not mismatch and not errors, f"{name}: {mismatch + errors}"
+        header = gen_cases.NEW_HEADER if name in new else gen_cases.HEADER
         for path in (committed / name).iterdir():
-            assert path.read_text().startswith(gen_cases.HEADER + "\n")
+            assert path.read_text().startswith(header + "\n")
+
+
+def test_only_new_leaves_locked_cases_alone(tmp_path):
+    script = pathlib.Path(gen_cases.__file__)
+    subprocess.run([sys.executable, str(script), "--only-new", "--output", str(tmp_path)], check=True,
+                   capture_output=True)
+    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(
+        builder.__name__ for builder in gen_cases.NEW_CASES)
+    refused = subprocess.run([sys.executable, str(script), "--only-new", "--output", str(tmp_path), "workload"],
+                             capture_output=True)
+    assert refused.returncode != 0
+
+
+def test_copy_writes_into_the_checkout(tmp_path):
+    # The patched copy lies in the build folder, which may be a link out of the checkout
+    copy = tmp_path / "model"
+    copy.mkdir()
+    for name in ("cfr_model.py", "gen_cases.py"):
+        (copy / name).write_text((pathlib.Path(gen_cases.__file__).parent / name).read_text())
+    command = [sys.executable, "-c", "import gen_cases; print(gen_cases.REPOSITORY)"]
+    environment = {**os.environ, "PYTHONPATH": str(copy)}
+    found = subprocess.run(command, cwd=gen_cases.REPOSITORY, env=environment, capture_output=True, text=True,
+                           check=True)
+    assert pathlib.Path(found.stdout.strip()) == gen_cases.REPOSITORY
+    assert (gen_cases.REPOSITORY / "design.json").is_file()
+    outside = subprocess.run(command, cwd=tmp_path, env=environment, capture_output=True, text=True)
+    assert outside.returncode != 0

@@ -36,6 +36,7 @@ module cfr_regs (
   input  logic        cfg_in_reset,
   // configuration, clk_cfg registers read by the core
   output logic        enable,
+  output logic        split_hold,
   output logic [16:0] threshold,
   output logic [7:0]  half_window,
   output logic [7:0]  skew0,
@@ -213,7 +214,7 @@ module cfr_regs (
 
   always_comb begin
     case (write_address)
-      ADDRESS_CTRL: write_old_value = {16'b0, enable};
+      ADDRESS_CTRL: write_old_value = {15'b0, split_hold, enable};
       ADDRESS_THRESHOLD: write_old_value = threshold;
       ADDRESS_HALF_WINDOW: write_old_value = {9'b0, half_window};
       ADDRESS_SKEW0: write_old_value = {9'b0, skew0};
@@ -332,6 +333,7 @@ module cfr_regs (
   always_ff @(posedge clk_cfg) begin
     if (cfg_in_reset) begin
       enable <= 1'b0;
+      split_hold <= 1'b0;
       threshold <= THRESHOLD_RESET;
       half_window <= '0;
       skew0 <= '0;
@@ -341,7 +343,10 @@ module cfr_regs (
       limit1 <= LIMIT_RESET;
     end else if (config_write) begin
       case (write_address)
-        ADDRESS_CTRL: enable <= write_merged[0];
+        ADDRESS_CTRL: begin
+          enable <= write_merged[0];
+          split_hold <= write_merged[1];
+        end
         ADDRESS_THRESHOLD: threshold <= write_merged[16:0];
         ADDRESS_HALF_WINDOW: half_window <= write_merged[7:0];
         ADDRESS_SKEW0: skew0 <= write_merged[7:0];
@@ -366,7 +371,7 @@ module cfr_regs (
     read_response = RESPONSE_OKAY;
     case (read_address)
       ADDRESS_ID: read_value = BLOCK_ID;
-      ADDRESS_CTRL: read_value = {31'b0, enable};
+      ADDRESS_CTRL: read_value = {30'b0, split_hold, enable};
       ADDRESS_STATUS: read_value = {28'b0, core_in_reset, bist_active, table_invalid, idle};
       ADDRESS_THRESHOLD: read_value = {15'b0, threshold};
       ADDRESS_HALF_WINDOW: read_value = {24'b0, half_window};

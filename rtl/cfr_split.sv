@@ -3,13 +3,16 @@
 // block end we normalise both bands' energies with one shift per band, and one
 // multiplier then forms the two headrooms and the two cross products in the next
 // four cycles. The dead-band compare of the cross products steps k, and with it both
-// weights, by one toward the band with more error-vector headroom.
+// weights, by one toward the band with more error-vector headroom. While hold is set
+// a block end makes no step, and the settling count runs on as for any block that
+// makes no step.
 module cfr_split
   import cfr_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               enable,
+  input  logic               hold,
   input  logic               sample_valid,
   input  logic [15:0]        block_len,
   output logic               block_last,
@@ -135,7 +138,7 @@ module cfr_split
       error1_normal <= '0;
     end else begin
       phase <= {phase[5:1], block_done};
-      step_allowed <= {step_allowed[4:1], enable && ended_settled};
+      step_allowed <= {step_allowed[4:1], enable && !hold && ended_settled};
       if (block_done) begin
         signal0_normal <= signal0_shifted;
         signal1_normal <= signal1_shifted;

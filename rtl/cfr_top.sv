@@ -116,6 +116,7 @@ module cfr_top #(
 
   // Configuration
   logic        enable;
+  logic        split_hold;
   logic [16:0] threshold;
   logic [7:0]  half_window;
   logic [7:0]  skew0;
@@ -383,6 +384,7 @@ module cfr_top #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .enable       (core_enable),
+    .hold         (split_hold),
     .sample_valid (gained_valid[0]),
     .block_len    (block_len),
     .block_last   (block_last),
@@ -428,6 +430,7 @@ module cfr_top #(
     .core_in_reset  (core_in_reset),
     .cfg_in_reset   (cfg_in_reset),
     .enable         (enable),
+    .split_hold     (split_hold),
     .threshold      (threshold),
     .half_window    (half_window),
     .skew0          (skew0),

@@ -126,3 +126,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/skew_read_at_zero.patch"
 fails = "bench:run/test=changes"
+
+[[fault]]
+patch = "tests/faults/split_hold_ignored.patch"
+fails = "bench:run/test=split,then=split_hold"
