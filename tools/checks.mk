@@ -24,20 +24,23 @@ CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_
 CHECK_SIMULATOR = poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
   -f {files} --top {top}
 
-.PHONY: netlist-checks scan-flush xcheck xcheck-rtl gate-bist gate-bist-fault
+.PHONY: netlist-checks scan-flush xcheck xcheck-rtl xcheck-bad gate-bist gate-bist-fault
 
-netlist-checks: scan-flush xcheck xcheck-rtl gate-bist gate-bist-fault
+netlist-checks: scan-flush xcheck xcheck-rtl xcheck-bad gate-bist gate-bist-fault
 
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(CHECKED_NETLIST) --chains $(CHAINS) --models $(CHECK_MODELS) \
 	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/scan_flush --timeout $(CHECKS_TIMEOUT_S)
 
+# CTRL must read zero after each reset
+XCHECK_READS ?= --read-expect 0x004=0
+
 xcheck:
-	python3 scripts/xcheck.py --netlist $(CHECKED_NETLIST) --models $(CHECK_MODELS) \
+	python3 scripts/xcheck.py --netlist $(CHECKED_NETLIST) --models $(CHECK_MODELS) $(XCHECK_READS) \
 	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xcheck --timeout $(CHECKS_TIMEOUT_S)
 
 xcheck-rtl:
-	python3 scripts/xcheck.py --rtl $(DESIGN_JSON) --models $(CHECK_MODELS) \
+	python3 scripts/xcheck.py --rtl $(DESIGN_JSON) --models $(CHECK_MODELS) $(XCHECK_READS) \
 	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xcheck_rtl --timeout $(CHECKS_TIMEOUT_S)
 
 gate-bist:
@@ -51,3 +54,12 @@ gate-bist-fault:
 	python3 scripts/gate_bist.py --netlist $(CHECKED_NETLIST) --models $(CHECK_MODELS) \
 	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/gate_bist_fault --timeout $(CHECKS_TIMEOUT_S) \
 	  --stuck '$(GATE_BIST_STUCK)' --fault-expected
+
+# The read check must refuse a wrong expectation, CTRL read as 2 after
+# reset, as a wrong transfer and not through a failed run
+xcheck-bad:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/xcheck.py --netlist $(CHECKED_NETLIST) --models $(CHECK_MODELS) --read-expect 0x004=2 \
+	  --simulate '$(CHECK_SIMULATOR)' --out $(CHECKS_DIR)/xcheck_bad --timeout $(CHECKS_TIMEOUT_S) \
+	  > $(CHECKS_DIR)/xcheck_bad.log 2>&1; status=$$?; tail -n 3 $(CHECKS_DIR)/xcheck_bad.log; \
+	  test $$status -ne 0 && grep -Eq '^xcheck: FAIL, 0 unknown samples, [1-9][0-9]* wrong transfers' $(CHECKS_DIR)/xcheck_bad.log

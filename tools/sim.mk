@@ -4,6 +4,10 @@ DESIGN_JSON ?= design.json
 RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 BENCH_RUNS ?= workload full_load directed split changes stream regs reset_core reset_cfg reset_tap tap bist
+# Runs that go on into a second test in the same simulation (RUN=NAME), as
+# design.json gives them with +then
+BENCH_THEN ?= split=split_hold
+bench_plusargs = +test=$(1)$(foreach pair,$(filter $(1)=%,$(BENCH_THEN)), +then=$(word 2,$(subst =, ,$(pair))))
 CLOCK_PERIOD_NS ?= 8.138
 SIM_DIR ?= build/tb
 THREADS ?= 4
@@ -37,7 +41,7 @@ $(VERILATOR_BIN): $(SIM_SOURCES) $(DESIGN_JSON)
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
 bench-%: $(VERILATOR_BIN)
-	$(VERILATOR_BIN) +test=$* +period_ns=$(CLOCK_PERIOD_NS) > $(SIM_DIR)/verilator/$*.log 2>&1; true
+	$(VERILATOR_BIN) $(call bench_plusargs,$*) +period_ns=$(CLOCK_PERIOD_NS) > $(SIM_DIR)/verilator/$*.log 2>&1; true
 	$(call bench_verdict,$(SIM_DIR)/verilator/$*.log)
 
 # Slot probe. The testbench counts the samples on which every slot plays from the case's accepted
@@ -78,7 +82,7 @@ $(POPPY_FILES): $(SIM_SOURCES) $(DESIGN_JSON)
 bench-four-state: $(addprefix bench-four-state-,$(BENCH_RUNS))
 
 bench-four-state-%: $(POPPY_FILES)
-	poppy sim -f $(POPPY_FILES) --top cfr_tb --threads $(THREADS) --seed 1 +test=$* \
+	poppy sim -f $(POPPY_FILES) --top cfr_tb --threads $(THREADS) --seed 1 $(call bench_plusargs,$*) \
 	  +period_ns=$(CLOCK_PERIOD_NS) > $(SIM_DIR)/poppy/$*.log 2>&1; true
 	$(call bench_verdict,$(SIM_DIR)/poppy/$*.log)
 
@@ -154,7 +158,7 @@ $(COMPARE_CURRENT_SIDE)/Vcfr_tb: $(COMPARE_CURRENT_ROOT)/design.json $(BENCH) $(
 
 # The verdict of each run is read by the comparison, so a failing run still leaves its dump
 define compare_run
-	$< +test=$* +period_ns=$(CLOCK_PERIOD_NS) +port_dump=$@ > $(basename $@).log 2>&1; true
+	$< $(call bench_plusargs,$*) +period_ns=$(CLOCK_PERIOD_NS) +port_dump=$@ > $(basename $@).log 2>&1; true
 endef
 
 $(COMPARE_RELEASE_SIDE)/%.dump: $(COMPARE_RELEASE_SIDE)/Vcfr_tb
