@@ -42,6 +42,38 @@ layout-cells:
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --label "$(UNITS_LABEL)" \
 	  --out $(PNR_RESULTS)/layout_cells.inc
 
+# Estimated saving of each measure of the power plan, from the full-load and
+# workload power runs of one layout (sign-off output folders) and its netlist
+POWER_FULL ?= build/signoff/power_full
+POWER_WORKLOAD ?= build/signoff/power_workload
+POWER_PLAN_LABEL ?= the power runs in $(POWER_FULL) and $(POWER_WORKLOAD)
+.PHONY: power-runs power-plan power-plan-bad
+power-runs:
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_FULL) -j $(THREADS) > $(POWER_FULL).log 2>&1 & full=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) --only power -D power_run=test=workload --out $(POWER_WORKLOAD) -j $(THREADS) \
+	    > $(POWER_WORKLOAD).log 2>&1 & workload=$$!; \
+	  status=0; wait $$full || status=1; wait $$workload || status=1; \
+	  grep -h '^figures:' $(POWER_FULL).log $(POWER_WORKLOAD).log; exit $$status
+
+power-plan:
+	python3 scripts/power_plan.py --measures scripts/power_measures.tsv --full $(POWER_FULL) \
+	  --workload $(POWER_WORKLOAD) --netlist $(PNR_RESULTS)/eco.v --label "$(POWER_PLAN_LABEL)" \
+	  --output build/power/power_plan.inc
+
+# The estimate must refuse a power table with a line cut short, with its own message
+POWER_BAD = build/power/bad
+power-plan-bad:
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power
+	cp -r $(POWER_FULL)/activity $(POWER_FULL)/report.json $(POWER_BAD)/
+	head -n 1000 $(POWER_FULL)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	printf 'u_cut\tsg13g2_inv_1\t0.1\n' >> $(POWER_BAD)/power/instances.tsv
+	! python3 scripts/power_plan.py --measures scripts/power_measures.tsv --full $(POWER_BAD) \
+	  --workload $(POWER_WORKLOAD) --netlist $(PNR_RESULTS)/eco.v --label bad --output $(POWER_BAD)/plan.inc \
+	  > $(POWER_BAD)/plan.log 2>&1
+	grep -q '^power_plan: .*instances.tsv:1001 is not six columns$$' $(POWER_BAD)/plan.log
+	@echo "power-plan-bad: the cut line was refused"
+
 .PHONY: all test model-test cases ci signoff-function early check-floorplan equiv-placed signoff targets clean
 
 all: place

@@ -969,3 +969,187 @@ by synthesis's estimate (0.23 ns to spare against 0.28). The outline that
 this netlist alone would need at 52% starting utilisation is printed by
 the floorplan stage and recorded with the layout run, for a later
 derivative; release 1.1 keeps release 1.0's.
+
+Power (release 1.5)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 goes to a new mask set with release 1.4's function unchanged at
+every port, cycle for cycle, and every other target as in release 1.4. It
+must draw at least 10% less power than release 1.4 at the typical corner,
+with the power runs, their steady windows and the functional mode as
+release 1.4 has them:
+
+=================================================  ======================  ==============
+figure                                             release 1.4             release 1.5
+=================================================  ======================  ==============
+power at full load (``+test=full_load``)           116.95 mW (run 26)      at most 105.2 mW
+power on the workload run (``+test=workload``)     110.6 mW (run 21)       at most 99.5 mW
+standard-cell area as placed                       926,318 um\ :sup:`2`    at most 926,318 um\ :sup:`2`
+=================================================  ======================  ==============
+
+The outline, keep-out, pin edges, supply taps, macro places, spare grid and
+the 8 chains stay as they are. The full-load figure is a goal of the
+sign-off configuration.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Run 28 laid out the folded RTL of release 1.4 (commit ``b766f97``) with
+release 1.4's scripts and measured both runs on it. It reads 117.15 mW at
+full load and 110.76 mW on the workload, a little above release 1.4's own
+layout:
+
+==============================  =========  ========
+group (mW)                      full load  workload
+==============================  =========  ========
+flip-flops                      50.91      48.08
+clock tree                      12.52      12.35
+macros                          32.41      30.47
+combinational                   21.31      19.86
+total                           117.15     110.76
+==============================  =========  ========
+
+The flip-flops take 43%. Apart from the slots' datapath, every flop is
+clocked in every cycle, whether it loads or not. A clk_core scan flop whose
+output never changes still draws 5.45 uW from its clock pin (2.66 uW on
+clk_cfg), and the leaf buffer that drives it another 1.23 uW, against 7.44
+uW for the average clk_core flop. So a register that loads in few cycles
+costs nearly as much as one that loads in every cycle. Power by unit and the
+registers of each unit counted by how often they load are in the run record
+"Power of release 1.4's function" with the clock tree by clock and each
+macro's accesses.
+
+The macros already see their enables only in the cycles that use them. The
+skew lines write and read once a tick, the alignment delay lines write and
+read every cycle once they are filled (every output sample reads a word),
+and a slot's table is read only while the slot walks its window. Their 32.4
+mW therefore stays, and the saving must come from the logic's 84.7 mW.
+
+Measures
+^^^^^^^^
+
+Each measure clocks a register group through the clock gate wrapper
+(``cfr_clock_gate``, the kit's latch-based gate with a test enable), whose
+enable is the group's own load condition. The ``if`` in front of the
+registers goes away, and with it the multiplexer that synthesis builds for
+it. The gates are written in the RTL, one per group and enable; no
+synthesis option infers any. Every gate takes ``scan_en`` on its test
+enable, as the slots' gates do, so that every gated flop shifts in scan
+shift while capture goes through the functional enable.
+
+The estimate below takes a gated register's power and its leaf buffer's
+share as falling with the cycles in which the register does not load, from
+the duty of its enable in run 28's activity. Where a measure also holds the
+operands of logic whose every path ends at its registers, that logic is
+counted as switching only in the loading cycles too. Combinational power
+is otherwise taken as unchanged, and each gate costs 5.24 uW, the mean of
+the slots' four gates in the same run, which are open in every cycle at full
+load.
+
+.. include:: power_plan.inc
+
+The plan thus estimates 13.2 mW (11.3%) at full load and 14.9 mW (13.4%) on
+the workload, which would give 103.9 mW and 95.9 mW against the limits of
+105.2 and 99.5. The margin at full load is 1.3 mW, so the estimate is
+checked on the first layout at global route and again by a whole power run
+before the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 22 20
+
+   * - measure
+     - enable, and why the ports cannot tell
+     - area
+     - timing
+     - test
+   * - divider pipeline (``cfr_peak``)
+     - Each stage of the product, the divisor sum, the eight divider stages
+       and the ten excess delay stages loads only with the valid bit that
+       enters it, and the divisor multipliers see zero unless the sample is
+       a local peak. The valid bits stay on the free clock, so abort clears
+       them in any cycle. A stage's contents are read only behind its valid
+       bit, and the excess reaches a slot only with a start, which needs the
+       last valid bit.
+     - 20 gates and 32 AND gates more (these registers loaded in every cycle
+       and had no multiplexer)
+     - The product stage's enable is the local-peak compare, about 2 ns of
+       logic from the envelope registers, and the multipliers now start
+       behind it. The other enables come straight from flops.
+     - 12 testbench runs, ``workload`` and ``full_load`` with many local
+       peaks, ``directed`` with isolated and capped ones; unit comparison
+       with the folded copy
+   * - tap lines, even sample (``cfr_hbi``)
+     - The tap lines shift only with ``skew_valid``, once a tick, and the
+       even I sample waits in a register loaded only in phase 3. Both
+       loaded the same values before, and held otherwise.
+     - 4 gates, 800 multiplexers fewer
+     - Enables from flops
+     - every testbench run; unit comparison
+   * - line pointer, zero-skew path, skew output, fill count
+       (``cfr_skew``)
+     - The pointer and the zero-skew stages load at ticks, the output
+       register three cycles after one, and the fill count only until it
+       reaches 255 or on a restart. Each loaded the same value or held
+       before.
+     - 6 gates, 224 multiplexers fewer
+     - Enables from flops, the fill count's through an 8-bit compare
+     - ``skew``, ``skew_zero``, ``changes`` (skew change after a core
+       reset), ``bist`` (restart); unit comparison
+   * - fill count, window stages (``cfr_delay``)
+     - The fill count loads until it reaches 511 or on a restart. The four
+       stages of h load only while some stage differs from the one before
+       it or from HALF_WINDOW; when all are equal a load changes nothing.
+     - 4 gates and four 8-bit compares more, 18 multiplexers fewer
+     - The window enable is four 8-bit compares from flops
+     - ``directed`` and ``split`` change h while idle; unit comparison
+   * - mantissas, shared multiplier (``cfr_split``)
+     - The mantissas load only at block_done. The multiplier's registers and
+       the error registers run from block_done to phase 4: they are read
+       from block_done to phase 5, and the error registers are zero from
+       phase 3 on, so a stopped clock keeps what a running one would load.
+       The headroom register no longer feeds the multiplier a new value in
+       every cycle, so the 37x16 multiplier stops between blocks.
+     - 2 gates, 32 multiplexers fewer
+     - Enables from flops
+     - ``split``, ``split_hold``, ``full_load`` (block ends); unit comparison
+   * - latched energies, counters (``cfr_regs``)
+     - The energies load at block_done, each counter with its registered
+       event (and for the saturating ones, while below full scale). They
+       held before.
+     - 8 gates, 320 multiplexers fewer
+     - Enables from flops; the saturating counters' through a 16-bit compare
+     - ``regs`` reads every counter and energy; ``full_load``, ``workload``
+   * - configuration registers (``cfr_regs``, clk_cfg)
+     - Each register loads on a write to its own address, or under the
+       register reset (``cfg_in_reset``), which clears it synchronously.
+     - 8 gates, 91 multiplexers fewer
+     - The enable is the write address compare, from clk_cfg flops, with a
+       whole register cycle
+     - ``regs``, ``reset_cfg`` (register reset in mid-traffic), ``changes``
+
+The smallest group that pays for its gate follows from the same figures. A
+gated clk_core register saves (5.45 + 1.23)(1 - d) uW at a load fraction
+d, and a gate costs 5.24 uW, so one register pays where d is below 0.2, two
+where d is below 0.6 and four up to 0.8. In area a gate is 30.8
+um\ :sup:`2` and a multiplexer 18.1, so from two registers on the gate
+also pays in area. The smallest groups above are the two-bit CTRL register
+on clk_cfg and the 8-bit registers, at d near zero.
+
+Weighed and not taken:
+
+* The BIST controller (56 flops, 0.3 mW) and the registers of the SRAM
+  wrappers that only BIST reads (the BIST address and data at every macro,
+  and the port A read-back of the two-port macros, about 230 flops and 1.2
+  mW). Their comparison with the folded copies would need a model of the
+  macros' BIST pins, and the BIST start path would run through a gate.
+* The skew input register: a sample is accepted in either cycle of a tick
+  pair and the tick clears the register, so its enable would be open in
+  most cycles.
+* The 92 spare flops (0.5 mW): a metal-only fix needs them on a running
+  clock.
+* The magnitude, interpolator arithmetic, gain and monitors: they work on
+  every sample.
+* The peak detector's magnitude registers: THRESHOLD can change in any
+  register cycle, so whether a sample can become a peak is known only in
+  the cycle that reads them.
