@@ -42,6 +42,39 @@ layout-cells:
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --label "$(UNITS_LABEL)" \
 	  --out $(PNR_RESULTS)/layout_cells.inc
 
+# Where the power goes, from the sign-off power runs at full load and on the
+# workload (no prerequisites, so it reads finished results without rebuilding
+# them). Each macro is held against the register that marks the cycles whose
+# data the function uses.
+POWER_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_USED = u_skew*=tick \
+  $(foreach band,0 1,u_delay[$(band)]*=u_delay[$(band)].started) \
+  $(foreach slot,0 1 2 3,u_slot[$(slot)]*=u_slot[$(slot)].walking)
+POWER_LABEL ?= the power runs of the current layout
+POWER_ARGS = --netlist $(PNR_RESULTS)/eco.v --liberty $(POWER_LIBERTY) $(foreach used,$(POWER_USED),--used '$(used)')
+
+.PHONY: power-report power-report-bad
+power-report:
+	mkdir -p build/power
+	python3 scripts/power_report.py --full $(POWER_FULL) --workload $(POWER_WORKLOAD) $(POWER_ARGS) \
+	  --label "$(POWER_LABEL)" --out build/power/power_report.inc
+
+# The report must refuse a copy of the full-load run whose instance table has
+# one line cut, with its own message
+POWER_DAMAGED = build/power/damaged
+power-report-bad:
+	rm -rf $(POWER_DAMAGED)
+	mkdir -p $(POWER_DAMAGED)/power $(POWER_DAMAGED)/activity
+	cp $(POWER_FULL)/report.json $(POWER_DAMAGED)/report.json
+	ln -s $(abspath $(POWER_FULL))/activity/activity.tcl $(POWER_DAMAGED)/activity/activity.tcl
+	awk -F '\t' -v OFS='\t' 'NR == 2000 { print $$1, $$2, $$3; next } { print }' \
+	  $(POWER_FULL)/power/instances.tsv > $(POWER_DAMAGED)/power/instances.tsv
+	if python3 scripts/power_report.py --full $(POWER_DAMAGED) $(POWER_ARGS) > $(POWER_DAMAGED)/run.log 2>&1; then \
+	  echo "power-report-bad: the damaged copy was accepted"; exit 1; fi
+	grep '^power_report: .*instances.tsv:2000: unparsed line$$' $(POWER_DAMAGED)/run.log \
+	  || { cat $(POWER_DAMAGED)/run.log; echo "power-report-bad: refused without the expected message"; exit 1; }
+
 # Estimated saving of each measure of the power plan, from the full-load and
 # workload power runs of one layout (sign-off output folders) and its netlist
 POWER_FULL ?= build/signoff/power_full

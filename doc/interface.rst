@@ -117,11 +117,14 @@ Requests that can meet:
   or the table completes with SLVERR. An access in progress when the core
   reset asserts completes with SLVERR as well.
 * While rst_cfg_n is asserted, ``awready``, ``wready``, ``arready``,
-  ``bvalid`` and ``rvalid`` are low. An access in the first cycle after its
-  release is served normally. ``arready`` rises only at the first clk_cfg
-  edge after the release, so a read presented in that cycle is taken one
-  register cycle after a write presented with it. When both name one
-  register, that read returns the value after the write.
+  ``bvalid`` and ``rvalid`` are low. The release reaches the register file
+  through the two-flop synchroniser of clk_cfg, and the first cycle after
+  it is counted from the release at the pin, so that first cycle is two
+  register cycles wide. An access presented in it is served normally.
+  ``arready`` rises only at the first clk_cfg edge after the register file
+  has left reset, so a read presented in that window is taken one register
+  cycle after a write presented with it. When both name one register, that
+  read returns the value after the write.
 * A table access and the slots' reads never meet on one macro, since table
   accesses need IDLE. A BIST run and the table never meet either, since BIST
   needs IDLE and clears it.
