@@ -592,3 +592,116 @@ and rests on the one stage that both directions read.
      - low
      - Three groups hold the other four clk_cfg flops.
      - the floorplan check's list of unused spares
+
+Power review (release 1.5)
+--------------------------
+
+Release 1.5 clocks register groups of release 1.4's RTL through gates
+(the specification, Power). Its plan had the same review before the RTL
+change: one reader with no part in it, given only the requirements and
+the plan, worked each reset alone in mid-traffic with a gate closed, BIST
+and TAP access with the functional gates closed, scan shift and capture,
+the worst enable path at the slow corner with the gate's early clock and
+hold at the gate at the fast corner, a block end with SPLIT_HOLD and
+ENABLE changing while the split's gates are closed, the equivalence of RTL
+and netlist and of each unit with its folded copy, and whether the
+full-load run still keeps every slot busy and the drop at 1.25 times load.
+It recomputed the plan's table and totals and found them consistent with
+its stated model, and found no fault in BIST, TAP, scan, the enables'
+timing, the split's cases or the load of the full-load run.
+
+Two of its findings were gaps in the plan's text, not in the design: the
+configuration registers' enable already needed an accepted write and
+loaded the strobe-merged word, and the skew line's pointer is cleared
+asynchronously. The plan now says both. The other findings changed the
+plan before the RTL: the multiplier operands are no longer zeroed, the
+estimate counts only clock power for groups that held through a
+multiplexer, and the slots' excess stages were added for margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A configuration register with an enable of its address compare alone
+       would load the whole word on a write with a byte's strobe low, on a
+       CTRL write refused during BIST, and on a HALF_WINDOW or skew write
+       refused while IDLE is clear.
+     - high
+     - The enable is the accepted write (``config_write``, which completes
+       with OKAY) to the register's address, or the register reset, and
+       the value is the write merged with the old value by the strobes,
+       as in release 1.4. The plan now says so.
+     - ``+test=regs`` (read-back with eight strobe patterns, refused
+       writes); ``+test=split +then=split_hold`` (CTRL during BIST and with
+       TABLE_INVALID); port comparison with the folded RTL; unit
+       comparison of ``cfr_regs``
+   * - E2
+     - If the skew line's pointer were cleared synchronously, a gate open
+       only at ticks would lose the clear under rst_core_n, and p would
+       stay unknown after power-up.
+     - high
+     - The pointer and every other gated core register are cleared
+       asynchronously by rst_core_n, so they clear with the gate closed.
+       The core registers that clear synchronously (the macro pin flops
+       and the table port) are not gated. The plan now says which.
+     - ``+test=reset_core``; four-state reset on the RTL and on the final
+       netlist (``make xcheck-rtl``, ``make xcheck``)
+   * - E3
+     - A skew fill count enabled until 255 without the tick would count in
+       every cycle after a core reset, so with SKEW0 = 200 ticks 100 to 199
+       would read old words instead of zero. The delay line's count has the
+       same gap if its enable lacks the write.
+     - medium
+     - The skew count's enable is the tick while below 255, or a restart
+       or func_off; the delay count's is the line's write while below 511,
+       or a restart or func_off. The plan now says so.
+     - ``+test=changes`` (skew change after a core reset), ``+test=skew``;
+       unit comparison of ``cfr_skew`` and ``cfr_delay``
+   * - E4
+     - Zeroing the divisor multipliers' operands behind the local-peak
+       compare puts about 2 ns of logic ahead of a 16x8 multiply, leaving
+       it about 4.9 ns at the slow corner with OCV.
+     - medium
+     - The operands are not zeroed; the product stage is right without it
+       because it loads only behind its enable. The estimate counts no
+       saving in those multipliers.
+     - sign-off's setup check at the slow corner in the recorded run
+   * - E5
+     - The estimate scaled the whole power of groups that held through a
+       multiplexer, whose data changed only when loading before and after;
+       quiet groups draw 4.4 to 5.0 uW a register, not 5.45. With the
+       zeroed operands' toggling, the 1.3 mW margin at full load was used
+       up (105.0 against 105.2 mW).
+     - medium
+     - The estimate now counts only clock pin power for *held* groups (the
+       group's own power where that is lower), counts held logic only
+       where every input comes from the measure's registers or from
+       registers that change in under 1% of cycles, and scales the
+       clk_cfg groups. The slots' excess stages (1.1 mW) were added. It
+       gives 13.6 mW (11.6%) at full load and 15.0 mW on the workload.
+     - the power runs of the first layout and the recorded sign-off run
+   * - E6
+     - A comparison that maps registers one to one cannot prove
+       ``cfr_peak`` and ``cfr_split``, whose stages now hold old values in
+       cycles that no output reads.
+     - medium
+     - Each changed unit is compared with its folded copy at its ports
+       from a common reset, sequentially, so stale contents that no port
+       shows are not a difference; a unit that no engine decides is listed
+       as undecided. Every port of the block is also compared at every
+       clock edge of the 12 testbench runs.
+     - ``make unit-equiv-all``; ``make compare-release``
+   * - E7
+     - The smallest group that pays was derived from 5.45 uW a register,
+       more than the quietest groups draw (4.4 to 5.0 uW), which moves the
+       thresholds to 0.1, 0.55 and 0.77.
+     - low
+     - The plan gives both sets of thresholds. CTRL and the 8-bit groups
+       pay at d near zero either way.
+     - the plan's table (``make power-plan``)

@@ -1037,22 +1037,30 @@ synthesis option infers any. Every gate takes ``scan_en`` on its test
 enable, as the slots' gates do, so that every gated flop shifts in scan
 shift while capture goes through the functional enable.
 
-The estimate below takes a gated register's power and its leaf buffer's
-share as falling with the cycles in which the register does not load, from
-the duty of its enable in run 28's activity. Where a measure also holds the
-operands of logic whose every path ends at its registers, that logic is
-counted as switching only in the loading cycles too. Combinational power
-is otherwise taken as unchanged, and each gate costs 5.24 uW, the mean of
-the slots' four gates in the same run, which are open in every cycle at full
-load.
+The estimate below takes each group's load fraction d from the duty of its
+enable in run 28's activity. What falls with the cycles in which a register
+does not load depends on how it loaded before. A register that held its
+value through a multiplexer (kind *held*) changed its data only when it
+loaded, before and after, so only its clock pin power falls, taken as the
+mean power of the registers of its clock that never change in run 28 (5.45
+uW on clk_core, 2.66 uW on clk_cfg), or the group's own power where that is
+lower. A register that loaded in every cycle (*loaded*) loses all its power
+in those cycles, and where the gated registers alone feed some logic
+(*logic*), that logic is counted as switching only when they load. A
+logic cell counts only if every path from it ends at the measure's
+registers and every input comes from them or from registers that change in
+under 1% of the cycles. Each register's leaf buffer share (1.23 uW) falls
+too. Other combinational power is taken as unchanged, and each gate costs
+5.24 uW, the mean of the slots' four gates in the same run, which are open
+in every cycle at full load. Shares and gate costs are halved on clk_cfg.
 
 .. include:: power_plan.inc
 
-The plan thus estimates 13.2 mW (11.3%) at full load and 14.9 mW (13.4%) on
-the workload, which would give 103.9 mW and 95.9 mW against the limits of
-105.2 and 99.5. The margin at full load is 1.3 mW, so the estimate is
-checked on the first layout at global route and again by a whole power run
-before the sign-off run.
+The plan thus estimates 13.6 mW (11.6%) at full load and 15.0 mW (13.5%) on
+the workload, which would give 103.6 mW and 95.8 mW against the limits of
+105.2 and 99.5. The margin at full load is 1.6 mW, so the estimate is
+checked on the first layout and again by a whole power run before the
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -1066,19 +1074,20 @@ before the sign-off run.
    * - divider pipeline (``cfr_peak``)
      - Each stage of the product, the divisor sum, the eight divider stages
        and the ten excess delay stages loads only with the valid bit that
-       enters it, and the divisor multipliers see zero unless the sample is
-       a local peak. The valid bits stay on the free clock, so abort clears
-       them in any cycle. A stage's contents are read only behind its valid
-       bit, and the excess reaches a slot only with a start, which needs the
-       last valid bit.
-     - 20 gates and 32 AND gates more (these registers loaded in every cycle
-       and had no multiplexer)
+       enters it; the product stage with the local-peak flag. The valid bits
+       stay on the free clock, so abort clears them in any cycle. A stage's
+       contents are read only behind its valid bit, and the excess reaches a
+       slot only with a start, which needs the last valid bit. The
+       multiplier operands are not held, since the magnitude registers load
+       in every cycle.
+     - 20 gates (these registers loaded in every cycle and had no
+       multiplexer)
      - The product stage's enable is the local-peak compare, about 2 ns of
-       logic from the envelope registers, and the multipliers now start
-       behind it. The other enables come straight from flops.
+       logic from the envelope registers. The other enables come straight
+       from flops.
      - 12 testbench runs, ``workload`` and ``full_load`` with many local
-       peaks, ``directed`` with isolated and capped ones; unit comparison
-       with the folded copy
+       peaks, ``directed`` with isolated and capped ones; port comparison;
+       sequential unit comparison with the folded copy
    * - tap lines, even sample (``cfr_hbi``)
      - The tap lines shift only with ``skew_valid``, once a tick, and the
        even I sample waits in a register loaded only in phase 3. Both
@@ -1089,20 +1098,33 @@ before the sign-off run.
    * - line pointer, zero-skew path, skew output, fill count
        (``cfr_skew``)
      - The pointer and the zero-skew stages load at ticks, the output
-       register three cycles after one, and the fill count only until it
-       reaches 255 or on a restart. Each loaded the same value or held
-       before.
+       register three cycles after one, and the fill count at ticks until
+       it reaches 255, or with a restart or func_off. Each loaded the same
+       value or held before. The pointer and the stages are cleared
+       asynchronously by rst_core_n, so a core reset clears them with the
+       gate closed.
      - 6 gates, 224 multiplexers fewer
      - Enables from flops, the fill count's through an 8-bit compare
      - ``skew``, ``skew_zero``, ``changes`` (skew change after a core
-       reset), ``bist`` (restart); unit comparison
+       reset), ``reset_core``, ``bist`` (restart); unit comparison
    * - fill count, window stages (``cfr_delay``)
-     - The fill count loads until it reaches 511 or on a restart. The four
-       stages of h load only while some stage differs from the one before
-       it or from HALF_WINDOW; when all are equal a load changes nothing.
+     - The fill count loads with each write of the line until it reaches
+       511, or with a restart or func_off. The four stages of h load only
+       while some stage differs from the one before it or from HALF_WINDOW;
+       when all are equal a load changes nothing.
      - 4 gates and four 8-bit compares more, 18 multiplexers fewer
      - The window enable is four 8-bit compares from flops
      - ``directed`` and ``split`` change h while idle; unit comparison
+   * - excess alignment (``cfr_slot``)
+     - The three stages that carry a window's excess to the multiplier load
+       at the start and two and three cycles after it, as their
+       multiplexers did. Each gate sits on the core clock, since a start
+       always opens the slot's datapath gate as well.
+     - 12 gates, 192 multiplexers fewer
+     - Enables from flops, the first stage's from the peak detector's slot
+       allocation, which reads every slot's busy flag
+     - ``full_load``, ``workload``, ``directed``, ``r3_two_peaks``; unit
+       comparison
    * - mantissas, shared multiplier (``cfr_split``)
      - The mantissas load only at block_done. The multiplier's registers and
        the error registers run from block_done to phase 4: they are read
@@ -1112,29 +1134,39 @@ before the sign-off run.
        every cycle, so the 37x16 multiplier stops between blocks.
      - 2 gates, 32 multiplexers fewer
      - Enables from flops
-     - ``split``, ``split_hold``, ``full_load`` (block ends); unit comparison
+     - ``split``, ``split_hold``, ``full_load`` (block ends); sequential
+       unit comparison
    * - latched energies, counters (``cfr_regs``)
      - The energies load at block_done, each counter with its registered
        event (and for the saturating ones, while below full scale). They
-       held before.
+       held before. All are cleared asynchronously by rst_core_n.
      - 8 gates, 320 multiplexers fewer
      - Enables from flops; the saturating counters' through a 16-bit compare
      - ``regs`` reads every counter and energy; ``full_load``, ``workload``
    * - configuration registers (``cfr_regs``, clk_cfg)
-     - Each register loads on a write to its own address, or under the
+     - Each register loads on an accepted write to its own address (one that
+       completes with OKAY, so a refused write loads nothing) or under the
        register reset (``cfg_in_reset``), which clears it synchronously.
+       The value loaded is the write merged byte by byte with the register's
+       old value by the strobes, as before, so a write with a byte's strobe
+       low keeps that byte.
      - 8 gates, 91 multiplexers fewer
-     - The enable is the write address compare, from clk_cfg flops, with a
-       whole register cycle
-     - ``regs``, ``reset_cfg`` (register reset in mid-traffic), ``changes``
+     - The enable is the write address compare and the write state, from
+       clk_cfg flops, with a whole register cycle
+     - ``regs`` (strobes, refused writes), ``reset_cfg`` (register reset in
+       mid-traffic), ``changes``
 
-The smallest group that pays for its gate follows from the same figures. A
-gated clk_core register saves (5.45 + 1.23)(1 - d) uW at a load fraction
-d, and a gate costs 5.24 uW, so one register pays where d is below 0.2, two
-where d is below 0.6 and four up to 0.8. In area a gate is 30.8
-um\ :sup:`2` and a multiplexer 18.1, so from two registers on the gate
-also pays in area. The smallest groups above are the two-bit CTRL register
-on clk_cfg and the 8-bit registers, at d near zero.
+The smallest group that pays for its gate follows from the same figures.
+A gated clk_core register that held through a multiplexer saves
+(c + 1.23)(1 - d) uW at a load fraction d, where c is its clock pin power,
+and a gate costs 5.24 uW. With c = 5.45 uW, the mean of the registers that
+never change, one register pays where d is below 0.2, two where d is below
+0.6 and four up to 0.8. The quietest groups draw less per register (4.4 to
+5.0 uW in the mantissas, energies and block count), which gives 0.1, 0.55
+and 0.77. In area a gate is 30.8 um\ :sup:`2` and a multiplexer 18.1, so
+from two registers on the gate also pays in area. The smallest groups
+above are the two-bit CTRL register on clk_cfg and the 8-bit registers, at
+d near zero.
 
 Weighed and not taken:
 

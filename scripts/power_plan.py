@@ -1,17 +1,25 @@
 #!/usr/bin/env python3
 """Estimated saving of each measure of the power plan, from a sign-off power run.
 
-The measures are read from a table (register pattern, gates, enable source).
-For each measure the registers' present power comes from the run's instance
-power, and the fraction of cycles in which they load from the duty of the
-enable source's Q pin in the run's activity. The estimate takes a gated
-register's power and its leaf clock share as falling with the cycles in
-which it does not load. Where a measure holds the operands of logic
-(the last column of the table says so), the combinational cells whose every
-path ends at that measure's registers are taken to switch only in the
-cycles in which those registers load; elsewhere combinational power counts
-as unchanged. Each new gate costs the mean power of the design's existing
-gates in the same run.
+The measures are read from a table (register pattern, gates, enable source,
+kind). For each measure the registers' present power comes from the run's
+instance power, and the fraction d of cycles in which they load from the
+duty of the enable source's Q pin in the run's activity. What falls with
+the cycles in which a register does not load depends on the kind:
+
+* held: the register held its value through a multiplexer, so its data
+  changed only when it loaded, before and after. Only its clock pin power
+  falls, taken as the mean power of the registers of its clock that never
+  change in the run (or the group's own power where that is lower).
+* loaded: the register loaded in every cycle, so all its power falls.
+* logic: as loaded, and so does the power of the combinational cells whose
+  every path ends at the measure's registers and whose every input comes
+  from them or from registers that change in under 1% of the cycles.
+
+Each register's leaf clock buffer share falls too. Combinational power is
+otherwise unchanged. Each new gate costs the mean power of the design's
+existing gates in the same run. Leaf shares and gate costs are scaled to
+the measure's clock.
 """
 
 import argparse
@@ -113,13 +121,16 @@ def leaf_clock_power(instances, power):
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
 
 
-def operand_cones(instances, power, measures):
-    """Power of the combinational cells whose every path ends at one measure's registers."""
+def operand_cones(instances, power, measures, static):
+    """Power of the combinational cells held by one measure's registers alone."""
     loads = {}
+    drivers = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads.setdefault(net, []).append(name)
+            else:
+                drivers[net] = name
 
     def label(name):
         for measure in measures:
@@ -156,6 +167,30 @@ def operand_cones(instances, power, measures):
         endpoints[name] = found
         return found
 
+    sources = {}
+
+    def source(name):
+        if name in sources:
+            return sources[name]
+        sources[name] = {"other"}
+        found = set()
+        for pin, net in instances[name][1].items():
+            if pin in OUTPUT_PINS:
+                continue
+            driver = drivers.get(net)
+            if driver is None:
+                if not net.startswith("1'b"):
+                    found.add("other")
+            elif combinational(driver):
+                found |= source(driver)
+            elif FLOP_CELL.match(instances[driver][0]):
+                if driver not in static:
+                    found.add(label(driver))
+            else:
+                found.add("other")
+        sources[name] = found
+        return found
+
     cones = {measure["name"]: 0.0 for measure in measures}
     for name, (cell, pins) in instances.items():
         if not combinational(name) or cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_tie")):
@@ -163,7 +198,7 @@ def operand_cones(instances, power, measures):
         reached = reach(name)
         if len(reached) == 1:
             only = next(iter(reached))
-            if only in cones:
+            if only in cones and source(name) <= {only}:
                 if name not in power:
                     fail(f"combinational cell {name} has no power")
                 cones[only] += power[name][1]
@@ -190,11 +225,11 @@ def read_measures(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 6 or fields[5] not in ("yes", "no"):
-            fail(f"{path}:{number} is not six tab-separated columns ending in yes or no")
-        name, unit, pattern, gates, source, held = fields
+        if len(fields) != 6 or fields[5] not in ("held", "loaded", "logic"):
+            fail(f"{path}:{number} is not six tab-separated columns ending in held, loaded or logic")
+        name, unit, pattern, gates, source, kind = fields
         measures.append({"name": name, "unit": unit, "pattern": re.compile(pattern), "gates": int(gates),
-                         "source": source, "held": held == "yes"})
+                         "source": source, "kind": kind})
     return measures
 
 
@@ -206,17 +241,48 @@ def estimate(folder, netlist, measures):
     if not gate_powers:
         fail(f"{folder} has no {GATE_CELL} to price a gate")
     gate_each = sum(gate_powers) / len(gate_powers)
-    cones = operand_cones(netlist, power, measures)
+    core_rate = max(activity.get(name + ".CLK", (0.0, 0.0))[0] for name in power)
+
+    # Registers that never change, and their mean power per clock (clk_core, clk_cfg at half its rate)
+    clocks = (core_rate, core_rate / 2)
+
+    def clock_of(name):
+        rate = activity.get(name + ".CLK", (0.0, 0.0))[0]
+        return min(clocks, key=lambda clock: abs(clock - rate))
+
+    static = set()
+    idle_power = {}
+    for name, (cell, total) in power.items():
+        if not FLOP_CELL.match(cell):
+            continue
+        changes = activity.get(name + ".Q", (1.0, 0.0))[0]
+        clock = activity.get(name + ".CLK", (0.0, 0.0))[0]
+        if changes < 0.01 * clock / 2:
+            static.add(name)
+        if changes == 0.0 and clock > 0.0:
+            idle_power.setdefault(clock_of(name), []).append(total)
+    cones = operand_cones(netlist, power, measures, static)
     rows = []
     for measure in measures:
         flops = [(name, total) for name, (cell, total) in power.items()
                  if FLOP_CELL.match(cell) and measure["pattern"].match(name)]
         if not flops:
             fail(f"measure {measure['name']} matches no register")
+        # A register behind an existing gate counts with the clock that feeds the gate
+        rates = {clock_of(name) for name, _ in flops}
+        if len(rates) != 1 or next(iter(rates)) not in idle_power:
+            fail(f"measure {measure['name']} spans several clocks or one without an idle register")
+        rate = next(iter(rates))
+        scale = rate / core_rate
         duty = enable_duty(activity, measure["source"])
         present = sum(total for _, total in flops)
-        cone = cones[measure["name"]] if measure["held"] else 0.0
-        saving = (present + len(flops) * leaf_each + cone) * (1 - duty) - measure["gates"] * gate_each
+        if measure["kind"] == "held":
+            idle_each = sum(idle_power[rate]) / len(idle_power[rate])
+            falling = min(present, len(flops) * idle_each)
+        else:
+            falling = present
+        cone = cones[measure["name"]] if measure["kind"] == "logic" else 0.0
+        saving = (falling + len(flops) * leaf_each * scale + cone) * (1 - duty) - measure["gates"] * gate_each * scale
         rows.append({"measure": measure, "flops": len(flops), "present": present, "cone": cone, "duty": duty,
                      "saving": saving})
     return rows, {"leaf_each_uw": leaf_each * 1e3, "leaf_power": leaf_power, "leaf_sinks": leaf_sinks,
@@ -251,19 +317,19 @@ def main():
     full_total = run_total(arguments.full)
     workload_total = run_total(arguments.workload)
 
-    header = ("measure", "unit", "flops", "gates", "loads, full load", "loads, workload",
+    header = ("measure", "unit", "kind", "flops", "gates", "loads, full load", "loads, workload",
               "flops now, full load (mW)", "held logic now, full load (mW)", "saving, full load (mW)",
               "saving, workload (mW)")
     body = []
     for first, second in zip(full, workload):
         measure = first["measure"]
-        body.append((measure["name"], measure["unit"], f"{first['flops']:,}", str(measure["gates"]),
+        body.append((measure["name"], measure["unit"], measure["kind"], f"{first['flops']:,}", str(measure["gates"]),
                      f"{100 * first['duty']:.1f}%", f"{100 * second['duty']:.1f}%", f"{first['present']:.2f}",
-                     f"{first['cone']:.2f}" if measure["held"] else "", f"{first['saving']:.2f}",
+                     f"{first['cone']:.2f}" if measure["kind"] == "logic" else "", f"{first['saving']:.2f}",
                      f"{second['saving']:.2f}"))
     full_saving = sum(row["saving"] for row in full)
     workload_saving = sum(row["saving"] for row in workload)
-    body.append(("all measures", "", f"{sum(row['flops'] for row in full):,}",
+    body.append(("all measures", "", "", f"{sum(row['flops'] for row in full):,}",
                  str(sum(measure["gates"] for measure in measures)), "", "", f"{sum(row['present'] for row in full):.2f}",
                  f"{sum(row['cone'] for row in full):.2f}", f"{full_saving:.2f} ({100 * full_saving / full_total:.1f}%)",
                  f"{workload_saving:.2f} ({100 * workload_saving / workload_total:.1f}%)"))
