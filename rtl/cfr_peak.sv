@@ -4,6 +4,8 @@
 // divisor and a restoring divider that resolves two quotient bits a stage, and the
 // capped excess waits in a short delay line so that it leaves in cycle E(j) + 21.
 // There the peak takes the lowest free slot, or is dropped when every slot is busy.
+// Only peaks reach the divider: each stage's clock runs with the valid bit of the
+// stage before it, so the stages hold between peaks.
 module cfr_peak
   import cfr_pkg::*;
 #(
@@ -11,6 +13,7 @@ module cfr_peak
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [15:0]           mag0,
   input  logic [15:0]           mag1,
   input  logic [16:0]           threshold,
@@ -64,24 +67,39 @@ module cfr_peak
                       && (envelope_current >= envelope_next);
 
   // Peak flag, numerator and divisor partial products
+  // The valid bits run on the free clock, so that abort clears them in any cycle.
   logic        valid_product;
   logic [16:0] numerator_product;
   logic [4:0]  cap_index_product;
   logic [24:0] divisor_low;
   logic [24:0] divisor_high;
   logic [4:0]  split_magnitude;
+  logic        product_clk;
 
   assign split_magnitude = split_k[5] ? 5'(-split_k) : split_k[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_product <= 1'b0;
+    end else begin
+      valid_product <= local_peak && !abort;
+    end
+  end
+
+  cfr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (local_peak),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       numerator_product <= '0;
       cap_index_product <= '0;
       divisor_low <= '0;
       divisor_high <= '0;
     end else begin
-      valid_product <= local_peak && !abort;
       numerator_product <= envelope_current - threshold;
       cap_index_product <= split_magnitude;
       divisor_low <= weight0 * mag0_q[7:0] + weight1 * mag1_q[7:0];
@@ -95,17 +113,31 @@ module cfr_peak
   logic [4:0]  cap_index_divisor;
   logic [16:0] divisor;
   logic [16:0] divisor_sum;
+  logic        divisor_clk;
 
   assign divisor_sum = 17'(({divisor_high, 8'h00} + 33'(divisor_low)) >> 14);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_divisor <= 1'b0;
+    end else begin
+      valid_divisor <= valid_product && !abort;
+    end
+  end
+
+  cfr_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (valid_product),
+    .test_enable (test_enable),
+    .gclk        (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk or negedge rst_n) begin
+    if (!rst_n) begin
       numerator_divisor <= '0;
       cap_index_divisor <= '0;
       divisor <= '0;
     end else begin
-      valid_divisor <= valid_product && !abort;
       numerator_divisor <= numerator_product;
       cap_index_divisor <= cap_index_product;
       divisor <= divisor_sum;
@@ -140,16 +172,31 @@ module cfr_peak
     assign second_trial = {first_remainder, 1'b0} - {1'b0, divisor_divide[stage-1]};
     assign second_remainder = second_trial[17] ? {first_remainder[15:0], 1'b0} : second_trial[16:0];
 
+    logic stage_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_divide[stage] <= 1'b0;
+      end else begin
+        valid_divide[stage] <= valid_divide[stage-1] && !abort;
+      end
+    end
+
+    cfr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (valid_divide[stage-1]),
+      .test_enable (test_enable),
+      .gclk        (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
         saturated_divide[stage] <= 1'b0;
         cap_index_divide[stage] <= '0;
         divisor_divide[stage] <= '0;
         remainder_divide[stage] <= '0;
         quotient_divide[stage] <= '0;
       end else begin
-        valid_divide[stage] <= valid_divide[stage-1] && !abort;
         saturated_divide[stage] <= saturated_divide[stage-1];
         cap_index_divide[stage] <= cap_index_divide[stage-1];
         divisor_divide[stage] <= divisor_divide[stage-1];
@@ -201,15 +248,42 @@ module cfr_peak
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
-      for (int index = 0; index < DELAY_STAGES; index++) begin
-        excess_delay[index] <= '0;
-      end
     end else begin
       valid_delay[0] <= valid_divide[DIVIDE_STAGES] && !abort;
-      excess_delay[0] <= capped_excess;
       for (int index = 1; index < DELAY_STAGES; index++) begin
         valid_delay[index] <= valid_delay[index-1] && !abort;
-        excess_delay[index] <= excess_delay[index-1];
+      end
+    end
+  end
+
+  // Each stage loads with the valid bit that enters it
+  logic [DELAY_STAGES-1:0] delay_load;
+  logic [15:0]             delay_input [DELAY_STAGES];
+
+  assign delay_load = {valid_delay[DELAY_STAGES-2:0], valid_divide[DIVIDE_STAGES]};
+
+  always_comb begin
+    delay_input[0] = capped_excess;
+    for (int index = 1; index < DELAY_STAGES; index++) begin
+      delay_input[index] = excess_delay[index-1];
+    end
+  end
+
+  for (genvar index = 0; index < DELAY_STAGES; index++) begin : g_delay
+    logic delay_clk;
+
+    cfr_clock_gate u_delay_gate (
+      .clk         (clk),
+      .enable      (delay_load[index]),
+      .test_enable (test_enable),
+      .gclk        (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        excess_delay[index] <= '0;
+      end else begin
+        excess_delay[index] <= delay_input[index];
       end
     end
   end

@@ -270,6 +270,7 @@ module cfr_top #(
   ) u_peak (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .mag0          (magnitude[0]),
     .mag1          (magnitude[1]),
     .threshold     (threshold),
