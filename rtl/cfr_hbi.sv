@@ -7,6 +7,7 @@
 module cfr_hbi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [31:0] skew_data,
   input  logic        skew_valid,
   output logic [15:0] out_i,
@@ -31,13 +32,23 @@ module cfr_hbi (
   logic signed [15:0] even_i_q;
 
   // Tap lines
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The lines shift once a tick, so their clock runs only with skew_valid.
+  logic tap_clk;
+
+  cfr_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (skew_valid),
+    .test_enable (test_enable),
+    .gclk        (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 12; k++) begin
         tap_i[k] <= '0;
         tap_q[k] <= '0;
       end
-    end else if (skew_valid) begin
+    end else begin
       tap_i[0] <= skew_data[15:0];
       tap_q[0] <= skew_data[31:16];
       for (int k = 1; k < 12; k++) begin
@@ -130,16 +141,29 @@ module cfr_hbi (
 
   // Output register
   // The odd sample x_s[t - 5] sits in tap 7 by then, two ticks further on.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic even_clk;
+
+  cfr_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (phase[3]),
+    .test_enable (test_enable),
+    .gclk        (even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
     if (!rst_n) begin
       even_i_q <= '0;
+    end else begin
+      even_i_q <= even;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
       out_valid <= 1'b0;
     end else begin
-      if (phase[3]) begin
-        even_i_q <= even;
-      end
       if (phase[4]) begin
         out_i <= even_i_q;
         out_q <= even;

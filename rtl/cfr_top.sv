@@ -208,6 +208,7 @@ module cfr_top #(
   cfr_hbi u_hbi [BANDS] (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .test_enable (scan_en),
     .skew_data  (skew_data),
     .skew_valid (skew_valid),
     .out_i      (interpolated_i),
