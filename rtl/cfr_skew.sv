@@ -8,6 +8,7 @@ module cfr_skew (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sreset,
+  input  logic        test_enable,
   input  logic        tick,
   input  logic        restart,
   input  logic [31:0] s_tdata,
@@ -75,22 +76,28 @@ module cfr_skew (
     end
   end
 
-  // Line pointer and fill count
+  // Fill count
   // Ticks that find func_off high are lost in the wrapper, so they must not count
-  // as written.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // as written. The count's clock stops once it is full.
+  logic fill_load;
+  logic fill_clk;
+
+  assign fill_load = restart || func_off || (tick && fill != 8'd255);
+
+  cfr_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (test_enable),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= '0;
+      fill <= '0;
+    end else if (restart || func_off) begin
       fill <= '0;
     end else begin
-      if (tick) begin
-        pointer <= pointer + 8'd1;
-      end
-      if (restart || func_off) begin
-        fill <= '0;
-      end else if (tick && fill != 8'd255) begin
-        fill <= fill + 8'd1;
-      end
+      fill <= fill + 8'd1;
     end
   end
 
@@ -119,37 +126,59 @@ module cfr_skew (
 
   assign ram_b_dout = read_data;
 
-  // Zero skew path, matched to the read latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Line pointer and zero skew path, matched to the read latency
+  logic tick_clk;
+
+  cfr_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick),
+    .test_enable (test_enable),
+    .gclk        (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pointer <= '0;
       tick_data <= '0;
       bypass_data <= '0;
-    end else if (tick) begin
+    end else begin
+      pointer <= pointer + 8'd1;
       tick_data <= held_data;
       bypass_data <= tick_data;
     end
   end
 
   // Output register
+  logic output_clk;
+
+  cfr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (tick_delay[2]),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_delay <= '0;
       read_delay <= '0;
-      skew_data <= '0;
       skew_valid <= 1'b0;
     end else begin
       tick_delay <= {tick_delay[1:0], tick};
       read_delay <= {read_delay[1:0], read_enable};
       skew_valid <= tick_delay[2];
-      if (tick_delay[2]) begin
-        if (skew == 8'd0) begin
-          skew_data <= bypass_data;
-        end else if (read_delay[2]) begin
-          skew_data <= read_data;
-        end else begin
-          skew_data <= '0;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_data <= '0;
+    end else if (skew == 8'd0) begin
+      skew_data <= bypass_data;
+    end else if (read_delay[2]) begin
+      skew_data <= read_data;
+    end else begin
+      skew_data <= '0;
     end
   end
 

@@ -185,6 +185,7 @@ module cfr_top #(
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .sreset     (core_sreset),
+    .test_enable (scan_en),
     .tick       (tick),
     .restart    (bist_end),
     .s_tdata    (band_tdata),
