@@ -12,6 +12,7 @@ module cfr_delay
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sreset,
+  input  logic        test_enable,
   input  logic        restart,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -50,24 +51,57 @@ module cfr_delay
 
   // Write pointer and fill count
   // Writes that find func_off high are lost in the wrapper, so they must not count.
+  // The count's clock stops once it is full.
+  logic fill_load;
+  logic fill_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
-      fill <= '0;
     end else begin
       pointer <= pointer + 9'd1;
-      if (restart || func_off) begin
-        fill <= '0;
-      end else if (in_valid && fill != 9'd511) begin
-        fill <= fill + 9'd1;
-      end
+    end
+  end
+
+  assign fill_load = restart || func_off || (in_valid && fill != 9'd511);
+
+  cfr_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (test_enable),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+    end else if (restart || func_off) begin
+      fill <= '0;
+    end else begin
+      fill <= fill + 9'd1;
     end
   end
 
   // Read side
   // A change of h reaches the read address four cycles late, so that it moves the
-  // gain output ten cycles after the register changes.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gain output ten cycles after the register changes. The stages' clock runs only
+  // while some stage differs from the one before it, since h rarely changes.
+  logic window_changing;
+  logic window_clk;
+
+  assign window_changing = (window_delay[0] != half_window)
+                           || (window_delay[1] != window_delay[0])
+                           || (window_delay[2] != window_delay[1])
+                           || (window_delay[3] != window_delay[2]);
+
+  cfr_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_changing),
+    .test_enable (test_enable),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < GAIN_ALIGNMENT; stage++) begin
         window_delay[stage] <= '0;

@@ -229,6 +229,7 @@ module cfr_top #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .sreset       (core_sreset),
+    .test_enable  (scan_en),
     .restart      (bist_end),
     .in_i         (interpolated_i),
     .in_q         (interpolated_q),
