@@ -131,25 +131,57 @@ module cfr_slot (
   );
 
   // Excess alignment
+  // Each stage loads once a window, so it has a gate of its own in front of the
+  // datapath clock's.
   logic [15:0] excess_first;
   logic [15:0] excess_second;
   logic [15:0] excess_multiply;
+  logic        first_clk;
+  logic        second_clk;
+  logic        multiply_clk;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  cfr_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (first_clk)
+  );
+
+  cfr_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (start_delay[1]),
+    .test_enable (test_enable),
+    .gclk        (second_clk)
+  );
+
+  cfr_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (start_delay[2]),
+    .test_enable (test_enable),
+    .gclk        (multiply_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       excess_first <= '0;
+    end else begin
+      excess_first <= excess;
+    end
+  end
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
       excess_second <= '0;
+    end else begin
+      excess_second <= excess_first;
+    end
+  end
+
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
       excess_multiply <= '0;
     end else begin
-      if (start) begin
-        excess_first <= excess;
-      end
-      if (start_delay[1]) begin
-        excess_second <= excess_first;
-      end
-      if (start_delay[2]) begin
-        excess_multiply <= excess_second;
-      end
+      excess_multiply <= excess_second;
     end
   end
 
