@@ -11,6 +11,7 @@ module cfr_split
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               enable,
   input  logic               hold,
   input  logic               sample_valid,
@@ -127,22 +128,55 @@ module cfr_split
   logic [15:0] signal1_normal;
   logic [15:0] error_normal;
   logic [15:0] error1_normal;
+  logic        mantissa_clk;
+  logic        arithmetic_active;
+  logic        arithmetic_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       step_allowed <= '0;
-      signal0_normal <= '0;
-      signal1_normal <= '0;
-      error_normal <= '0;
-      error1_normal <= '0;
     end else begin
       phase <= {phase[5:1], block_done};
       step_allowed <= {step_allowed[4:1], enable && !hold && ended_settled};
-      if (block_done) begin
-        signal0_normal <= signal0_shifted;
-        signal1_normal <= signal1_shifted;
-      end
+    end
+  end
+
+  cfr_clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .test_enable (test_enable),
+    .gclk        (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signal0_normal <= '0;
+      signal1_normal <= '0;
+    end else begin
+      signal0_normal <= signal0_shifted;
+      signal1_normal <= signal1_shifted;
+    end
+  end
+
+  // Arithmetic clock
+  // The multiplier's registers are read only from block_done to phase 5, so
+  // their clock runs from block_done to phase 4. The error registers are zero
+  // from phase 3 on and stay so while the clock is stopped.
+  assign arithmetic_active = block_done || (|phase[4:1]);
+
+  cfr_clock_gate u_arithmetic_gate (
+    .clk         (clk),
+    .enable      (arithmetic_active),
+    .test_enable (test_enable),
+    .gclk        (arithmetic_clk)
+  );
+
+  always_ff @(posedge arithmetic_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_normal <= '0;
+      error1_normal <= '0;
+    end else begin
       error_normal <= block_done ? error0_shifted : error1_normal;
       error1_normal <= block_done ? error1_shifted : '0;
     end
@@ -165,7 +199,7 @@ module cfr_split
   assign multiplier = (phase[2] || phase[3]) ? signal1_normal : signal0_normal;
   assign error_term = {17'h00000, error_normal, 20'h00000};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge arithmetic_clk or negedge rst_n) begin
     if (!rst_n) begin
       headroom <= '0;
       product <= '0;

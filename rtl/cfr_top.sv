@@ -387,6 +387,7 @@ module cfr_top #(
   cfr_split u_split (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .enable       (core_enable),
     .hold         (split_hold),
     .sample_valid (gained_valid[0]),
