@@ -10,6 +10,7 @@ module cfr_regs (
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        core_sreset,
+  input  logic        test_enable,
   // AXI4-Lite
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -330,38 +331,155 @@ module cfr_regs (
   // Configuration registers
   // These feed the core, so they have no asynchronous reset: they return to their reset
   // values at clk_cfg edges once the core has seen the register reset and disabled itself.
-  always_ff @(posedge clk_cfg) begin
+  // Each register's clock runs only for a write to its address and under that reset.
+  logic load_ctrl;
+  logic load_threshold;
+  logic load_half_window;
+  logic load_skew0;
+  logic load_skew1;
+  logic load_block_len;
+  logic load_limit0;
+  logic load_limit1;
+
+  assign load_ctrl = cfg_in_reset || (config_write && write_address == ADDRESS_CTRL);
+  assign load_threshold = cfg_in_reset || (config_write && write_address == ADDRESS_THRESHOLD);
+  assign load_half_window = cfg_in_reset || (config_write && write_address == ADDRESS_HALF_WINDOW);
+  assign load_skew0 = cfg_in_reset || (config_write && write_address == ADDRESS_SKEW0);
+  assign load_skew1 = cfg_in_reset || (config_write && write_address == ADDRESS_SKEW1);
+  assign load_block_len = cfg_in_reset || (config_write && write_address == ADDRESS_BLOCK_LEN);
+  assign load_limit0 = cfg_in_reset || (config_write && write_address == ADDRESS_LIMIT0);
+  assign load_limit1 = cfg_in_reset || (config_write && write_address == ADDRESS_LIMIT1);
+
+  logic ctrl_clk;
+  logic threshold_clk;
+  logic half_window_clk;
+  logic skew0_clk;
+  logic skew1_clk;
+  logic block_len_clk;
+  logic limit0_clk;
+  logic limit1_clk;
+
+  cfr_clock_gate u_ctrl_gate (
+    .clk         (clk_cfg),
+    .enable      (load_ctrl),
+    .test_enable (test_enable),
+    .gclk        (ctrl_clk)
+  );
+
+  cfr_clock_gate u_threshold_gate (
+    .clk         (clk_cfg),
+    .enable      (load_threshold),
+    .test_enable (test_enable),
+    .gclk        (threshold_clk)
+  );
+
+  cfr_clock_gate u_half_window_gate (
+    .clk         (clk_cfg),
+    .enable      (load_half_window),
+    .test_enable (test_enable),
+    .gclk        (half_window_clk)
+  );
+
+  cfr_clock_gate u_skew0_gate (
+    .clk         (clk_cfg),
+    .enable      (load_skew0),
+    .test_enable (test_enable),
+    .gclk        (skew0_clk)
+  );
+
+  cfr_clock_gate u_skew1_gate (
+    .clk         (clk_cfg),
+    .enable      (load_skew1),
+    .test_enable (test_enable),
+    .gclk        (skew1_clk)
+  );
+
+  cfr_clock_gate u_block_len_gate (
+    .clk         (clk_cfg),
+    .enable      (load_block_len),
+    .test_enable (test_enable),
+    .gclk        (block_len_clk)
+  );
+
+  cfr_clock_gate u_limit0_gate (
+    .clk         (clk_cfg),
+    .enable      (load_limit0),
+    .test_enable (test_enable),
+    .gclk        (limit0_clk)
+  );
+
+  cfr_clock_gate u_limit1_gate (
+    .clk         (clk_cfg),
+    .enable      (load_limit1),
+    .test_enable (test_enable),
+    .gclk        (limit1_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     if (cfg_in_reset) begin
       enable <= 1'b0;
       split_hold <= 1'b0;
+    end else begin
+      enable <= write_merged[0];
+      split_hold <= write_merged[1];
+    end
+  end
+
+  always_ff @(posedge threshold_clk) begin
+    if (cfg_in_reset) begin
       threshold <= THRESHOLD_RESET;
+    end else begin
+      threshold <= write_merged[16:0];
+    end
+  end
+
+  always_ff @(posedge half_window_clk) begin
+    if (cfg_in_reset) begin
       half_window <= '0;
+    end else begin
+      half_window <= write_merged[7:0];
+    end
+  end
+
+  always_ff @(posedge skew0_clk) begin
+    if (cfg_in_reset) begin
       skew0 <= '0;
+    end else begin
+      skew0 <= write_merged[7:0];
+    end
+  end
+
+  always_ff @(posedge skew1_clk) begin
+    if (cfg_in_reset) begin
       skew1 <= '0;
+    end else begin
+      skew1 <= write_merged[7:0];
+    end
+  end
+
+  always_ff @(posedge block_len_clk) begin
+    if (cfg_in_reset) begin
       block_len <= BLOCK_LEN_RESET;
+    end else if (write_merged[15:0] < BLOCK_LEN_MINIMUM) begin
+      block_len <= BLOCK_LEN_MINIMUM;
+    end else begin
+      block_len <= write_merged[15:0];
+    end
+  end
+
+  always_ff @(posedge limit0_clk) begin
+    if (cfg_in_reset) begin
       limit0 <= LIMIT_RESET;
+    end else begin
+      limit0 <= write_merged[15:0];
+    end
+  end
+
+  always_ff @(posedge limit1_clk) begin
+    if (cfg_in_reset) begin
       limit1 <= LIMIT_RESET;
-    end else if (config_write) begin
-      case (write_address)
-        ADDRESS_CTRL: begin
-          enable <= write_merged[0];
-          split_hold <= write_merged[1];
-        end
-        ADDRESS_THRESHOLD: threshold <= write_merged[16:0];
-        ADDRESS_HALF_WINDOW: half_window <= write_merged[7:0];
-        ADDRESS_SKEW0: skew0 <= write_merged[7:0];
-        ADDRESS_SKEW1: skew1 <= write_merged[7:0];
-        ADDRESS_BLOCK_LEN: begin
-          if (write_merged[15:0] < BLOCK_LEN_MINIMUM) begin
-            block_len <= BLOCK_LEN_MINIMUM;
-          end else begin
-            block_len <= write_merged[15:0];
-          end
-        end
-        ADDRESS_LIMIT0: limit0 <= write_merged[15:0];
-        ADDRESS_LIMIT1: limit1 <= write_merged[15:0];
-        default: ;
-      endcase
+    end else begin
+      limit1 <= write_merged[15:0];
     end
   end
 
@@ -575,47 +693,153 @@ module cfr_regs (
   end
 
   // Counters and latched block energies
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // Each counter's clock runs only with its event, and the energies' with block_done.
+  logic load_peaks_accepted;
+  logic load_peaks_dropped;
+  logic load_underrun0;
+  logic load_overrun0;
+  logic load_underrun1;
+  logic load_overrun1;
+
+  assign load_peaks_accepted = peak_accepted_q;
+  assign load_peaks_dropped = peak_dropped_q;
+  assign load_underrun0 = underrun0_q && underrun0_count != '1;
+  assign load_overrun0 = overrun0_q && overrun0_count != '1;
+  assign load_underrun1 = underrun1_q && underrun1_count != '1;
+  assign load_overrun1 = overrun1_q && overrun1_count != '1;
+
+  logic peaks_accepted_clk;
+  logic peaks_dropped_clk;
+  logic underrun0_clk;
+  logic overrun0_clk;
+  logic underrun1_clk;
+  logic overrun1_clk;
+  logic block_count_clk;
+  logic energies_clk;
+
+  cfr_clock_gate u_peaks_accepted_gate (
+    .clk         (clk_core),
+    .enable      (load_peaks_accepted),
+    .test_enable (test_enable),
+    .gclk        (peaks_accepted_clk)
+  );
+
+  cfr_clock_gate u_peaks_dropped_gate (
+    .clk         (clk_core),
+    .enable      (load_peaks_dropped),
+    .test_enable (test_enable),
+    .gclk        (peaks_dropped_clk)
+  );
+
+  cfr_clock_gate u_underrun0_gate (
+    .clk         (clk_core),
+    .enable      (load_underrun0),
+    .test_enable (test_enable),
+    .gclk        (underrun0_clk)
+  );
+
+  cfr_clock_gate u_overrun0_gate (
+    .clk         (clk_core),
+    .enable      (load_overrun0),
+    .test_enable (test_enable),
+    .gclk        (overrun0_clk)
+  );
+
+  cfr_clock_gate u_underrun1_gate (
+    .clk         (clk_core),
+    .enable      (load_underrun1),
+    .test_enable (test_enable),
+    .gclk        (underrun1_clk)
+  );
+
+  cfr_clock_gate u_overrun1_gate (
+    .clk         (clk_core),
+    .enable      (load_overrun1),
+    .test_enable (test_enable),
+    .gclk        (overrun1_clk)
+  );
+
+  cfr_clock_gate u_block_count_gate (
+    .clk         (clk_core),
+    .enable      (block_end_q),
+    .test_enable (test_enable),
+    .gclk        (block_count_clk)
+  );
+
+  cfr_clock_gate u_energies_gate (
+    .clk         (clk_core),
+    .enable      (block_done),
+    .test_enable (test_enable),
+    .gclk        (energies_clk)
+  );
+
+  always_ff @(posedge peaks_accepted_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       peaks_accepted_count <= '0;
+    end else begin
+      peaks_accepted_count <= peaks_accepted_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge peaks_dropped_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       peaks_dropped_count <= '0;
+    end else begin
+      peaks_dropped_count <= peaks_dropped_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge underrun0_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       underrun0_count <= '0;
+    end else begin
+      underrun0_count <= underrun0_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge overrun0_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       overrun0_count <= '0;
+    end else begin
+      overrun0_count <= overrun0_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge underrun1_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       underrun1_count <= '0;
+    end else begin
+      underrun1_count <= underrun1_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge overrun1_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       overrun1_count <= '0;
+    end else begin
+      overrun1_count <= overrun1_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge block_count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       block_count <= '0;
+    end else begin
+      block_count <= block_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge energies_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       error0_latched <= '0;
       signal0_latched <= '0;
       error1_latched <= '0;
       signal1_latched <= '0;
     end else begin
-      if (peak_accepted_q) begin
-        peaks_accepted_count <= peaks_accepted_count + 1'b1;
-      end
-      if (peak_dropped_q) begin
-        peaks_dropped_count <= peaks_dropped_count + 1'b1;
-      end
-      if (underrun0_q && underrun0_count != '1) begin
-        underrun0_count <= underrun0_count + 1'b1;
-      end
-      if (overrun0_q && overrun0_count != '1) begin
-        overrun0_count <= overrun0_count + 1'b1;
-      end
-      if (underrun1_q && underrun1_count != '1) begin
-        underrun1_count <= underrun1_count + 1'b1;
-      end
-      if (overrun1_q && overrun1_count != '1) begin
-        overrun1_count <= overrun1_count + 1'b1;
-      end
-      if (block_end_q) begin
-        block_count <= block_count + 1'b1;
-      end
-      if (block_done) begin
-        error0_latched <= error0;
-        signal0_latched <= signal0;
-        error1_latched <= error1;
-        signal1_latched <= signal1;
-      end
+      error0_latched <= error0;
+      signal0_latched <= signal0;
+      error1_latched <= error1;
+      signal1_latched <= signal1;
     end
   end
 

@@ -415,6 +415,7 @@ module cfr_top #(
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
     .core_sreset    (core_sreset),
+    .test_enable    (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
