@@ -103,8 +103,9 @@ slot-probe-four-state-%: $(POPPY_PROBE_FILES)
 # Port comparison with an earlier release. The testbench runs once on that
 # release's RTL and once on the current RTL, each with a port dump bound into
 # cfr_top, and every line of the two dumps must agree. The testbench and its
-# cases may only have gained lines since that release.
-COMPARE_RELEASE ?= b8932f9
+# cases may only have gained lines since that release. The default is the
+# folded RTL of release 1.4, the function that release 1.5 keeps.
+COMPARE_RELEASE ?= b766f97
 COMPARE_DIR ?= build/compare
 COMPARE_RELEASE_SIDE ?= $(COMPARE_DIR)/release
 COMPARE_RELEASE_ROOT = $(COMPARE_RELEASE_SIDE)/$(COMPARE_RELEASE)
