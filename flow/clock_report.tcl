@@ -9,13 +9,17 @@
 # flops and latches are taken, late (max) arrivals, from the clock source's
 # edge: a pin that a falling edge clocks (arrival past half the period) is
 # taken from that edge. Memory clock pins are reported apart, since the tree
-# makes them early by design, and clock gates are left out.
+# makes them early by design, and clock gates are left out. Each clock
+# gate gets a line of its own in a second file (CLOCK_GATE_REPORT), since
+# the first holds one line a clock.
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 set corner [setting_from_env CLOCK_CORNER slow]
 set spef [setting_from_env CLOCK_SPEF ""]
 set report [setting_from_env CLOCK_REPORT $results/clock_report_$corner.txt]
+set gate_report [setting_from_env CLOCK_GATE_REPORT [file rootname $report]_gates.txt]
 if {![file exists $spef]} {
   error "no SPEF for the $corner corner: '$spef'"
 }
@@ -69,3 +73,15 @@ foreach clock [lsort $clocks] {
 }
 close $out
 puts "Wrote $report"
+
+# Clock gates
+set out [open $gate_report w]
+puts $out "# clock, corner, gate, flops, arrival at its clock pin, min, mean, max arrival at its flops, spread (ns)"
+foreach gate [clock_gates] {
+  set clock [get_name [lindex [get_property [timing_pin [$gate findITerm CLK]] clocks] 0]]
+  lassign [clock_gate_arrivals $gate] clock_arrival count low mean high
+  puts $out [format "GATE %s %s %s %d %.4f %.4f %.4f %.4f %.4f" $clock $corner [string map {\\ ""} [$gate getName]] \
+    $count $clock_arrival $low $mean $high [expr {$high - $low}]]
+}
+close $out
+puts "Wrote $gate_report"

@@ -1,6 +1,7 @@
 # Clock trees, early memory clocks and timing repair in every mode
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -154,6 +155,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_tool_option
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
+check_clock_gate_trees
 
 # Nets of the clk_core tree, with the polarity of the clock on each
 proc tree_nets {root} {
@@ -373,6 +375,7 @@ foreach clock {clk_core clk_cfg tck} {
   puts [format "%-9s registers at %.3f to %.3f ns, mean %.3f ns, spread %.3f ns (slow)" \
     $clock $earliest $latest $mean [expr {$latest - $earliest}]]
 }
+report_clock_gates
 report_clock_skew -scenes {func_slow func_fast} -digits 3
 report_clock_latency -scenes {func_slow func_fast} -digits 3
 foreach scene [lsort [dict keys $timing_modes]] {
@@ -382,6 +385,7 @@ foreach scene [lsort [dict keys $timing_modes]] {
       [worst_slack -min -scene ${scene}_$corner] [total_negative_slack -min -scene ${scene}_$corner]]
   }
 }
+report_clock_gate_checks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $results/6_cts.odb

@@ -1,6 +1,7 @@
 # Timing, slew and antenna repair on the finished layout, as an ECO
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -138,4 +139,5 @@ write_verilog $results/eco.v
 # Timing after
 extract
 report_scenes
+report_clock_gate_checks
 report_check_types -max_slew -max_capacitance -max_fanout -violators

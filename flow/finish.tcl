@@ -1,6 +1,7 @@
 # Final checks, hand-off views and timing on extracted wires
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -53,9 +54,11 @@ foreach scene [lsort [dict keys $timing_modes]] {
 }
 report_checks -path_delay max -scenes func_slow -digits 3
 report_checks -path_delay min -scenes func_fast -digits 3
+report_clock_gate_checks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach scene {func_slow func_fast} {
   report_clock_skew -scenes $scene -digits 3
   report_clock_latency -scenes $scene -digits 3
 }
+report_clock_gates
 report_design_area

@@ -1,6 +1,7 @@
 # Global routing, antenna repair, fill and detailed routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -46,6 +47,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes
+report_clock_gate_checks
 
 # Antennas
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -117,6 +117,7 @@ set extraction_capacitance_scale {slow 1.066 fast 0.838}
 
 # Placement
 set place_density 0.62
+set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Corners and modes
