@@ -169,16 +169,32 @@ signoff: eco-gds
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1; status=$$?; \
 	  grep -v '^ *note:' build/signoff/cfr.log | tail -n 45; \
+	  signoff run $(SIGNOFF_CONFIG) --only power -D power_run=test=workload --out $(POWER_WORKLOAD) -j $(SIGNOFF_JOBS) \
+	    > $(POWER_WORKLOAD).log 2>&1 || status=1; grep '^figures:' $(POWER_WORKLOAD).log; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
-	  $(MAKE) targets || status=1; \
+	  $(MAKE) targets targets-bad || status=1; \
 	  { $(MAKE) handoff && $(MAKE) check-views check-views-bad; } || status=1; \
 	  $(MAKE) check-floorplan PLACED_DEF=$(PNR_RESULTS)/eco.def || status=1; \
 	  exit $$status
 
 # Targets that the sign-off command does not judge, from its report
+TARGETS_ARGS = --def $(PNR_RESULTS)/eco.def --report build/signoff/cfr/report.json \
+  --clock-reports $(PNR_RESULTS)/clock_report_slow.txt $(PNR_RESULTS)/clock_report_fast.txt \
+  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 targets: clock-report
-	python3 scripts/targets.py --def $(PNR_RESULTS)/eco.def --report build/signoff/cfr/report.json \
-	  --clock-reports $(PNR_RESULTS)/clock_report_slow.txt $(PNR_RESULTS)/clock_report_fast.txt
+	python3 scripts/targets.py $(TARGETS_ARGS) --workload-report $(POWER_WORKLOAD)/report.json
+
+# The targets must refuse a workload run over its limit: a copy of the
+# workload report with its power raised to 99.6 mW
+TARGETS_BAD = build/power/targets_bad
+.PHONY: targets-bad
+targets-bad:
+	mkdir -p $(TARGETS_BAD)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = 99.6; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_WORKLOAD)/report.json $(TARGETS_BAD)/report.json
+	! python3 scripts/targets.py $(TARGETS_ARGS) --workload-report $(TARGETS_BAD)/report.json > $(TARGETS_BAD)/targets.log 2>&1
+	grep -q '^FAIL power on the workload run 99.60 mW, at most 99.5 mW$$' $(TARGETS_BAD)/targets.log
+	@echo "targets-bad: the workload run over its limit was refused"
 
 clean:
 	rm -rf build/*

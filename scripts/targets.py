@@ -12,12 +12,35 @@ SIZE_RULE = 1.5
 IR_LIMIT_PCT = 2.0
 IR_LOAD_FACTOR = 1.25
 
+# Release 1.5: power on the workload run at most 90% of release 1.4's 110.6 mW,
+# and standard-cell area as placed not above release 1.4's
+WORKLOAD_POWER_LIMIT_MW = 99.5
+PLACED_AREA_LIMIT_UM2 = 926318
+
 # Cells that are not logic: fill, decap, taps and antenna diodes
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|tap|antenna)")
 
 
-def placed_cells(def_path):
+def cell_areas(lef_paths):
+    """Area of each cell of the LEF files, from their SIZE lines."""
+    areas = {}
+    for path in lef_paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    areas[macro] = float(words[1]) * float(words[3].rstrip(";"))
+    if not areas:
+        raise ValueError("no cell sizes in the LEF files")
+    return areas
+
+
+def placed_cells(def_path, areas):
     count = 0
+    area = 0.0
     in_components = False
     with open(def_path) as layout:
         for line in layout:
@@ -29,10 +52,13 @@ def placed_cells(def_path):
             if in_components and line.lstrip().startswith("- "):
                 master = line.split()[2]
                 if master.startswith("sg13g2_") and not NOT_LOGIC.match(master):
+                    if master not in areas:
+                        raise ValueError(f"{def_path}: no size for {master}")
                     count += 1
+                    area += areas[master]
     if not in_components:
         raise ValueError(f"{def_path}: no COMPONENTS section")
-    return count
+    return count, area
 
 
 CLOCKS = ("clk_core", "clk_cfg", "tck")
@@ -66,16 +92,38 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of a whole sign-off run")
     parser.add_argument("--clock-reports", nargs="+", required=True,
                         help="per-clock insertion and skew of the final layout, one file a corner")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cells' sizes")
+    parser.add_argument("--workload-report", required=True,
+                        help="report.json of the power run on the workload, on the same layout")
     arguments = parser.parse_args()
 
     missed = 0
 
     # Cells as placed
     try:
-        cells = placed_cells(arguments.def_path)
+        cells, area = placed_cells(arguments.def_path, cell_areas(arguments.lef))
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL cells as placed: {error}")
         return 1
+    ok = area <= PLACED_AREA_LIMIT_UM2
+    missed += not ok
+    print(f"{'PASS' if ok else 'FAIL'} standard-cell area as placed {area:,.0f} um2, "
+          f"at most {PLACED_AREA_LIMIT_UM2:,} um2")
+
+    # Power on the workload run
+    try:
+        with open(arguments.workload_report) as report_file:
+            workload = json.load(report_file)
+        if workload["checks"]["power"]["status"] != "pass":
+            raise ValueError(f"the power check ended {workload['checks']['power']['status']}")
+        workload_mw = float(workload["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"FAIL power on the workload run: {error}")
+        return 1
+    ok = workload_mw <= WORKLOAD_POWER_LIMIT_MW
+    missed += not ok
+    print(f"{'PASS' if ok else 'FAIL'} power on the workload run {workload_mw:.2f} mW, "
+          f"at most {WORKLOAD_POWER_LIMIT_MW} mW")
 
     # Each rail's drop in the sign-off run
     try:

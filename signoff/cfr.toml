@@ -117,6 +117,11 @@ to_ns = "steady_to_ns"
 sources.VDD = [["TopMetal1", 191.52, 1431.40], ["TopMetal1", 957.60, 1431.40], ["TopMetal1", 1723.68, 1431.40], ["TopMetal1", 603.29, 5.00], ["TopMetal1", 1407.67, 5.00]]
 sources.VSS = [["TopMetal1", 574.56, 1431.40], ["TopMetal1", 1340.64, 1431.40], ["TopMetal1", 2106.72, 1431.40], ["TopMetal1", 201.10, 5.00], ["TopMetal1", 1005.48, 5.00]]
 
+# Release 1.5 draws at most 90% of release 1.4's 116.95 mW at full load
+[[goal]]
+figure = "power_mw"
+max = 105.2
+
 # Faults
 
 [[fault]]
