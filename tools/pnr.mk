@@ -15,7 +15,7 @@ PNR_FLAGS ?= --no-guess --allow LPN-0083
 # end-of-stage checks alone.
 PNR_LATE_FLAGS ?=
 
-PNR_SCRIPTS = flow/settings.tcl flow/scan_cells.tcl tools/pnr_stage.tcl
+PNR_SCRIPTS = flow/settings.tcl flow/scan_cells.tcl flow/clock_gates.tcl tools/pnr_stage.tcl
 PNR_ENV = PNR_NETLIST=$(abspath $(PNR_NETLIST)) PNR_SDC="$(abspath $(PNR_SDC))" \
   PNR_RESULTS=$(abspath $(PNR_RESULTS))
 PNR_RUN = $(PNR_ENV) laypnr $(PNR_FLAGS) -no_splash -threads $(PNR_THREADS) -exit
