@@ -123,6 +123,16 @@ $(PNR_RESULTS)/eco_spares.png: flow/picture.tcl $(PNR_RESULTS)/9_eco.odb
 	  PNR_RESULTS=$(abspath $(PNR_RESULTS)) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	  > $(PNR_RESULTS)/eco_spares_picture.log 2>&1
 
+# The same layout with the clock gates and the flops behind them picked out
+.PHONY: gate-picture
+gate-picture: $(PNR_RESULTS)/eco_gates.png
+
+$(PNR_RESULTS)/eco_gates.png: flow/picture.tcl flow/clock_gates.tcl $(PNR_RESULTS)/9_eco.odb
+	PICTURE_DEF=$(abspath $(PNR_RESULTS)/eco.def) PICTURE_PNG=$(abspath $@) PICTURE_GATES=1 \
+	  PNR_RESULTS=$(abspath $(PNR_RESULTS)) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(PNR_RESULTS)/eco_gates_picture.log 2>&1
+	grep '^Clock gates picked out' $(PNR_RESULTS)/eco_gates_picture.log
+
 # Insertion delay and skew per clock on the ECO's layout, one corner a
 # session, with the SPEF files of the whole sign-off run (run it first)
 SIGNOFF_PARASITICS ?= build/signoff/cfr/parasitics
