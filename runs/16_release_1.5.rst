@@ -43,3 +43,137 @@ mostly clock pin power. And the registers that load every second cycle
 (the interpolators' tap lines, the skew line's pointer and stages) or only
 for a local peak (the divider) load the same value or a value that nobody
 reads in the other cycles.
+
+The RTL change
+--------------
+
+The plan was reviewed before the RTL changed (E1 to E7 in the design
+review). Each unit's change is a commit of its own, with its reason from
+run 28's power report:
+
+=========================================  ===========================================================  ==================
+change                                     reason in run 28 (full load)                                 estimated saving
+=========================================  ===========================================================  ==================
+divider pipeline of ``cfr_peak``           5.14 mW in stages that load in every cycle, although a       4.15 mW
+                                           local peak comes in 40% of the cycles (3.6% on the
+                                           workload)
+tap lines and even sample of ``cfr_hbi``   5.18 mW in 800 registers that load every second cycle or     2.66 mW
+                                           less through a hold multiplexer
+pointer, zero-skew stages, output and      0.90 mW and 0.41 mW in registers that load at ticks, and     0.77 mW with the
+fill count of ``cfr_skew``                 a full fill count                                            delay line's count
+fill count and window stages of            the four stages of h load the same value in every cycle      0.42 mW
+``cfr_delay``                              (0.36 mW)
+excess stages of ``cfr_slot``              0.92 mW in 192 registers behind the slots' datapath gate,    1.10 mW
+                                           which is open in every cycle at full load
+mantissas and shared multiplier of         1.27 mW in 207 registers and 0.87 mW in the 37x16            2.38 mW
+``cfr_split``                              multiplier, for one result a block
+energies, counters and configuration of    1.80 mW in 411 registers that held through multiplexers      1.99 mW
+``cfr_regs``
+=========================================  ===========================================================  ==================
+
+The 12 testbench runs passed on the whole change before the commits
+(``make bench``), and ``make compare-release`` against ``b766f97`` found
+every port equal at every edge of the 12 runs on the final RTL. The units
+were not simulated one commit at a time.
+
+First gated layout (run 29)
+---------------------------
+
+Run 29 laid out an earlier version of the gated RTL, before the review,
+with release 1.4's scripts: it zeroed the divisor multipliers' operands,
+gated the skew input register, and left out the slots' excess stages and
+the fill counts. It read 105.36 mW at full load and 97.33 mW on the
+workload, 11.79 mW (10.1%) below run 28 at full load and 0.16 mW over the
+limit of 105.2. Its flip-flops fell by 7.8 mW and its combinational logic
+by 4.1 mW, but the clock tree did not fall at all (12.59 mW against 12.52):
+the tree builder gave each gate a tree of its own and hung the gates on
+inner nets of the root's tree, which took the clk_core tree from 1,335 to
+1,698 buffers. The estimate had counted a leaf buffer's share for every
+gated register.
+
+Gated RTL with release 1.4's scripts (run 30)
+---------------------------------------------
+
+Run 30 laid out the final RTL (commit ``84fa30d``) with release 1.4's
+scripts, 21 minutes to GDS at 6 threads, and ran both power runs on it:
+
+====================================  =========  =========  ========  ========
+figure                                run 28     run 30     change    limit
+====================================  =========  =========  ========  ========
+power at full load (mW)               117.15     103.27     -11.8%    105.2
+power on the workload (mW)            110.76     95.86      -13.5%    99.5
+flip-flops, full load (mW)            50.91      42.01
+combinational, full load (mW)         21.31      17.06
+clock tree buffers and gates (mW)     12.52      11.80
+macros (mW)                           32.41      32.41
+synthesised cells, area (um2)         50,190     47,009
+                                      750,917    724,862
+standard-cell area as placed (um2)    n/m        910,154              926,318
+clock gates                           4          68
+clk_core tree buffers                 1,335      1,689
+pre-ECO setup, hold (ns)              +0.738     +0.906
+                                      +0.060     +0.066
+====================================  =========  =========  ========  ========
+
+(n/m: not measured.) The saving, 13.9 mW at full load and 14.9 mW on the
+workload, is within 0.3 mW of the plan's estimate of 13.6 and 15.0. The
+divider, the split controller and the register file lost most of their
+power (u_peak 7.58 to 3.55 mW, u_split 3.15 to 0.53, u_regs 2.46 to 0.96),
+and each interpolator 1.3 mW. The scan flush (8 chains of 860), the
+four-state reset with CTRL read back, its refusal of a wrong value, and
+gate-level BIST with and without a stuck bit passed on run 30's final
+netlist.
+
+Flow timing against sign-off: the 36 ps at the median
+------------------------------------------------------
+
+On run 26's layouts the flow's extraction read setup 35.6 ps pessimistic at
+the median of sign-off's worst 100 endpoints, where run 17 had read about
+0. ``make correlation`` on runs 26, 28 and 30 (the last with
+``PNR_RESULTS`` and ``PRE_ECO_OUT`` pointed at run 30's folders) gave
+(flow less sign-off, ps):
+
+=======================  ======  ======  ======  ====
+layout, extraction       mean    p10     median  max
+=======================  ======  ======  ======  ====
+run 26, setup            -34.5   -100.6  -35.6   +5.3
+run 28, setup            -19.8   -59.1   -2.9    +5.9
+run 30, setup            -17.9   -58.4   -0.7    +7.4
+run 30, hold             -0.8    -4.4    -0.2    +3.8
+=======================  ======  ======  ======  ====
+
+The extraction did not change. The worst 100 endpoints hold two kinds of
+path: memory reads (a macro to its ``*_dout_q`` flop), which the flow reads
+within a few ps of sign-off, and deep logic paths of about 34 stages in the
+monitors, gain, split controller and slots, which it reads 50 to 60 ps
+pessimistic on every layout. The median falls in whichever kind fills more
+than half of the 100:
+
+=======  ========================================  ==============================================
+layout   logic endpoints, their median (ps)        memory-read endpoints, their median (ps)
+=======  ========================================  ==============================================
+run 26   54, -61.6                                 46, +1.9
+run 28   44, -51.8                                 56, +0.6
+run 30   38, -49.5                                 62, +1.7
+=======  ========================================  ==============================================
+
+With sign-off's own SPEF read into the flow's session, the logic paths read
+-0.5 ps at the median, so the difference is in the parasitics, not in the
+timer. On the logic paths the whole difference is cell delay (+45 ps on run
+30, +58 ps on run 26), from loads about 1.7% heavier a stage, while the
+wire delays agree within 0.2 ps. The flow's extraction reads short nets
+heavier than sign-off's (1.163 times below 2 fF, 1.090 at 2 to 5 fF, 1.009
+above 50 fF, 1.049 over all nets on each of the three layouts), about 0.09
+fF a pin plus 0.6% of the net. The corner scale of 1.066 in the flow's
+settings matches the whole-die total, which is why long nets and memory
+reads agree. Via resistance (total 9.73 against 9.77 Mohm), the clock path
+and CRPR (+0.2 and -2.8 ps on the logic paths), the spare cells, the
+coupling capacitance and the extractor's options were each measured and
+ruled out.
+
+A scale fitted to the nets below 20 fF (slow 1.048, fast 0.823) brings the
+median within 30 ps on all three layouts, but makes paths on long nets up
+to 31.4 ps optimistic and leaves the logic paths 23 to 40 ps pessimistic.
+The flow keeps 1.066, which errs on the pessimistic side, and the
+correlation is read by kind of endpoint. The ECO repairs on sign-off's own
+SPEF, so the layout does not depend on this scale.

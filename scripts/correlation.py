@@ -46,19 +46,32 @@ def read_flow(path):
     return flow
 
 
+def summary(label, gaps):
+    ranked = sorted(gaps)
+    share = lambda fraction: ranked[int(fraction * (len(ranked) - 1))]
+    print(f"{label:18} {len(gaps):5d} {statistics.mean(gaps):7.1f} {share(0.1):7.1f} {share(0.5):7.1f}"
+          f" {share(0.9):7.1f} {ranked[-1]:7.1f}")
+
+
 def compare(args):
     flow = read_flow(args.flow)
-    print(f"{'check':6} {'ends':>5} {'mean':>7} {'p10':>7} {'median':>7} {'p90':>7} {'max':>7}  ps, flow less sign-off")
+    print(f"{'check':18} {'ends':>5} {'mean':>7} {'p10':>7} {'median':>7} {'p90':>7} {'max':>7}  "
+          "ps, flow less sign-off")
     for check, folder in (("setup", args.setup_timing), ("hold", args.hold_timing)):
-        gaps = []
+        gaps = {}
         for pin, signoff in worst(signoff_slacks(folder, check), args.count):
             if (check, pin) not in flow:
                 sys.exit(f"{args.flow}: no {check} slack for {pin}")
-            gaps.append(1000.0 * (flow[(check, pin)] - signoff))
-        ranked = sorted(gaps)
-        share = lambda fraction: ranked[int(fraction * (len(ranked) - 1))]
-        print(f"{check:6} {len(gaps):5d} {statistics.mean(gaps):7.1f} {share(0.1):7.1f} {share(0.5):7.1f}"
-              f" {share(0.9):7.1f} {ranked[-1]:7.1f}")
+            gaps[pin] = 1000.0 * (flow[(check, pin)] - signoff)
+        summary(check, list(gaps.values()))
+
+        # Memory reads end at the macros' output registers and read close to
+        # sign-off; deep logic reads heavier, so the median depends on the mix
+        kinds = {"memory reads": [gap for pin, gap in gaps.items() if "_dout_q" in pin],
+                 "logic": [gap for pin, gap in gaps.items() if "_dout_q" not in pin]}
+        for kind, values in kinds.items():
+            if values:
+                summary(f"  {kind}", values)
     return 0
 
 
