@@ -286,23 +286,33 @@ def main():
     report.check(not pins, "no pin on the keep-out's edges (%d found)" % len(pins))
 
     # Utilisation after the scan swap
-    # A frozen outline is the one of the frozen netlist, so it holds the same
-    # starting utilisation as the outline that follows the netlist.
+    # The outline was frozen with the netlist of release 1.2 at the starting
+    # utilisation. A later netlist keeps that outline, so it must fit it at no
+    # more than the starting utilisation; a smaller one sits below it.
     cells, macros, utilisation = area(swapped, sizes, core, keepout)
     target = 100 * settings["utilisation"]
     frozen = [float(value) for value in settings["frozen_outline"]]
     if len(frozen) == 2:
         report.check(abs(width - frozen[0]) < site and abs(height - frozen[1]) < row,
                      "outline equal to the one frozen at RTL freeze, %.2f x %.2f um" % tuple(frozen))
-    report.check(abs(utilisation - target) <= 0.5,
-                 "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
-                 "target %.0f +/- 0.5%%" % (utilisation, cells, macros, target))
+        report.check(utilisation <= target + 0.5,
+                     "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
+                     "at most %.0f + 0.5%% in the frozen outline" % (utilisation, cells, macros, target))
+    else:
+        report.check(abs(utilisation - target) <= 0.5,
+                     "utilisation after the scan swap %.2f%% (%.0f um2 of cells, %.0f um2 of macros), "
+                     "target %.0f +/- 0.5%%" % (utilisation, cells, macros, target))
     spare_area = sum(sizes[value[0]][0] * sizes[value[0]][1] for name, value in placed.components.items()
                      if name.startswith("spare_"))
     with_spares = utilisation * (cells + spare_area + macros) / (cells + macros)
-    report.check(abs(with_spares - target) <= 0.5,
-                 "utilisation after the scan swap with the spares %.2f%% (%.0f um2 of spares), target %.0f +/- 0.5%%" %
-                 (with_spares, spare_area, target))
+    if len(frozen) == 2:
+        report.check(with_spares <= target + 0.5,
+                     "utilisation after the scan swap with the spares %.2f%% (%.0f um2 of spares), "
+                     "at most %.0f + 0.5%% in the frozen outline" % (with_spares, spare_area, target))
+    else:
+        report.check(abs(with_spares - target) <= 0.5,
+                     "utilisation after the scan swap with the spares %.2f%% (%.0f um2 of spares), "
+                     "target %.0f +/- 0.5%%" % (with_spares, spare_area, target))
     cells, macros, utilisation = area(placed, sizes, core, keepout)
     print("     utilisation of the placed design %.2f%% (%.0f um2 of cells)" % (utilisation, cells))
 
