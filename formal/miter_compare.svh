@@ -5,6 +5,7 @@ localparam int START = OFFSET + FILL;
 
 logic [WIDTH-1:0] old_outputs;
 logic [WIDTH-1:0] new_outputs;
+logic [WIDTH-1:0] compared;
 logic [WIDTH-1:0] new_delay [OFFSET+1];
 logic [7:0]       settled = 8'd0;
 logic             checking;
@@ -29,7 +30,7 @@ assign checking = rst_n && settled >= START;
 
 always @* begin
   if (checking) begin
-    assert (new_delay[OFFSET] == old_outputs);
+    assert ((new_delay[OFFSET] & compared) == (old_outputs & compared));
   end
 end
 

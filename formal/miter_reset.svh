@@ -1,11 +1,11 @@
-// Reset at the start, one or two cycles, then released for good
-logic [1:0] age = 2'd0;
+// Reset at the start for RESET cycles, one more when reset_extra is high, then released for good
+logic [2:0] age = 3'd0;
 logic       rst_n;
 
 always @(posedge clk) begin
-  if (age != 2'd3) begin
-    age <= age + 2'd1;
+  if (age != 3'd7) begin
+    age <= age + 3'd1;
   end
 end
 
-assign rst_n = !(age == 2'd0 || (age == 2'd1 && reset_extra));
+assign rst_n = !(age < RESET || (age == RESET && reset_extra));

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of one unit against its release 1.0 source."""
+"""Sequential equivalence of one unit against its copy at a release commit."""
 
 import argparse
 import hashlib
@@ -14,10 +14,19 @@ import time
 from pathlib import Path
 
 FORMAL = Path(__file__).resolve().parent
-SUFFIX = "_r10"
-COLUMNS = ("offset", "fill", "induction", "bmc", "cover")
+ROOT = FORMAL.parent
+SUFFIX = "_rel"
+COLUMNS = ("offset", "fill", "reset", "induction", "bmc", "cover")
+DEFAULTS = {"offset": 0, "fill": 0, "reset": 2, "induction": 8, "bmc": 24, "cover": 24}
 INCLUDES = ["miter_reset.svh", "miter_compare.svh"]
-REGISTERS = {"$adff": "D", "$dff": "D", "$aldff": "D"}
+MODELS = "kit_models.sv"
+READ_SLANG = "read_slang --std 1800-2017 --ignore-assertions"
+
+# Clock ports and their periods in cycles of the fastest clock. clk_cfg runs at
+# half the rate of clk_core, and their rising edges are aligned.
+CLOCK_DIVIDERS = {"clk": 1, "clk_core": 1, "tck": 1, "clk_cfg": 2}
+ACTIVE_LOW_RESET = re.compile(r"rst_n$")
+ACTIVE_HIGH_RESET = re.compile(r"(^|_)(sreset|in_reset)$")
 
 
 def note(text):
@@ -25,26 +34,253 @@ def note(text):
 
 
 def unit_row(unit):
+    """Settings of the unit from units.tsv, or the defaults for a unit not listed."""
+    row = dict(DEFAULTS, parameters={})
     for line in (FORMAL / "units.tsv").read_text().splitlines():
         fields = line.split()
         if fields and fields[0] == unit:
-            return dict(zip(COLUMNS, (int(field) for field in fields[1:])))
-    raise RuntimeError(f"{unit} is not in formal/units.tsv")
+            row.update(zip(COLUMNS, (int(field) for field in fields[1:len(COLUMNS) + 1])))
+            for setting in fields[len(COLUMNS) + 1:]:
+                name, value = setting.split("=")
+                row["parameters"][name] = value
+    return row
 
 
-def release_sources(release, unit, out):
-    """Release source of the package and the unit, renamed so both copies can be read together."""
+def release_sources(release, out):
+    """Every RTL file of the release, with its modules and package renamed so that
+    both copies can be read together."""
+    listing = subprocess.run(["git", "ls-tree", "--name-only", release, "rtl/"], cwd=ROOT, check=True,
+                             capture_output=True, text=True).stdout.split()
+    texts = {}
+    for path in listing:
+        if path.endswith(".sv"):
+            texts[Path(path).name] = subprocess.run(["git", "show", f"{release}:{path}"], cwd=ROOT, check=True,
+                                                    capture_output=True, text=True).stdout
+    if not texts:
+        raise RuntimeError(f"no RTL found at {release}")
+    defined = set()
+    for text in texts.values():
+        defined.update(re.findall(r"^\s*(?:module|package)\s+(\w+)", text, flags=re.M))
+    pattern = re.compile(r"\b(" + "|".join(sorted(defined)) + r")\b")
     names = []
-    for name in ("cfr_pkg", unit):
-        text = subprocess.run(["git", "show", f"{release}:rtl/{name}.sv"], check=True, capture_output=True,
-                              text=True).stdout
-        text = re.sub(r"\bcfr_pkg\b", "cfr_pkg" + SUFFIX, text)
-        text, count = re.subn(rf"^(\s*module\s+){unit}\b", rf"\g<1>{unit}{SUFFIX}", text, flags=re.M)
-        if name == unit and count != 1:
-            raise RuntimeError(f"module {unit} not found in {release}:rtl/{unit}.sv")
-        (out / f"{name}{SUFFIX}.sv").write_text(text)
-        names.append(f"{name}{SUFFIX}.sv")
+    for name, text in sorted(texts.items()):
+        target = f"rel_{name}"
+        (out / target).write_text(pattern.sub(lambda found: found.group(1) + SUFFIX, text))
+        names.append(target)
     return names
+
+
+def working_sources(replacements, out):
+    """The RTL in rtl/, with each given file in place of its namesake."""
+    files = {path.name: path for path in sorted((ROOT / "rtl").glob("*.sv"))}
+    for path in replacements:
+        if not path.is_file():
+            raise RuntimeError(f"{path} not found")
+        if path.name not in files:
+            raise RuntimeError(f"{path.name} replaces no file of rtl/")
+        files[path.name] = path
+    names = []
+    manifest = []
+    for name, path in files.items():
+        target = f"new_{name}"
+        shutil.copyfile(path, out / target)
+        names.append(target)
+        manifest.append(f"{path.resolve()} sha256 {hashlib.sha256((out / target).read_bytes()).hexdigest()}")
+    return names, manifest
+
+
+def read_command(names, unit, parameters, folder=""):
+    """Both copies with the unit of each as a top, flattened by the reader."""
+    overrides = "".join(f" -G {name}={value}" for name, value in parameters.items())
+    files = " ".join(folder + name for name in names)
+    return f"{READ_SLANG} {files} --top {unit}{SUFFIX} --top {unit}{overrides}"
+
+
+def read_ports(out, names, unit, parameters):
+    """Ports of both copies, the macro arrays whose start contents they share, and
+    whether either copy holds a latch or a register on a falling edge, which the
+    single-clock model cannot express."""
+    script = [read_command(names, unit, parameters, "src/"),
+              "tee -q -o edges.txt select -list t:$dlatch t:$adlatch t:$dlatchsr r:CLK_POLARITY=0",
+              "select x:* w:*.initial_content",
+              "write_json -selected ports.json"]
+    (out / "ports.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-ql", "ports.log", "ports.ys"], cwd=out, stdout=subprocess.DEVNULL,
+                            stderr=subprocess.DEVNULL)
+    if result.returncode != 0:
+        raise RuntimeError(f"the two copies of {unit} could not be read, see {out / 'ports.log'}")
+    modules = json.loads((out / "ports.json").read_text())["modules"]
+    ports = {}
+    arrays = {}
+    for copy, module in (("old", unit + SUFFIX), ("new", unit)):
+        if module not in modules:
+            raise RuntimeError(f"{module} has no ports")
+        entry = modules[module]
+        names_by_place = sorted(entry["ports"], key=lambda port: source_place(entry["netnames"][port]))
+        ports[copy] = [(port, entry["ports"][port]["direction"], len(entry["ports"][port]["bits"]))
+                       for port in names_by_place]
+        arrays[copy] = sorted(name for name in entry["netnames"] if name.endswith(".initial_content"))
+    edges = (out / "edges.txt").read_text().split()
+    return ports, arrays, bool(edges)
+
+
+def source_place(netname):
+    source = netname["attributes"].get("src", "")
+    found = re.search(r":(\d+)\.(\d+)", source)
+    return (int(found.group(1)), int(found.group(2))) if found else (0, 0)
+
+
+# A clock gate's test enable may be new in a unit. The miter holds it low, as
+# in every mode but scan shift, so the gates follow their functional enables.
+TEST_PORTS = {"test_enable"}
+
+
+def compare_ports(unit, ports):
+    old = {name: (direction, width) for name, direction, width in ports["old"]}
+    new = {name: (direction, width) for name, direction, width in ports["new"]}
+    problems = []
+    for name in sorted(set(old) | set(new)):
+        if name not in new:
+            problems.append(f"{name} only in the release copy")
+        elif name not in old:
+            if not (name in TEST_PORTS and new[name] == ("input", 1)):
+                problems.append(f"{name} only in the new copy")
+        elif old[name] != new[name]:
+            problems.append(f"{name} is {old[name][0]} of {old[name][1]} bits in the release copy and "
+                            f"{new[name][0]} of {new[name][1]} bits in the new one")
+    if problems:
+        raise RuntimeError(f"the ports of {unit} differ: " + "; ".join(problems))
+    if not any(direction == "output" for _, direction, _ in ports["new"]):
+        raise RuntimeError(f"{unit} has no output to compare")
+
+
+def port_kind(name, direction, width):
+    if direction != "input":
+        return direction
+    if width == 1 and name in TEST_PORTS:
+        return "test"
+    if width == 1 and (name in CLOCK_DIVIDERS or name.startswith("clk")):
+        return "clock"
+    if width == 1 and ACTIVE_LOW_RESET.search(name):
+        return "reset_low"
+    if width == 1 and ACTIVE_HIGH_RESET.search(name):
+        return "reset_high"
+    return "data"
+
+
+def bit_range(width):
+    return f"[{width - 1}:0]" if width > 1 else ""
+
+
+def clock_signal(divider):
+    return "clk" if divider == 1 else f"clk_div{divider}"
+
+
+def miter_text(unit, release, ports, multiclock, contract, old_names):
+    """Miter of the two copies: one reset, shared inputs, every output compared."""
+    kinds = [(name, port_kind(name, direction, width), width) for name, direction, width in ports]
+    clocks = [name for name, kind, _ in kinds if kind == "clock"]
+    multiclock = multiclock or len(clocks) > 1
+    for name in clocks:
+        if multiclock and name not in CLOCK_DIVIDERS:
+            raise RuntimeError(f"no clock model for {name}")
+    dividers = sorted({CLOCK_DIVIDERS[name] for name in clocks} | {1})
+    data = [(name, width) for name, kind, width in kinds if kind == "data"]
+    outputs = [(name, width) for name, kind, width in kinds if kind == "output"]
+    if any(kind == "inout" for _, kind, _ in kinds):
+        raise RuntimeError(f"{unit} has an inout port")
+
+    free = "free_" if multiclock else ""
+    column = max(len(bit_range(width)) for _, _, width in kinds)
+
+    def declare(prefix, width, name):
+        return f"{prefix}logic {bit_range(width):<{column}} {name}"
+
+    lines = [f"// {unit} at {release} against the working copy, on the same inputs",
+             f"module {unit}_miter #(",
+             "  parameter int OFFSET = 0,",
+             "  parameter int FILL = 0,",
+             "  parameter int RESET = 1",
+             ") ("]
+    declarations = [] if multiclock else [declare("input  ", 1, "clk")]
+    declarations.append(declare("input  ", 1, f"{free}reset_extra"))
+    declarations += [declare("input  ", width, f"{free}{name}") for name, width in data]
+    lines += [f"  {declaration}," for declaration in declarations]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [");", ""]
+
+    if multiclock:
+        top = max(dividers).bit_length()
+        lines += ["  // Clocks from the formal global clock, all low in the first step",
+                  "  " + declare("", top, "phase") + f" = {top}'d{(1 << top) - 1};"]
+        lines += ["  " + declare("", 1, clock_signal(divider)) + ";" for divider in dividers]
+        lines += ["", "  always @($global_clock) begin", f"    phase <= phase + {top}'d1;", "  end", ""]
+        lines += [f"  assign {clock_signal(divider)} = !phase[{divider.bit_length() - 1}];" for divider in dividers]
+        lines += ["", "  // Inputs change only at rising edges of clk, as if they came from registers",
+                  "  " + declare("", 1, "reset_extra") + ";"]
+        lines += ["  " + declare("", width, name) + ";" for name, width in data]
+        lines += ["", "  always @(posedge clk) begin", "    reset_extra <= free_reset_extra;"]
+        lines += [f"    {name} <= free_{name};" for name, _ in data]
+        lines += ["  end", ""]
+
+    lines += ["  `include \"miter_reset.svh\"", "", "  // Copies"]
+    for name, width in outputs:
+        for copy in ("old", "new"):
+            lines.append("  " + declare("", width, f"{copy}_{name}") + ";")
+    lines.append("")
+
+    width_name = max(len(name) for name, _, _ in kinds)
+    for copy, module in (("old", unit + SUFFIX), ("new", unit)):
+        lines.append(f"  {module} u_{copy} (")
+        connections = []
+        for name, kind, _ in kinds:
+            if kind == "test" and copy == "old" and name not in old_names:
+                continue
+            if kind == "clock":
+                signal_name = clock_signal(CLOCK_DIVIDERS[name]) if multiclock else "clk"
+            elif kind == "reset_low":
+                signal_name = "rst_n"
+            elif kind == "reset_high":
+                signal_name = "!rst_n"
+            elif kind == "output":
+                signal_name = f"{copy}_{name}"
+            elif kind == "test":
+                signal_name = "1'b0"
+            else:
+                signal_name = name
+            connections.append(f"    .{name:<{width_name}} ({signal_name})")
+        lines.append(",\n".join(connections))
+        lines += ["  );", ""]
+
+    total = " + ".join(str(width) for _, width in outputs)
+    lines += ["  // Outputs", f"  localparam int WIDTH = {total};", "", "  logic reached;", "",
+              "  `include \"miter_compare.svh\"", "",
+              "  assign old_outputs = {" + ", ".join(f"old_{name}" for name, _ in outputs) + "};",
+              "  assign new_outputs = {" + ", ".join(f"new_{name}" for name, _ in outputs) + "};", ""]
+
+    # An output is compared in every cycle unless the contract says in which
+    # cycles the unit's reader takes it (assign compare_NAME = ...)
+    rules = (FORMAL / contract).read_text() if contract else ""
+    lines += ["  // Cycles in which each output is compared"]
+    lines += [f"  logic compare_{name};" for name, _ in outputs]
+    lines += [f"  assign compare_{name} = 1'b1;" for name, _ in outputs if f"assign compare_{name} " not in rules]
+    lines += ["  assign compared = {" + ", ".join(f"{{{width}{{compare_{name}}}}}" for name, width in outputs) + "};",
+              ""]
+    if contract:
+        lines += [f"  `include \"{contract}\"", ""]
+    if not contract or "assign reached" not in (FORMAL / contract).read_text():
+        lines += ["  // Some output moves after the reset",
+                  "  logic [WIDTH-1:0] first_outputs;",
+                  "  logic             first_taken = 1'b0;", "",
+                  "  always @(posedge clk) begin",
+                  "    if (checking && !first_taken) begin",
+                  "      first_outputs <= old_outputs;",
+                  "      first_taken <= 1'b1;",
+                  "    end",
+                  "  end", "",
+                  "  assign reached = first_taken && old_outputs != first_outputs;", ""]
+    lines += ["endmodule", ""]
+    return "\n".join(lines), 2 * max(dividers) if multiclock else 1
 
 
 def fill_template(template, values):
@@ -136,6 +372,16 @@ def dprove_result(log):
     return "ERROR"
 
 
+def constant_false(path):
+    """Every output of a binary AIGER file is the constant 0."""
+    if not path.exists():
+        return False
+    lines = path.read_bytes().split(b"\n")
+    fields = lines[0].split()
+    latches, outputs = int(fields[3]), int(fields[4])
+    return outputs > 0 and all(line.split()[0] == b"0" for line in lines[1 + latches:1 + latches + outputs])
+
+
 def replay(workdir, model):
     """Replay the equivalence engine's counterexample on the sby model and keep it
     only when the comparison fails there too."""
@@ -155,21 +401,24 @@ def replay(workdir, model):
 class Job:
     """Source set and settings shared by every sby run of one unit."""
 
-    def __init__(self, out, names, unit, timeout, jobs):
+    def __init__(self, out, names, unit, timeout, jobs, period, script):
         self.out = out
         self.names = names
         self.unit = unit
         self.timeout = timeout
         self.jobs = jobs
+        self.period = period
+        self.script = script
         self.timing = {}
 
-    def config(self, name, mode, depth, miter, parameters, expose=""):
+    def config(self, name, mode, depth, miter, parameters, includes):
         engine = "smtbmc --induction yices" if mode == "prove" else "smtbmc yices"
-        files = "\n".join(f"src/{file}" for file in self.names + [miter] + INCLUDES)
+        files = "\n".join(f"src/{file}" for file in self.names + [miter] + includes)
         chparam = " ".join(f"-set {key} {value}" for key, value in parameters.items())
         text = fill_template("miter.sby.in", {
-            "MODE": mode, "ENGINE": engine, "DEPTH": depth, "TIMEOUT": self.timeout, "SOURCES": " ".join(self.names),
-            "EXPOSE": expose, "MITER": miter, "TOP": Path(miter).stem, "PARAMETERS": chparam, "FILES": files})
+            "MODE": mode, "ENGINE": engine, "DEPTH": depth, "TIMEOUT": self.timeout,
+            "MULTICLOCK": "on" if self.period > 1 else "off", "READ": self.script["read"], "MITER": miter,
+            "TOP": Path(miter).stem, "PARAMETERS": chparam, "TIE": self.script["tie"], "FILES": files})
         (self.out / f"{name}.sby").write_text(text)
 
     def sby(self, name, limit=None):
@@ -186,9 +435,16 @@ class Job:
         model = out / f"{tag}induction/model"
         labels = {"induction": f"k-induction step (sby prove, smtbmc yices, depth {induction})",
                   "bmc": f"bounded check (sby bmc, smtbmc yices, depth {bmc_depth})",
+                  "prefix": f"signal correspondence from step {self.prefix(induction)} on (abc &scorr)",
                   "dprove": "signal correspondence and induction (abc dprove)",
                   "probe": f"bounded probe of steps {induction} to {bmc_depth - 1} (abc bmc3)"}
-        scripts = {"dprove": f"dprove -v -F {induction}",
+        # With several clocks or a clock gate a cycle of the slowest clock takes
+        # several formal steps, which phase abstraction folds into one frame.
+        prefix = f"&get; &scorr -v -G {-(-induction // self.period)}; &put; print_stats; write_aiger reduced.aig"
+        if self.period > 1:
+            prefix = f"phase -F {self.period}; print_stats; {prefix}"
+        scripts = {"prefix": prefix,
+                   "dprove": f"dprove -v -F {induction}",
                    "probe": f"bmc3 -S {induction} -F {bmc_depth} -v"}
         results = {}
         traces = {}
@@ -240,6 +496,8 @@ class Job:
                         text = (work / f"{name}.log").read_text()
                         if name == "dprove":
                             results[name] = dprove_result(work / f"{name}.log")
+                        elif name == "prefix":
+                            results[name] = "PASS" if constant_false(work / "reduced.aig") else "UNKNOWN"
                         else:
                             results[name] = "FAIL" if re.search(r"Output \d+ of miter .* was asserted", text) \
                                 else "UNKNOWN"
@@ -266,10 +524,12 @@ class Job:
                     return "PROVED", results
                 if results.get("induction") == "PASS" and self.basecase(tag, induction, bmc_depth, results):
                     return "PROVED", results
+                if results.get("prefix") == "PASS" and self.basecase(tag, self.prefix(induction), bmc_depth, results):
+                    return "PROVED", results
                 for name in ("bmc", "probe", "dprove"):
                     if traces.get(name):
                         return f"FAILED {traces[name]}", results
-                if all(name in results for name in ("induction", "bmc", "dprove", "probe")):
+                if all(name in results for name in labels):
                     return None, results
         finally:
             for name, run in runs.items():
@@ -278,6 +538,10 @@ class Job:
                     results[name] = "STOPPED"
                     self.timing[f"{tag}{name}"] = ("stopped, another engine decided", run.seconds())
 
+    def prefix(self, induction):
+        """First step from which signal correspondence holds, a whole number of periods."""
+        return -(-induction // self.period) * self.period
+
     def basecase(self, tag, depth, bmc_depth, results):
         """The bounded check has passed every step below the induction depth."""
         if results.get("bmc") == "PASS":
@@ -285,145 +549,16 @@ class Job:
         return bmc_steps(self.out / f"{tag}bmc") >= depth
 
 
-def balance(netlist, module, outputs, cuts, depth):
-    """Every path from a tail output back to the cut must cross exactly `depth`
-    plain registers and meet no other source, so the tail is its combinational
-    function delayed by `depth` cycles."""
-    cells = netlist["modules"][module]["cells"]
-    ports = netlist["modules"][module]["ports"]
-    names = netlist["modules"][module]["netnames"]
-    driver = {}
-    for cell in cells.values():
-        for port, direction in cell["port_directions"].items():
-            if direction == "output":
-                for bit in cell["connections"][port]:
-                    driver[bit] = cell
-    cut_bits = {bit for cut in cuts for bit in ports[cut]["bits"]}
-    problems = []
-    seen = set()
-    stack = [(bit, 0) for output in outputs for bit in names[output]["bits"]]
-    while stack:
-        bit, level = stack.pop()
-        if isinstance(bit, str) or (bit, level) in seen:
-            continue
-        seen.add((bit, level))
-        if level > 64:
-            problems.append("a loop")
-            break
-        if bit in cut_bits:
-            if level != depth:
-                problems.append(f"a path with {level} registers")
-            continue
-        cell = driver.get(bit)
-        if cell is None:
-            problems.append("a source other than the cut")
-            continue
-        if cell["type"] in REGISTERS:
-            if cell["type"] == "$aldff" and not all(isinstance(b, str) for b in cell["connections"]["AD"]):
-                problems.append("a register with a variable load value")
-            stack += [(b, level + 1) for b in cell["connections"][REGISTERS[cell["type"]]]]
-        elif cell["type"].startswith("$") and ("dff" in cell["type"] or "latch" in cell["type"]):
-            problems.append(f"a {cell['type']} register")
-        else:
-            stack += [(b, level) for port, direction in cell["port_directions"].items() if direction == "input"
-                      for b in cell["connections"][port]]
-    return sorted(set(problems))
-
-
-def tail_lemma(job, index, tail, depths):
-    """Combinational equality of the two pipeline tails between a cut and their
-    outputs, by enumerating every value of the cut."""
-    old, new = job.unit + SUFFIX, job.unit
-    work = job.out / f"tail{index}"
-    work.mkdir()
-    for name in job.names:
-        shutil.copyfile(job.out / "src" / name, work / name)
-    lines = [f"read_slang --std 1800-2017 --ignore-assertions {' '.join(job.names)}", "proc", "opt_clean"]
-    for module in (old, new):
-        lines += [f"expose -input {module}/w:{cut}" for cut in tail["cut"]]
-        lines += [f"expose {module}/w:{output}" for output in tail["outputs"]]
-        kept = " ".join(f"{module}/w:{output} %d" for output in tail["outputs"])
-        lines += [f"delete -port {module}/o:* {kept}", "opt_clean"]
-    lines += ["write_json tail.json", f"techmap -map {FORMAL / 'transparent.v'}", "opt_clean",
-              f"miter -equiv -flatten {old} {new} tail_miter", "hierarchy -top tail_miter",
-              "delete -port tail_miter/i:*", "opt_clean", "techmap", "opt_clean", "aigmap",
-              "opt_clean", "write_aiger -zinit -map tail.aim tail.aig"]
-    (work / "tail.ys").write_text("\n".join(lines) + "\n")
-    if subprocess.run(["yosys", "-ql", "tail.log", "tail.ys"], cwd=work, stdout=subprocess.DEVNULL,
-                      stderr=subprocess.DEVNULL).returncode != 0:
-        return "ERROR", f"yosys failed, see {work / 'tail.log'}"
-    netlist = json.loads((work / "tail.json").read_text())
-    for module, copy in ((old, "old"), (new, "new")):
-        problems = balance(netlist, module, tail["outputs"], tail["cut"], depths[copy])
-        if problems:
-            return "UNBALANCED", f"{copy} tail has {', '.join(problems)}"
-    result = subprocess.run([sys.executable, str(FORMAL / "exhaust.py"), "tail.aig", "--threads", str(job.jobs)], cwd=work,
-                            capture_output=True, text=True)
-    (work / "exhaust.log").write_text(result.stdout + result.stderr)
-    summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "no output"
-    if result.returncode == 0 and summary.startswith("EQUAL"):
-        return "EQUAL", summary
-    if result.returncode == 1:
-        return "MISMATCH", summary
-    return "ERROR", summary
-
-
-def decompose(job, row, plan):
-    """Proof in parts: pipeline tails by enumeration, the rest with the tails cut
-    off, and the cycles before the pipelines have filled by a bounded check."""
-    depths = plan["tail_depth"]
-    if row["offset"] != plan["rest_offset"] + depths["old"] - depths["new"]:
-        note(f"the parts add up to an offset of {plan['rest_offset'] + depths['old'] - depths['new']}, "
-             f"not {row['offset']}, so they are not used")
-        return None
-    for index, tail in enumerate(plan["tails"]):
-        began = time.time()
-        status, detail = tail_lemma(job, index, tail, depths)
-        note(f"tail {', '.join(tail['cut'])} -> {', '.join(tail['outputs'])} (registers old {depths['old']}, "
-             f"new {depths['new']}): {status}, {detail}, {time.time() - began:.0f} s")
-        job.timing[f"tail{index}"] = (status, time.time() - began)
-        if status != "EQUAL":
-            return None
-
-    unit = job.unit
-    rest = f"{unit}_rest_miter.sv"
-    shutil.copyfile(FORMAL / rest, job.out / "src" / rest)
-    exposed = []
-    for module in (unit + SUFFIX, unit):
-        exposed += [f"expose {module}/w:{signal}" for signal in plan["rest_observe"]]
-        exposed += [f"expose -input {module}/w:{signal}" for signal in plan["rest_inputs"]]
-    parameters = {"OFFSET": plan["rest_offset"], "FILL": 0, "CUT": 1}
-    job.config("rest_induction", "prove", row["induction"], rest, parameters, "\n".join(exposed))
-    job.config("rest_bmc", "bmc", row["bmc"], rest, parameters, "\n".join(exposed))
-    verdict, _ = job.race("rest_", row["induction"], row["bmc"])
-    if verdict != "PROVED":
-        note(f"rest with the tails cut off: {verdict or 'not decided'}")
-        return None
-
-    # The cycles before the tails hold computed values. A difference here is one
-    # of internal signals, so it sends the unit to the whole miter, which alone
-    # can show a difference at the ports.
-    startup = job.sby("startup_bmc")
-    startup.wait()
-    status, _ = sby_result(job.out / "startup_bmc")
-    if startup.expired:
-        status = "TIMEOUT"
-    job.timing["startup_bmc"] = (status, startup.seconds())
-    note(f"start-up (sby bmc, depth {plan['startup_depth']}): {status}, {startup.seconds():.0f} s")
-    return "PROVED" if status == "PASS" else None
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--unit", required=True)
-    parser.add_argument("--new-rtl", required=True, help="working sources of the unit, space separated")
-    parser.add_argument("--new-pkg", required=True)
-    parser.add_argument("--release", default="b8932f9")
+    parser.add_argument("--new-rtl", default="", help="files that replace their namesakes in rtl/, space separated")
+    parser.add_argument("--release", default="b766f97")
     parser.add_argument("--out", required=True)
     for column in COLUMNS:
         parser.add_argument(f"--{column}", default="")
     parser.add_argument("--timeout", type=int, default=1200)
-    parser.add_argument("--jobs", type=int, default=3, help="tool runs at a time")
+    parser.add_argument("--jobs", type=int, default=4, help="tool runs at a time")
     args = parser.parse_args()
 
     unit = args.unit
@@ -433,7 +568,8 @@ def main():
             row[column] = int(getattr(args, column))
     if row["offset"] < 0:
         raise RuntimeError("the offset must not be negative")
-    plans = json.loads((FORMAL / "decompose.json").read_text())
+    if not 1 <= row["reset"] <= 6:
+        raise RuntimeError("the reset must last 1 to 6 cycles")
 
     out = Path(args.out).resolve()
     if out.exists():
@@ -441,29 +577,54 @@ def main():
     source = out / "src"
     source.mkdir(parents=True)
 
-    # Sources: release copy renamed, working copy as it is
-    names = release_sources(args.release, unit, source)
-    manifest = [f"{args.release}:rtl/cfr_pkg.sv {args.release}:rtl/{unit}.sv"]
-    for path in [Path(args.new_pkg)] + [Path(name) for name in args.new_rtl.split()]:
-        if not path.is_file():
-            raise RuntimeError(f"{path} not found")
-        target = source / f"new_{path.name}"
-        shutil.copyfile(path, target)
-        names.append(target.name)
-        manifest.append(f"{path.resolve()} sha256 {hashlib.sha256(target.read_bytes()).hexdigest()}")
-    miter = f"{unit}_miter.sv"
-    for name in [miter] + INCLUDES:
-        shutil.copyfile(FORMAL / name, source / name)
-    manifest.append(" ".join(f"{key} {value}" for key, value in row.items()))
-    (out / "manifest.txt").write_text("\n".join(manifest) + "\n")
-    note(f"{unit}: offset {row['offset']}, fill {row['fill']}, induction depth {row['induction']}, "
-         f"bmc depth {row['bmc']}, cover depth {row['cover']}, time-out {args.timeout} s a run")
+    # Sources: release copy renamed, working copy as it is, the kit's cells as models
+    names = release_sources(args.release, source)
+    new_names, manifest = working_sources([Path(name) for name in args.new_rtl.split()], source)
+    names += new_names
+    shutil.copyfile(FORMAL / MODELS, source / MODELS)
+    names.append(MODELS)
+    manifest.insert(0, f"{args.release}:rtl/")
 
-    job = Job(out, names, unit, args.timeout, args.jobs)
-    parameters = {"OFFSET": row["offset"], "FILL": row["fill"]}
-    job.config("cover", "cover", row["cover"], miter, parameters)
-    job.config("induction", "prove", row["induction"], miter, parameters)
-    job.config("bmc", "bmc", row["bmc"], miter, parameters)
+    # Ports of both copies, which must agree
+    ports, arrays, edges = read_ports(out, names, unit, row["parameters"])
+    compare_ports(unit, ports)
+    if arrays["old"] != arrays["new"]:
+        raise RuntimeError(f"the macros sit at {', '.join(arrays['old'])} in the release copy and at "
+                           f"{', '.join(arrays['new'])} in the new one")
+
+    contract = f"{unit}_contract.svh"
+    if not (FORMAL / contract).exists():
+        contract = None
+    text, period = miter_text(unit, args.release, ports["new"], edges, contract,
+                              {name for name, _, _ in ports["old"]})
+    miter = f"{unit}_miter.sv"
+    (source / miter).write_text(text)
+    includes = list(INCLUDES) + ([contract] if contract else [])
+    for name in includes:
+        shutil.copyfile(FORMAL / name, source / name)
+
+    # Both copies' macros start from one set of contents
+    tie = []
+    for array in arrays["new"]:
+        place = array[:-len(".initial_content")]
+        tie += [f"connect -set u_new.{array} u_old.{array}",
+                f"connect -set u_old.{place}.reset_released rst_n",
+                f"connect -set u_new.{place}.reset_released rst_n"]
+    script = {"read": read_command(names, unit, row["parameters"]), "tie": "\n".join(tie)}
+
+    manifest.append(" ".join(f"{key} {value}" for key, value in row.items() if key != "parameters"))
+    manifest.append(f"parameters {row['parameters'] or 'none'}, multiclock {'on' if period > 1 else 'off'}, "
+                    f"macros {len(arrays['new'])}")
+    (out / "manifest.txt").write_text("\n".join(manifest) + "\n")
+    note(f"{unit}: {f'multiclock, {period} steps a period, ' if period > 1 else ''}reset {row['reset']}, "
+         f"induction depth {row['induction']}, bmc depth {row['bmc']}, cover depth {row['cover']}, "
+         f"time-out {args.timeout} s a run")
+
+    job = Job(out, names, unit, args.timeout, args.jobs, period, script)
+    parameters = {"OFFSET": row["offset"], "FILL": row["fill"], "RESET": row["reset"]}
+    job.config("cover", "cover", row["cover"], miter, parameters, includes)
+    job.config("induction", "prove", row["induction"], miter, parameters, includes)
+    job.config("bmc", "bmc", row["bmc"], miter, parameters, includes)
     began = time.time()
 
     # The environment must reach the comparison and the unit's own event, or
@@ -478,27 +639,12 @@ def main():
     if cover_status != "PASS":
         raise RuntimeError(f"the miter's cover did not pass ({cover_status}), see {out / 'cover.log'}")
 
-    # Units whose arithmetic defeats SAT are proved in parts first
-    verdict = None
-    plan = plans.get(unit)
-    if plan:
-        rest = f"{unit}_rest_miter.sv"
-        shutil.copyfile(FORMAL / rest, source / rest)
-        observe = [f"expose {module}/w:{signal}" for module in (unit + SUFFIX, unit)
-                   for signal in plan["startup_observe"]]
-        job.config("startup_bmc", "bmc", plan["startup_depth"], rest,
-                   {"OFFSET": row["offset"], "FILL": 0, "CUT": 0}, "\n".join(observe))
-        verdict = decompose(job, row, plan)
-        if verdict == "PROVED":
-            note("proved in parts: pipeline tails, the rest with the tails cut off, and the start-up")
-
+    verdict, results = job.race("", row["induction"], row["bmc"])
     if verdict is None:
-        verdict, results = job.race("", row["induction"], row["bmc"])
-        if verdict is None:
-            # Nothing decided. A clean bounded check is no proof, so it fails too.
-            word = "TIMEOUT" if "TIMEOUT" in results.values() else "UNDECIDED"
-            clean = row["bmc"] if results["bmc"] == "PASS" else bmc_steps(out / "bmc")
-            verdict = f"{word}, bounded check clean for {clean} of {row['bmc']} steps"
+        # Nothing decided. A clean bounded check is no proof, so it fails too.
+        word = "TIMEOUT" if "TIMEOUT" in results.values() else "UNDECIDED"
+        clean = row["bmc"] if results["bmc"] == "PASS" else bmc_steps(out / "bmc")
+        verdict = f"{word}, bounded check clean for {clean} of {row['bmc']} steps"
 
     return finish(out, verdict, job, began)
 

@@ -1,0 +1,2 @@
+// A step of the split
+assign reached = old_split_k != 6'sd0;
