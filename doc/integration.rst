@@ -10,14 +10,14 @@ block and what the chip must provide around it.
 Views
 -----
 
-The block handed over is release 1.4, the metal-only fix of release 1.3
-(Split hold fix, below). ``make signoff`` writes its views into
-``build/eco/handoff/`` from the fix's layout and the parasitics that the
-fix's sign-off run judged, and checks them against each other and against
-that layout. ``make handoff`` and ``make check-views`` alone do the same for
-release 1.3 in ``build/handoff/``. The layout is the
-ECO's, and sign-off timed it flat in all five modes at the three corners, so
-there is no partition view to merge.
+The block handed over is release 1.5, release 1.4's function with clock
+gates for power on new base layers (Power and clock gates, below).
+``make signoff`` writes its views into ``build/handoff/`` from the ECO's
+layout and the parasitics that the sign-off run judged, and checks them
+against each other and against that layout. Sign-off timed the layout flat
+in all five modes at the three corners, so there is no partition view to
+merge. Commit ``d3c12f0`` still builds release 1.4's views, in
+``build/eco/handoff/``.
 
 ==================================  ============================================  ====================
 file                                contents                                      corner or mode
@@ -255,8 +255,8 @@ Spare cells
 -----------
 
 From release 1.3 the block carries 46 groups of spare cells for a fix that
-changes metal only, so release 1.3 is the layout whose base layers the chip
-keeps. Each group holds two inverters, a buffer, two nand2, two nor2, an
+changes metal only. Release 1.5 places them afresh on the same grid with
+its new base layers, so the table below is release 1.5's. Each group holds two inverters, a buffer, two nand2, two nor2, an
 and2, an or2, a mux2, an xnor2 and two reset scan flops, with four low ties
 and one high tie. The spares appear in every view like any other cell: the
 netlists, the GDS, the SPEF and the abstract's obstructions. No spare
@@ -290,8 +290,39 @@ A metal-only fix uses them as follows.
    are those of release 1.3. The fix has its own sign-off with the base
    layers frozen.
 
+Power and clock gates (release 1.5)
+-----------------------------------
+
+Release 1.5 draws 103.51 mW at full load and 95.99 mW on the workload run,
+at the typical corner in the functional mode (run 31), against 116.95 and
+110.6 mW for release 1.4. The macros' share, 32.41 mW, is unchanged, and the
+chip's supply budget for the block can drop by the difference. The static
+drop at 1.25 times full load is 0.59% on VDD and 0.39% on VSS.
+
+The RTL clocks 2,760 of the 6,935 registers through 68 clock gates (the
+kit's sg13g2_slgcp_1, a latch-based gate with a test enable): 60 on
+clk_core and 8 on clk_cfg. Each gate stands at the centre of its flops
+and drives a tree of its own, and the gate hangs on an inner net of its
+clock's tree, so its clock pin sees the edge 0.34 to 0.82 ns ahead of its
+flops at the slow corner (0.52 ns on average on clk_core). At the slow corner
+clk_core reaches its flops 1.563 ns after the pin on average, with a skew
+of 0.187 ns over 6,753 flops, and clk_cfg 1.589 ns with 0.037 ns (release
+1.4: 1.261 and 0.118, 1.229 and 0.029). The memories' clock pins stay early
+by design (1.254 ns). The hand-off timing models and constraints carry
+these latencies as before, so nothing changes at the chip's level. The
+gates' enables are timing endpoints of their own (setup and hold of GATE
+against CLK), and sign-off of run 31 found them at +1.668 ns setup at the
+slow corner (``u_peak.u_product_gate``, behind the local-peak compare) and
++0.296 ns hold at the fast corner (``u_slot[3].u_multiply_gate``), over all
+five modes. Every gate takes ``scan_en`` on its test enable
+(:doc:`test_protocol`).
+
 Split hold fix (release 1.4)
 ----------------------------
+
+Release 1.5 has the same function with ``u_regs.split_hold`` as an ordinary
+register of the RTL, and all 598 spare gates and flops are unused again.
+The rest of this section describes release 1.4.
 
 Release 1.4 adds ``CTRL.SPLIT_HOLD`` (CTRL bit 1, described in
 :doc:`interface`, "Split hold"). Software that leaves the bit at 0 sees

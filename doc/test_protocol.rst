@@ -119,9 +119,14 @@ the next one. Both are counted from the clocks' mean arrival at the flops,
 which at the slow corner of run 21 trails the pins by 1.20 ns (clk_core) and
 1.17 ns (clk_cfg).
 
-The four slot clock gates (``u_slot[s].u_clock_gate``) take scan_en on
-their test enable, so their clocks run through the whole shift. In capture
-they follow their functional enable as the pattern sets it.
+Every clock gate takes scan_en on its test enable, so every gated clock
+runs through the whole shift. In capture each gate follows its functional
+enable as the pattern sets it, so a flop behind a closed gate keeps its
+shifted value in the capture cycle. Release 1.4 had the four slot gates
+(``u_slot[s].u_clock_gate``); release 1.5 has 68, 60 on clk_core and 8 on
+clk_cfg, in front of 2,760 of the scan flops (the specification, Power).
+The layout connects each test enable to the scan_en tree by query, and the
+floorplan check fails if one is left off it.
 
 The SRAM macros are not scanned. The registers at their pins are on the
 chains, so a shift toggles the memory enables, BIST_EN and the write
@@ -146,20 +151,15 @@ Leaving test mode
 Chains
 ~~~~~~
 
-The table below describes release 1.4. It is written by
-``scripts/chain_table.py`` from the chain file of the fix
-(``python3 scripts/chain_table.py build/eco/pnr/scan_chains.txt``), and its
+The table below describes release 1.5. It is written by
+``scripts/chain_table.py`` from the layout's chain file
+(``python3 scripts/chain_table.py build/pnr/scan_chains.txt``), and its
 first line names that file. The full order, cell by cell with the lockup
-latch in its place, is a hand-off view that make writes from the fix's
-layout into ``build/eco/handoff/``. The run whose layout both describe is
-given under Results.
-
-Release 1.4 adds one flop, the register ``u_regs.split_hold``, which is the
-spare flop ``spare_c04_r05_flop_1`` rewired in metal only. It sits on chain
-3 between ``u_regs.limit1[10]`` and ``u_regs.limit1[14]``, both on the same
-clk_cfg leaf, so chain 3 grows from 860 to 861 cells and a pattern from 860
-to 861 shift cycles. Every other position of chain 3 after the new flop
-moves up by one, and the other chains are those of release 1.3.
+latch in its place, is a hand-off view that make writes into
+``build/handoff/``. The run whose layout both describe is given under
+Results. The chains are stitched afresh on release 1.5's placement, so
+every position differs from release 1.4's, and ``u_regs.split_hold`` is an
+ordinary register of the chains.
 
 .. include:: scan_chains.inc
 
@@ -186,16 +186,14 @@ BIST done, running and refused synchronisers       6      rising
 total                                              55
 =================================================  =====  ============
 
-The 91 unused spare flops (Spare cells, in :doc:`specification`) are scan
-cells with their scan enable and scan input tied low, and they are on no
-chain. They hold zero after reset and drive nothing until a metal-only fix
-uses them, so they add no fault that a pattern could observe. The one that
-release 1.4 uses is on chain 3 (above), with its scan enable on
-``scan_en_buffer_0_299_out``. Its RESET_B is held high by a spare inverter,
-so it is cleared only by the synchronous register reset, like every other
-configuration register.
+The 92 spare flops (Spare cells, in :doc:`specification`) are scan cells
+with their scan enable and scan input tied low, and they are on no chain.
+They hold zero after reset and drive nothing until a metal-only fix uses
+them, so they add no fault that a pattern could observe. Release 1.5 uses
+none of them.
 
-The four clock-gate latches and the lockup latch are not scan cells either.
+The 68 clock-gate latches and the lockup latch are not scan cells either.
+A gate's enable is observed through the flops behind it in capture.
 Faults in the tck domain are therefore not covered by the scan patterns, and
 the TAP is tested through its own instructions instead: the IR capture,
 IDCODE, BYPASS and a BIST run read through BIST_STATUS.

@@ -177,3 +177,137 @@ to 31.4 ps optimistic and leaves the logic paths 23 to 40 ps pessimistic.
 The flow keeps 1.066, which errs on the pessimistic side, and the
 correlation is read by kind of endpoint. The ECO repairs on sign-off's own
 SPEF, so the layout does not depend on this scale.
+
+Recorded sign-off (run 31)
+--------------------------
+
+Run 31 is ``make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``
+from a clean clone of ``86b4205``, the final RTL with the layout scripts that
+place each gate at its flops' centre. It took 95 minutes: 16 from synthesis
+to the ECO's GDS, 62 in the sign-off run (DRC 62 of them, the rest in
+parallel) and 13 in the workload run, the netlist checks, targets and
+views.
+
+The placement stage moved the 68 gates by 87 um on average to the centre of
+their flops. The tree builder gave them 641 buffers in their own trees, at
+most 7 loads a net, and hung them 0.34 to 0.82 ns ahead of their flops at
+the slow corner. The global route left 41 tracks of overflow on 40 gcell
+edges after repair, the router none, and the ECO added 127 hold buffers.
+
+::
+
+  PASS  slack        105 of 105 items passed, 392 s
+  PASS  power        5 of 5 items passed, 811 s
+  PASS  ir           2 of 2 items passed, 1017 s
+  PASS  drc          3 of 3 items passed, 3720 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 36 s
+  SIGNOFF PASS cfr: 30 passed; not applicable: frozen, rebuilt, levels, record
+  figures: power_mw=95.989                          (workload run)
+  PASS standard-cell area as placed 909,493 um2, at most 926,318 um2
+  PASS power on the workload run 95.99 mW, at most 99.5 mW
+  PASS static IR drop on VDD at 1.25 times full load 0.59% (0.472% in the power run), at most 2.0%
+  PASS static IR drop on VSS at 1.25 times full load 0.39% (0.314% in the power run), at most 2.0%
+  targets: 0 missed
+  targets-bad: the workload run over its limit was refused
+
+Its goals were the die area and throughput of the locked limits and the
+new goal of at most 105.2 mW at full load, which it met at 103.51 mW. Setup
+slack was +0.900 ns and hold slack +0.088 ns over every mode. The gates'
+enables, timing endpoints of their own, had +1.668 ns of setup at the slow
+corner (the product stage's gate behind the local-peak compare) and +0.296
+ns of hold at the fast corner, over the five modes.
+
+The scan flush (8 chains of 860), the four-state reset with CTRL read back
+and its refusal of an expected 2, and gate-level BIST with and without a
+stuck bit passed on the final netlist. The hand-off views passed their check
+(6,954 port checks over the five modes at three corners, within 5.2 ps of
+flat timing), and 13 of 13 damaged views were refused.
+
+``make signoff`` then ended with an error from its last step: the floorplan
+check still held the utilisation after the scan swap to 52 +/- 0.5%, which
+the smaller gated netlist in the kept outline misses (51.08%). The check was
+changed at ``049949a`` to hold a kept outline to at most 52.5%, as release
+1.1 had done with release 1.0's outline, and on run 31's finished layout it
+passes every item. The release run builds with the changed check.
+
+Correlation on run 31's layout (``make correlation``, ps, flow less
+sign-off):
+
+=========================  =====  ======  ======  ======  ======
+extraction                 ends   mean    p10     median  max
+=========================  =====  ======  ======  ======  ======
+setup                      100    -14.9   -57.8   -1.1    +6.5
+setup, memory reads        66     +0.5    -1.6    +0.4    +6.5
+setup, logic               34     -44.9   -74.8   -49.3   -5.3
+hold                       100    -2.3    -6.1    -1.9    +3.5
+=========================  =====  ======  ======  ======  ======
+
+At global route the flow reads setup 29.0 ps optimistic at the median and
+up to 208 ps optimistic, and hold 30.3 ps optimistic at the median, which is
+why the pre-ECO repairs keep their aim of 0.12 ns above the clock.
+
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.4 is run 26's layout of the metal-only fix, with its sign-off run
+(``cfr_eco``) at full load and a workload power run of the same
+configuration on the same layout, made for this comparison at ``d3c12f0``
+(110.62 mW). Release 1.5 is run 31. The table is written by
+``scripts/release_compare.py`` from both sign-off reports, the workload runs,
+the layout folders and the closure records; release 1.4's stages before the
+fix are release 1.3's, whose layout it carries.
+
+.. include:: 16_release_compare.inc
+
+The synthesised netlist lost 3,181 cells (6.3%), mostly the enable
+multiplexers that the gates replace, and the placed area fell 1.8%. The
+clock trees grew by 143 buffers and their insertion delay by 0.30 ns on
+clk_core at the slow corner, since each gate hangs ahead of its flops with
+a tree of its own below it. The skew over all flops rose from 0.118 to
+0.187 ns, and the ECO added 127 hold buffers where release 1.3's added 29.
+Worst setup and hold slack both improved.
+
+Power by group and unit at both loads, release 1.4 (run 26) and then
+release 1.5 (run 31), written by ``scripts/power_report.py``. The unit
+tables give each unit's flops, logic, macros and gates, and the clock trees
+by clock:
+
+.. include:: 16_power_run26.inc
+
+.. include:: 16_power_run31.inc
+
+Path groups against release 1.4
+-------------------------------
+
+Worst slack of each path group by mode at the final stage (sign-off's
+parasitics), from the closure records of both layouts (``make
+closure-record``; release 1.4's from run 26's databases):
+
+.. include:: 16_group_compare.inc
+
+Five rows lose more than 0.1 ns, all of them the band port group's setup.
+In func, tap and the two scan modes the worst path is
+``u_gain[0].valid_delay[1]`` to ``m_axis_b0_tvalid``, a register straight
+to an output port with the specification's output delay of 3.7 ns. The loss
+appears at the clock tree stage. With ideal clocks at placement the path had 2.228 ns in release 1.5
+against 2.272 in release 1.4, and after the tree 1.445 against 1.818 ns:
+the launching flop's clock arrives later by the growth of clk_core's
+insertion delay (1.261 to 1.563 ns mean at the slow corner), and an output
+path has no capture clock in the block to take the same delay back. The
+group keeps 1.598 ns in func and 1.552 ns in tap, and the hand-off
+constraints carry the new latency.
+
+In bist the worst band path is an input, ``s_axis_b0_tvalid`` to the skew
+line's input register ``u_skew[0].held_data[23]`` (2.146 against 2.513 ns;
+release 1.4's worst was the same path of band 1). This loss is there
+already at placement with ideal clocks (2.458 against 2.762 ns), so it is in
+the path itself. Timed on both final layouts with ideal clocks, the data
+arrives at 5.266 ns in release 1.5 against 4.540 ns: the input buffer now
+drives 0.120 pF (0.017 pF before), a repair buffer on the accept signal
+another 0.143 pF, and the synthesised select of the register's multiplexer
+has one more level (an or2_2 of 0.363 ns). The larger loads are longer
+wires from the west-edge pin to the skew line's input logic in the new
+placement. The path keeps 2.146 ns. Every other group gained or lost less
+than 0.1 ns; the gains of 0.14 to 0.65 ns come from the smaller netlist and
+its shorter wires.

@@ -38,6 +38,9 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 25   68f3142*  fix, sign-off       +0.721      0       +0.086   n/a       fix 0       50211  747,794   15_release_1.4.rst (record)
 26   47d23b2   1.3 and fix         +0.721      0       +0.086   21 (0)    0, fix 0    50211  747,794   15_release_1.4.rst (PASS, both)
 27   acb2ee9   release, 1.3, fix   +0.721      0       +0.086   21 (0)    0, fix 0    50211  747,794   15_release_1.4.rst (PASS, 1.4)
+28   b766f97   finished, ECO       +0.738 pre  0       +0.060   80 (0)    0           50190  750,917   16_release_1.5.rst (power, folded 1.4)
+29   b766f97*  finished, ECO       +0.830 pre  0       +0.068   54 (0)    0           47543  728,743   16_release_1.5.rst (power 105.36 mW)
+30   84fa30d   finished, ECO       +0.906 pre  0       +0.066   42 (0)    0           47009  724,862   16_release_1.5.rst (power 103.27 mW)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -96,3 +99,12 @@ run. In the fix's rows, overflow is not applicable (the fix routes its 25
 nets without a global route of the block), router DRC counts the
 violations on the changed nets in the fix's routing, and cells and area
 are release 1.3's netlist, which the fix's layout carries.
+
+Runs 28 to 32 are release 1.5, release 1.4's function with clock gates for
+power. Run 28 laid out the folded RTL of release 1.4 and measured its power
+at both loads; run 29 laid out a first version of the gated RTL before the
+plan's review (\* marks that working tree), and run 30 the final RTL with
+release 1.4's scripts. Their slack is the pre-ECO sign-off timing run's
+(hold at the fast corner), and their area is the synthesised standard
+cells.
+
