@@ -1185,3 +1185,12 @@ Weighed and not taken:
 * The peak detector's magnitude registers: THRESHOLD can change in any
   register cycle, so whether a sample can become a peak is known only in
   the cycle that reads them.
+
+Result
+^^^^^^
+
+The recorded sign-off of release 1.5 (run 31) reads 103.51 mW at full load
+and 95.99 mW on the workload run, 13.6 and 14.8 mW below run 28 against the
+plan's estimate of 13.6 and 15.0 mW, with 909,493 um\ :sup:`2` of standard
+cells as placed. Its before-and-after table against release 1.4 and the
+power of each unit are in the run record "Release 1.5 against release 1.4".

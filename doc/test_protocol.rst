@@ -116,8 +116,8 @@ scan_en is high and 0 otherwise. The scan ports have 20 ns of the 40 ns
 cycle. scan_in and scan_en may change from a rising edge of the clocks to
 20 ns after it, and scan_out is valid from 20 ns after a rising edge until
 the next one. Both are counted from the clocks' mean arrival at the flops,
-which at the slow corner of run 21 trails the pins by 1.20 ns (clk_core) and
-1.17 ns (clk_cfg).
+which at the slow corner of run 31 trails the pins by 1.49 ns (clk_core) and
+1.51 ns (clk_cfg).
 
 Every clock gate takes scan_en on its test enable, so every gated clock
 runs through the whole shift. In capture each gate follows its functional
@@ -168,7 +168,7 @@ Flops on no chain
 
 The 55 flops on tck stay off the chains. They hold test_mode and the
 instruction that sets it during the test, and tck is not a test clock. In
-the final netlist of run 21 they are exactly the flops without a scan input
+the final netlist of run 31 they are exactly the flops without a scan input
 (sg13g2_dfrbpq_1), and their count agrees with the RTL:
 
 =================================================  =====  ============
@@ -293,8 +293,8 @@ bit  macro instance                  macro                            placed at 
 13   ``u_slot[3].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 831.60, FS (north-west, second row)
 ===  ==============================  ===============================  ================================================
 
-The positions are those of the ECO's DEF of run 21 (release 1.3), the same
-as in release 1.2. Releases 1.0 and 1.1 had another outline and other
+The positions are those of the ECO's DEF of run 31 (release 1.5), the same
+as in releases 1.2 to 1.4. Releases 1.0 and 1.1 had another outline and other
 positions.
 
 Refused starts and the state after a run
@@ -318,8 +318,8 @@ Results
 -------
 
 The checks below ran on the hand-off netlist (``eco.v``) of the run named,
-as the run table and the release record give them. Run 22, the release
-run of release 1.3 at commit c1bfe61, built the same netlist and layout and
+as the run table and the release record give them. Run 32, the release
+run of release 1.5 at commit 9c1c1af, built the same netlist and layout and
 passed each of them again.
 :doc:`verification` (Netlist checks) describes each check.
 
@@ -330,29 +330,28 @@ passed each of them again.
      - check
      - run
      - commit
-   * - the chain order above, 7 chains of 860 cells and one of 859, with one
-       lockup latch
+   * - the chain order above, 8 chains of 860 cells, with one lockup latch
      - the layout's chain file
-     - 21
-     - 9bb8af9
-   * - scan shift and capture timed at 25 MHz with setup slack +16.499 ns
-       (slow corner) and hold slack +0.086 ns (fast corner)
+     - 31
+     - 86b4205
+   * - scan shift and capture timed at 25 MHz with setup slack +17.144 ns
+       (slow corner) and hold slack +0.088 ns (fast corner)
      - sign-off slack
-     - 21
-     - 9bb8af9
+     - 31
+     - 86b4205
    * - every chain loaded and read back with each cell at its listed
-       position, and the flush pattern out after exactly 860 cycles (859
-       on chain 7)
+       position, and the flush pattern out after exactly 860 cycles, with
+       all 68 clock gates open through scan_en
      - ``make scan-flush``
-     - 21
-     - 9bb8af9
+     - 31
+     - 86b4205
    * - March C- passes on all 10 macros with no fail bit, and every
        operation is counted at the pins of every macro
      - ``make gate-bist``
-     - 21
-     - 9bb8af9
+     - 31
+     - 86b4205
    * - read bit A_DOUT[5] of ``u_slot[2]`` held at 0 gives fail and bit 12
        alone at the end, and running alone over the TAP halfway through
      - ``make gate-bist-fault``
-     - 21
-     - 9bb8af9
+     - 31
+     - 86b4205

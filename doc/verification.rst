@@ -310,14 +310,19 @@ of ca69168 every port was equal on all 225,495 lines, in 67 s.
 change of the gain's output reset, which the testbench itself passes, and
 12 damaged dumps and logs. It refused all 13.
 
-``make unit-equiv UNIT=cfr_monitor`` (or ``cfr_split``) proves a unit equal
-to its release 1.0 copy with SymbiYosys, Yosys and ABC (``formal/``). Both
-copies see the same inputs from a common reset, and every output is
-compared in every cycle over every input sequence that the miter's input
-rules allow. For the monitor, each gained component lies between zero and
-its reference sample. For the split controller, ``block_done`` follows
-``block_last`` by five cycles and ``block_len`` is at least 15. Only PROVED
-passes; an undecided engine or a time-out fails the target.
+The monitor and the split controller were also compared formally with their
+release 1.0 copies, with SymbiYosys, Yosys and ABC and a miter written by
+hand for each unit, which commit b766f97 still holds. Both copies saw the
+same inputs from a common reset, and every output was compared in every
+cycle over every input sequence that the miter's input rules allowed. For
+the monitor, each gained component lies between zero and its reference
+sample. For the split controller, ``block_done`` followed ``block_last`` by
+five cycles and ``block_len`` was at least 15. The general comparison with
+the folded release (below) has since replaced these miters and the monitor's
+proof in parts. Run against release 1.0 (FORMAL_RELEASE=b8932f9), it leaves
+the monitor undecided (TIMEOUT after 1,207 s, with the bounded check clean
+for 7 of 40 steps), and it ends the split controller in ERROR, because
+release 1.4 added the hold port.
 
 =============  ===========  ====================================================
 unit           verdict      how
@@ -333,13 +338,213 @@ cfr_split      not decided  k-induction at depth 24 is not inductive, signal
                             fails with TIMEOUT after 1,220 s
 =============  ===========  ====================================================
 
-The gain stage and the delay line are not compared one by one, because the
-sample alignment moved from one to the other, and no miter of the pair has
-been written. They rest on the testbench and the port comparison.
-``make unit-equiv-bad`` plants four one-bit faults, two in each unit, and
-must see each refused with a counterexample. All four were refused (at
-steps 6, 6, 2 and 28). The team's equivalence checker could not compare
-these units, whose registers differ (``tools/README.rst``).
+The gain stage and the delay line were not compared one by one, because the
+sample alignment moved from one to the other. They rest on the testbench
+and the port comparison. Four planted one-bit faults, two in each unit,
+were refused with a counterexample (at steps 6, 6, 2 and 28). The team's
+equivalence checker could not compare these units, whose registers differ
+(``tools/README.rst``).
+
+Unit comparison with the folded release
+---------------------------------------
+
+Release 1.5 clocks the registers that load under an enable through the
+clock gate wrapper, and some datapath registers hold their value in cycles
+whose result no output reads. Every unit port must still behave cycle for
+cycle as in release 1.4, which commit b766f97 (the folded commit) holds as
+ordinary RTL. ``make unit-equiv UNIT=cfr_peak`` compares a unit of ``rtl/``
+with its copy at ``FORMAL_RELEASE`` (b766f97 unless given) with SymbiYosys,
+Yosys and ABC, and ``make unit-equiv-all`` runs the units listed in
+``formal/units.tsv``. Only PROVED passes. FAILED names a counterexample
+trace, UNDECIDED and TIMEOUT mean that no engine decided, and ERROR that the
+comparison could not be built.
+
+No miter is written by hand. The script reads both copies, each with all the
+RTL of its own commit, so that sub-units such as the SRAM wrappers,
+``cfr_clock_gate`` and ``cfr_sync`` come from the same commit as the unit.
+The two port lists must agree in name, direction and width, or the run ends
+in ERROR, with one exception: a ``test_enable`` input that only the new copy
+has is held low, as in every mode but scan shift, so that its gates follow
+their functional enables. The generated miter shares every input between
+the copies and compares every output at every formal step after the reset.
+A unit that needs rules has them in ``formal/UNIT_contract.svh``, which the
+miter includes. The monitor's keeps each gained component between zero and
+its reference sample. The peak detector's compares ``excess`` only in a
+cycle with a slot start, since a slot takes it only then and the gated
+divider holds the last peak's value between peaks. The split controller's
+only names the event that the cover must reach (a step of the split).
+
+Reset
+~~~~~
+
+Both copies see one reset. Ports whose names end in ``rst_n`` are held low,
+and ports ending in ``sreset`` or ``in_reset`` are held high, for the first
+2 cycles of clk, or 3 when the free input ``reset_extra`` asks for one more,
+and then released for good. The BIST controller takes 4 or 5 cycles,
+because its enable registers have no reset and step towards their reset
+values one per cycle (``reset`` in ``units.tsv``).
+
+Clocks
+~~~~~~
+
+A unit with one clock, no latch and no register on a falling edge runs one
+formal step a cycle. Otherwise the miter makes its clocks from the formal
+global clock (``multiclock on``): clk toggles at every step, clk_cfg at every
+second step with its rising edges on those of clk_core, and the inputs change
+only after rising edges of clk, as if they came from registers. Every unit
+with a clock gate runs so, as do ``cfr_regs`` (clk_cfg and clk_core) and
+``cfr_tap`` (TDO on the falling edge of tck). Depths in ``units.tsv`` count
+formal steps, so they are twice the cycles of clk there, and four times the
+cycles of clk_cfg in ``cfr_regs``.
+
+Clock gate
+~~~~~~~~~~
+
+The clock gate cell is modelled in ``formal/kit_models.sv`` as the kit
+describes it: a latch, transparent while CLK is low, holds GATE or SCE, and
+GCLK is CLK and the latch output. A register behind a gate therefore loads
+at exactly those rising edges whose enable was high in the low phase before
+them. The model was checked on a test version of ``cfr_skew`` with one gate
+before the RTL changed: it proved, and with GCLK tied to CLK in a
+throw-away copy the comparison failed at step 11, as it should.
+
+SRAM macros
+~~~~~~~~~~~
+
+The macros are replaced by a model of their words and read registers, with
+the BIST pins selected by BIST_EN as in the kit's model. The wrappers'
+registers at the macro pins have no reset, so during the reset a macro can
+see unknown pins. The model therefore ignores its pins while the
+comparison's reset is asserted, and its words and read registers follow a
+free value that the script ties to the partner macro in the other copy. Both
+copies leave the reset with the same unknown contents, and a word read
+before it is written reads the same in both. A macro of one copy without a
+partner at the same instance path ends the run in ERROR.
+
+Engines
+~~~~~~~
+
+The engines race: k-induction and a bounded check in SymbiYosys, ABC's
+``dprove``, a deep bounded probe, and ABC's signal correspondence from a
+given step on (``&scorr -G N``), at most 4 runs at a time and 1,200 s for a
+group of runs. Signal correspondence looks for registers of the two copies
+that agree from step N on, N being the induction depth, and the bounded
+check must be clean for the first N steps. It is needed because registers
+without a reset (the pin registers of the wrappers, the BIST controller's
+enables, the configuration registers) start differently in the two
+copies. With the global clock ABC first folds a period of the slowest clock
+into one frame (phase abstraction).
+
+Results
+~~~~~~~
+
+Every unit of ``rtl/`` with ports was compared with the gated RTL of commit
+``84fa30d`` (the final RTL of release 1.5) against b766f97, with
+``SLOT_COUNT`` = 4. The times are wall times of the cover and the race.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 60 14
+
+   * - unit
+     - verdict
+     - decided by, or how far the bounded check got
+     - time (s)
+   * - cfr_skew
+     - PROVED
+     - signal correspondence from step 8 (gated)
+     - 165
+   * - cfr_hbi
+     - PROVED
+     - signal correspondence from step 8 (gated)
+     - 22
+   * - cfr_delay
+     - PROVED
+     - signal correspondence from step 8 (gated)
+     - 448
+   * - cfr_regs
+     - PROVED
+     - signal correspondence from step 16 (gated)
+     - 24
+   * - cfr_peak
+     - TIMEOUT
+     - gated; no engine decided, bounded check clean for 45 of 64 steps (22 cycles)
+     - 1,217
+   * - cfr_slot
+     - TIMEOUT
+     - gated; no engine decided, bounded check clean for 15 of 48 steps
+     - 1,239
+   * - cfr_split
+     - TIMEOUT
+     - gated; no engine decided, bounded check clean for 17 of 96 steps
+     - 1,207
+   * - cfr_mag
+     - PROVED
+     - dprove (unchanged)
+     - 27
+   * - cfr_combine
+     - PROVED
+     - k-induction at depth 8 (unchanged)
+     - 4
+   * - cfr_gain
+     - PROVED
+     - dprove (unchanged)
+     - 14
+   * - cfr_monitor
+     - PROVED
+     - dprove (unchanged)
+     - 132
+   * - cfr_mbist
+     - PROVED
+     - dprove (unchanged)
+     - 7
+   * - cfr_tap
+     - PROVED
+     - signal correspondence from step 16 (unchanged)
+     - 7
+
+The peak detector, the slots and the split controller are undecided. Their
+gated registers hold values that the folded copy replaces in every cycle,
+so no register of a gated stage corresponds to its partner, and k-induction
+at the depths tried does not close over the pipelines (the divider is 21
+cycles deep, and a split block at least 16). Their function rests on the
+bounded checks above, on the port comparison of the whole block over the 12
+testbench runs (every port equal at every edge) and on the testbench and
+gate-level simulation. An invariant that ties each gated stage to its
+partner while the stage's valid bit is set would be the next step, and was
+not written.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make unit-equiv-bad`` plants five faults, each on one line of a copy, and
+each must end in FAILED with a trace. The first four are those of the
+release 1.0 comparison, and they apply to the current RTL unchanged. The
+fifth adds a term to the enable of the skew line's tick gate.
+
+===========  ===========  ==============================================  =================
+fault        unit         change                                          refused at
+===========  ===========  ==============================================  =================
+energy_lsb   cfr_monitor  low bit of the truncated error energy inverted  step 7, 4 s
+block_done   cfr_monitor  block end on a sample that is not the last      step 7, 5 s
+block_last   cfr_split    block counter compare inverted                  step 5, 7 s
+dead_band    cfr_split    dead-band compare inverted                      step 17, 9 s
+gate_enable  cfr_skew     tick gate's enable ``tick && !restart``, one    step 11, 130 s
+                          term more than the load condition
+===========  ===========  ==============================================  =================
+
+The split controller's faults are found at steps 5 and 17 of the gated
+unit, which runs two steps a cycle.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The macro model takes one clock for both ports and lets port B win when
+both ports write one word in a cycle. Inputs of ``cfr_regs`` on the clk_cfg
+side may change after any rising edge of clk_core, which is more than the
+chip does and can only add counterexamples. The test enable is held low,
+so the comparison says nothing of scan shift, which the scan flush covers
+on the netlist.
 
 Sized casts and truncations
 ---------------------------
@@ -778,13 +983,14 @@ changed.
 Split hold (release 1.4)
 ------------------------
 
-Release 1.4's RTL, model and testbench are patches (``eco/``) that make
-applies to a copy in ``build/eco/src``, so release 1.3's sources stay as
-they are. ``make eco-model-test`` runs the patched model's tests, and
-``make eco-bench`` runs the patched testbench on the patched RTL. The
-patched model writes two new vector cases, ``split_hold`` and
-``split_hold_reset``, into folders of their own. The frozen model's tests
-(``make model-test``) see only the folders that its own generator writes.
+Release 1.4's RTL, model and testbench were patches that make applied to
+a copy, so that release 1.3's sources stayed as they were (commit
+``d3c12f0`` still builds it so). From release 1.5 on they are ordinary
+source, folded in at commit ``1a01874``: ``make model-test`` and ``make
+bench`` run them, and ``make cases`` writes every vector folder, the two
+new cases ``split_hold`` and ``split_hold_reset`` included, byte for byte
+as committed. The paragraphs below describe the run as release 1.4 added
+it.
 
 The new run, ``split_hold``, checks the outcomes of the interface, "Split
 hold", cycle by cycle:
@@ -938,3 +1144,38 @@ Not covered
 * The spare cells are not simulated beyond gate-level simulation of the
   final netlist, where their inputs are constant. Their use in a fix is
   tested by that fix's own runs.
+
+Clock gates (release 1.5)
+-------------------------
+
+Release 1.5 clocks register groups through gates (the specification,
+Power) and must keep release 1.4's function at every port, cycle for
+cycle. The testbench is release 1.4's, unchanged, and the checks of the
+function are these:
+
+* The 12 testbench runs pass on the RTL under Verilator (``make bench``)
+  and in sign-off's bench, gate-level simulation and coverage.
+* ``make compare-release`` runs the 12 runs on the folded RTL of release
+  1.4 (``b766f97``) and on the current RTL with a dump of every port of
+  ``cfr_top`` at every rising clock edge: 12 of 12 runs equal in every
+  port at every edge.
+* Sign-off's mutant draw on the gated RTL caught 30 of 30 over all modules
+  and 18 of 20 in control logic. Two of the draw's mutants fell in the new
+  logic and both were caught: a gate's clock input stuck at zero (by
+  ``reset_core``) and the skew fill count's restart term inverted (by
+  ``reset_core``). The two survivors are the ones described under
+  Mutants, in logic that release 1.5 did not change. No mutant of this
+  draw leaves a gate open.
+* The three faults of the sign-off configuration are caught, the split
+  hold fault with its patch moved to the gated split controller.
+* The scan flush, the four-state reset (CTRL read as zero after each
+  reset, and a wrong expectation refused) and gate-level BIST with and
+  without a stuck bit run on the final netlist in ``make signoff``.
+
+Coverage fell from 98.7% to 98.1% of lines and from 96.4% to 95.0% of
+branches. The eight arms of the cap table in ``cfr_peak`` for \|k| = 11 to 16,
+18 and 19 are no longer reached, because the cap index now moves through
+the divider only with a local peak, and no run has a peak while \|k| sits at
+those values. Before, the index followed k down the pipeline in every
+cycle, which reached the arms without a peak. This is a weakness of the
+locked testbench: the cap at those \|k| is not checked at a peak.

@@ -191,8 +191,9 @@ views.
 The placement stage moved the 68 gates by 87 um on average to the centre of
 their flops. The tree builder gave them 641 buffers in their own trees, at
 most 7 loads a net, and hung them 0.34 to 0.82 ns ahead of their flops at
-the slow corner. The global route left 41 tracks of overflow on 40 gcell
-edges after repair, the router none, and the ECO added 127 hold buffers.
+the slow corner. The global route left 23 gcell edges over their adjusted
+capacity by one track each after repair, all with free tracks, the router
+no violation, and the ECO added 127 hold buffers.
 
 ::
 
@@ -311,3 +312,32 @@ wires from the west-edge pin to the skew line's input logic in the new
 placement. The path keeps 2.146 ns. Every other group gained or lost less
 than 0.1 ns; the gains of 0.14 to 0.65 ns come from the smaller netlist and
 its shorter wires.
+
+Release run (run 32)
+--------------------
+
+Run 32 is ``make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release``
+from a clean clone of ``9c1c1af``, which holds run 31's recorded figures and
+the changed floorplan check. It exited with 0 after 50 minutes:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1324 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 30 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS cfr: 31 passed; not applicable: frozen, rebuilt, levels
+  targets: 0 missed
+  check-views: PASS
+  13 of 13 damaged cases refused
+  PASS: 0 check(s) failed                            (floorplan check)
+
+Its synthesised netlist, final netlist and ECO DEF are byte for byte run
+31's, and its GDS has the same size with 2,658 bytes different (the
+header's dates). Power, slack, area and drop are run 31's to the last digit
+(103.51 mW, +0.900 and +0.088 ns, 909,493 um\ :sup:`2`), and the workload
+run read 95.99 mW again. Under the release bars sign-off left out the kit's
+extra DRC rules ("this is a release of over 10,000 cells"); run 31 ran them
+on the same GDS and found none. The scan flush, the four-state reset with
+its refusal, gate-level BIST with and without a stuck bit, the views'
+check (6,954 port checks within 5.2 ps) and the floorplan check passed.

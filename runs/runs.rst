@@ -38,9 +38,11 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 25   68f3142*  fix, sign-off       +0.721      0       +0.086   n/a       fix 0       50211  747,794   15_release_1.4.rst (record)
 26   47d23b2   1.3 and fix         +0.721      0       +0.086   21 (0)    0, fix 0    50211  747,794   15_release_1.4.rst (PASS, both)
 27   acb2ee9   release, 1.3, fix   +0.721      0       +0.086   21 (0)    0, fix 0    50211  747,794   15_release_1.4.rst (PASS, 1.4)
-28   b766f97   finished, ECO       +0.738 pre  0       +0.060   80 (0)    0           50190  750,917   16_release_1.5.rst (power, folded 1.4)
-29   b766f97*  finished, ECO       +0.830 pre  0       +0.068   54 (0)    0           47543  728,743   16_release_1.5.rst (power 105.36 mW)
-30   84fa30d   finished, ECO       +0.906 pre  0       +0.066   42 (0)    0           47009  724,862   16_release_1.5.rst (power 103.27 mW)
+28   b766f97   finished, ECO       +0.738 pre  0       +0.060   29 (0)    0           50190  750,917   16_release_1.5.rst (power, folded 1.4)
+29   b766f97*  finished, ECO       +0.830 pre  0       +0.068   23 (0)    0           47543  728,743   16_release_1.5.rst (power 105.36 mW)
+30   84fa30d   finished, ECO       +0.906 pre  0       +0.066   35 (0)    0           47009  724,862   16_release_1.5.rst (power 103.27 mW)
+31   86b4205   sign-off (ECO)      +0.900      0       +0.088   23 (0)    0, ECO 0    47009  724,862   16_release_1.5.rst (PASS, 103.51 mW)
+32   9c1c1af   release (ECO)       +0.900      0       +0.088   23 (0)    0, ECO 0    47009  724,862   16_release_1.5.rst (PASS, 1.5)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -106,5 +108,7 @@ at both loads; run 29 laid out a first version of the gated RTL before the
 plan's review (\* marks that working tree), and run 30 the final RTL with
 release 1.4's scripts. Their slack is the pre-ECO sign-off timing run's
 (hold at the fast corner), and their area is the synthesised standard
-cells.
+cells. Run 31 is ``make signoff`` with ``--record``, and run 32 the
+release run, with the same netlist and layout. Overflow counts gcell edges
+after the global route's repair, as the release comparison reads it.
 
