@@ -493,7 +493,8 @@ for a named register, and what the frozen comparison of sign-off counts
 (on a small layout of its own). It recomputed the delays from the kit's
 Liberty files and found the block-end outcomes, the resets, the scan chains
 (861, 860 and 859 flops, 0.23% apart), the net count of 25 and the choice
-of the inverter over the tie-high as the plan gives them.
+of the inverter over the tie-high as the plan gives them. The make
+targets and scripts of the fix named below are in commit ``d3c12f0``.
 
 Two questions it could not settle from the plan were answered from the
 design. ``u_split.step_allowed`` is a five-stage shift register whose last
