@@ -41,6 +41,7 @@ module cfr_skew (
   logic [31:0] bypass_data;
   logic [2:0]  tick_delay;
   logic [2:0]  read_delay;
+  logic [2:0]  zero_delay;
   logic [31:0] read_data;
 
   // Input register
@@ -149,6 +150,8 @@ module cfr_skew (
   end
 
   // Output register
+  // The choice between the input register and the read travels with the tick, so a
+  // tick keeps the skew that it was issued with when the skew changes behind it.
   logic output_clk;
 
   cfr_clock_gate u_output_gate (
@@ -162,10 +165,12 @@ module cfr_skew (
     if (!rst_n) begin
       tick_delay <= '0;
       read_delay <= '0;
+      zero_delay <= '0;
       skew_valid <= 1'b0;
     end else begin
       tick_delay <= {tick_delay[1:0], tick};
       read_delay <= {read_delay[1:0], read_enable};
+      zero_delay <= {zero_delay[1:0], tick && skew == 8'd0};
       skew_valid <= tick_delay[2];
     end
   end
@@ -173,7 +178,7 @@ module cfr_skew (
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       skew_data <= '0;
-    end else if (skew == 8'd0) begin
+    end else if (zero_delay[2]) begin
       skew_data <= bypass_data;
     end else if (read_delay[2]) begin
       skew_data <= read_data;
