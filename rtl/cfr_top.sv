@@ -359,11 +359,18 @@ module cfr_top #(
     .ref_q     (reference_q)
   );
 
+  // The gain pipeline still drains when a BIST run starts, and those samples are
+  // dropped. The monitors and the block counter count only the samples that leave,
+  // so the run is a gap that drops the block in progress.
+  logic output_valid [BANDS];
+
+  assign output_valid[0] = gained_valid[0] & ~bist_active;
+  assign output_valid[1] = gained_valid[1] & ~bist_active;
+
   assign m_axis_b0_tdata = {gained_q[0], gained_i[0]};
-  // The gain pipeline still drains when a BIST run starts, and those samples are dropped.
-  assign m_axis_b0_tvalid = gained_valid[0] & ~bist_active;
+  assign m_axis_b0_tvalid = output_valid[0];
   assign m_axis_b1_tdata = {gained_q[1], gained_i[1]};
-  assign m_axis_b1_tvalid = gained_valid[1] & ~bist_active;
+  assign m_axis_b1_tvalid = output_valid[1];
 
   logic block_last;
 
@@ -374,7 +381,7 @@ module cfr_top #(
     .ref_q        (reference_q),
     .out_i        (gained_i),
     .out_q        (gained_q),
-    .out_valid    (gained_valid),
+    .out_valid    (output_valid),
     .block_last   (block_last),
     .block_done   (block_done),
     .block_error  (block_error),
@@ -390,7 +397,7 @@ module cfr_top #(
     .test_enable  (scan_en),
     .enable       (core_enable),
     .hold         (split_hold),
-    .sample_valid (gained_valid[0]),
+    .sample_valid (output_valid[0]),
     .block_len    (block_len),
     .block_last   (block_last),
     .block_done   (block_done[0]),
