@@ -1,5 +1,5 @@
 // March C- memory BIST for every macro of the block.
-// A rising edge of start_request while the engine is idle takes the macros off
+// A rising edge of start_request while the engine is disabled and idle takes the macros off
 // their function ports (func_off, then BIST_EN, then BIST_MEN, a cycle apart) and
 // runs up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0) over 512 addresses
 // on all macros at once. Every read of every port is compared BIST_READ_LATENCY
@@ -8,9 +8,9 @@ module cfr_mbist #(
   parameter int SLOT_COUNT = 6
 ) (
   input  logic                     clk,
-  input  logic                     rst_n,
   input  logic                     sreset,
   input  logic                     start_request,
+  input  logic                     enable,
   input  logic                     idle,
   output logic                     func_off,
   output logic                     bist_en,
@@ -25,7 +25,9 @@ module cfr_mbist #(
   input  logic [63:0]              delay_b_dout,
   input  logic [16*SLOT_COUNT-1:0] slot_dout,
   output logic                     bist_active,
+  output logic                     bist_busy,
   output logic                     bist_end,
+  output logic                     bist_stop,
   output logic [19:0]              bist_status
 );
 
@@ -54,16 +56,21 @@ module cfr_mbist #(
 
   // Start on a rising edge of the request
   // The edge register resets to one, so a reset of either side alone reads as no edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The controller is cleared synchronously like the rest of the core status, since
+  // the register file decides CTRL writes on bist_busy.
+  always_ff @(posedge clk) begin
+    if (sreset) begin
       request_q <= 1'b1;
     end else begin
       request_q <= start_request;
     end
   end
 
+  // The register file refuses ENABLE in the cycle of an accepted start, and the start
+  // needs ENABLE clear in that cycle, so exactly one of the two wins when they meet.
   assign start_edge = start_request & ~request_q;
-  assign start_accepted = start_edge && state == STATE_IDLE && !func_off && idle;
+  assign start_accepted = start_edge && state == STATE_IDLE && !func_off && idle && !enable;
+  assign bist_busy = start_accepted || state != STATE_IDLE;
 
   // March element decode
   logic single_op;
@@ -83,8 +90,8 @@ module cfr_mbist #(
   assign address_done = element_down ? (address == 9'd0) : (address == ADDRESS_LAST);
 
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (sreset) begin
       state <= STATE_IDLE;
       element <= 3'd0;
       address <= 9'd0;
@@ -178,8 +185,8 @@ module cfr_mbist #(
   logic [BIST_READ_LATENCY:1] check_value;
   logic [BIST_READ_LATENCY:1] check_upper;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (sreset) begin
       check_valid <= '0;
       check_value <= '0;
       check_upper <= '0;
@@ -222,9 +229,10 @@ module cfr_mbist #(
   logic                   run_over;
 
   assign run_over = func_off && !func_off_next;
+  assign bist_stop = run_over;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (sreset) begin
       done <= 1'b0;
       refused <= 1'b0;
       macro_fail <= '0;

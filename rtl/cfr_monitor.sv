@@ -2,6 +2,7 @@
 module cfr_monitor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sreset,
   input  logic [15:0] ref_i,
   input  logic [15:0] ref_q,
   input  logic [15:0] out_i,
@@ -90,13 +91,21 @@ module cfr_monitor (
 
   // Accumulators
   // A gap in the stream clears them, since the block count restarts with it.
+  // block_done runs the clock of the register file's latched energies, so it is
+  // cleared synchronously.
+  always_ff @(posedge clk) begin
+    if (sreset) begin
+      block_done <= 1'b0;
+    end else begin
+      block_done <= valid_delay[3] && last_delay[3];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_error <= '0;
       block_signal <= '0;
-      block_done <= 1'b0;
     end else begin
-      block_done <= valid_delay[3] && last_delay[3];
       if (!valid_delay[3]) begin
         block_error <= '0;
         block_signal <= '0;

@@ -13,6 +13,7 @@ module cfr_peak
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  sreset,
   input  logic                  test_enable,
   input  logic [15:0]           mag0,
   input  logic [15:0]           mag1,
@@ -305,8 +306,9 @@ module cfr_peak
   assign peak_dropped = peak_ready && !(|slot_free);
 
   // Idle status
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The register file decides writes on idle, so it is cleared synchronously.
+  always_ff @(posedge clk) begin
+    if (sreset) begin
       idle <= 1'b0;
     end else begin
       idle <= !enable

@@ -2,13 +2,14 @@
 // The clk_cfg side serves one write and one read at a time and holds the configuration,
 // which changes only at clk_cfg edges. Counters, block energies and TABLE_INVALID are
 // clk_core flops that the clk_cfg side reads directly, since the clocks are synchronous.
+// Every core flop that the clk_cfg side reads is cleared synchronously, so that its
+// decisions and read data see the core reset only at clock edges.
 // Table accesses cross with a request toggle and an acknowledge toggle, and the core side
 // checks the idle interlock in the cycle in which it starts the access.
 module cfr_regs (
   input  logic        clk_cfg,
   input  logic        cfg_rst_n,
   input  logic        clk_core,
-  input  logic        core_rst_n,
   input  logic        core_sreset,
   input  logic        test_enable,
   // AXI4-Lite
@@ -48,7 +49,8 @@ module cfr_regs (
   // core status (clk_core)
   input  logic        idle,
   input  logic        bist_active,
-  input  logic        bist_end,
+  input  logic        bist_busy,
+  input  logic        bist_stop,
   input  logic [19:0] bist_status,
   input  logic signed [5:0] split_k,
   input  logic [15:0] weight0,
@@ -63,7 +65,6 @@ module cfr_regs (
   input  logic [39:0] signal0,
   input  logic [39:0] error1,
   input  logic [39:0] signal1,
-  input  logic        block_end,
   // table port to the slots (clk_core)
   output logic        tbl_we,
   output logic        tbl_re,
@@ -235,7 +236,7 @@ module cfr_regs (
   always_comb begin
     case (write_address)
       ADDRESS_CTRL: begin
-        if (write_merged[0] && (bist_active || table_invalid)) begin
+        if (write_merged[0] && (bist_active || bist_busy || table_invalid)) begin
           write_response = RESPONSE_SLVERR;
         end else begin
           write_response = RESPONSE_OKAY;
@@ -670,17 +671,15 @@ module cfr_regs (
   logic overrun0_q;
   logic underrun1_q;
   logic overrun1_q;
-  logic block_end_q;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core) begin
+    if (core_sreset) begin
       peak_accepted_q <= 1'b0;
       peak_dropped_q <= 1'b0;
       underrun0_q <= 1'b0;
       overrun0_q <= 1'b0;
       underrun1_q <= 1'b0;
       overrun1_q <= 1'b0;
-      block_end_q <= 1'b0;
     end else begin
       peak_accepted_q <= peak_accepted;
       peak_dropped_q <= peak_dropped;
@@ -688,25 +687,27 @@ module cfr_regs (
       overrun0_q <= overrun0;
       underrun1_q <= underrun1;
       overrun1_q <= overrun1;
-      block_end_q <= block_end;
     end
   end
 
   // Counters and latched block energies
-  // Each counter's clock runs only with its event, and the energies' with block_done.
+  // Each counter's clock runs only with its event or the core reset, and the count's
+  // and energies' with block_done, so that BLOCK_COUNT and the energies change at one edge.
   logic load_peaks_accepted;
   logic load_peaks_dropped;
   logic load_underrun0;
   logic load_overrun0;
   logic load_underrun1;
   logic load_overrun1;
+  logic load_block;
 
-  assign load_peaks_accepted = peak_accepted_q;
-  assign load_peaks_dropped = peak_dropped_q;
-  assign load_underrun0 = underrun0_q && underrun0_count != '1;
-  assign load_overrun0 = overrun0_q && overrun0_count != '1;
-  assign load_underrun1 = underrun1_q && underrun1_count != '1;
-  assign load_overrun1 = overrun1_q && overrun1_count != '1;
+  assign load_peaks_accepted = core_sreset || peak_accepted_q;
+  assign load_peaks_dropped = core_sreset || peak_dropped_q;
+  assign load_underrun0 = core_sreset || (underrun0_q && underrun0_count != '1);
+  assign load_overrun0 = core_sreset || (overrun0_q && overrun0_count != '1);
+  assign load_underrun1 = core_sreset || (underrun1_q && underrun1_count != '1);
+  assign load_overrun1 = core_sreset || (overrun1_q && overrun1_count != '1);
+  assign load_block = core_sreset || block_done;
 
   logic peaks_accepted_clk;
   logic peaks_dropped_clk;
@@ -714,8 +715,7 @@ module cfr_regs (
   logic overrun0_clk;
   logic underrun1_clk;
   logic overrun1_clk;
-  logic block_count_clk;
-  logic energies_clk;
+  logic block_clk;
 
   cfr_clock_gate u_peaks_accepted_gate (
     .clk         (clk_core),
@@ -759,83 +759,70 @@ module cfr_regs (
     .gclk        (overrun1_clk)
   );
 
-  cfr_clock_gate u_block_count_gate (
+  cfr_clock_gate u_block_gate (
     .clk         (clk_core),
-    .enable      (block_end_q),
+    .enable      (load_block),
     .test_enable (test_enable),
-    .gclk        (block_count_clk)
+    .gclk        (block_clk)
   );
 
-  cfr_clock_gate u_energies_gate (
-    .clk         (clk_core),
-    .enable      (block_done),
-    .test_enable (test_enable),
-    .gclk        (energies_clk)
-  );
-
-  always_ff @(posedge peaks_accepted_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge peaks_accepted_clk) begin
+    if (core_sreset) begin
       peaks_accepted_count <= '0;
     end else begin
       peaks_accepted_count <= peaks_accepted_count + 1'b1;
     end
   end
 
-  always_ff @(posedge peaks_dropped_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge peaks_dropped_clk) begin
+    if (core_sreset) begin
       peaks_dropped_count <= '0;
     end else begin
       peaks_dropped_count <= peaks_dropped_count + 1'b1;
     end
   end
 
-  always_ff @(posedge underrun0_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge underrun0_clk) begin
+    if (core_sreset) begin
       underrun0_count <= '0;
     end else begin
       underrun0_count <= underrun0_count + 1'b1;
     end
   end
 
-  always_ff @(posedge overrun0_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge overrun0_clk) begin
+    if (core_sreset) begin
       overrun0_count <= '0;
     end else begin
       overrun0_count <= overrun0_count + 1'b1;
     end
   end
 
-  always_ff @(posedge underrun1_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge underrun1_clk) begin
+    if (core_sreset) begin
       underrun1_count <= '0;
     end else begin
       underrun1_count <= underrun1_count + 1'b1;
     end
   end
 
-  always_ff @(posedge overrun1_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge overrun1_clk) begin
+    if (core_sreset) begin
       overrun1_count <= '0;
     end else begin
       overrun1_count <= overrun1_count + 1'b1;
     end
   end
 
-  always_ff @(posedge block_count_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge block_clk) begin
+    if (core_sreset) begin
       block_count <= '0;
-    end else begin
-      block_count <= block_count + 1'b1;
-    end
-  end
-
-  always_ff @(posedge energies_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
       error0_latched <= '0;
       signal0_latched <= '0;
       error1_latched <= '0;
       signal1_latched <= '0;
     end else begin
+      block_count <= block_count + 1'b1;
       error0_latched <= error0;
       signal0_latched <= signal0;
       error1_latched <= error1;
@@ -844,12 +831,15 @@ module cfr_regs (
   end
 
   // Table validity
-  // BIST leaves every table at zero, and the last word written marks it whole again.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      table_invalid <= 1'b0;
-    end else if (bist_end) begin
+  // March C- overwrites every table, so the end of a run sets the bit, also of a run
+  // that a core reset stops. The tables survive a reset of either side alone, and so
+  // does the bit. Both resets at once clear it, as at power-up, after which the
+  // table is written again.
+  always_ff @(posedge clk_core) begin
+    if (bist_stop) begin
       table_invalid <= 1'b1;
+    end else if (core_sreset && cfg_in_reset) begin
+      table_invalid <= 1'b0;
     end else if (table_last_written) begin
       table_invalid <= 1'b0;
     end

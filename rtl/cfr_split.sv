@@ -11,6 +11,7 @@ module cfr_split
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               sreset,
   input  logic               test_enable,
   input  logic               enable,
   input  logic               hold,
@@ -26,8 +27,7 @@ module cfr_split
   input  logic [15:0]        limit1,
   output logic signed [5:0]  split_k,
   output logic [15:0]        weight0,
-  output logic [15:0]        weight1,
-  output logic               block_end
+  output logic [15:0]        weight1
 );
 
   // Block counter
@@ -122,7 +122,7 @@ module cfr_split
   // The energies are valid only in the block_done cycle, so the mantissas are taken
   // there. phase[n] is set n cycles later. The error register serves E'0 in phase 1,
   // E'1 in phase 2 and zero while the cross products run.
-  logic [6:1]  phase;
+  logic [5:1]  phase;
   logic [5:1]  step_allowed;
   logic [15:0] signal0_normal;
   logic [15:0] signal1_normal;
@@ -137,7 +137,7 @@ module cfr_split
       phase <= '0;
       step_allowed <= '0;
     end else begin
-      phase <= {phase[5:1], block_done};
+      phase <= {phase[4:1], block_done};
       step_allowed <= {step_allowed[4:1], enable && !hold && ended_settled};
     end
   end
@@ -252,13 +252,12 @@ module cfr_split
   // divisor and the gain multipliers.
   logic signed [5:0] opposite_k;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The register file reads k, so the weight register is cleared synchronously.
+  always_ff @(posedge clk) begin
+    if (sreset) begin
       split_k <= '0;
       opposite_k <= '0;
-      block_end <= 1'b0;
     end else begin
-      block_end <= phase[6];
       if (step_up) begin
         split_k <= split_k + 1'b1;
         opposite_k <= opposite_k - 1'b1;

@@ -129,7 +129,9 @@ module cfr_top #(
   logic core_enable;
   logic idle;
   logic bist_active;
+  logic bist_busy;
   logic bist_end;
+  logic bist_stop;
 
   assign core_enable = enable & ~cfg_in_reset & ~bist_active;
 
@@ -273,6 +275,7 @@ module cfr_top #(
   ) u_peak (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .sreset        (core_sreset),
     .test_enable   (scan_en),
     .mag0          (magnitude[0]),
     .mag1          (magnitude[1]),
@@ -377,6 +380,7 @@ module cfr_top #(
   cfr_monitor u_monitor [BANDS] (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .sreset       (core_sreset),
     .ref_i        (reference_i),
     .ref_q        (reference_q),
     .out_i        (gained_i),
@@ -389,11 +393,10 @@ module cfr_top #(
   );
 
   // Both monitors take the same block_last, so band 0's block_done serves both
-  logic block_end;
-
   cfr_split u_split (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .sreset       (core_sreset),
     .test_enable  (scan_en),
     .enable       (core_enable),
     .hold         (split_hold),
@@ -409,8 +412,7 @@ module cfr_top #(
     .limit1       (limit1),
     .split_k      (split_k),
     .weight0      (weight0),
-    .weight1      (weight1),
-    .block_end    (block_end)
+    .weight1      (weight1)
   );
 
   // Register file
@@ -420,7 +422,6 @@ module cfr_top #(
     .clk_cfg        (clk_cfg),
     .cfg_rst_n      (cfg_rst_n),
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
     .core_sreset    (core_sreset),
     .test_enable    (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -453,7 +454,8 @@ module cfr_top #(
     .limit1         (limit1),
     .idle           (idle),
     .bist_active    (bist_active),
-    .bist_end       (bist_end),
+    .bist_busy      (bist_busy),
+    .bist_stop      (bist_stop),
     .bist_status    (bist_status),
     .split_k        (split_k),
     .weight0        (weight0),
@@ -468,7 +470,6 @@ module cfr_top #(
     .signal0        (block_signal[0]),
     .error1         (block_error[1]),
     .signal1        (block_signal[1]),
-    .block_end      (block_end),
     .tbl_we         (tbl_we),
     .tbl_re         (tbl_re),
     .tbl_addr       (tbl_addr),
@@ -481,12 +482,12 @@ module cfr_top #(
   logic bist_start_request;
   logic bist_done_sync;
 
-  // Resets to one, so that a reset of either side alone never shows a rising edge
-  cfr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_bist_request_sync (
+  // No reset: the register file decides CTRL writes on the start, so nothing on its
+  // way may change between clock edges. The edge register behind it resets to one,
+  // so that a reset of either side alone never shows a rising edge.
+  cfr_sync u_bist_request_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (bist_request),
     .q     (bist_start_request)
   );
@@ -495,9 +496,9 @@ module cfr_top #(
     .SLOT_COUNT (SLOT_COUNT)
   ) u_mbist (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
     .sreset        (core_sreset),
     .start_request (bist_start_request),
+    .enable        (enable),
     .idle          (idle),
     .func_off      (func_off),
     .bist_en       (bist_en),
@@ -512,7 +513,9 @@ module cfr_top #(
     .delay_b_dout  ({delay_q_b_dout[1], delay_i_b_dout[1], delay_q_b_dout[0], delay_i_b_dout[0]}),
     .slot_dout     (slot_douts),
     .bist_active   (bist_active),
+    .bist_busy     (bist_busy),
     .bist_end      (bist_end),
+    .bist_stop     (bist_stop),
     .bist_status   (bist_status)
   );
 
