@@ -7,8 +7,8 @@ set constraints [file dirname [file normalize [info script]]]
 source $constraints/cfr_clocks.sdc
 source $constraints/cfr_mode_pins.sdc
 
-# scan_en is low for the capture pulse, with test mode set.
-set_case_analysis 0 [get_ports scan_en]
+# Test mode is set. scan_en is left free, as in shift, so that the fall before the
+# capture pulse and the rise after it are timed.
 set_case_analysis 1 $test_mode_pin
 
 set scan_ports_timed 1

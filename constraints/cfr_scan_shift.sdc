@@ -7,8 +7,8 @@ set constraints [file dirname [file normalize [info script]]]
 source $constraints/cfr_clocks.sdc
 source $constraints/cfr_mode_pins.sdc
 
-# The tester holds scan_en high through the shift, with test mode set.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is set. scan_en is left free, so that its changes between shift and
+# capture are timed at every scan flop and clock gate test enable.
 set_case_analysis 1 $test_mode_pin
 
 set scan_ports_timed 1
