@@ -14,5 +14,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 set scan_ports_timed 0
 source $constraints/cfr_ports.sdc
+
+# scan_out shows the chains only with test_mode set, and the tester reads it
+# only in the scan modes. test_mode is free here, so the paths from it and
+# from the last cell of each chain to scan_out are cut: nothing reads scan_out
+# in this mode.
+set_false_path -to [get_ports scan_out*]
 set test_mode_timed 1
 source $constraints/cfr_crossings.sdc

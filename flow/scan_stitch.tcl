@@ -117,6 +117,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
+# Test mode register, whose output holds the scan outputs low outside test mode.
+# Gated by scan_en instead, each scan output would follow scan_en within the
+# cycle in which the tester changes it, which leaves no time for the output's
+# own budget.
+set test_mode_found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $test_mode_register]
+if {[llength $test_mode_found] != 1} {
+  error "$test_mode_register matches [llength $test_mode_found] instances, not one"
+}
+set test_mode_net [[[$block findInst [lindex $test_mode_found 0]] findITerm Q] getNet]
+
 # Scan ports, matched to the chains from west to east
 proc port_x {name} {
   set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
@@ -191,7 +201,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # Scan out, held low outside shift
+  # Scan out, held low outside test mode
   set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -201,7 +211,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set gate [add_cell $scan_out_gate scan_out_gate_$port [centre $previous_inst]]
   attach $gate A $previous_net
-  attach $gate B $scan_enable
+  attach $gate B $test_mode_net
   attach $gate X $out_net
 }
 close $stitched

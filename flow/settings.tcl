@@ -102,6 +102,8 @@ set chain_balance 0.02
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set scan_out_gate sg13g2_and2_1
+# The scan outputs are held low outside test mode by the TAP's test_mode register
+set test_mode_register {u_tap.test_mode$*}
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 # Synchronisers name their first flop first

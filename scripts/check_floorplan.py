@@ -20,7 +20,7 @@ SETTINGS = [
     "slot_pattern", "west_pins", "east_pins", "north_pins", "centre_pins",
     "clock_pin_span", "signal_layers", "all_layers", "chip_layers",
     "chain_count", "chain_balance", "sync_first_stage", "lockup_cell",
-    "scan_out_gate", "tech_lef", "cell_lef", "macro_lefs", "frozen_outline",
+    "scan_out_gate", "test_mode_register", "tech_lef", "cell_lef", "macro_lefs", "frozen_outline",
     "spare_kinds", "spare_groups", "spare_low_cell", "spare_high_cell", "spare_tie_fanout",
     "spare_clock_pin", "spare_reset_pin", "spare_clocks", "spare_reach",
 ]
@@ -684,6 +684,10 @@ def check_chains(path, placed, directions, settings, report):
 
     on_chains = set()
     faults = []
+    test_mode = [name for name in placed.components if fnmatch.fnmatchcase(name, settings["test_mode_register"])]
+    test_mode_net = placed.net_of.get((test_mode[0], "Q")) if len(test_mode) == 1 else None
+    if test_mode_net is None:
+        faults.append("%d test mode registers match %s" % (len(test_mode), settings["test_mode_register"]))
     for chain in chains:
         cells = chain["cells"]
         lockups = dict(chain["lockups"])
@@ -725,9 +729,10 @@ def check_chains(path, placed, directions, settings, report):
         if source and placed.components[source[0]][0].rsplit("_", 1)[0] == settings["scan_out_gate"].rsplit("_", 1)[0]:
             inputs = [placed.net_of.get((source[0], pin)) for pin in ("A", "B")]
             last = placed.net_of.get((previous, "Q"))
-            gate_found = any(last in upstream(a) and reaches_port(b, "scan_en") for a, b in (inputs, inputs[::-1]))
+            gate_found = test_mode_net is not None and \
+                any(last in upstream(a) and test_mode_net in upstream(b) for a, b in (inputs, inputs[::-1]))
         if not gate_found:
-            faults.append("chain %s does not reach %s through a gate on scan_en" % (chain["port"], chain["out"]))
+            faults.append("chain %s does not reach %s through a gate on test_mode" % (chain["port"], chain["out"]))
     # Spare flops are scan cells kept off the chains; the spare check holds them
     scan_cells = {name for name, value in placed.components.items()
                   if "SCD" in directions.get(value[0], {}) and not name.startswith("spare_")}
