@@ -29,12 +29,16 @@ $(NETLIST): tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc) $(DESIGN_JSON)
 
 # The checker refuses inputs in its working folder and paths through a
 # symbolic link, so the job runs in the real folder with inputs one below.
+# The scan outputs are gated by the test mode register, which the RTL lacks,
+# so both sides are compared without them (scan_en is held at 0).
+EQUIV_DROPPED_PORTS ?= scan_out
 equiv: $(EQUIV_NETLIST) $(NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top cfr_top --lib $(STDCELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach port,$(EQUIV_DROPPED_PORTS),--remove-port $(port)) \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	python3 scripts/drop_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(EQUIV_DROPPED_PORTS)
 	cp -r $(dir $(NETLIST))stages $(EQUIV_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	  -e 's|@WALL_S@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/cfr_job.yaml.in > $(EQUIV_DIR)/job.yaml
