@@ -42,6 +42,39 @@ layout-cells:
 	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --label "$(UNITS_LABEL)" \
 	  --out $(PNR_RESULTS)/layout_cells.inc
 
+# Reset crossings of the synthesised netlist
+# No flop that a reset clears asynchronously may reach a capture point of
+# another clock domain. A netlist named on the command line is checked as it
+# is, without synthesis.
+RESET_CROSSING_NETLIST ?= $(NETLIST)
+RESET_CROSSING_DIR ?= build/reset_crossing
+RESET_CROSSING_ARGS = --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),--liberty $(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+.PHONY: reset-crossing reset-crossing-bad
+reset-crossing: $(if $(filter command line,$(origin RESET_CROSSING_NETLIST)),,$(NETLIST))
+	mkdir -p $(RESET_CROSSING_DIR)
+	python3 scripts/reset_crossing.py $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_ARGS) \
+	  --report $(RESET_CROSSING_DIR)/report.txt
+
+# The check must refuse a copy of the netlist in which a register file flop of
+# clk_cfg takes its D from a monitor flop that rst_core_n clears, and name
+# that crossing
+PLANTED_CAPTURE = u_regs.s_axil_rdata[0]
+PLANTED_SOURCE = u_monitor[0].block_error[0]
+reset-crossing-bad: $(NETLIST)
+	mkdir -p $(RESET_CROSSING_DIR)
+	python3 scripts/plant_reset_crossing.py $(NETLIST) --capture '$(PLANTED_CAPTURE)' --source '$(PLANTED_SOURCE)' \
+	  --output $(RESET_CROSSING_DIR)/planted.v
+	python3 scripts/reset_crossing.py $(RESET_CROSSING_DIR)/planted.v $(RESET_CROSSING_ARGS) \
+	  > $(RESET_CROSSING_DIR)/planted.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then tail -n 5 $(RESET_CROSSING_DIR)/planted.log; \
+	    echo "reset-crossing-bad: the check ended with $$status, not with a crossing"; exit 1; fi
+	grep -F 'CROSSING $(PLANTED_CAPTURE) D (data, clk_cfg) <- $(PLANTED_SOURCE)' $(RESET_CROSSING_DIR)/planted.log \
+	  || { grep -E 'CROSSING|verdict' $(RESET_CROSSING_DIR)/planted.log; \
+	       echo "reset-crossing-bad: refused without the planted crossing"; exit 1; }
+	@echo "reset-crossing-bad: the planted crossing was refused"
+
 # Where the power goes, from the sign-off power runs at full load and on the
 # workload (no prerequisites, so it reads finished results without rebuilding
 # them). Each macro is held against the register that marks the cycles whose
@@ -143,7 +176,7 @@ check-floorplan-bad: $(PNR_RESULTS)/5_detail_place.odb
 equiv-placed: $(PNR_RESULTS)/5_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/5_detail_place.v
 
-ci: test signoff-function place equiv-placed early check-floorplan
+ci: test reset-crossing reset-crossing-bad signoff-function place equiv-placed early check-floorplan
 
 # Sign-off's timing and electrical checks on the finished layout, before the
 # ECO. Their misses are what the ECO is for, so the verdict is not judged

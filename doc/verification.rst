@@ -1145,6 +1145,108 @@ Not covered
   final netlist, where their inputs are constant. Their use in a fix is
   tested by that fix's own runs.
 
+Reset crossings
+---------------
+
+Each reset asserts at once, so a flop that it clears asynchronously changes
+between clock edges. If that flop reaches a flop of another domain through
+logic, the capture sees the change at an arbitrary time, and two captures of
+one decision can disagree. ``make reset-crossing`` checks the synthesised
+netlist for such paths with ``scripts/reset_crossing.py``. The script reads
+the netlist and the kit's typical Liberty files of the standard cells and
+the three macros, and takes every cell's pins, functions and class (flop,
+latch, clock gate, macro or logic) from them. A cell that it cannot
+classify, or a netlist or Liberty file that it cannot read, fails the check.
+
+For each reset the script does the following:
+
+* It finds the flops that the reset clears, forward from the reset pin
+  through logic, and through a flop only from its clear or preset pin to
+  its output. This walks the synchroniser and its test mode OR.
+* It traces each flop's clock back through buffers, inverters,
+  multiplexers and clock gates to clk_core, clk_cfg or tck. A flop whose
+  clock reaches no clock pin fails the check, and one with two clocks is
+  listed. A macro input belongs to the clock of its own port (the setup
+  arcs of the macro's Liberty file), and an output port to the clock of its
+  interface.
+* It follows the reset pin and the outputs of its flops through logic to
+  the capture points, which are flop data, scan data and scan enable pins,
+  latch data, clock gate enables, macro inputs and output ports.
+* A capture point whose cell the reset does not clear and whose domain is
+  not the reset's own (clk_core for rst_core_n, clk_cfg for rst_cfg_n, tck
+  for trst_n) is a reset crossing, and any crossing that is not allowed
+  fails the check.
+
+The check runs in the functional mode, with scan_en and the TAP's test mode
+register held low and both carried through the logic. Note that trst_n
+clears the test mode register itself, so without this hold trst_n would
+reach every core and register file flop through the reset bypass. The BIST
+selects are left free, so BIST is covered too. The allowed crossings are
+the first flops of three synchronisers without a reset, whose inputs cross
+on purpose:
+
+==========  ===================================  =========================================
+reset       capture                              why
+==========  ===================================  =========================================
+rst_core_n  ``u_core_in_reset_sync`` first flop  the register file's view of the core
+                                                 reset, which answers core accesses with
+                                                 SLVERR
+rst_cfg_n   ``u_cfg_in_reset_sync`` first flop   the core's view of the register reset,
+                                                 which disables the engine first
+trst_n      ``u_bist_request_sync`` first flop   the BIST request, a level from the TAP
+                                                 whose rising edge starts a run
+==========  ===================================  =========================================
+
+The report also counts, by unit, the captures in a reset's own domain by
+cells that it does not clear. These are not crossings.
+
+``make reset-crossing-bad`` rewires the D pin of
+``u_regs.s_axil_rdata[0]`` (clk_cfg) to the output of
+``u_monitor[0].block_error[0]``, which rst_core_n clears, and must see the
+check fail with exactly that crossing. ``make reset-crossing
+RESET_CROSSING_NETLIST=...`` checks another netlist as it is, and we ran it
+on the synthesised netlist of release 1.5 (c2f85c3). Each run takes about 3 s.
+
+======================  =============================  =========  ================
+netlist                 flops cleared by rst_core_n,   crossings  verdict
+                        rst_cfg_n and trst_n
+======================  =============================  =========  ================
+current RTL (61db760)   5,399, 93, 55                  0          PASS, 3 allowed
+release 1.5 (c2f85c3)   5,781, 93, 55                  54         FAIL
+planted copy            5,399, 93, 55                  1          FAIL, as it must
+======================  =============================  =========  ================
+
+All 54 crossings of release 1.5 come from rst_core_n. ``u_peak.idle`` and
+``u_regs.table_invalid`` reach bit 1 of ``s_axil_bresp`` and the enables of
+the eight configuration clock gates. With the event counters, the block
+count, the latched energies, ``split_k`` and the BIST controller's status
+they reach all 32 bits of ``s_axil_rdata``. In tck the BIST controller's done, refused and
+fail bits reach the first flops of the TAP's done and refused synchronisers
+and eleven bits of its data register. Commit 3ab2b77 moved all of these
+flops to the synchronised core reset, and the current netlist has none of
+these paths.
+
+The own-domain captures of the current netlist are 533 in clk_core and 127
+in clk_cfg. The register file's latched energies take the monitors' block
+energies, and the peak detector's idle flag and the split state take logic
+of flops that rst_core_n clears. These flops are cleared synchronously, and
+the register file reads them one clk_core cycle or more after they capture.
+In clk_cfg, the configuration registers and their eight clock gates read
+the write channel's address, data, strobe and state registers, which
+rst_cfg_n clears asynchronously. A register reset that asserts in the cycle
+that accepts a write can therefore reach a configuration clock gate's latch
+between clock edges, and the core reads those registers directly.
+
+Not covered
+~~~~~~~~~~~
+
+* Paths that pass a further flop of the same domain before they cross, as
+  described above. The check stops at the first capture.
+* The scan modes, in which the reset pins reach the flops directly.
+* The placed and final netlists, which add scan flops, lockup latches,
+  buffers and spare cells. The script reads them, but they were not
+  checked here.
+
 Clock gates (release 1.5)
 -------------------------
 

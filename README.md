@@ -179,6 +179,7 @@ targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
 | `make synth-units` | the same synthesis with every unit kept, and the table of area by unit (`build/synth_units/units.inc`) |
+| `make reset-crossing`, `make reset-crossing-bad` | checks that no flop which a reset clears asynchronously reaches a capture point of another clock domain in the synthesised netlist, apart from three declared synchronisers (`scripts/reset_crossing.py`); the bad case must see a planted crossing refused |
 | `make layout-cells` | the cells that the layout added to the synthesised netlist, by kind |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make equiv-placed` | the placed netlist against the RTL |
@@ -186,7 +187,7 @@ targets:
 | `make check-floorplan` | outline, utilisation with and without the spares, keep-out, pins, macros, layers, chains, the spare groups against their plan, and the power run's supply sources against the grid's taps (`PLACED_DEF=build/pnr/eco.def` holds the finished layout to it); `make check-floorplan-bad` must see eight damaged copies of the placed spares refused |
 | `make signoff-function` | sign-off of lock, design, bench and mutants |
 | `make xcheck-rtl`, `make scan-flush`, `make gate-bist`, `make gate-bist-fault` | the project's own simulations (`tools/checks.mk`); `make netlist-checks` runs all of them on the final netlist |
-| `make ci` | the steps that CI runs (`.ci/run`): test, signoff-function, place, equiv-placed, early, check-floorplan |
+| `make ci` | the steps that CI runs (`.ci/run`): test, reset-crossing, reset-crossing-bad, signoff-function, place, equiv-placed, early, check-floorplan |
 | `make cts`, `route`, `finish`, `eco`, `eco-gds` | the layout stages after placement; the ECO's layout is the one handed over |
 | `make signoff` | everything from a clean checkout: synthesis, layout, a sign-off timing run of the finished layout for the ECO's parasitics, the ECO and its GDS, the sign-off run, the workload power run on the same layout, the netlist checks, the targets, the hand-off views with their check and the refusal of damaged views, and the floorplan check of the finished layout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars; `SIGNOFF_JOBS` sets the sign-off run's jobs) |
 | `make handoff`, `make check-views` | the hand-off views of the signed-off layout in `build/handoff/` (GDS, LEF, a timing model and constraints per mode and corner, netlists, SPEF, chain order, manifest), and their check against each other, the layout and flat timing; `make check-views-bad` shows the check refusing damaged views |
