@@ -46,13 +46,13 @@
       "+test=directed",
       "+test=split +then=split_hold",
       "+test=changes",
-      "+test=stream",
-      "+test=regs",
-      "+test=reset_core",
+      "+test=stream +then=skew_start",
+      "+test=regs +then=block_status",
+      "+test=reset_core +then=bist_reset",
       "+test=reset_cfg",
       "+test=reset_tap",
-      "+test=tap",
-      "+test=bist"
+      "+test=tap +then=bist_block",
+      "+test=bist +then=bist_interlock"
     ]
   },
   "spec": "doc/specification.rst",

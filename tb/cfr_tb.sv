@@ -201,12 +201,15 @@ module cfr_tb;
   end
 
   // tck runs on its own 40 ns period with an offset that no core edge shares
+  localparam real TCK_HALF_PERIOD = 20.0;
+  localparam real TCK_OFFSET = 13.3;
+
   initial begin
-    #13.3;
+    #(TCK_OFFSET);
     forever begin
-      #20.0;
+      #(TCK_HALF_PERIOD);
       tck = 1'b1;
-      #20.0;
+      #(TCK_HALF_PERIOD);
       tck = 1'b0;
     end
   end
@@ -255,6 +258,8 @@ module cfr_tb;
   int stream_phase [2] = '{1, 1};
   bit stream_on = 1'b0;
   bit junk_inputs = 1'b0;
+  bit steady_on = 1'b0;
+  logic [31:0] steady_sample [2] = '{32'h0, 32'h0};
 
   function automatic void clear_stream();
     for (int band = 0; band < 2; band++)
@@ -290,6 +295,11 @@ module cfr_tb;
         tick = stream_phase[band] == 1 ? cycle / 2 : (cycle + 1) / 2;
         if (tick < stream_length && overrun_at[band][tick] && stream[band][tick][32])
           offer = 1'b1;
+      end
+    end else if (steady_on && cycle >= 0) begin
+      if ((cycle % 2) == stream_phase[band]) begin
+        offer = 1'b1;
+        data = steady_sample[band];
       end
     end
     drive_valid[band] = offer;
@@ -551,6 +561,21 @@ module cfr_tb;
   localparam int HOLD_CORE_RESET = 'h10;
   localparam int HOLD_REGISTER_RESET = 'h20;
 
+  // Reads of one status sequence, skew writes of one band and the ticks around each write in
+  // which either skew may be taken
+  localparam int BURST_LENGTH = 6;
+  localparam int SKEW_CHANGES = 12;
+  localparam int SKEW_WINDOW = 4;
+
+  // Sweeps in core cycles: status reads from a block end, ENABLE from the entry into
+  // Run-Test/Idle and from the estimated end of the run
+  localparam int STATUS_EARLY = -44;
+  localparam int STATUS_LATE = 20;
+  localparam int START_EARLY = -12;
+  localparam int START_LATE = 16;
+  localparam int END_EARLY = -12;
+  localparam int END_LATE = 12;
+
   // Cycles that one held-block check takes, eleven register reads
   localparam int HELD_CHECK_CYCLES = 150;
 
@@ -575,6 +600,20 @@ module cfr_tb;
     if (s_axil_bvalid === 1'b1 && bvalid_before !== 1'b1)
       bvalid_first_cycle = core_cycle();
     bvalid_before = s_axil_bvalid;
+  end
+
+  // clk_cfg edges around the end of a BIST run that a write of ENABLE has met, by the phase of
+  // clk_cfg that the run ended in
+  bit end_covered [2][END_LATE - END_EARLY + 1];
+
+  // First cycle of each fall of the band 0 output tvalid
+  int tvalid_fall_cycle = -1;
+  logic tvalid_before = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (tvalid_before === 1'b1 && m_axis_b0_tvalid === 1'b0)
+      tvalid_fall_cycle = core_cycle();
+    tvalid_before = m_axis_b0_tvalid;
   end
 
   // Test sequences. They live in a class so that the simulator compiles each one as its own
@@ -3113,6 +3152,961 @@ module cfr_tb;
       hold_after_core_reset();
     endtask
 
+    // Planning against the TAP. Core rising edges fall at period / 2 + m * period, and clk_cfg
+    // rises with the first of them and every second one after it.
+    function automatic int core_edges_through(input realtime moment);
+      return int'($floor((moment - period_ns / 2.0) / period_ns)) + 1;
+    endfunction
+
+    function automatic int cycle_at(input realtime moment);
+      return core_cycle() + core_edges_through(moment) - core_edges_through($realtime);
+    endfunction
+
+    function automatic real cfg_phase_at(input realtime moment);
+      real position;
+      position = (moment - period_ns / 2.0) / (2.0 * period_ns);
+      return position - $floor(position);
+    endfunction
+
+    // Time at which the TAP, parked in Pause-DR, enters Run-Test/Idle if tap_start_from_pause
+    // is called now with the same number of waits
+    function automatic realtime tap_start_time(input int waits);
+      real tck_period;
+      real first_fall;
+      realtime next_fall;
+      tck_period = 2.0 * TCK_HALF_PERIOD;
+      first_fall = TCK_OFFSET + tck_period;
+      next_fall = first_fall + tck_period * ($floor(($realtime - first_fall) / tck_period) + 1.0);
+      return next_fall + TCK_HALF_PERIOD + tck_period * (waits + 2);
+    endfunction
+
+    // Waits in Pause-DR that put the entry into Run-Test/Idle near a phase of clk_cfg, at
+    // least lead core cycles from now
+    function automatic int tap_waits_for_phase(input real phase, input int lead);
+      int best;
+      real best_distance;
+      real distance;
+      best = 0;
+      best_distance = 2.0;
+      for (int waits = 0; waits < 64; waits++) begin
+        if (cycle_at(tap_start_time(waits)) - core_cycle() < lead)
+          continue;
+        distance = cfg_phase_at(tap_start_time(waits)) - phase;
+        distance = distance < 0.0 ? -distance : distance;
+        distance = distance > 0.5 ? 1.0 - distance : distance;
+        if (distance < 0.06)
+          return waits;
+        if (distance < best_distance) begin
+          best = waits;
+          best_distance = distance;
+        end
+      end
+      return best;
+    endfunction
+
+    // From Pause-DR with BIST_START current into Run-Test/Idle, which raises the request
+    task automatic tap_start_from_pause(input int waits, output int start_cycle);
+      repeat (waits) tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      start_cycle = core_cycle();
+    endtask
+
+    // Run-Test/Idle to Pause-DR: the request falls and the instruction stays
+    task automatic tap_park();
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    endtask
+
+    // A write planned to have its bvalid first high in cycle target; landed is the cycle it had
+    task automatic write_at(input logic [11:0] address, input logic [31:0] data, input int target,
+                            output logic [1:0] response, output int landed);
+      while (core_cycle() < target - write_latency - 2)
+        @(negedge clk_core);
+      axi_write(address, data, 4'hF, response);
+      @(negedge clk_core);
+      landed = bvalid_first_cycle;
+    endtask
+
+    // Reads presented back to back, each address as soon as the one before it is taken
+    task automatic read_burst(input logic [11:0] addresses [BURST_LENGTH], input int length,
+                              output logic [31:0] data [BURST_LENGTH],
+                              output logic [1:0] responses [BURST_LENGTH], output int first_cycle,
+                              output int last_cycle);
+      int issued;
+      int received;
+      int waited;
+      issued = 0;
+      received = 0;
+      waited = 0;
+      first_cycle = -1;
+      last_cycle = -1;
+      for (int i = 0; i < BURST_LENGTH; i++) begin
+        data[i] = 'x;
+        responses[i] = 2'bxx;
+      end
+      cfg_drive();
+      araddr_request = addresses[0];
+      arvalid_request = 1'b1;
+      while (received < length) begin
+        cfg_sample();
+        if (s_axil_rvalid === 1'b1 && received < issued) begin
+          data[received] = s_axil_rdata;
+          responses[received] = s_axil_rresp;
+          received++;
+          last_cycle = core_cycle() + 1;
+        end
+        if (issued < length && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+          if (issued == 0)
+            first_cycle = core_cycle() + 1;
+          issued++;
+        end
+        cfg_drive();
+        if (issued < length)
+          araddr_request = addresses[issued];
+        else
+          arvalid_request = 1'b0;
+        if (++waited > 16 * length) begin
+          expect_that(1'b0, $sformatf("read burst: %0d of %0d reads answered", received, length));
+          arvalid_request = 1'b0;
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_output_valid(input int limit, input string label);
+      int waited;
+      waited = 0;
+      while (m_axis_b0_tvalid !== 1'b1) begin
+        @(negedge clk_core);
+        if (++waited > limit) begin
+          expect_that(1'b0, $sformatf("%s: no output after %0d cycles", label, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Full-scale sample at a pseudo-random phase
+    function automatic logic [31:0] random_full_scale(input int band, input int tick);
+      int unsigned hash;
+      real angle;
+      int in_phase;
+      int quadrature;
+      hash = 32'(tick + 1) * 32'd2654435761 ^ 32'(band + 1) * 32'd2246822519;
+      hash = hash ^ (hash >> 15);
+      hash = hash * 32'd2654435761;
+      hash = hash ^ (hash >> 13);
+      angle = 6.283185307179586 * real'(longint'(hash)) / 4294967296.0;
+      in_phase = $rtoi($floor(32767.0 * $cos(angle) + 0.5));
+      quadrature = $rtoi($floor(32767.0 * $sin(angle) + 0.5));
+      return {16'(quadrature), 16'(in_phase)};
+    endfunction
+
+    // E and S of count output samples of a band from sample first, summed as the monitor does.
+    // With the engine disabled the gain is one, so the output can stand for the delayed input.
+    function automatic void block_energy(input int band, input int first, input int count, input bit output_as_input,
+                                         output longint error_sum, output longint signal_sum);
+      longint x;
+      longint y;
+      longint error_part;
+      longint signal_part;
+      error_sum = 0;
+      signal_sum = 0;
+      for (int i = first; i < first + count; i++) begin
+        error_part = 0;
+        signal_part = 0;
+        for (int part = 0; part < 2; part++) begin
+          y = longint'($signed(got[band][i][16 * part +: 16]));
+          x = output_as_input ? y : longint'($signed(interpolated[band][i][16 * part +: 16]));
+          error_part += (x - y) * (x - y);
+          signal_part += x * x;
+        end
+        error_sum += error_part >>> 8;
+        signal_sum += signal_part >>> 8;
+      end
+    endfunction
+
+    // Word of ERROR0 or SIGNAL0 that a read of address should return for energies E and S
+    function automatic logic [31:0] energy_word(input logic [11:0] address, input longint error_sum,
+                                                input longint signal_sum);
+      case (address)
+        ADDR_ERROR0_LO: return error_sum[31:0];
+        ADDR_ERROR0_LO + 12'h4: return {24'h0, error_sum[39:32]};
+        ADDR_ERROR0_LO + 12'h8: return signal_sum[31:0];
+        default: return {24'h0, signal_sum[39:32]};
+      endcase
+    endfunction
+
+    // One sequence of reads that starts and ends with BLOCK_COUNT, started at offsets early to
+    // late from a block end, the offset moved by one cycle every second block. Blocks are odd in
+    // length, so their ends alternate between the two phases of clk_cfg and every offset is
+    // reached. Whenever the two counts are equal, the reads between them are that block's.
+    task automatic status_sweep(input logic [11:0] addresses [BURST_LENGTH], input int length, input int early,
+                                input int late, input string label);
+      int size;
+      int ticks;
+      int sequences;
+      int block;
+      int target;
+      int offset;
+      int first_cycle;
+      int last_cycle;
+      int count_before;
+      int count_after;
+      int lowest;
+      int highest;
+      int equal_reads;
+      int near_end;
+      int missing;
+      bit offset_seen [128];
+      logic [31:0] data [BURST_LENGTH];
+      logic [1:0] responses [BURST_LENGTH];
+      longint error_sum;
+      longint signal_sum;
+      string mismatch;
+      foreach (offset_seen[i])
+        offset_seen[i] = 1'b0;
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
+      cfg_block_len = 98;
+      cfg_skew = '{0, 0};
+      write_expect(ADDR_BLOCK_LEN, cfg_block_len, OKAY, label);
+      write_expect(ADDR_CTRL, 0, OKAY, label);
+      size = block_size();
+
+      // random full-scale samples on both bands, one a tick
+      sequences = 2 * (late - early + 1);
+      ticks = (sequences + 4) * size / 2 + 64;
+      clear_stream();
+      stream_length = ticks;
+      for (int tick = 1; tick < ticks; tick++)
+        for (int band = 0; band < 2; band++)
+          stream[band][tick] = {1'b1, random_full_scale(band, tick)};
+      stream_phase = '{1, 0};
+      pulse_core_reset();
+      stream_on = 1'b1;
+      interpolate(0, 0);
+      interpolate(1, 0);
+      wait_outputs(1, 2000, label);
+
+      equal_reads = 0;
+      near_end = 0;
+      for (int index = 0; index < sequences; index++) begin
+        block = index + 1;
+        target = block_end_cycle(block) + early + index / 2;
+        while (core_cycle() < target - 3)
+          @(negedge clk_core);
+        read_burst(addresses, length, data, responses, first_cycle, last_cycle);
+        offset = first_cycle - block_end_cycle(block);
+        if (offset - early >= 0 && offset - early < 128)
+          offset_seen[offset - early] = 1'b1;
+        for (int i = 0; i < length; i++)
+          expect_that(responses[i] === OKAY, $sformatf("%s: read %0d of the sequence in cycle %0d answered %02b", label,
+                                                       i, first_cycle, responses[i]));
+        count_before = int'(data[0]);
+        count_after = int'(data[length - 1]);
+
+        // the counts against the blocks whose last sample had left
+        lowest = (first_cycle - 24 - got_cycle[0][0] + 1) / size;
+        highest = (last_cycle - got_cycle[0][0] + 1) / size;
+        expect_that(count_before >= lowest && count_after <= highest && count_after - count_before >= 0 &&
+                    count_after - count_before <= 1,
+                    $sformatf("%s: BLOCK_COUNT %0d then %0d in cycles %0d to %0d, with %0d to %0d blocks out", label,
+                              count_before, count_after, first_cycle, last_cycle, lowest, highest));
+        if (count_before != count_after || count_before < 1)
+          continue;
+
+        // equal counts: every word read between them is that block's
+        equal_reads++;
+        if (block_end_cycle(block) >= first_cycle - 24 && block_end_cycle(block) <= last_cycle)
+          near_end++;
+        block_energy(0, (count_before - 1) * size, size, 1'b0, error_sum, signal_sum);
+        mismatch = "";
+        for (int i = 1; i < length - 1; i++)
+          if (data[i] !== energy_word(addresses[i], error_sum, signal_sum))
+            mismatch = {mismatch, $sformatf(" 0x%03h read 0x%08h, expected 0x%08h;", addresses[i], data[i],
+                                            energy_word(addresses[i], error_sum, signal_sum))};
+        expect_that(mismatch == "", $sformatf("%s: reads in cycles %0d to %0d (block %0d out in cycle %0d) gave BLOCK_COUNT %0d twice, but%s",
+                                              label, first_cycle, last_cycle, block, block_end_cycle(block), count_before,
+                                              mismatch));
+      end
+
+      // y = x with the engine disabled, and every start offset of the sweep reached
+      void'(compare_band(0, label, 0, 0, (sequences + 1) * size, 1'b0));
+      void'(compare_band(1, label, 0, 0, (sequences + 1) * size, 1'b0));
+      missing = 0;
+      for (int i = 0; i <= late - early; i++)
+        if (!offset_seen[i])
+          missing++;
+      expect_that(missing == 0, $sformatf("%s: %0d of the offsets %0d to %0d not reached", label, missing, early, late));
+      note($sformatf("%s: %0d sequences, %0d with equal counts, %0d of those with a block end among the reads",
+                     label, sequences, equal_reads, near_end));
+    endtask
+
+    // Six reads, and three that put SIGNAL0_LO within one read of each count
+    task automatic test_block_status();
+      logic [11:0] addresses [BURST_LENGTH];
+      addresses = '{ADDR_BLOCK_COUNT, ADDR_ERROR0_LO, ADDR_ERROR0_LO + 12'h4, ADDR_ERROR0_LO + 12'h8,
+                    ADDR_ERROR0_LO + 12'hC, ADDR_BLOCK_COUNT};
+      status_sweep(addresses, 6, STATUS_EARLY, STATUS_LATE, "block_status, six reads");
+      addresses = '{ADDR_BLOCK_COUNT, ADDR_ERROR0_LO + 12'h8, ADDR_BLOCK_COUNT, 12'h0, 12'h0, 12'h0};
+      status_sweep(addresses, 3, STATUS_EARLY + 20, STATUS_LATE, "block_status, three reads");
+    endtask
+
+    // Two tones, together 0.4 of full scale at their peak and never below 0.16 of it
+    function automatic logic [31:0] two_tones(input int band, input int tick);
+      real first_angle;
+      real second_angle;
+      int in_phase;
+      int quadrature;
+      first_angle = 6.283185307179586 * tick * (band == 0 ? 0.0371 : 0.0523);
+      second_angle = 6.283185307179586 * tick * (band == 0 ? -0.1137 : 0.0889);
+      in_phase = $rtoi($floor(9175.0 * $cos(first_angle) + 3932.0 * $cos(second_angle) + 0.5));
+      quadrature = $rtoi($floor(9175.0 * $sin(first_angle) + 3932.0 * $sin(second_angle) + 0.5));
+      return {16'(quadrature), 16'(in_phase)};
+    endfunction
+
+    // Every output of a band against x_s[t] = x_in[t - d]. Within SKEW_WINDOW ticks of a write's
+    // bvalid each tick may take the old or the new d, and the odd outputs, which carry x_s
+    // itself, show which. The even outputs are then computed from those choices.
+    function automatic void check_skew_band(input int band, input int change_count, input int change_cycle [SKEW_CHANGES],
+                                            input int change_skew [SKEW_CHANGES], input int samples,
+                                            input string label);
+      int chosen [SAMPLE_MAX / 2];
+      int first_new [SKEW_CHANGES];
+      int ticks;
+      int mismatches;
+      int zeros;
+      int change;
+      int settled;
+      int previous;
+      int source;
+      longint sum_i;
+      longint sum_q;
+      longint result_i;
+      longint result_q;
+      logic [31:0] value;
+      logic [31:0] tap_sample;
+      logic [31:0] expected;
+      string report;
+      ticks = samples / 2 - 6;
+      mismatches = 0;
+      zeros = 0;
+      change = 0;
+      settled = 0;
+      for (int i = 0; i < SKEW_CHANGES; i++)
+        first_new[i] = -1;
+      for (int tick = 0; tick < ticks; tick++) begin
+        while (change < change_count && tick > change_cycle[change] / 2 + SKEW_WINDOW) begin
+          settled = change_skew[change];
+          change++;
+        end
+        value = got[band][2 * (tick + 5) + 1];
+        chosen[tick] = settled;
+        if (change < change_count && tick >= change_cycle[change] / 2 - SKEW_WINDOW) begin
+          previous = change == 0 ? 0 : change_skew[change - 1];
+          if (value === skewed_input(band, change_skew[change], tick)) begin
+            chosen[tick] = change_skew[change];
+            if (first_new[change] < 0)
+              first_new[change] = tick;
+          end else if (value !== skewed_input(band, previous, tick)) begin
+            mismatches++;
+            if (value === 32'h0)
+              zeros++;
+            if (mismatches <= 8)
+              $display("%s: band %0d tick %0d is %08h at the change from %0d to %0d (bvalid in cycle %0d), expected %08h or %08h",
+                       label, band, tick, value, previous, change_skew[change], change_cycle[change],
+                       skewed_input(band, previous, tick), skewed_input(band, change_skew[change], tick));
+          end
+        end else if (value !== skewed_input(band, settled, tick)) begin
+          mismatches++;
+          if (value === 32'h0)
+            zeros++;
+          if (mismatches <= 8)
+            $display("%s: band %0d tick %0d is %08h with skew %0d, expected %08h", label, band, tick, value, settled,
+                     skewed_input(band, settled, tick));
+        end
+      end
+      expect_that(mismatches == 0, $sformatf("%s: band %0d, %0d ticks are neither the old nor the new skew's sample (%0d of them zero)",
+                                             label, band, mismatches, zeros));
+
+      // even outputs from the taps that each tick took
+      mismatches = 0;
+      for (int tick = 0; tick < ticks; tick++) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int k = 0; k < 12; k++) begin
+          source = tick - k;
+          tap_sample = source < 0 ? 32'h0 : skewed_input(band, chosen[source], source);
+          sum_i += HALF_BAND[k] * longint'($signed(tap_sample[15:0]));
+          sum_q += HALF_BAND[k] * longint'($signed(tap_sample[31:16]));
+        end
+        result_i = saturate16((sum_i + 16384) >>> 15);
+        result_q = saturate16((sum_q + 16384) >>> 15);
+        expected = {result_q[15:0], result_i[15:0]};
+        if (got[band][2 * tick] !== expected) begin
+          mismatches++;
+          if (mismatches <= 4)
+            $display("%s: band %0d output %0d is %08h, expected %08h", label, band, 2 * tick, got[band][2 * tick], expected);
+        end
+      end
+      expect_that(mismatches == 0, $sformatf("%s: band %0d, %0d interpolated outputs differ", label, band, mismatches));
+
+      report = "";
+      for (int i = 0; i < change_count; i++) begin
+        report = {report, $sformatf(" %0d>%0d:", i == 0 ? 0 : change_skew[i - 1], change_skew[i])};
+        if (first_new[i] < 0)
+          report = {report, "none"};
+        else
+          report = {report, $sformatf("%0d", first_new[i] - change_cycle[i] / 2)};
+      end
+      note($sformatf("%s: band %0d, first tick of the new skew after bvalid's tick:%s", label, band, report));
+    endfunction
+
+    // SKEW0 and SKEW1 written while both bands stream, engine disabled and idle
+    task automatic skew_start_segment(input logic cfg_level, output int parity);
+      string label;
+      int change_cycle [2][SKEW_CHANGES];
+      int change_skew [2][SKEW_CHANGES];
+      int plan [2][SKEW_CHANGES] = '{'{18, 0, 5, 7, 0, 7, 3, 0, 3, 18, 5, 0}, '{5, 18, 0, 3, 7, 0, 18, 3, 0, 7, 5, 0}};
+      int ticks;
+      int tick;
+      int band_cycles [SKEW_CHANGES];
+      int band_skews [SKEW_CHANGES];
+      label = $sformatf("skew_start, clk_cfg %0b at the core reset release", cfg_level);
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, "idle after reset");
+      write_expect(ADDR_CTRL, 0, OKAY, label);
+      write_expect(ADDR_SKEW0, 0, OKAY, label);
+      write_expect(ADDR_SKEW1, 0, OKAY, label);
+      ticks = 150 + 100 * SKEW_CHANGES + 100;
+      clear_stream();
+      stream_length = ticks;
+      for (int t = 1; t < ticks; t++)
+        for (int band = 0; band < 2; band++)
+          stream[band][t] = {1'b1, two_tones(band, t)};
+      stream_phase = cfg_level ? '{0, 1} : '{1, 0};
+
+      // the release decides which cycles of a tick clk_cfg edges fall on
+      gap_allowed = 1'b1;
+      assert_core_reset();
+      wait_core_cycles(6);
+      while (clk_cfg !== cfg_level)
+        @(negedge clk_core);
+      release_core_reset();
+      gap_allowed = 1'b0;
+      stream_on = 1'b1;
+      wait_outputs(1, 2000, label);
+      find_cfg_phase();
+      parity = cfg_edge_parity;
+
+      // band 0 at ticks 150, 250, ..., band 1 fifty ticks later
+      for (int i = 0; i < SKEW_CHANGES; i++)
+        for (int band = 0; band < 2; band++) begin
+          tick = 150 + 100 * i + 50 * band;
+          while (core_cycle() < 2 * tick - 8)
+            @(negedge clk_core);
+          write_expect(band == 0 ? ADDR_SKEW0 : ADDR_SKEW1, plan[band][i], OKAY, label);
+          @(negedge clk_core);
+          change_cycle[band][i] = bvalid_first_cycle;
+          change_skew[band][i] = plan[band][i];
+        end
+      wait_outputs(2 * ticks - 40, 2 * ticks + 400, label);
+      for (int band = 0; band < 2; band++) begin
+        for (int i = 0; i < SKEW_CHANGES; i++) begin
+          band_cycles[i] = change_cycle[band][i];
+          band_skews[i] = change_skew[band][i];
+        end
+        check_skew_band(band, SKEW_CHANGES, band_cycles, band_skews, 2 * ticks - 40, label);
+      end
+    endtask
+
+    task automatic test_skew_start();
+      int parity [2];
+      skew_start_segment(1'b0, parity[0]);
+      skew_start_segment(1'b1, parity[1]);
+      expect_that(parity[0] != parity[1], $sformatf("skew_start: clk_cfg edges on the same cycles of a tick in both segments (%0d)",
+                                                   parity[0]));
+      note($sformatf("skew_start: clk_cfg edges on cycles of parity %0d, then %0d, ticks on even cycles", parity[0],
+                     parity[1]));
+    endtask
+
+    // Engine disabled and idle with a window table written, BIST_START current and the TAP
+    // parked in Pause-DR, outputs running
+    task automatic bist_ready(input string label);
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, {label, ": idle after reset"});
+      for (int i = 0; i < 256; i++) begin
+        cfg_table[i] = 65535 - 255 * i;
+        write_expect(ADDR_WINDOW + 12'(4 * i), cfg_table[i], OKAY, {label, ": table"});
+      end
+      write_expect(ADDR_CTRL, 0, OKAY, label);
+      tap_reset();
+      tap_instruction(IR_BIST_START, 1'b1, label);
+      gap_allowed = 1'b1;
+      wait_output_valid(2000, label);
+      find_cfg_phase();
+    endtask
+
+    // The end of a run: done, no fail and no refusal, and STATUS with BIST_ACTIVE clear
+    task automatic finish_bist_trial(input string label, input bit expect_table_invalid);
+      int duration;
+      logic [31:0] data;
+      wait_bist_done(label, duration);
+      read_register(ADDR_BIST_STATUS, data);
+      expect_that(data[0] === 1'b1 && data[1] === 1'b0 && data[2] === 1'b0 && data[3] === 1'b0,
+                  $sformatf("%s: BIST_STATUS 0x%05h after the run", label, data));
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_TABLE_INVALID] === expect_table_invalid && data[STATUS_BIST_ACTIVE] === 1'b0,
+                  $sformatf("%s: STATUS 0x%08h after the run", label, data));
+    endtask
+
+    // A CTRL write of ENABLE that must be refused. One that is accepted is undone at once, so that
+    // the errors that follow are only those of the run.
+    task automatic enable_refused(input string label);
+      logic [1:0] response;
+      logic [31:0] data;
+      axi_write(ADDR_CTRL, 32'h1, 4'hF, response);
+      read_register(ADDR_CTRL, data);
+      expect_that(response === SLVERR && data === 32'h0, $sformatf("%s: write of ENABLE answered %02b, CTRL reads 0x%0h",
+                                                                  label, response, data));
+      if (data !== 32'h0)
+        write_expect(ADDR_CTRL, 0, OKAY, {label, ", undone"});
+    endtask
+
+    // Back to disabled, idle and a valid table
+    task automatic bist_cleanup(input string label);
+      logic [31:0] data;
+      read_register(ADDR_CTRL, data);
+      if (data[0] === 1'b1) begin
+        write_expect(ADDR_CTRL, 0, OKAY, {label, ": disable"});
+        wait_status_bit(STATUS_IDLE, 1'b1, 600, {label, ": idle"});
+      end
+      read_register(ADDR_STATUS, data);
+      if (data[STATUS_TABLE_INVALID] === 1'b1) begin
+        write_expect(ADDR_WINDOW + 12'h3FC, cfg_table[255], OKAY, {label, ": WINDOW[255]"});
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_TABLE_INVALID] === 1'b0, $sformatf("%s: TABLE_INVALID set after WINDOW[255]", label));
+      end
+      wait_output_valid(2000, label);
+    endtask
+
+    // A BIST start against a CTRL write of ENABLE: exactly one of them is accepted
+    task automatic start_against_enable(input real phase, input int offset, output byte outcome, output int landed_offset,
+                                        output int fall_offset);
+      string label;
+      int waits;
+      int planned;
+      int start_cycle;
+      int target;
+      int landed;
+      real start_phase;
+      bit run;
+      string result;
+      logic [1:0] response;
+      logic [31:0] ctrl;
+      logic [31:0] status;
+      waits = tap_waits_for_phase(phase, 36);
+      start_phase = cfg_phase_at(tap_start_time(waits));
+      planned = cycle_at(tap_start_time(waits));
+      target = planned + offset;
+      if (!cfg_edge_cycle(target))
+        target++;
+      tvalid_fall_cycle = -1;
+      fork
+        tap_start_from_pause(waits, start_cycle);
+        write_at(ADDR_CTRL, 32'h1, target, response, landed);
+      join
+      expect_that(start_cycle == planned, $sformatf("bist_interlock: Run-Test/Idle in cycle %0d, planned for %0d",
+                                                    start_cycle, planned));
+      tap_park();
+      wait_core_cycles(40);
+      run = tvalid_fall_cycle >= 0;
+      landed_offset = landed - start_cycle;
+      fall_offset = run ? tvalid_fall_cycle - start_cycle : 0;
+      label = $sformatf("bist_interlock: start at clk_cfg phase %0.2f, ENABLE bvalid %0d cycles after Run-Test/Idle",
+                        start_phase, landed_offset);
+      read_register(ADDR_CTRL, ctrl);
+      read_register(ADDR_BIST_STATUS, status);
+      if (response === OKAY && !run)
+        outcome = "E";
+      else if (response === SLVERR && run)
+        outcome = "R";
+      else if (response === OKAY && run)
+        outcome = "B";
+      else
+        outcome = "N";
+      result = run ? "went ahead" : "did not start";
+      expect_that(outcome == "E" || outcome == "R", $sformatf("%s: write answered %02b and the run %s", label, response,
+                                                              result));
+      if (run) begin
+        expect_that(ctrl === 32'h0, $sformatf("%s: CTRL 0x%0h with the run going ahead", label, ctrl));
+        expect_that(status[2] === 1'b0 && (status[3] === 1'b1 || status[0] === 1'b1),
+                    $sformatf("%s: BIST_STATUS 0x%05h with the run going ahead", label, status));
+        finish_bist_trial(label, 1'b1);
+        if (ctrl === 32'h1) begin
+          write_expect(ADDR_CTRL, 0, OKAY, {label, ", disable"});
+          wait_status_bit(STATUS_IDLE, 1'b1, 600, {label, ", idle"});
+        end
+        enable_refused({label, ", enable after the run"});
+      end else begin
+        expect_that(ctrl === 32'h1 || response !== OKAY, $sformatf("%s: CTRL 0x%0h after OKAY", label, ctrl));
+        expect_that(status[2] === 1'b1 && status[3] === 1'b0,
+                    $sformatf("%s: BIST_STATUS 0x%05h with the write accepted", label, status));
+        read_register(ADDR_STATUS, status);
+        expect_that(status[STATUS_BIST_ACTIVE] === 1'b0 && status[STATUS_TABLE_INVALID] === 1'b0,
+                    $sformatf("%s: STATUS 0x%08h with the start refused", label, status));
+      end
+      bist_cleanup(label);
+    endtask
+
+    // CTRL writes of ENABLE back to back across the end of a run, the first one shift cycles
+    // after the start of the window: every one is refused
+    task automatic enable_at_run_end(input real phase, input int end_estimate, input int shift, output int parity,
+                                     output string map);
+      string label;
+      int waits;
+      int start_cycle;
+      int target;
+      int landed;
+      int offset;
+      real start_phase;
+      logic [1:0] response;
+      logic [31:0] data;
+      waits = tap_waits_for_phase(phase, 8);
+      start_phase = cfg_phase_at(tap_start_time(waits));
+      tvalid_fall_cycle = -1;
+      tap_start_from_pause(waits, start_cycle);
+      tap_park();
+      label = $sformatf("bist_interlock: run end, start at clk_cfg phase %0.2f", start_phase);
+      expect_that(tvalid_fall_cycle >= 0, $sformatf("%s: no run", label));
+      parity = ((tvalid_fall_cycle - cfg_edge_parity) % 2 + 2) % 2;
+      target = start_cycle + end_estimate + END_EARLY + shift;
+      if (!cfg_edge_cycle(target))
+        target++;
+      map = "";
+      do begin
+        write_at(ADDR_CTRL, 32'h1, target, response, landed);
+        offset = landed - start_cycle - end_estimate;
+        if (offset >= END_EARLY && offset <= END_LATE)
+          end_covered[parity][offset - END_EARLY] = 1'b1;
+        map = {map, $sformatf(" %0d%s", offset, response === OKAY ? "E" : "-")};
+        expect_that(response === SLVERR, $sformatf("%s: ENABLE with bvalid %0d cycles after Run-Test/Idle answered %02b",
+                                                   label, landed - start_cycle, response));
+        target = landed;
+      end while (offset < END_LATE);
+      read_register(ADDR_CTRL, data);
+      expect_that(data === 32'h0, $sformatf("%s: CTRL 0x%0h after the writes", label, data));
+      finish_bist_trial(label, 1'b1);
+      if (data !== 32'h0) begin
+        write_expect(ADDR_CTRL, 0, OKAY, {label, ", disable"});
+        wait_status_bit(STATUS_IDLE, 1'b1, 600, {label, ", idle"});
+      end
+      enable_refused({label, ", enable after the run"});
+      bist_cleanup(label);
+    endtask
+
+    function automatic bit end_window_covered(input int parity);
+      for (int i = 0; i < END_LATE - END_EARLY; i++)
+        if (!end_covered[parity][i] && !end_covered[parity][i + 1])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task automatic test_bist_interlock();
+      string label;
+      string map;
+      byte outcome;
+      int landed_offset;
+      int fall_offset;
+      int start_cycle;
+      int end_estimate;
+      int parity;
+      int fall_low;
+      int fall_high;
+      int runs;
+      int enables;
+      int shift;
+      string writes;
+      logic [31:0] data;
+      label = "bist_interlock";
+      bist_ready(label);
+      measure_write_latency(0);
+
+      // the start against ENABLE, with Run-Test/Idle entered in either half of a clk_cfg cycle
+      fall_low = 1000;
+      fall_high = -1000;
+      for (int bin = 0; bin < 2; bin++) begin
+        map = "";
+        runs = 0;
+        enables = 0;
+        for (int offset = START_EARLY; offset <= START_LATE; offset += 2) begin
+          start_against_enable(0.25 + 0.5 * bin, offset, outcome, landed_offset, fall_offset);
+          map = {map, $sformatf(" %0d%c", landed_offset, outcome)};
+          if (outcome == "R" || outcome == "B") begin
+            runs++;
+            fall_low = fall_offset < fall_low ? fall_offset : fall_low;
+            fall_high = fall_offset > fall_high ? fall_offset : fall_high;
+          end
+          if (outcome == "E")
+            enables++;
+        end
+        expect_that(runs > 0 && enables > 0, $sformatf("%s: phase %0d, the sweep has %0d runs and %0d writes accepted",
+                                                       label, bin, runs, enables));
+        note($sformatf("start at clk_cfg phase %0.2f, bvalid offset and winner (E write, R run):%s", 0.25 + 0.5 * bin,
+                       map));
+      end
+      note($sformatf("output tvalid fell %0d to %0d cycles after Run-Test/Idle", fall_low, fall_high));
+
+      // the run's end, from BIST_ACTIVE read back to back
+      tvalid_fall_cycle = -1;
+      tap_start_from_pause(tap_waits_for_phase(0.5, 8), start_cycle);
+      tap_park();
+      do
+        read_register(ADDR_STATUS, data);
+      while (data[STATUS_BIST_ACTIVE] === 1'b1 && core_cycle() - start_cycle < 12000);
+      end_estimate = last_ar_cycle - start_cycle;
+      note($sformatf("BIST_ACTIVE read clear %0d cycles after Run-Test/Idle", end_estimate));
+      finish_bist_trial({label, ": end"}, 1'b1);
+      bist_cleanup({label, ": end"});
+
+      // ENABLE around the end, with the end on both phases of clk_cfg, until every clk_cfg edge of
+      // the window has had a write
+      foreach (end_covered[i, j])
+        end_covered[i][j] = 1'b0;
+      for (int bin = 0; bin < 2; bin++) begin
+        map = "";
+        shift = 0;
+        do begin
+          enable_at_run_end(0.25 + 0.5 * bin, end_estimate, shift, parity, writes);
+          map = {map, writes, ";"};
+          shift += 2;
+        end while (shift < 8 && !end_window_covered(parity));
+        note($sformatf("run end in class %0d of clk_cfg, bvalid offsets from the estimated end (E accepted):%s", parity,
+                       map));
+      end
+      expect_that(end_window_covered(0) && end_window_covered(1),
+                  $sformatf("%s: a clk_cfg edge from %0d to %0d cycles around the end of a run had no write in one class",
+                            label, END_EARLY, END_LATE));
+
+      // refused until WINDOW[255], then accepted
+      tap_start_from_pause(4, start_cycle);
+      tap_park();
+      finish_bist_trial({label, ": last"}, 1'b1);
+      for (int i = 0; i < 255; i++) begin
+        write_expect(ADDR_WINDOW + 12'(4 * i), cfg_table[i], OKAY, {label, ": table after the run"});
+        if (i % 51 == 0) begin
+          enable_refused($sformatf("%s: enable after WINDOW[%0d]", label, i));
+          wait_status_bit(STATUS_IDLE, 1'b1, 600, label);
+        end
+      end
+      enable_refused({label, ": enable before WINDOW[255]"});
+      wait_status_bit(STATUS_IDLE, 1'b1, 600, label);
+      write_expect(ADDR_WINDOW + 12'h3FC, cfg_table[255], OKAY, {label, ": WINDOW[255]"});
+      write_expect(ADDR_CTRL, 1, OKAY, {label, ": enable after WINDOW[255]"});
+      read_expect(ADDR_CTRL, 1, OKAY, label);
+      write_expect(ADDR_CTRL, 0, OKAY, label);
+    endtask
+
+    // A core reset in the middle of a run leaves TABLE_INVALID set until WINDOW[255] is written
+    task automatic test_bist_reset();
+      int points [5] = '{1500, 2251, 3000, 3751, 4500};
+      string label;
+      int start_cycle;
+      logic [31:0] data;
+      bist_ready("bist_reset");
+      foreach (points[p]) begin
+        label = $sformatf("bist_reset: core reset %0d cycles into the run", points[p]);
+        tap_start_from_pause(tap_waits_for_phase(0.25 + 0.5 * (p % 2), 8), start_cycle);
+        tap_park();
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_BIST_ACTIVE] === 1'b1, $sformatf("%s: STATUS 0x%08h, no run", label, data));
+        while (core_cycle() < start_cycle + points[p])
+          @(negedge clk_core);
+
+        // six clk_cfg cycles of core reset
+        assert_core_reset();
+        wait_core_cycles(12);
+        release_core_reset();
+        wait_core_cycles(8);
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_TABLE_INVALID] === 1'b1 && data[STATUS_BIST_ACTIVE] === 1'b0 &&
+                    data[STATUS_CORE_RESET] === 1'b0,
+                    $sformatf("%s: STATUS 0x%08h after the reset", label, data));
+        read_expect(ADDR_BIST_STATUS, 0, OKAY, label);
+        enable_refused({label, ", enable"});
+
+        // a core reset alone keeps the bit
+        assert_core_reset();
+        wait_core_cycles(12);
+        release_core_reset();
+        wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_TABLE_INVALID] === 1'b1, $sformatf("%s: STATUS 0x%08h after a second core reset", label,
+                                                                   data));
+        enable_refused({label, ", enable after a second core reset"});
+        wait_status_bit(STATUS_IDLE, 1'b1, 600, label);
+
+        // the table again, WINDOW[255] last
+        for (int i = 0; i < 255; i++)
+          write_expect(ADDR_WINDOW + 12'(4 * i), cfg_table[i], OKAY, {label, ", table"});
+        enable_refused({label, ", enable before WINDOW[255]"});
+        wait_status_bit(STATUS_IDLE, 1'b1, 600, label);
+        write_expect(ADDR_WINDOW + 12'h3FC, cfg_table[255], OKAY, {label, ", WINDOW[255]"});
+        read_register(ADDR_STATUS, data);
+        expect_that(data[STATUS_TABLE_INVALID] === 1'b0, $sformatf("%s: STATUS 0x%08h after WINDOW[255]", label, data));
+        for (int i = 0; i < 256; i += 85)
+          read_expect(ADDR_WINDOW + 12'(4 * i), cfg_table[i], OKAY, {label, ", table read back"});
+        write_expect(ADDR_CTRL, 1, OKAY, {label, ", enable after WINDOW[255]"});
+        read_expect(ADDR_CTRL, 1, OKAY, label);
+        write_expect(ADDR_CTRL, 0, OKAY, label);
+        wait_status_bit(STATUS_IDLE, 1'b1, 600, label);
+        wait_output_valid(2000, label);
+      end
+
+      // a finished run, a core reset alone, then both resets together as at power-up
+      label = "bist_reset: core reset after a finished run";
+      tap_start_from_pause(4, start_cycle);
+      tap_park();
+      finish_bist_trial(label, 1'b1);
+      assert_core_reset();
+      wait_core_cycles(12);
+      release_core_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_TABLE_INVALID] === 1'b1, $sformatf("%s: STATUS 0x%08h", label, data));
+      enable_refused({label, ", enable"});
+      label = "bist_reset: both resets after a finished run";
+      full_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+      read_expect(ADDR_STATUS, 32'h1, OKAY, label);
+      write_expect(ADDR_CTRL, 1, OKAY, {label, ", enable"});
+      write_expect(ADDR_CTRL, 0, OKAY, label);
+    endtask
+
+    // A run started with n samples of a block out, for every n of 0 .. 15. The run drops the
+    // block in progress, and blocks count again from the first output after the run. BLOCK_COUNT
+    // and the energies stand still during a run, so they are read then.
+    task automatic test_bist_block();
+      string label;
+      int size;
+      int latency;
+      int runs;
+      int waits;
+      int predicted;
+      int start_cycle;
+      int samples;
+      int partial;
+      int full;
+      int previous_count;
+      int uncovered;
+      bit covered [16];
+      bit last_run;
+      longint error_sum [2];
+      longint signal_sum [2];
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      logic [31:0] words [8];
+      string map;
+      label = "bist_block";
+      bist_ready(label);
+      cfg_block_len = 15;
+      write_expect(ADDR_BLOCK_LEN, cfg_block_len, OKAY, label);
+      size = block_size();
+
+      // both bands constant from cycle 0 of a core reset
+      steady_sample = '{{16'd4096, 16'd4096}, {16'd4096, 16'd4096}};
+      steady_on = 1'b1;
+      stream_phase = '{1, 0};
+      pulse_core_reset();
+      gap_allowed = 1'b1;
+      find_cfg_phase();
+
+      foreach (covered[i])
+        covered[i] = 1'b0;
+      latency = -1;
+      previous_count = 0;
+      error_sum = '{0, 0};
+      signal_sum = '{0, 0};
+      map = "";
+      last_run = 1'b0;
+      for (runs = 0; runs < 48 && !last_run; runs++) begin
+        uncovered = -1;
+        for (int n = 15; n >= 0; n--)
+          if (!covered[n])
+            uncovered = n;
+        last_run = uncovered < 0;
+        wait_outputs(2, 2000, label);
+
+        // Run-Test/Idle placed so that the outputs stop with the wanted part of a block out
+        waits = 8;
+        if (latency >= 0 && !last_run)
+          for (int w = 0; w < 48; w++) begin
+            predicted = cycle_at(tap_start_time(w)) + latency - got_cycle[0][0];
+            if (cycle_at(tap_start_time(w)) - core_cycle() >= 12 && predicted % size == uncovered) begin
+              waits = w;
+              break;
+            end
+          end
+        tvalid_fall_cycle = -1;
+        tap_start_from_pause(waits, start_cycle);
+        tap_park();
+        while (tvalid_fall_cycle < 0 && core_cycle() - start_cycle < 200)
+          @(negedge clk_core);
+        if (tvalid_fall_cycle < 0) begin
+          expect_that(1'b0, $sformatf("%s: output tvalid did not fall after the start", label));
+          break;
+        end
+        if (latency < 0)
+          latency = tvalid_fall_cycle - start_cycle;
+        wait_core_cycles(4);
+
+        // the samples that left since the last run
+        samples = got_count[0];
+        expect_that(samples == got_count[1] && samples > 0 && got_cycle[0][samples - 1] - got_cycle[0][0] == samples - 1 &&
+                    got_cycle[0][samples - 1] == tvalid_fall_cycle - 1,
+                    $sformatf("%s: %0d and %0d outputs, not one a cycle up to the run", label, samples, got_count[1]));
+        partial = samples % size;
+        full = samples / size;
+        covered[partial] = 1'b1;
+        if (full > 0)
+          for (int band = 0; band < 2; band++)
+            block_energy(band, (full - 1) * size, size, 1'b1, error_sum[band], signal_sum[band]);
+        restart_capture();
+        map = {map, $sformatf(" %0d", partial)};
+
+        // counts and energies while the run goes on
+        wait_core_cycles(300);
+        read_register(ADDR_BLOCK_COUNT, count_before);
+        for (int i = 0; i < 8; i++)
+          read_register(ADDR_ERROR0_LO + 12'(4 * i), words[i]);
+        read_register(ADDR_BLOCK_COUNT, count_after);
+        expect_that(count_before == count_after && count_before == previous_count + full,
+                    $sformatf("%s: run %0d started with %0d samples of a block out and %0d full blocks since the last run: BLOCK_COUNT %0d, %0d before it",
+                              label, runs, partial, full, count_before, previous_count));
+        previous_count = count_before;
+        for (int band = 0; band < 2; band++)
+          expect_that({words[4 * band + 1][7:0], words[4 * band]} === error_sum[band][39:0] &&
+                      {words[4 * band + 3][7:0], words[4 * band + 2]} === signal_sum[band][39:0],
+                      $sformatf("%s: run %0d started with %0d samples of a block out: band %0d E/S %0h/%0h, expected %0h/%0h from the last full block",
+                                label, runs, partial, band, {words[4 * band + 1][7:0], words[4 * band]},
+                                {words[4 * band + 3][7:0], words[4 * band + 2]}, error_sum[band][39:0],
+                                signal_sum[band][39:0]));
+        finish_bist_trial(label, 1'b1);
+      end
+      uncovered = 0;
+      foreach (covered[i])
+        if (!covered[i])
+          uncovered++;
+      expect_that(uncovered == 0 && last_run, $sformatf("%s: %0d values of n not reached in %0d runs", label, uncovered,
+                                                        runs));
+      note($sformatf("%s: %0d runs, samples of the block in progress at each start:%s", label, runs, map));
+      steady_on = 1'b0;
+    endtask
+
     // Run selection
     task automatic run_named(input string name);
       case (name)
@@ -3129,6 +4123,11 @@ module cfr_tb;
         "tap": test_tap();
         "bist": test_bist();
         "split_hold": test_split_hold();
+        "block_status": test_block_status();
+        "bist_interlock": test_bist_interlock();
+        "bist_reset": test_bist_reset();
+        "skew_start": test_skew_start();
+        "bist_block": test_bist_block();
         default: expect_that(1'b0, $sformatf("unknown run '%s'", name));
       endcase
     endtask
@@ -3140,6 +4139,7 @@ module cfr_tb;
       poll_pause = 1'b0;
       stream_on = 1'b0;
       junk_inputs = 1'b0;
+      steady_on = 1'b0;
       monitor_on = 1'b0;
       gap_allowed = 1'b0;
       axi_watch = 1'b0;
