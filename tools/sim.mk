@@ -6,7 +6,8 @@ BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys
 BENCH_RUNS ?= workload full_load directed split changes stream regs reset_core reset_cfg reset_tap tap bist
 # Runs that go on into a second test in the same simulation (RUN=NAME), as
 # design.json gives them with +then
-BENCH_THEN ?= split=split_hold
+BENCH_THEN ?= split=split_hold regs=block_status stream=skew_start reset_core=bist_reset tap=bist_block \
+  bist=bist_interlock
 bench_plusargs = +test=$(1)$(foreach pair,$(filter $(1)=%,$(BENCH_THEN)), +then=$(word 2,$(subst =, ,$(pair))))
 CLOCK_PERIOD_NS ?= 8.138
 SIM_DIR ?= build/tb
