@@ -148,18 +148,25 @@ their release, and no hold arc. In test mode the synchronisers are bypassed
 and the reset pins drive the flops directly, so the resets must then stay
 high through shift and capture.
 
-Any order of release works. The normal power-up sequence is:
+rst_cfg_n must stay low for at least two clk_cfg cycles, and rst_core_n for
+at least four. Any order of release works. The normal power-up sequence is:
 
 1. Assert rst_core_n, rst_cfg_n and trst_n with all clocks running.
-2. Release rst_cfg_n and trst_n, and configure the block (threshold, half
-   window, skews, limits, window table).
-3. Release rst_core_n, or pulse it after configuring. The core starts its
-   cadence on the second clk_core edge after the release, with empty delay
-   lines.
+2. Release rst_cfg_n, trst_n and rst_core_n. The core starts its cadence on
+   the second clk_core edge after the release of rst_core_n, with empty
+   delay lines, and STATUS.IDLE rises at the start of cycle 1.
+3. Configure the block: threshold, half window, skews, limits and the window
+   table, ending with word 255. The half window, the skews and the table
+   need IDLE, so they cannot be written while the core is in reset.
 4. Set CTRL.ENABLE.
 
 A reset of one domain alone in mid-traffic is safe and is described in
-:doc:`specification` (Resets). The window tables survive a core reset.
+:doc:`specification` (Resets). Outside a BIST run the window tables keep
+their contents over a core reset, and so does STATUS.TABLE_INVALID. A core
+reset that stops a BIST run sets TABLE_INVALID, since the tables then hold
+March C- data, and the engine cannot be enabled until the table has been
+written again. A reset of both sides together, as at power-up, clears
+TABLE_INVALID, so the table must then be written as in step 3.
 
 Port timing
 -----------
@@ -182,7 +189,8 @@ cell checks.
 The AXI4-Lite data bits above 16 (``s_axil_wdata[31:17]``) and
 ``s_axil_wstrb[3]`` have no arc, because no register stores them.
 ``scan_en`` and ``scan_out`` have none in the functional mode, where
-``scan_en`` is held low and ``scan_out`` is therefore constant zero.
+``scan_en`` is held low and the test mode is clear, so ``scan_out`` is
+constant zero.
 ``scan_in`` has only a setup arc, from the bound that the block puts on it
 as an asynchronous input outside the scan modes.
 
@@ -216,10 +224,13 @@ The scan ports are timed at 20 ns of the 40 ns test cycle against clk_core
 and clk_cfg. The earliest ``scan_out`` arc is 2.012 ns at the slow corner and
 0.861 ns at the fast one (from clk_cfg, run 21). ``scan_in`` has the same setup arc in
 every mode, which outside the scan modes comes from the bound that the block
-puts on it as an asynchronous input. ``scan_out`` is constant outside shift,
-because ``scan_en`` gates it. No mode times ``scan_en``, so its change
-between shift and capture rests on the rule of :doc:`test_protocol` that it
-settles within 20 ns of a rising edge of the test clock.
+puts on it as an asynchronous input. ``scan_out`` is zero outside test mode,
+because the test mode register gates it. The tap mode holds the scan-out
+gates closed, since nothing reads ``scan_out`` there. The scan modes time ``scan_en`` against
+clk_core and clk_cfg with the same 0 to 20 ns window as ``scan_in``, with
+setup and hold at every scan flop's scan enable and every clock gate's test
+enable, so its changes between shift and capture are checked as
+:doc:`test_protocol` allows them. The other modes hold it low.
 
 ``make check-views`` holds each model to flat timing of the layout in its
 own mode and corner, with the netlist, the SPEF and the standalone
@@ -242,8 +253,8 @@ Scan and test
 -------------
 
 The block has 8 scan chains of equal length with the ports ``scan_in[7:0]``,
-``scan_out[7:0]`` and ``scan_en``. ``scan_out`` is zero while ``scan_en`` is
-low. Test mode is entered through the TAP's SCAN_MODE instruction before the
+``scan_out[7:0]`` and ``scan_en``. ``scan_out`` is zero outside test mode.
+Test mode is entered through the TAP's SCAN_MODE instruction before the
 first shift, and it bypasses the reset synchronisers so that the reset pins
 control the flops directly. The chain order, cell by cell in shift order
 with the lockup latch in its place, is the hand-off view

@@ -58,7 +58,7 @@ tdo                  out  1      tck       changes on the falling edge
 trst_n               in   1      async     TAP reset, active low
 scan_en              in   1      test      scan shift enable
 scan_in              in   8      test      scan chain inputs
-scan_out             out  8      test      scan chain outputs, zero unless scan_en
+scan_out             out  8      test      scan chain outputs, zero outside test mode
 ===================  ===  =====  ========  ===========================================
 
 Band streams
@@ -104,27 +104,32 @@ DECERR (11)  no register at that address; reads return zero
 
 Requests that can meet:
 
-* A read and a write presented in the same cycle are independent. When both
-  name one register, the read returns the value before the write, except in
-  the first cycle after rst_cfg_n (below).
+* A read and a write are served independently. When they name one register
+  or table word, the read returns the value before the write if its address
+  handshake comes at an earlier clk_cfg edge than the write's, and the value
+  after it otherwise.
 * A table access while IDLE is clear, or a write to HALF_WINDOW, SKEW0 or
   SKEW1 while IDLE is clear, completes with SLVERR and has no effect. Reads
   of HALF_WINDOW and the skews are always allowed.
-* A write of CTRL that sets ENABLE while a BIST run is in progress, or while
-  TABLE_INVALID is set, completes with SLVERR and leaves CTRL unchanged.
+* A BIST start is accepted at a clk_core edge only if CTRL.ENABLE is clear
+  in the cycle that the edge ends. A write of CTRL that sets ENABLE
+  completes with SLVERR and leaves CTRL unchanged if its ``bvalid`` rises at
+  the edge that accepts a start or at any later edge of the run, and
+  afterwards while TABLE_INVALID is set. When a start and such a write
+  meet, exactly one of them is accepted. The write is accepted if its
+  ``bvalid`` rises before the edge that would accept the start, and the
+  start is then refused.
 * While rst_core_n is asserted (as seen through the register clock's
   synchroniser), every access to a core-side register (marked *core* below)
   or the table completes with SLVERR. An access in progress when the core
   reset asserts completes with SLVERR as well.
 * While rst_cfg_n is asserted, ``awready``, ``wready``, ``arready``,
-  ``bvalid`` and ``rvalid`` are low. The release reaches the register file
-  through the two-flop synchroniser of clk_cfg, and the first cycle after
-  it is counted from the release at the pin, so that first cycle is two
-  register cycles wide. An access presented in it is served normally.
-  ``arready`` rises only at the first clk_cfg edge after the register file
-  has left reset, so a read presented in that window is taken one register
-  cycle after a write presented with it. When both name one register, that
-  read returns the value after the write.
+  ``bvalid`` and ``rvalid`` are low. rst_cfg_n must stay low for at least
+  two clk_cfg cycles. The release reaches the register file through the
+  two-flop synchroniser of clk_cfg, and the first cycle after it is counted
+  from the release at the pin, so that first cycle is two register cycles
+  wide. An access presented in it is served normally. ``arready`` rises
+  only at the first clk_cfg edge after the register file has left reset.
 * A table access and the slots' reads never meet on one macro, since table
   accesses need IDLE. A BIST run and the table never meet either, since BIST
   needs IDLE and clears it.
@@ -148,7 +153,8 @@ offset   name            type  side  reset         fields
 0x010    HALF_WINDOW     RW    cfg   0             [7:0] h; write needs IDLE
 0x014    SKEW0           RW    cfg   0             [7:0] d of band 0 in ticks; write needs IDLE
 0x018    SKEW1           RW    cfg   0             [7:0] d of band 1; write needs IDLE
-0x01C    BLOCK_LEN       RW    cfg   4095          [15:0] N - 1; a value below 15 is stored as 15
+0x01C    BLOCK_LEN       RW    cfg   4095          [15:0] N - 1; a value below 15 after the byte merge
+                                                   is stored as 15
 0x020    LIMIT0          RW    cfg   2621          [15:0] limit of E/S for band 0, units of 2^-20
 0x024    LIMIT1          RW    cfg   2621          [15:0] limit of E/S for band 1
 0x040    SPLIT           RO    core  0x4000_0000   [5:0] k (two's complement), [31:16] s0 (Q2.14)
@@ -179,21 +185,68 @@ answers DECERR. A read that completes with SLVERR returns zero.
 A table write with some byte strobes low is carried out as a read, a merge
 and a write of the word on the core side. HALF_WINDOW and the skews also
 refuse writes while CTRL.ENABLE is set, which covers the cycles before IDLE
-falls. The two halves of ERROR, SIGNAL and BLOCK_COUNT are read directly, so
-a pair of reads that straddles a block end can mix two blocks; software
-checks BLOCK_COUNT before and after.
+falls.
+
+The two halves of ERROR0 .. SIGNAL1 are read directly, so a pair of reads
+that straddles a block end can mix two blocks. BLOCK_COUNT increments in the
+same clk_core cycle in which ERROR0 .. SIGNAL1 take the finished block's
+values. Software therefore reads BLOCK_COUNT before and after the halves,
+and when the two counts are equal the halves belong to one block.
 
 The register port sees rst_core_n through a two-flop synchroniser on
 clk_cfg. A core reset must therefore last at least four clk_cfg cycles.
-Accesses to core-side registers in the first two clk_cfg cycles of a core
-reset read zero with OKAY. A table access whose response is given in that
-time with OKAY has been carried out; one that is still waiting then gets
-SLVERR and changes nothing. No access is carried out after the reset ends.
+Every core flop that the register file reads is reset synchronously, so the
+register file's decisions and read data change only at clock edges. The
+core-side registers and IDLE are cleared at the third clk_core edge after
+rst_core_n falls. A read of a core-side register whose
+``rvalid`` rises at the first or second clk_cfg edge after rst_core_n falls
+completes with OKAY and returns either the value before the reset or the
+register's reset value, never a mix of the two. Later ones complete with
+SLVERR. A table access whose response is given with OKAY in those two cycles
+has been carried out, and one that is still waiting then gets SLVERR and
+changes nothing. No access is carried out after the reset ends.
 
 The fields of STATUS: IDLE as in :doc:`specification`. TABLE_INVALID is set
-at the end of a BIST run and cleared by a write to WINDOW[255] that completes
-with OKAY, and by rst_core_n. BIST_ACTIVE is high from a BIST start to its
-end. CORE_RESET is high while rst_core_n is asserted.
+at the clk_core edge at which BIST_ACTIVE falls at the end of a run, also of
+a run that a core reset stops, since March C- may then have overwritten the
+tables. It is cleared by a write to WINDOW[255] that completes with OKAY, and
+by a reset of both sides together (rst_core_n and rst_cfg_n asserted at the
+same time, as at power-up), after which the window table must be written again as
+in the power-up sequence of :doc:`integration`. A reset of one side alone
+leaves it as it is. BIST_ACTIVE is high from a BIST start to its end.
+CORE_RESET is high while rst_core_n is asserted.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration register changes at the clk_cfg edge at which the
+``bvalid`` of its write rises. Let *b* be the clk_core cycle that this edge
+begins, the first cycle in which ``bvalid`` is high. A sample leaves in the
+cycle in which it is on ``m_axis`` with ``tvalid`` high. A peak is named by
+the cycle in which its centre sample y[j] leaves, and a block by the cycles
+in which its first and last samples leave. h is HALF_WINDOW.
+
+=================  ===========================================================
+register           first use of the new value
+=================  ===========================================================
+ENABLE             every peak whose centre sample leaves in cycle *b* + 34 + h
+                   or later, and the steps at block ends as for SPLIT_HOLD
+THRESHOLD          every peak whose centre sample leaves in cycle *b* + 34 + h
+                   or later
+BLOCK_LEN          every block whose first sample leaves in cycle *b* or later
+LIMIT0, LIMIT1     every block whose last sample leaves in cycle *b* - 6 or
+                   later
+HALF_WINDOW        the output samples from cycle *b* + 10 on, which leave with
+                   the new alignment delay
+SKEW0, SKEW1       every tick from cycle *b* on (tick *t* with 2\ *t* >= *b*)
+SPLIT_HOLD         as in Split hold (below)
+=================  ===========================================================
+
+For example, with h = 10 a THRESHOLD write whose ``bvalid`` is first high in
+cycle 1,000 decides every peak centred on an output sample of cycle 1,044 or
+later by the new threshold, and every earlier peak by the old one. A skew
+change leaves no gap in the band's stream: every tick takes either the old or
+the new skew, and none reads zero because of the change.
 
 Split hold
 ~~~~~~~~~~
@@ -248,7 +301,7 @@ on the way, and the next block end that the rules allow steps.
 Each reset alone:
 
 * rst_cfg_n clears SPLIT_HOLD, ENABLE and the other configuration
-  registers two register cycles after the core has seen it, as described
+  registers at the second clk_cfg edge after the pin falls, as described
   for rst_cfg_n in :doc:`specification`. k keeps its value, and no step is
   made until ENABLE is written again. CTRL then reads zero.
 * rst_core_n leaves CTRL as written, SPLIT_HOLD included, and returns k to

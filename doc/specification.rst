@@ -57,10 +57,10 @@ A sample with ``tvalid`` high in cycle *c* is accepted unless the same band
 accepted a sample in cycle *c* - 1. An accepted sample is captured at the end
 of cycle *c* and is written at the first tick after cycle *c*. A ``tvalid`` in
 the cycle after an accepted one is an overrun: that sample is dropped and
-counted. A tick that finds no new sample writes zero, and from the band's
-first accepted sample after a core reset on, such a tick counts as an
-underrun. Any source phase works, since a sample offered in either cycle of
-a tick pair reaches the next tick.
+counted. A tick that finds no new sample writes zero, and from the first
+tick after the band's first accepted sample since a core reset, such a tick
+counts as an underrun. Any source phase works, since a sample offered in
+either cycle of a tick pair reaches the next tick.
 
 We write ``x_in[t]`` for the value written at tick *t* (a sample or zero).
 During a core reset, and in the cycles before cycle 0, ``tvalid`` is ignored.
@@ -183,6 +183,11 @@ The reduction is the largest slot output, ``r[i] = max over slots of v``, so
 overlapping windows of one cluster are not added. With ``w[0] = 65535`` the
 centre tap of an isolated peak gives r = e to within one LSB.
 
+Taps already on their way when h changes keep their timing: tap *n* applies
+*n* cycles after the window's first tap. This can happen because IDLE may
+rise, and h be written, a few cycles before the last taps of a window reach
+the gain.
+
 Gain (cfr_gain)
 ~~~~~~~~~~~~~~~
 
@@ -211,9 +216,9 @@ read through port B every cycle. The delay is D = h + L_side, where L_side is
 the fixed latency of the side path (below), so D is at most 255 + L_side,
 well below 512. A fill counter of the words written since the core reset (or
 since the end of a BIST run) makes every word not yet written read as zero.
-The output stream starts, with ``tvalid`` high, in the cycle in which the
-first sample ``y[0]`` leaves the gain stage, and ``tvalid`` then stays high in
-every cycle until the next core reset or BIST run.
+The output stream starts with ``y[0]``, which is on ``m_axis`` with ``tvalid``
+high in cycle 61 + h, and ``tvalid`` then stays high in every cycle until the
+next core reset or BIST run.
 
 When h changes, D changes with it, and the output stream skips or repeats
 samples by the change of D. h can be written only while the engine is idle.
@@ -234,8 +239,12 @@ Per sample:
 
 The accumulators are one-cycle 40-bit loops. Since ``|x - y| <= |x|`` in
 each component, E never exceeds S. The block's E and S are latched at its
-end and can be read as ``ERROR0`` .. ``SIGNAL1``; ``BLOCK_COUNT`` counts the
-finished blocks.
+end and can be read as ``ERROR0`` .. ``SIGNAL1``, and ``BLOCK_COUNT``, which
+counts the finished blocks, increments in the same cycle.
+
+The monitors and the block counter count only samples that leave with
+``tvalid`` high. A BIST run or a core reset drops the block in progress, and
+blocks count again from the first output sample after it.
 
 Split controller (cfr_split)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +342,10 @@ while the register file is out of reset and no BIST runs. Clearing it stops
 new peaks only: the slots finish their windows. ``STATUS.IDLE`` is set when
 the engine is disabled, every slot is free, no peak is on its way through
 the divider and no BIST runs. It rises at most 2h + 1 + L_side cycles
-(540 cycles or 4.4 us at h = 255) after the enable is cleared.
+(540 cycles or 4.4 us at h = 255) after the enable is cleared. IDLE is clear
+while the core is in reset. It falls at the third clk_core edge after
+rst_core_n falls and, with the engine disabled, rises at the start of
+cycle 1.
 
 The window table, ``HALF_WINDOW`` and the skews can be accessed only while
 IDLE is set. Otherwise the access completes with SLVERR and has no effect.
@@ -379,23 +391,28 @@ rst_core_n
    ignored. After release the core starts from cycle 0 with empty skew and
    delay lines, so no stale memory word reaches the outputs. The register file
    keeps its values, so an enabled engine restarts enabled. While the core is in
-   reset, every AXI4-Lite access to a core-side register or the table completes
-   with SLVERR; the register-file registers stay accessible.
+   reset, AXI4-Lite accesses to the core-side registers and the table complete
+   with SLVERR, apart from the first two register cycles that
+   :doc:`interface` (Registers) describes. The register-file registers stay
+   accessible.
 
    The flops that drive macro pins (address, write enable, MEN, BIST_EN)
    have no asynchronous reset. They are reset synchronously from a
    synchronised copy of rst_core_n, MEN and BIST_MEN low, so that the
    macros never see a pin change between clock edges and the window tables
-   survive a core reset.
+   survive a core reset outside a BIST run.
 
 rst_cfg_n
    Holds every AXI4-Lite ready and valid output low, so no transfer is
-   accepted. The core takes a synchronised copy of it, disables the
-   engine, frees every slot and forces r to zero. Only then, two register
-   cycles later, do the configuration registers return to their reset
-   values, synchronously on clk_cfg. The core never sees a register change
-   between clock edges, and the datapath keeps running with gain one. The
-   window tables keep their contents.
+   accepted. The core takes a synchronised copy of it and sees the reset at
+   the second clk_core edge after the pin falls. It then disables the
+   engine, drops the peaks still in the divider without counting them, frees
+   every slot and forces r to zero, and every output from the cycle that
+   begins at the eleventh clk_core edge after the pin falls is gained with
+   r = 0. The configuration registers return to their reset values at the
+   second clk_cfg edge after the pin falls, synchronously on clk_cfg. The
+   core never sees a register change between clock edges, and the datapath
+   keeps running with gain one. The window tables keep their contents.
 
 trst_n
    Resets the TAP to Test-Logic-Reset, with IDCODE in the instruction
@@ -433,9 +450,9 @@ All clk_core and clk_cfg flops are on 8 scan chains of equal length (within
 2%). The TAP's flops stay off the chains, since they hold the test mode
 during the test. Chains are ordered by placement, with a lockup latch
 (sg13g2_dllrq_1) wherever a chain passes from one clock to the other. No
-chain ends on a synchroniser's first stage. ``scan_out`` is gated by
-``scan_en`` and is zero outside shift. Clock gates take ``scan_en`` on their
-test enable.
+chain ends on a synchroniser's first stage. ``scan_out`` is gated by the
+test mode and is zero outside it. Clock gates take ``scan_en`` on their test
+enable.
 
 TAP
 ~~~
@@ -473,20 +490,33 @@ reads both ports of a 2P macro. The 256-word macros take the first 256 of the
 
 A run is requested by the rising edge of a level, high while BIST_START is
 the current instruction and the TAP is in Run-Test/Idle. The level is
-synchronised into clk_core by flops that reset to one, and the edge register
-resets to one as well, so that no reset of either side alone can start a
-run. A start is refused, and ``refused`` set, unless the engine is disabled
-and idle. The macro enables (MEN and BIST_MEN) are held low for one cycle on
-each side of every BIST_EN change, as the macro datasheet requires.
+synchronised into clk_core by two flops without reset, and the edge register
+behind them is reset to one, so that no reset of either side alone can start
+a run. A start is accepted at a clk_core edge only if ``CTRL.ENABLE`` is
+clear and the engine idle in the cycle that the edge ends. Otherwise it is
+refused, and ``refused`` set. The macro enables (MEN and BIST_MEN) are held
+low for one cycle on each side of every BIST_EN change, as the macro
+datasheet requires.
 
-While a run is in progress the engine is blocked: IDLE is clear, a write of
-``CTRL.ENABLE`` completes with SLVERR, and the output ``tvalid`` signals are
-low. The skew and delay fill counters are held at zero during the run, since
-the function writes are blocked, so both lines refill from empty afterwards.
-At the end of the run ``STATUS.TABLE_INVALID`` is set, since March C- leaves
-every table at zero.
-While that bit is set, enabling the engine completes with SLVERR. A write to
-table word 255 clears it, so software writes the table in ascending order.
+While a run is in progress the engine is blocked and IDLE is clear.
+BIST_ACTIVE rises at the clk_core edge after the one that accepts the start,
+and the output ``tvalid`` signals are low in every cycle in which it is set.
+A write of CTRL that sets ENABLE completes with SLVERR if its ``bvalid``
+rises at the edge that accepts a start or later in the run, and afterwards
+while ``STATUS.TABLE_INVALID`` is set. When a start and such a write meet,
+exactly one of them is accepted (:doc:`interface`, Requests that can meet).
+The skew and delay fill counters are held at zero during the run, since the
+function writes are blocked, so both lines refill from empty afterwards.
+
+TABLE_INVALID is set at the clk_core edge at which BIST_ACTIVE falls at the
+end of a run, since March C- leaves every table at zero. A run that a core
+reset stops sets it too, because the tables then hold what March C- has
+written so far. A write to table word 255 that completes with OKAY clears
+it, so software writes the table in ascending order. A reset of both sides
+together (rst_core_n and rst_cfg_n asserted at the same time, as at
+power-up) also clears it, and the window table must then be written again
+as in the power-up sequence of :doc:`integration`. A reset of one side
+alone leaves it as it is.
 
 The status reaches the TAP with done, running and refused synchronised into
 tck, and the fail bits behind the synchronised done flag, so that over the

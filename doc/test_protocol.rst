@@ -107,15 +107,18 @@ clk_core, clk_cfg           one 25 MHz clock to both              one pulse on b
 rst_core_n, rst_cfg_n       high                                  high
 trst_n                      high                                  high
 scan_in[7:0]                the next bit of each chain            any
-scan_out[7:0]               read before each rising edge          0
+scan_out[7:0]               read before each rising edge          the last cell of the chain
 band and AXI4-Lite inputs   any                                   from the pattern
 ==========================  ====================================  ==========================
 
-scan_out is gated by scan_en, so it shows the last cell of its chain once
-scan_en is high and 0 otherwise. The scan ports have 20 ns of the 40 ns
-cycle. scan_in and scan_en may change from a rising edge of the clocks to
-20 ns after it, and scan_out is valid from 20 ns after a rising edge until
-the next one. Both are counted from the clocks' mean arrival at the flops,
+scan_out is gated by test_mode, so it shows the last cell of its chain in
+shift and capture alike and is 0 outside test mode. The scan ports have 20 ns of the 40 ns
+cycle. scan_in may change from a rising edge of the clocks to 20 ns after
+it. scan_en may change in the same window between shift and capture, and
+the scan modes time it so, with setup and hold at every scan flop's scan
+enable and every clock gate's test enable against clk_core and clk_cfg.
+scan_out is valid from 20 ns after a rising edge until the next one. These
+times are counted from the clocks' mean arrival at the flops,
 which at the slow corner of run 31 trails the pins by 1.49 ns (clk_core) and
 1.51 ns (clk_cfg).
 
@@ -228,9 +231,9 @@ access is needed first. Then:
    register.
 3. Load BIST_STATUS, which drops the request, and read it until done is 1.
 
-A run starts on the rising edge of the request. The synchroniser and the
-edge register both reset to one, so neither a core reset nor a TAP reset
-can start a run, even with BIST_START current in Run-Test/Idle.
+A run starts on the rising edge of the request. The edge register behind
+the request's synchroniser resets to one, so neither a core reset nor a TAP
+reset can start a run, even with BIST_START current in Run-Test/Idle.
 
 Run length
 ~~~~~~~~~~
@@ -309,10 +312,16 @@ TAP must leave Run-Test/Idle and enter it again once IDLE is set.
 March C- ends with every word at zero, so after a run the window tables are
 zero and STATUS.TABLE_INVALID is set. Enabling the engine completes with
 SLVERR until the table has been written again, ending with word 255. The
-skew and delay lines refill from empty, and the outputs are valid again
-once the delay line is full. A core reset during a run stops it, with the
-memory enables stepped down as the macro datasheet requires, and clears the
-status.
+skew and delay lines refill from empty, and tvalid rises again once the
+delay line is full, 52 + h cycles after the cycle in which done is set and
+5,178 + h cycles after it fell at the start.
+
+A core reset during a run stops it, with the memory enables stepped down as
+the macro datasheet requires, and clears the status. TABLE_INVALID is then
+set as after a whole run, since the tables hold what March C- has written so
+far, and enabling the engine completes with SLVERR until WINDOW[255] is
+written. Only a reset of both sides together clears TABLE_INVALID without
+that write, and the window table must then be written as at power-up.
 
 Results
 -------
