@@ -15,10 +15,14 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_ports_timed 0
 source $constraints/cfr_ports.sdc
 
-# scan_out shows the chains only with test_mode set, and the tester reads it
-# only in the scan modes. test_mode is free here, so the paths from it and
-# from the last cell of each chain to scan_out are cut: nothing reads scan_out
-# in this mode.
-set_false_path -to [get_ports scan_out*]
+# Scan-out gates, which exist once the chains are stitched
+set scan_out_gates [get_pins -quiet scan_out_gate_*/B]
+if {[llength $scan_out_gates] > 0} {
+  # scan_out shows the chains only with test_mode set, and the tester reads it
+  # only in the scan modes, where it runs the core clocks itself. test_mode is
+  # free here, so the gates are held closed: scan_out carries no data that is
+  # read in this mode.
+  set_case_analysis 0 $scan_out_gates
+}
 set test_mode_timed 1
 source $constraints/cfr_crossings.sdc
