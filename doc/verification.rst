@@ -113,7 +113,36 @@ bist          BIST through the TAP on every macro, status over the TAP and      
               refused start, two consecutive runs, interlocks during a run,
               tables read as zero and TABLE_INVALID after it, traffic
               model-exact again
+block_status  after regs: reads of BLOCK_COUNT, the block energies and          release 1.5
+              BLOCK_COUNT again, started one cycle later each time over a        defect
+              whole block; equal counts must bracket one block's energies,
+              computed from the outputs
+skew_start    after stream: SKEW0 and SKEW1 changed from 0 to 18, 5, 7 and 3,    release 1.5
+              back to 0 and between nonzero skews at both clk_cfg phases         defect
+              while streaming; every tick must be the old or the new skew's
+              sample
+bist_reset    after reset_core: core resets 1,500 to 4,500 cycles into a run;    release 1.5
+              TABLE_INVALID set, ENABLE refused until WINDOW[255], the bit       defect
+              kept by a core reset alone and cleared by both resets together
+bist_block    after tap: BIST starts with every n = 0 to 15 samples of a         release 1.5
+              16-sample block out; BLOCK_COUNT counts full blocks only and       defect
+              the energies are the last full block's
+bist_inter-   after bist: a CTRL write of ENABLE with bvalid at every clk_cfg    release 1.5
+lock          edge from 12 cycles before a start's acceptance to 16 after,       defects
+              at both phases, and at every edge around a run's end; exactly
+              one of the two is accepted, and ENABLE is refused until
+              WINDOW[255] after a run
 ============  ================================================================  ==============
+
+The last five runs are chained onto the runs named, in the same simulation
+(``+then``), since the bench holds at most twelve entries. Each of them
+fails on release 1.5's RTL (commit ``c2f85c3``) and passes on the current
+one. On release 1.5 ``block_status`` read equal counts around halves of two
+blocks, ``skew_start`` read one or two zero ticks at each change from 0,
+``bist_reset`` read STATUS 0x1 after a cut run and had ENABLE accepted,
+``bist_block`` counted a block of 10 to 15 samples as whole, and
+``bist_interlock`` had both the write and the run accepted at two offsets
+of the start and the write accepted one cycle after a run's end.
 
 Load of the workload and full-load runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +281,11 @@ The ``changes`` run catches two survivors of run 13:
   the RTL without assertions. The sign-off fault
   ``tests/faults/skew_read_at_zero.patch`` takes the assertion out with it,
   and only the changes run fails (26 outputs show words from before the
-  reset).
+  reset). The skew line now carries the zero-skew choice along with the
+  read, so a tick issued at skew 0 never takes port B's data, and the read
+  alone changes no output. The fault therefore also holds bit 0 where the
+  output makes that choice, and the changes run fails on it (2,867 output
+  components out of range in case_weight_cap_b0).
 
 Two survivors remain, both in the control draw, and neither can change an
 output:
