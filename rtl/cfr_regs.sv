@@ -187,6 +187,7 @@ module cfr_regs (
   logic [15:0] table_read_data;
   logic        table_pending;
   logic        table_busy;
+  logic        table_writing;
   logic [COUNT_WIDTH-1:0] table_count;
   logic        table_last_written;
   logic        table_allowed;
@@ -610,7 +611,10 @@ module cfr_regs (
   // A write with one byte strobed reads the word first and writes the merge. Under either
   // reset an open request is acknowledged with an error, so the register side finishes with
   // SLVERR and no request is left over to fire after the reset. The status of an access
-  // that has already finished is kept, since its write may have reached the macro.
+  // that has already finished is kept, since its write has reached the macro.
+  // A write is acknowledged one cycle after tbl_we, at the edge at which the macro
+  // wrapper registers it: the wrapper drops the enable under core_sreset, and the same
+  // core_sreset then answers the write with an error, so OKAY always means written.
   assign table_allowed = idle && !enable;
 
   always_ff @(posedge clk_core) begin
@@ -623,23 +627,29 @@ module cfr_regs (
         table_error <= 1'b1;
       end
       table_busy <= 1'b0;
+      table_writing <= 1'b0;
       table_count <= '0;
       table_read_data <= '0;
       tbl_addr <= '0;
       tbl_wdata <= '0;
+    end else if (table_writing) begin
+      table_writing <= 1'b0;
+      table_ack <= table_request;
+      table_error <= 1'b0;
+      table_last_written <= tbl_addr == LAST_TABLE_WORD;
     end else if (table_busy) begin
       if (table_count != '0) begin
         table_count <= table_count - 1'b1;
       end else begin
         table_busy <= 1'b0;
-        table_ack <= table_request;
-        table_error <= 1'b0;
         if (table_write) begin
           tbl_we <= 1'b1;
           tbl_wdata <= {table_strobe[1] ? table_data[15:8] : tbl_rdata[15:8],
                         table_strobe[0] ? table_data[7:0] : tbl_rdata[7:0]};
-          table_last_written <= tbl_addr == LAST_TABLE_WORD;
+          table_writing <= 1'b1;
         end else begin
+          table_ack <= table_request;
+          table_error <= 1'b0;
           table_read_data <= tbl_rdata;
         end
       end
@@ -651,9 +661,7 @@ module cfr_regs (
       end else if (table_write && table_strobe != 2'b01 && table_strobe != 2'b10) begin
         tbl_we <= table_strobe == 2'b11;
         tbl_wdata <= table_data;
-        table_ack <= table_request;
-        table_error <= 1'b0;
-        table_last_written <= table_address == LAST_TABLE_WORD;
+        table_writing <= 1'b1;
       end else begin
         tbl_re <= 1'b1;
         table_busy <= 1'b1;
