@@ -50,7 +50,7 @@
       "+test=regs +then=block_status",
       "+test=reset_core +then=bist_reset",
       "+test=reset_cfg",
-      "+test=reset_tap",
+      "+test=reset_tap +then=bist_release",
       "+test=tap +then=bist_block",
       "+test=bist +then=bist_interlock"
     ]

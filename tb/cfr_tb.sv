@@ -317,7 +317,6 @@ module cfr_tb;
   int valid_mismatch_events = 0;
   int reset_valid_events = 0;
   int unknown_events = 0;
-  int scan_out_events = 0;
   logic [11:0] last_write_address = '0;
   int last_aw_cycle = 0;
 
@@ -368,11 +367,6 @@ module cfr_tb;
                                       cycle, band, last_write_address, last_aw_cycle));
         drop_events++;
       end
-    end
-    if (scan_en == 1'b0 && scan_out !== 8'h00) begin
-      if (scan_out_events == 0)
-        expect_that(1'b0, "scan_out is not zero outside shift");
-      scan_out_events++;
     end
   endfunction
 
@@ -472,6 +466,97 @@ module cfr_tb;
     end
   end
 
+  // Test mode as the bench's own TAP operations leave it. A copy of the controller follows tms
+  // and tdi on the rising edge of tck, and test mode changes on the falling edge in Update-IR or
+  // Test-Logic-Reset. trst_n clears it at once, and the TAP's reset synchroniser holds
+  // Test-Logic-Reset over two rising edges after trst_n rises. The copy updates with nonblocking
+  // assignments like the TAP's flops, so a core edge at the same instant as a tck edge sees the
+  // old test mode on both sides.
+  typedef enum {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  logic [3:0] tap_shift = 4'b0001;
+  int tap_release_edges = 0;
+  bit test_mode_known = 1'b0;
+  bit test_mode_expected = 1'b0;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms_value);
+    case (state)
+      TEST_LOGIC_RESET: return tms_value ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms_value ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   return tms_value ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR:       return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms_value ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms_value ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms_value ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   return tms_value ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms_value ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms_value ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        return tms_value ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (trst_n !== 1'b1) begin
+      tap_state <= TEST_LOGIC_RESET;
+      tap_shift <= 4'b0001;
+      tap_release_edges <= 0;
+    end else if (tap_release_edges < 2) begin
+      tap_release_edges <= tap_release_edges + 1;
+    end else begin
+      if (tap_state == CAPTURE_IR)
+        tap_shift <= 4'b0001;
+      else if (tap_state == SHIFT_IR)
+        tap_shift <= {tdi, tap_shift[3:1]};
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (trst_n !== 1'b1) begin
+      test_mode_expected <= 1'b0;
+      test_mode_known <= 1'b1;
+    end else if (tap_release_edges < 2 || tap_state == TEST_LOGIC_RESET) begin
+      test_mode_expected <= 1'b0;
+    end else if (tap_state == UPDATE_IR) begin
+      test_mode_expected <= tap_shift == IR_SCAN_MODE;
+    end
+  end
+
+  // The layout gates every scan output by test mode, so outside it scan_out must read zero at
+  // every core cycle, with or without traffic. Checked only once trst_n has acted.
+  int scan_out_events = 0;
+
+  always @(negedge clk_core) begin
+    if (test_mode_known && !test_mode_expected && scan_out !== 8'h00) begin
+      if (scan_out_events == 0)
+        expect_that(1'b0, $sformatf("scan_out 0x%02h outside test mode", scan_out));
+      scan_out_events++;
+    end
+  end
+
   // Interpolated streams x_i of both bands from the input streams and the skews
   logic [31:0] interpolated [2][SAMPLE_MAX];
 
@@ -568,13 +653,16 @@ module cfr_tb;
   localparam int SKEW_WINDOW = 4;
 
   // Sweeps in core cycles: status reads from a block end, ENABLE from the entry into
-  // Run-Test/Idle and from the estimated end of the run
+  // Run-Test/Idle and from the estimated end of the run, and the entry into Run-Test/Idle
+  // from the release of rst_core_n
   localparam int STATUS_EARLY = -44;
   localparam int STATUS_LATE = 20;
   localparam int START_EARLY = -12;
   localparam int START_LATE = 16;
   localparam int END_EARLY = -12;
   localparam int END_LATE = 12;
+  localparam int RELEASE_EARLY = -4;
+  localparam int RELEASE_LATE = 4;
 
   // Cycles that one held-block check takes, eleven register reads
   localparam int HELD_CHECK_CYCLES = 150;
@@ -3987,6 +4075,82 @@ module cfr_tb;
       write_expect(ADDR_CTRL, 0, OKAY, label);
     endtask
 
+    // The TAP enters Run-Test/Idle with BIST_START offset core cycles after the clk_core cycle in
+    // which rst_core_n is released. The request and the release each pass a two-flop
+    // synchroniser on clk_core, so the controller sees them in the order of those cycles. At an
+    // offset of 0 or less the request is already high when the reset ends, and the edge register,
+    // reset to one, shows no edge: no run, no refusal, and BIST_STATUS reads zero. From an offset
+    // of 1 the request rises after the reset with the engine disabled and idle, so a run starts
+    // and ends with done alone. A refusal is never right here.
+    task automatic bist_release_trial(input int offset, input int trial, output bit run);
+      string label;
+      int waits;
+      int start_cycle;
+      realtime entry_time;
+      realtime entered;
+      realtime release_time;
+      logic [31:0] status;
+      logic [31:0] bist_status;
+      label = $sformatf("bist_release: Run-Test/Idle %0d cycles after the release", offset);
+      waits = tap_waits_for_phase(0.25 + 0.5 * (trial % 2), 40);
+      entry_time = tap_start_time(waits);
+      release_time = period_ns * (core_edges_through(entry_time) - offset + 0.29);
+
+      // twelve core cycles of reset, released between clock edges
+      gap_allowed = 1'b1;
+      fork
+        begin
+          tap_start_from_pause(waits, start_cycle);
+          entered = $realtime;
+        end
+        begin
+          #(release_time - 12.0 * period_ns - $realtime);
+          rst_core_n_request = 1'b0;
+          -> reset_change;
+          #(release_time - $realtime);
+          rst_core_n_request = 1'b1;
+          -> reset_change;
+          core_edges = 0;
+          restart_capture();
+        end
+      join
+      expect_that(core_edges_through(entered) == core_edges_through(entry_time),
+                  $sformatf("%s: Run-Test/Idle at %0.1f ns, planned for %0.1f ns", label, entered, entry_time));
+
+      // the request stays high while the outcome is read
+      wait_core_cycles(40);
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_BIST_STATUS, bist_status);
+      tap_park();
+      run = status[STATUS_BIST_ACTIVE] === 1'b1;
+      expect_that(bist_status[2] === 1'b0, $sformatf("%s: start refused (BIST_STATUS 0x%05h)", label, bist_status));
+      if (offset <= 0) begin
+        expect_that(bist_status === 32'h0, $sformatf("%s: BIST_STATUS 0x%05h, expected no run", label, bist_status));
+        expect_that(status === 32'h1, $sformatf("%s: STATUS 0x%08h, expected IDLE alone", label, status));
+      end else begin
+        expect_that(run && status[STATUS_IDLE] === 1'b0 && bist_status === 32'h8,
+                    $sformatf("%s: STATUS 0x%08h and BIST_STATUS 0x%05h, expected a run", label, status, bist_status));
+      end
+      if (run) begin
+        finish_bist_trial(label, 1'b1);
+        bist_cleanup(label);
+      end else begin
+        wait_output_valid(2000, label);
+      end
+    endtask
+
+    task automatic test_bist_release();
+      string map;
+      bit run;
+      bist_ready("bist_release");
+      map = "";
+      for (int offset = RELEASE_EARLY; offset <= RELEASE_LATE; offset++) begin
+        bist_release_trial(offset, offset - RELEASE_EARLY, run);
+        map = {map, $sformatf(" %0d%s", offset, run ? "R" : "-")};
+      end
+      note($sformatf("Run-Test/Idle from the release of rst_core_n in core cycles (R a run):%s", map));
+    endtask
+
     // A run started with n samples of a block out, for every n of 0 .. 15. The run drops the
     // block in progress, and blocks count again from the first output after the run. BLOCK_COUNT
     // and the energies stand still during a run, so they are read then.
@@ -4128,6 +4292,7 @@ module cfr_tb;
         "bist_reset": test_bist_reset();
         "skew_start": test_skew_start();
         "bist_block": test_bist_block();
+        "bist_release": test_bist_release();
         default: expect_that(1'b0, $sformatf("unknown run '%s'", name));
       endcase
     endtask
