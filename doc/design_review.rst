@@ -706,3 +706,92 @@ multiplexer, and the slots' excess stages were added for margin.
      - The plan gives both sets of thresholds. CTRL and the 8-bit groups
        pay at d near zero either way.
      - the plan's table (``make power-plan``)
+
+Release 1.6
+-----------
+
+Release 1.6 mends seven defects of release 1.5 (the BIST interlock at a
+run's start and end, TABLE_INVALID after a run that a core reset stops,
+BLOCK_COUNT against the block energies, a skew change from 0, a block cut
+by a BIST start, the asynchronous core reset reaching the register file's
+decisions) and times scan_en in the scan modes. One reader with no part
+in the mends, given the requirements, the documents and the RTL change,
+worked the BIST start against CTRL writes at every edge around a start and
+a run's end (with SPLIT_HOLD too, and during a register reset), every way
+a run can be cut, reads, writes and table accesses in the first cycles of
+a core reset and after it, skew changes at every phase and value, block
+counting against BIST starts and core resets at every point of a block,
+and the scan-mode constraints at placement and global route. It found the
+interlock, the skew change and the block counting sound at four and eight
+slots. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A table write with rst_core_n falling 3.0 to 3.99 cycles after it is
+       accepted: IDLE, now cleared synchronously, still allows the write,
+       the macro wrapper drops its enable under the synchronised reset, and
+       the register port answers OKAY for a word that was not written; a
+       lost write of word 255 clears TABLE_INVALID.
+     - high
+     - A table write is acknowledged at the edge at which the wrapper
+       registers it, and the same synchronised reset that drops the enable
+       answers it with SLVERR. Word 255 clears TABLE_INVALID only once
+       written (commit ``f206ca1``).
+     - ``+test=table_reset`` (rst_core_n swept over the write)
+   * - F2
+     - With scan_en free in the scan modes, scan_out gated by scan_en is a
+       path from a 20 ns input to a 20 ns output in a 40 ns cycle: -2.4 ns
+       at global route in both scan modes, so no layout routes. The test
+       protocol cannot give scan_out at 20 ns in the cycle in which scan_en
+       rises at 20 ns.
+     - high
+     - scan_out is gated by the test mode register instead, so it shows the
+       last cell of its chain in shift and capture and is 0 outside test
+       mode; the tap mode holds the gates closed. The test protocol and the
+       testbench's scan_out monitor say so.
+     - sign-off slack in both scan modes; ``make check-floorplan`` (the
+       gate on test_mode); gate-level ``+test=tap``
+   * - F3
+     - Both resets together clear TABLE_INVALID, so a chip reset during or
+       after a run leaves March C- data in the tables with ENABLE allowed.
+     - medium
+     - None in this release. Setting the bit at power-up instead would
+       refuse ENABLE until the table is written after every power-up, a
+       change that seven register checks and the split hold run showed
+       software-visible. The documents state that a reset of both sides
+       together clears the bit and that the table must then be written, as
+       the power-up sequence does.
+     - ``+test=bist_reset`` (both resets clear the bit, as documented)
+   * - F4
+     - With rst_cfg_n released two core cycles after power-up while
+       rst_core_n stays low, TABLE_INVALID stays unknown in a four-state
+       run of the netlist.
+     - low
+     - The integration notes require the two resets to overlap by two
+       clk_cfg cycles at power-up.
+     - ``make xcheck`` (resets held together)
+   * - F5
+     - IDLE, cleared synchronously, can rise for two cycles at the start of
+       a core reset while a disabled engine finishes its windows, and a
+       BIST start can be accepted there; the reset then stops the run and
+       sets TABLE_INVALID with the tables intact.
+     - low
+     - None: the outcome is the conservative one, and with F1 mended every
+       access decided there is carried out as answered. The specification
+       says so.
+     - ``+test=bist_reset``, ``+test=table_reset``
+   * - F6
+     - The documents still described release 1.5: reads at the start of a
+       core reset, TABLE_INVALID cleared by rst_core_n, the BIST request
+       synchroniser's reset, 68 clock gates.
+     - low
+     - The documents were brought up to date.
+     - reading

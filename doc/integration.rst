@@ -149,7 +149,10 @@ and the reset pins drive the flops directly, so the resets must then stay
 high through shift and capture.
 
 rst_cfg_n must stay low for at least two clk_cfg cycles, and rst_core_n for
-at least four. Any order of release works. The normal power-up sequence is:
+at least four. At power-up the two must be low together for at least two
+clk_cfg cycles, since TABLE_INVALID takes its first value from that
+overlap (with less it can stay unknown until word 255 is written). Any
+order of release works. The normal power-up sequence is:
 
 1. Assert rst_core_n, rst_cfg_n and trst_n with all clocks running.
 2. Release rst_cfg_n, trst_n and rst_core_n. The core starts its cadence on

@@ -345,7 +345,12 @@ the divider and no BIST runs. It rises at most 2h + 1 + L_side cycles
 (540 cycles or 4.4 us at h = 255) after the enable is cleared. IDLE is clear
 while the core is in reset. It falls at the third clk_core edge after
 rst_core_n falls and, with the engine disabled, rises at the start of
-cycle 1.
+cycle 1. Note that in the two cycles before it falls the rest of the core
+is already cleared, so a disabled engine that was still finishing windows
+can show IDLE set there. A table access or a HALF_WINDOW or skew write
+decided in those cycles is carried out or refused as its response says,
+and a BIST start accepted in them is stopped by the reset and sets
+TABLE_INVALID, although no table was written.
 
 The window table, ``HALF_WINDOW`` and the skews can be accessed only while
 IDLE is set. Otherwise the access completes with SLVERR and has no effect.

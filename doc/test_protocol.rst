@@ -126,7 +126,7 @@ Every clock gate takes scan_en on its test enable, so every gated clock
 runs through the whole shift. In capture each gate follows its functional
 enable as the pattern sets it, so a flop behind a closed gate keeps its
 shifted value in the capture cycle. Release 1.4 had the four slot gates
-(``u_slot[s].u_clock_gate``); release 1.5 has 68, 60 on clk_core and 8 on
+(``u_slot[s].u_clock_gate``); the block now has 67, 59 on clk_core and 8 on
 clk_cfg, in front of 2,760 of the scan flops (the specification, Power).
 The layout connects each test enable to the scan_en tree by query, and the
 floorplan check fails if one is left off it.
@@ -195,7 +195,7 @@ They hold zero after reset and drive nothing until a metal-only fix uses
 them, so they add no fault that a pattern could observe. Release 1.5 uses
 none of them.
 
-The 68 clock-gate latches and the lockup latch are not scan cells either.
+The 67 clock-gate latches and the lockup latch are not scan cells either.
 A gate's enable is observed through the flops behind it in capture.
 Faults in the tck domain are therefore not covered by the scan patterns, and
 the TAP is tested through its own instructions instead: the IR capture,
@@ -350,7 +350,7 @@ passed each of them again.
      - 86b4205
    * - every chain loaded and read back with each cell at its listed
        position, and the flush pattern out after exactly 860 cycles, with
-       all 68 clock gates open through scan_en
+       all 67 clock gates open through scan_en
      - ``make scan-flush``
      - 31
      - 86b4205
