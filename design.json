@@ -49,7 +49,7 @@
       "+test=stream +then=skew_start",
       "+test=regs +then=block_status",
       "+test=reset_core +then=bist_reset",
-      "+test=reset_cfg",
+      "+test=reset_cfg +then=table_reset",
       "+test=reset_tap +then=bist_release",
       "+test=tap +then=bist_block",
       "+test=bist +then=bist_interlock"

@@ -664,6 +664,9 @@ module cfr_tb;
   localparam int RELEASE_EARLY = -4;
   localparam int RELEASE_LATE = 4;
 
+  // Last fall of rst_core_n after the acceptance of a table write, in quarter core cycles
+  localparam int FALL_QUARTERS = 32;
+
   // Cycles that one held-block check takes, eleven register reads
   localparam int HELD_CHECK_CYCLES = 150;
 
@@ -688,6 +691,25 @@ module cfr_tb;
     if (s_axil_bvalid === 1'b1 && bvalid_before !== 1'b1)
       bvalid_first_cycle = core_cycle();
     bvalid_before = s_axil_bvalid;
+  end
+
+  // Edges of clk_cfg at which awready and bvalid last rose
+  realtime cfg_rise_time = 0.0;
+  realtime awready_rise_time = -1.0;
+  realtime bvalid_rise_time = -1.0;
+  logic awready_before = 1'b0;
+  logic bvalid_seen = 1'b0;
+
+  always @(posedge clk_cfg)
+    cfg_rise_time = $realtime;
+
+  always @(negedge clk_core) begin
+    if (s_axil_awready === 1'b1 && awready_before !== 1'b1)
+      awready_rise_time = cfg_rise_time;
+    if (s_axil_bvalid === 1'b1 && bvalid_seen !== 1'b1)
+      bvalid_rise_time = cfg_rise_time;
+    awready_before = s_axil_awready;
+    bvalid_seen = s_axil_bvalid;
   end
 
   // clk_cfg edges around the end of a BIST run that a write of ENABLE has met, by the phase of
@@ -4151,6 +4173,179 @@ module cfr_tb;
       note($sformatf("Run-Test/Idle from the release of rst_core_n in core cycles (R a run):%s", map));
     endtask
 
+    // A table write with rst_core_n falling a number of quarter core cycles after the clk_cfg
+    // edge at which awready and wready rise. Each fall comes 0.1 ns after its quarter point, so
+    // that none meets a clock edge. The reset lasts at least four clk_cfg cycles and is released
+    // with clk_cfg at cfg_level, which keeps clk_cfg edges on one parity of core cycles.
+    task automatic table_reset_trial(input int index, input logic [3:0] strobe, input int quarters,
+                                     input logic cfg_level, input string label, output logic [1:0] response);
+      logic [11:0] address;
+      logic [15:0] old_word;
+      logic [15:0] new_word;
+      logic [15:0] expected;
+      logic [31:0] data;
+      logic [31:0] status;
+      realtime accepted;
+      realtime fall;
+      int edges;
+      address = ADDR_WINDOW + 12'(4 * index);
+      old_word = 16'(cfg_table[index]);
+      new_word = old_word ^ 16'hA5C3;
+      fork
+        axi_write(address, {16'hFFFF, new_word}, strobe, response);
+        begin
+          do @(negedge clk_core); while (!(s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1));
+          @(posedge clk_cfg);
+          accepted = $realtime;
+          #(0.25 * quarters * period_ns + 0.1);
+          rst_core_n_request = 1'b0;
+          -> reset_change;
+          fall = $realtime;
+        end
+      join
+      expect_that(awready_rise_time == accepted, $sformatf("%s: awready rose at %0.1f ns, planned for %0.1f ns", label,
+                                                           awready_rise_time, accepted));
+
+      // an OKAY may come only in the first two clk_cfg edges of the reset
+      edges = bvalid_rise_time < fall ? 0 : int'($floor((bvalid_rise_time - fall) / (2.0 * period_ns))) + 1;
+      expect_that(response === OKAY || response === SLVERR, $sformatf("%s: answered %02b", label, response));
+      expect_that(response !== OKAY || edges <= 2, $sformatf("%s: OKAY at clk_cfg edge %0d of the core reset", label,
+                                                            edges));
+
+      while ($realtime < fall + 8.0 * period_ns)
+        @(negedge clk_core);
+      while (clk_cfg !== cfg_level)
+        @(negedge clk_core);
+      release_core_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+
+      // OKAY leaves the new word, SLVERR the old one
+      read_register(address, data);
+      expected = response === OKAY ? 16'(merge({16'h0, old_word}, {16'hFFFF, new_word}, strobe)) : old_word;
+      expect_that(data === {16'h0, expected}, $sformatf("%s: answered %02b, word reads 0x%08h, expected 0x%04h", label,
+                                                        response, data, expected));
+      if (index == 255) begin
+        read_register(ADDR_STATUS, status);
+        expect_that(status[STATUS_TABLE_INVALID] === (response !== OKAY),
+                    $sformatf("%s: answered %02b, STATUS 0x%08h", label, response, status));
+      end
+      cfg_table[index] = data[15:0];
+    endtask
+
+    // A core reset alone, released with clk_cfg at cfg_level, and the parity of the core cycles
+    // on which clk_cfg edges then fall
+    task automatic table_reset_phase(input logic cfg_level, input string label, output int parity);
+      gap_allowed = 1'b1;
+      assert_core_reset();
+      wait_core_cycles(8);
+      while (clk_cfg !== cfg_level)
+        @(negedge clk_core);
+      release_core_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+      find_cfg_phase();
+      parity = cfg_edge_parity;
+    endtask
+
+    function automatic string response_mark(input logic [1:0] response);
+      if (response === OKAY)
+        return "O";
+      if (response === SLVERR)
+        return "E";
+      return "?";
+    endfunction
+
+    // A BIST run that leaves TABLE_INVALID set, either to its end or stopped by a core reset 300
+    // cycles in, which is released as in the trials
+    task automatic table_invalid_run(input bit complete, input logic cfg_level, input string label);
+      int start_cycle;
+      logic [31:0] data;
+      tap_start_from_pause(4, start_cycle);
+      tap_park();
+      if (complete) begin
+        finish_bist_trial(label, 1'b1);
+        return;
+      end
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_BIST_ACTIVE] === 1'b1, $sformatf("%s: STATUS 0x%08h, no run", label, data));
+      while (core_cycle() < start_cycle + 300)
+        @(negedge clk_core);
+      assert_core_reset();
+      wait_core_cycles(8);
+      while (clk_cfg !== cfg_level)
+        @(negedge clk_core);
+      release_core_reset();
+      wait_status_bit(STATUS_IDLE, 1'b1, 200, label);
+      read_register(ADDR_STATUS, data);
+      expect_that(data[STATUS_TABLE_INVALID] === 1'b1 && data[STATUS_BIST_ACTIVE] === 1'b0,
+                  $sformatf("%s: STATUS 0x%08h after a run stopped by a core reset", label, data));
+    endtask
+
+    // Engine disabled and idle with the table written. Every sweep moves the fall of rst_core_n
+    // from 0 to 8 core cycles after the acceptance, at both parities of clk_cfg edges, with full
+    // strobes and with the upper byte alone. Words 4 onwards take one trial each. WINDOW[255]
+    // follows with TABLE_INVALID set by a BIST run, and a new run starts only after a write has
+    // cleared the bit.
+    task automatic test_table_reset();
+      logic [3:0] strobes [2] = '{4'hF, 4'h2};
+      int parity [2];
+      int index;
+      int runs;
+      bit complete;
+      string label;
+      string map;
+      logic [1:0] response;
+      logic [31:0] data;
+      bist_ready("table_reset");
+
+      // words other than 255
+      index = 4;
+      for (int segment = 0; segment < 2; segment++) begin
+        table_reset_phase(1'(segment), "table_reset", parity[segment]);
+        foreach (strobes[k]) begin
+          map = "";
+          for (int quarters = 0; quarters <= FALL_QUARTERS; quarters++) begin
+            label = $sformatf("table_reset: WINDOW[%0d], strobes %04b, clk_cfg parity %0d, fall %0.2f cycles after awready",
+                              index, strobes[k], parity[segment], 0.25 * quarters);
+            table_reset_trial(index, strobes[k], quarters, 1'(segment), label, response);
+            map = {map, response_mark(response)};
+            index++;
+          end
+          note($sformatf("strobes %04b, clk_cfg edges on parity %0d, responses by quarter cycle (O OKAY, E SLVERR): %s",
+                         strobes[k], parity[segment], map));
+        end
+      end
+      expect_that(parity[0] != parity[1], $sformatf("table_reset: clk_cfg edges on parity %0d in both segments",
+                                                   parity[0]));
+
+      // WINDOW[255] after a BIST run. The first run of a sweep goes to its end. The others are
+      // stopped by a core reset to keep the run short, which leaves TABLE_INVALID set as well.
+      runs = 0;
+      for (int segment = 0; segment < 2; segment++) begin
+        table_reset_phase(1'(segment), "table_reset", parity[segment]);
+        foreach (strobes[k]) begin
+          map = "";
+          complete = 1'b1;
+          for (int quarters = 0; quarters <= FALL_QUARTERS; quarters++) begin
+            label = $sformatf("table_reset: WINDOW[255], strobes %04b, clk_cfg parity %0d, fall %0.2f cycles after awready",
+                              strobes[k], parity[segment], 0.25 * quarters);
+            read_register(ADDR_STATUS, data);
+            if (data[STATUS_TABLE_INVALID] !== 1'b1 || complete) begin
+              table_invalid_run(complete, 1'(segment), label);
+              complete = 1'b0;
+              runs++;
+            end
+            read_register(ADDR_WINDOW + 12'h3FC, data);
+            cfg_table[255] = data[15:0];
+            table_reset_trial(255, strobes[k], quarters, 1'(segment), label, response);
+            map = {map, response_mark(response)};
+          end
+          note($sformatf("WINDOW[255], strobes %04b, clk_cfg edges on parity %0d, responses by quarter cycle: %s",
+                         strobes[k], parity[segment], map));
+        end
+      end
+      note($sformatf("%0d BIST runs for WINDOW[255], the first of each sweep to its end", runs));
+    endtask
+
     // A run started with n samples of a block out, for every n of 0 .. 15. The run drops the
     // block in progress, and blocks count again from the first output after the run. BLOCK_COUNT
     // and the energies stand still during a run, so they are read then.
@@ -4293,6 +4488,7 @@ module cfr_tb;
         "skew_start": test_skew_start();
         "bist_block": test_bist_block();
         "bist_release": test_bist_release();
+        "table_reset": test_table_reset();
         default: expect_that(1'b0, $sformatf("unknown run '%s'", name));
       endcase
     endtask
