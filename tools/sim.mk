@@ -7,7 +7,7 @@ BENCH_RUNS ?= workload full_load directed split changes stream regs reset_core r
 # Runs that go on into a second test in the same simulation (RUN=NAME), as
 # design.json gives them with +then
 BENCH_THEN ?= split=split_hold regs=block_status stream=skew_start reset_core=bist_reset tap=bist_block \
-  bist=bist_interlock reset_tap=bist_release
+  bist=bist_interlock reset_tap=bist_release reset_cfg=table_reset
 bench_plusargs = +test=$(1)$(foreach pair,$(filter $(1)=%,$(BENCH_THEN)), +then=$(word 2,$(subst =, ,$(pair))))
 CLOCK_PERIOD_NS ?= 8.138
 SIM_DIR ?= build/tb
