@@ -132,9 +132,18 @@ lock          edge from 12 cycles before a start's acceptance to 16 after,      
               at both phases, and at every edge around a run's end; exactly
               one of the two is accepted, and ENABLE is refused until
               WINDOW[255] after a run
+bist_release  after reset_tap: the TAP enters Run-Test/Idle with BIST_START     mutant
+              from four cycles before to four after a core reset's release;
+              no run and no refusal until the release has passed the
+              synchronisers, a run after it
+table_reset   after reset_cfg: rst_core_n falls 0 to 8 core cycles after a      F1, release
+              table write is accepted, in quarter-cycle steps at both           1.5 defect
+              clk_cfg phases, full strobes and one byte, also for
+              WINDOW[255] with TABLE_INVALID set; OKAY must mean written
+              (and the bit cleared), SLVERR unchanged
 ============  ================================================================  ==============
 
-The last five runs are chained onto the runs named, in the same simulation
+The last seven runs are chained onto the runs named, in the same simulation
 (``+then``), since the bench holds at most twelve entries. Each of them
 fails on release 1.5's RTL (commit ``c2f85c3``) and passes on the current
 one. On release 1.5 ``block_status`` read equal counts around halves of two
@@ -143,6 +152,12 @@ blocks, ``skew_start`` read one or two zero ticks at each change from 0,
 ``bist_block`` counted a block of 10 to 15 samples as whole, and
 ``bist_interlock`` had both the write and the run accepted at two offsets
 of the start and the write accepted one cycle after a run's end.
+``table_reset`` also fails on release 1.5, where a byte-strobed table write
+cut by a core reset 7 cycles after its acceptance was answered OKAY but
+not written, and on the mended RTL before commit ``f206ca1``, where a
+full-strobe write cut 3 cycles after it was lost the same way (design
+review F1). ``bist_release`` kills a mutant of the edge register's reset
+that survived the first draw on the mended RTL.
 
 Load of the workload and full-load runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,6 +323,32 @@ enable held at 0            Slot 3's read data goes only to its scaling, whose
                             compares BIST reads only. A table read needs
                             IDLE, so no walk is in flight, and the macro sees
                             MEN without a read or a write, which does nothing
+==========================  =================================================
+
+The draw on release 1.6's RTL (run 36, before the ``bist_release`` run)
+caught 27 of 30 over all modules and 18 of 20 in the control draw. The two
+control survivors are the ones above. Of the three others, the edge
+register of the BIST request without its reset is caught by
+``bist_release``, and two remain:
+
+==========================  =================================================
+mutant                      why no run shows it
+==========================  =================================================
+``cfr_peak``: bit 8 of the  with the numerator at or above the divisor the
+divider's saturation flag   cap is given either way; the mutant differs only
+held at 0                   where the raw quotient falls below the cap. A
+                            search of every magnitude pair up to 46,341, every
+                            threshold and every k found no such input, since
+                            with weights of 0.672 or more the remainder
+                            cannot overflow early enough. No port can show it
+``cfr_mbist``: bist_end's   bist_end restarts the skew and delay fill counts
+reset condition inverted,   one cycle after func_off falls, and func_off holds
+so it never pulses          them at zero through the run. The mutant differs
+                            only if a tick writes the skew line in that one
+                            cycle, and then only in whether that word counts
+                            as written. The specification does not say which
+                            it should, so no run asserts it. This is listed
+                            as a weakness of the specification and the bench
 ==========================  =================================================
 
 In release 1.0's draw (run 12) the fourth survivor was the load condition
