@@ -1317,9 +1317,10 @@ Not covered
 * Paths that pass a further flop of the same domain before they cross, as
   described above. The check stops at the first capture.
 * The scan modes, in which the reset pins reach the flops directly.
-* The placed and final netlists, which add scan flops, lockup latches,
-  buffers and spare cells. The script reads them, but they were not
-  checked here.
+* The placed netlist. The final netlist of run 36 (``eco.v``, with scan
+  flops, the lockup latch, buffers and spare cells) passes the same check
+  with the same three allowed crossings
+  (``make reset-crossing RESET_CROSSING_NETLIST=build/pnr/eco.v``).
 
 Clock gates (release 1.5)
 -------------------------
