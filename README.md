@@ -7,136 +7,128 @@ peak windowing before the upconverters. It is one flat block (`cfr_top`) in
 IHP SG13G2 at 122.88 MHz, with four window slots, ten SRAM macros, full scan
 on 8 chains, an IEEE 1149.1 TAP and March C- memory BIST.
 
-**Release 1.5 is release 1.4's function on new base layers, with 11.5%
-less power at full load and 13.2% less on the workload run.** The RTL clocks
-2,760 of its 6,935 registers through 68 clock gates written in the RTL,
-each by the load condition that its registers already had: the peak
-detector's divider stages by their valid bits, the interpolators' tap lines
-by the input tick, the split controller's arithmetic from one block end to
-the next step, the register file's counters, block energies and
-configuration registers by their events and writes, and the skew and delay
-lines' counters and stages. Every port behaves cycle for cycle as in release
-1.4. The plan with its estimate and the measures weighed and not taken is in
-`doc/specification.rst` (Power), its review in `doc/design_review.rst`
-(E1 to E7), and the runs in `runs/16_release_1.5.rst`.
+**Release 1.6 is release 1.5 with seven defects mended and scan_en timed
+in the scan modes.** A BIST start and a CTRL write of ENABLE can no longer
+both be accepted at a run's start or end; TABLE_INVALID is set at the end
+of every run, also one that a core reset stops, and a core reset alone
+keeps it; BLOCK_COUNT changes in the cycle in which the block energies do;
+a skew change from 0 no longer reads a tick as zero; a BIST start drops
+the block in progress whatever part of it had left; every core flop that
+the register file reads is cleared synchronously, so its decisions and
+read data change only at clock edges; and a table write answered OKAY at
+the start of a core reset has always been written. The scan outputs are
+now gated by the test mode register instead of scan_en, since a
+scan_en-gated output cannot meet the test protocol's 20 ns budgets in the
+cycle in which scan_en changes. The changes, the runs that decided them
+and the review of the mends are in `runs/17_release_1.6.rst` and
+`doc/design_review.rst` (Release 1.6); each defect has a testbench run
+that fails on release 1.5 (`doc/verification.rst`, Testbench).
 
-**Release 1.5 is signed off at commit `9c1c1af`** (run 32): `make
+**Release 1.6 is signed off at commit `RELEASE_COMMIT`** (run 37): `make
 signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` from a clean
-clone gave SIGNOFF PASS under the release bars with 31 checks passed, the
-record check of run 31's 21 figures and the power goal among them, and
-exited with 0 after 50 minutes. Its netlists and DEF are byte for byte
-those of run 31 and its GDS has the same size with 2,658 bytes different;
-its netlist checks, targets, hand-off views and their check and the
-floorplan check passed, and the damaged views were refused. The release
-bars leave out the kit's extra DRC rules for a block of over 10,000 cells;
-run 31 ran them clean. This is release 1.5, and its views are in
-`build/handoff/` after `make signoff`. The commits after `9c1c1af` change
-only documents, records, the formal comparison's scripts and
-`tools/README.rst`; `9c1c1af` itself also removed the old hand-written
-miters of the release 1.0 comparison, which the next commit replaces.
+clone gave RELEASE_VERDICT. This is release 1.6, and its views are in
+`build/handoff/` after `make signoff`. The commits after `RELEASE_COMMIT`
+change only documents, records and this README.
 
-Run 31, `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`
-from a clean clone of `86b4205`,
-gave SIGNOFF PASS with 30 checks passed, the power goal of 105.2 mW among
-them; its figures are the ones below unless a row says otherwise. Its
-netlist checks and targets passed, and its hand-off views were written and
-checked. Its last step, the floorplan check, still held the
-utilisation after the scan swap to 52 +/- 0.5%, which the smaller netlist
-in the kept outline misses (51.08%); the check now holds a kept outline to
-at most 52.5% (commit `049949a`), and run 31's layout passes it.
+Run 36, `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`
+from a clean clone of `f206ca1`, gave SIGNOFF PASS with 30 checks passed;
+its netlist checks, targets, hand-off views and their check, the refusal
+of 13 damaged views and the floorplan check of the finished layout passed,
+and make signoff exited with 0. Its figures are the ones below unless a
+row says otherwise. The commits between `f206ca1` and `RELEASE_COMMIT` add
+testbench runs, documents and records, and leave the RTL, constraints and
+flow as they were.
 
-Release 1.4 (commit `acb2ee9`, run 27; `d3c12f0` with its records) was
-release 1.3 with CTRL[1] SPLIT_HOLD added in metal only, and `make signoff`
-at `d3c12f0` still builds releases 1.3 and 1.4. Release 1.3 (commit
-`c1bfe61`, run 22), release 1.2 (commit `3a72779`, run 18), release 1.1
-(commit `0d15614`, run 14) and release 1.0 (commit `b8932f9`, run 12) stay
-as they were signed off, and `make signoff` from a clean clone of any of
-those commits builds that release; none was rebuilt here. Release 1.4's
-RTL, model and testbench patches were folded into the source at `1a01874`
-(`b766f97` with its make rules), the reference that release 1.5 is compared
-with.
+Release 1.5 (commit `9c1c1af`, run 32; `c2f85c3` with its records) was
+release 1.4's function with 68 clock gates for power. Release 1.4 (commit
+`acb2ee9`, run 27; `d3c12f0` with its records) was release 1.3 with
+CTRL[1] SPLIT_HOLD added in metal only, and `make signoff` at `d3c12f0`
+still builds releases 1.3 and 1.4. Release 1.3 (commit `c1bfe61`, run 22),
+release 1.2 (commit `3a72779`, run 18), release 1.1 (commit `0d15614`, run
+14) and release 1.0 (commit `b8932f9`, run 12) stay as they were signed
+off, and `make signoff` from a clean clone of any of those commits builds
+that release; none was rebuilt here.
 
 ![Routed layout with the clock gates](runs/clock_gates.png)
 
-The picture is run 31's routed layout with the 68 clock gates in yellow and
+The picture is run 36's routed layout with the 67 clock gates in yellow and
 the 2,760 flops behind them in orange: slot tables at the north-west,
 delay macros on the east with the gain and output channel between them,
 skew macros on the south edge, and the trim-fuse keep-out in the southeast
 corner. The outline, keep-out, pins, supply taps, macro places,
-spare grid and the 8 chains are release 1.4's.
+spare grid and the 8 chains are release 1.5's.
 
-## Release 1.5 against release 1.4
+## Release 1.6 against release 1.5
 
-Release 1.4 is run 26's layout of the metal-only fix (its workload power
-measured again on that layout at `d3c12f0`), release 1.5 is run 31. The
-full table, power by unit at both loads and the path groups with the cause
-of each loss are in `runs/16_release_1.5.rst`.
+Release 1.5 is run 31 as its record gives it, release 1.6 is run 36.
 
-| figure | release 1.4 (run 26) | release 1.5 (run 31) | change |
-|---|---|---|---|
-| power at full load, typical corner (mW) | 116.95 | 103.51 | -11.5% |
-| flip-flops / clock tree / macros / logic at full load (mW) | 51.10 / 12.47 / 32.41 / 20.96 | 41.91 / 12.11 / 32.41 / 17.09 | |
-| power on the workload run (mW) | 110.62 | 95.99 | -13.2% |
-| clock gates, flops behind them | 4, 416 | 68, 2,760 | |
-| clock tree buffers | 1,423 | 1,566 | +10.0% |
-| standard cells synthesised, as placed | 50,190, 57,849 | 47,009, 54,963 | -6.3%, -5.0% |
-| standard-cell area as placed (um2) | 926,318 | 909,493 | -1.8% |
-| worst setup slack, every mode (ns) | +0.721 | +0.900 | |
-| worst hold slack, every mode (ns) | +0.086 | +0.088 | |
-| hold buffers before the ECO, added by the ECO | 624, 29 | 733, 127 | |
-| static IR drop at 1.25 times full load, VDD and VSS | 0.638%, 0.434% | 0.590%, 0.393% | |
-| clk_core insertion and skew, slow corner (ns) | 1.261, 0.118 | 1.563, 0.187 | |
-| clk_cfg insertion and skew, slow corner (ns) | 1.229, 0.029 | 1.589, 0.037 | |
-| wire length (mm) | 2,542 | 2,468 | -2.9% |
-| scan chains | 6 x 860, 861, 859 | 8 x 860 | |
+| figure | release 1.5 (run 31) | release 1.6 (run 36) |
+|---|---|---|
+| power at full load, typical corner (mW) | 103.51 | 102.92 |
+| power on the workload run (mW) | 95.99 | 95.64 |
+| standard cells synthesised | 47,009 | 47,383 |
+| standard-cell area as placed (um2) | 909,493 | 908,494 |
+| worst setup slack, func, bist, tap (ns) | +0.900 | +0.723 |
+| worst setup slack, scan modes (ns) | +17.14 (scan_en held) | +15.70 (scan_en timed) |
+| worst hold slack, every mode (ns) | +0.088 | +0.084 |
+| hold buffers added by the ECO | 127 | 57 |
+| clk_core insertion and skew, slow corner (ns) | 1.563, 0.187 | 1.484, 0.148 |
+| clock gates, flops behind them | 68, 2,760 | 67, 2,760 |
+| static IR drop at 1.25 times full load, VDD and VSS | 0.590%, 0.393% | 0.58%, 0.39% |
+| wire length (mm) | 2,468 | 2,490 |
+
+The worst setup path is the gain's multiply of band 0, the path that has
+bounded the block since release 1.1; the mends add no logic to it and its
+slack moved with the placement. The block count's gate and the energies'
+gate became one, hence 67 gates.
 
 ## Targets
 
-Figures are from run 31, the recorded sign-off of release 1.5 at commit
-`86b4205` (`runs/16_release_1.5.rst`), unless a row says otherwise. The
+Figures are from run 36, the recorded sign-off of release 1.6 at commit
+`f206ca1` (`runs/17_release_1.6.rst`), unless a row says otherwise. The
 slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C; power is at
 the typical corner.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| power at full load (release 1.5) | at most 105.2 mW, 90% of release 1.4's 116.95 | 103.51 mW (-11.5%), both bands at full scale and every slot busy | sign-off power and its goal, `+test=full_load` | met |
-| power on the workload run (release 1.5) | at most 99.5 mW, 90% of release 1.4's 110.6 | 95.99 mW (-13.2%; release 1.4 on its own layout 110.62) | `make targets` (workload power run) | met |
-| standard-cell area as placed (release 1.5) | not above release 1.4's 926,318 um2 | 909,493 um2 (-1.8%) | `make targets`, sign-off placement | met |
-| function of release 1.4, cycle for cycle | every port equal | 12 of 12 runs pass on RTL and netlists; every port equal to the folded RTL (`b766f97`) at every edge of the 12 runs; unit comparison proved for 10 units, undecided for the peak detector, slots and split controller | sign-off bench and gatesim, `make compare-release`, `make unit-equiv-all` | met, with 3 units undecided |
+| power at full load (since release 1.5) | at most 105.2 mW, 90% of release 1.4's 116.95 | 102.92 mW, both bands at full scale and every slot busy | sign-off power and its goal, `+test=full_load` | met |
+| power on the workload run (since release 1.5) | at most 99.5 mW, 90% of release 1.4's 110.6 | 95.64 mW | `make targets` (workload power run) | met |
+| standard-cell area as placed (since release 1.5) | not above release 1.4's 926,318 um2 | 908,494 um2 | `make targets`, sign-off placement | met |
+| release 1.5's function with the defects mended | a run for each defect, failing on release 1.5 | 12 of 12 sign-off runs (19 tests, seven of them chained) pass on RTL and netlists; each defect's run fails on release 1.5's RTL; at `61db760` every port equalled release 1.5 at every edge of release 1.5's 12 runs, and since `f206ca1` table write responses come up to one clk_cfg cycle later | sign-off bench and gatesim, `make compare-release COMPARE_RELEASE=9c1c1af` | met |
 | throughput per band | 1,000 samples per 1,000 cycles | 1,000 | sign-off bench, `+test=workload` | met |
-| coverage | 90% of lines and branches | 98.1% lines (1,150 of 1,172), 95.0% branches (474 of 499) | sign-off coverage | met |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both mutants of the draw in the new logic caught | sign-off mutants, `doc/verification.rst` | met |
-| sign-off faults | each caught | 3 of 3: the gain's saturation compare, port B reading at skew 0, the hold ignored by the split | sign-off faults | met |
-| setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.900 ns | sign-off slack | met |
-| setup, scan modes | slack >= 0 at 40 ns | +17.14 ns | sign-off slack | met |
-| hold, every mode | slack >= 0, 50 ps uncertainty | +0.088 ns (fast corner) | sign-off slack | met |
-| clock gate enables | setup and hold of every gate, every mode, both corners | +1.668 ns setup (slow), +0.296 ns hold (fast), 68 gates | sign-off slack (the gates' GATE pins) | met |
-| port budgets | band in 3.3, out 3.7, AXI 8.1, TAP and scan 20 ns | within budget | sign-off sdc, clocks | met |
+| coverage | 90% of lines and branches | COVERAGE_FIGURES | sign-off coverage | met |
+| mutants caught | 26 of 30, 14 of 20 | MUTANT_FIGURES | sign-off mutants, `doc/verification.rst` | met |
+| sign-off faults | each caught | 3 of 3: the gain's saturation compare, port B read and taken at skew 0, the hold ignored by the split | sign-off faults | met |
+| setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.723 ns | sign-off slack | met |
+| setup, scan modes | slack >= 0 at 40 ns | +15.70 ns, bounded by scan_en | sign-off slack | met |
+| hold, every mode | slack >= 0, 50 ps uncertainty | +0.084 ns (fast corner) | sign-off slack | met |
+| clock gate enables | setup and hold of every gate, every mode, both corners | +2.186 ns setup (slow), +0.286 ns hold (fast), 67 gates, from the ECO stage's timing; the test enables on scan_en as in the next row | sign-off slack (the gates' GATE pins) | met |
+| port budgets | band in 3.3, out 3.7, AXI 8.1, TAP and scan 20 ns | every port timed against its budget in its modes, and met: sign-off sdc and slack. scan_en, which every mode held by case analysis until release 1.5, is timed in both scan modes against clk_core and clk_cfg: +15.70 ns setup (slow) and +0.570 ns hold (fast) at the scan flops' enables, +15.81 ns and +0.722 ns at the 67 clock gates' test enables (OpenSTA on sign-off's parasitics, `runs/17_release_1.6.rst`). scan_out is gated by test mode, since a scan_en gate put a 20 ns input and a 20 ns output on one path (-2.4 ns in run 33) | sign-off sdc, slack, clocks | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | sign-off electrical | met |
-| crossings | every crossing by a listed scheme | 14 of 14 items | sign-off crossings | met |
+| crossings | every crossing by a listed scheme | 16 of 16 items; no flop that a reset clears asynchronously reaches another domain's capture, apart from three declared synchronisers (synthesised and final netlists) | sign-off crossings, `make reset-crossing` | met |
 | netlist structure | no latch, loop or unread input unless listed | the lockup latch and 16 unread data bits, listed | sign-off structure | met |
-| static IR drop | 1.6% at full load (2% at 1.25x) | 0.472% VDD, 0.314% VSS in the full-load run; at 1.25x 0.59% VDD, 0.39% VSS | sign-off ir, `make targets` | met |
+| static IR drop | 1.6% at full load (2% at 1.25x) | 0.462% VDD, 0.313% VSS in the full-load run; at 1.25x 0.58% VDD, 0.39% VSS | sign-off ir, `make targets` | met |
 | routing, antennas, LVS | clean | clean | sign-off routing, antenna, lvs | met |
 | DRC | clean, main and extra rules | 0 markers (sign-off notes that density is not checked and the macros are black boxes) | sign-off drc | met |
 | die area at RTL freeze | 3,299,400 to 3,303,000 um2 (release 1.2) | 3,301,191.9 um2 | sign-off goals | met |
-| cells, planned size | about 62,000 (corrected after trial synthesis; first estimate about 31,000) | 47,009 synthesised, 54,963 as placed with 828 spares | sign-off size, `make targets` | met |
+| cells, planned size | about 62,000 (corrected after trial synthesis; first estimate about 31,000) | 47,383 synthesised, 55,255 as placed with 828 spares | sign-off size, `make targets` | met |
 | SRAM macros | 10 at SLOT_COUNT 4 (first estimate 12) | 10 | `runs/01_slot_count.rst` | met |
-| clock tree, per clock | | slow corner: clk_core insertion 1.563 ns mean, skew 0.187 ns over 6,753 flops, memory clocks 1.254 ns; clk_cfg 1.589 ns, 0.037 ns over 220; tck 0.538 ns, 0.012 ns; 68 gates with 2,760 flops behind them | `make targets` (`make clock-report`) | recorded |
-| flow against sign-off | 30 ps | extraction on run 31's layout: setup median 1.1 ps pessimistic (memory reads 0.4 ps optimistic, logic paths 49.3 ps pessimistic), up to 6.5 ps optimistic; hold within 6.1 ps. Global route: setup median 29.0 ps, up to 208 ps optimistic | `make correlation`, `runs/16_release_1.5.rst` | open: the global-route estimate, and the logic paths' pessimism |
-| starting utilisation | 52% at RTL freeze, which fixed the outline | the kept outline holds release 1.5's smaller netlist at 51.08% after the scan swap, 51.50% with the spares (at most 52.5% in the frozen outline) | floorplan stage, `make check-floorplan` | met |
+| clock tree, per clock | | slow corner: clk_core insertion 1.484 ns mean, skew 0.148 ns over 6,758 flops, memory clocks 1.186 ns; clk_cfg 1.515 ns, 0.033 ns over 219; tck 0.724 ns, 0.019 ns; 67 gates with 2,760 flops behind them | `make targets` (`make clock-report`) | recorded |
+| flow against sign-off | 30 ps | not measured on release 1.6's layout. Extraction on run 31's layout: setup median 1.1 ps pessimistic (memory reads 0.4 ps optimistic, logic paths 49.3 ps pessimistic), up to 6.5 ps optimistic; hold within 6.1 ps. Global route: setup median 29.0 ps, up to 208 ps optimistic | `make correlation`, `runs/16_release_1.5.rst` | open: the global-route estimate, and the logic paths' pessimism |
+| starting utilisation | 52% at RTL freeze, which fixed the outline | the kept outline holds the netlist at 51.16% after the scan swap, 51.57% with the spares (at most 52.5% in the frozen outline) | floorplan stage, `make check-floorplan` | met |
 | aspect ratio, keep-out | 1.6:1, about 10% southeast | 2,298.24 x 1,436.40 um, keep-out 689.76 x 476.28 um, 10.0% | floorplan, `make check-floorplan` | met |
-| scan chains | 8, within 2% | 8 x 860, one lockup latch; every gate's test enable on scan_en | `make check-floorplan` | met |
-| spare cells | about 1% of placed cells in a regular grid, off halos, keep-out and chains, usable in metal only | 46 groups, 598 gates and flops and 230 ties, all unused; farthest standard cell 288 um from each kind (300 planned) | `make check-floorplan`, `make check-floorplan-bad` | met |
-| scan shift on the final netlist | every chain | 8 chains flushed, each out after 860 cycles | `make scan-flush` | met |
+| scan chains | 8, within 2% | 4 x 860 and 4 x 861, one lockup latch; every gate's test enable on scan_en; scan_out gated by test mode | `make check-floorplan` | met |
+| spare cells | about 1% of placed cells in a regular grid, off halos, keep-out and chains, usable in metal only | 46 groups, 598 gates and flops and 230 ties, all unused; farthest standard cell 283 um from each kind (300 planned) | `make check-floorplan`, `make check-floorplan-bad` | met |
+| scan shift on the final netlist | every chain | 8 chains flushed, each out after its 860 or 861 cycles | `make scan-flush` | met |
 | BIST on the final netlist | March C- passes on every macro | all 10 macros pass; a stuck bit is reported on its macro's bit alone | `make gate-bist`, `make gate-bist-fault` | met |
 | no unknown control output after reset | four-state run | none, RTL and final netlist; CTRL reads 0 after power-up and after each reset, and the check refuses an expected 2 | `make xcheck`, `make xcheck-rtl`, `make xcheck-bad` | met |
-| hand-off views | every view, checked against the layout and flat timing within 10 ps | all views in `build/handoff/`, 6,954 port checks over 5 modes and 3 corners, all within 5.2 ps, and 13 of 13 damaged views refused | `make signoff` (`make handoff`, `make check-views`, `make check-views-bad`) | met |
+| hand-off views | every view, checked against the layout and flat timing within 10 ps | all views in `build/handoff/`, the scan modes' models with scan_en's setup and hold arcs; 7,014 port checks over 5 modes and 3 corners, all within 7.0 ps, and 13 of 13 damaged views refused | `make signoff` (`make handoff`, `make check-views`, `make check-views-bad`) | met |
 
 The specification's first estimate of about 31,000 cells and 12 macros was
 made before any synthesis. Trial synthesis corrected it to about 62,000
 cells and 10 macros at `SLOT_COUNT` 4 (Size, in the specification, with the
-cells of each unit), release 1.1 brought it to 50,211 and release 1.5 to
-47,009.
+cells of each unit), release 1.1 brought it to 50,211, release 1.5 to
+47,009 and release 1.6 to 47,383.
 
 ## Records
 
@@ -154,6 +146,7 @@ The run table is `runs/runs.rst`. The latest records:
 | `runs/14_release_1.3.rst` | runs 19 to 22: the spare-cell trials, release 1.3's layout and sign-off run, the spares against the plan, before and after against release 1.2, path groups against release 1.2 with the causes of each loss, closure record, the testbench's new run and mutants |
 | `runs/15_release_1.4.rst` | runs 23 to 27: the metal-only fix of release 1.4, its development runs, the recorded and release runs of both releases, before and after against release 1.3 with the masks, the fix's netlist, floorplan and hand-off checks, correlation on the fixed layout |
 | `runs/16_release_1.5.rst` | runs 28 to 32: release 1.4's power by group, unit, register load, clock and memory (run 28), the RTL change by unit with its reasons, the first gated layouts, the cause of the flow's 36 ps, the recorded and release runs, before and after against release 1.4 with power by unit, path groups with the causes of each loss |
+| `runs/17_release_1.6.rst` | runs 33 to 37: the scan-out path that stopped run 33, the checks that failed run 34 and their fixes, the recorded and release runs of release 1.6, scan_en's slack at the scan flops and clock gates, before and after against release 1.5 |
 
 ## Using it
 
@@ -220,28 +213,53 @@ targets:
 
 ## Open items
 
-- The unit comparison with the folded RTL is undecided for three gated
-  units: the peak detector (bounded check clean for 22 cycles), the slots
-  and the split controller (TIMEOUT). Their gated stages hold values that
-  the folded copy replaces in every cycle, so no register corresponds one
-  to one; an invariant tying each stage to its partner while its valid bit
-  is set was not written. Every port of the block is equal to the folded
-  RTL at every clock edge of the 12 testbench runs (`make compare-release`),
-  and the other ten units are proved (`doc/verification.rst`, Unit
-  comparison with the folded release).
+- A reset of both sides together clears TABLE_INVALID, as at power-up,
+  so a chip-level reset during or after a BIST run allows ENABLE on tables
+  that hold March C- data unless software writes the table first, as the
+  power-up sequence does (design review F3). Setting the bit at power-up
+  instead would refuse ENABLE until the table is written after every
+  power-up, which the register runs showed to be a change visible to
+  software; it was not made.
+- TABLE_INVALID can stay unknown after power-up if rst_cfg_n and
+  rst_core_n overlap by less than two clk_cfg cycles; the integration notes
+  require that overlap (F4).
+- In the two cycles before IDLE clears at a core reset's start, a disabled
+  engine that is finishing windows can still show IDLE, and a BIST start
+  accepted there is stopped by the reset and sets TABLE_INVALID with the
+  tables intact (F5, the specification).
+- In clk_cfg the configuration registers' clock gates read the write
+  channel's address, data and state registers, which rst_cfg_n clears
+  asynchronously, so a register reset that asserts in the cycle that
+  accepts a write can reach a gate's latch between clock edges. Both are
+  in the register reset's own domain, and the registers take their reset
+  values two clk_cfg edges later; the reset-crossing check lists it as
+  information (`doc/verification.rst`, Reset crossings).
+- The unit comparison's reference is release 1.4's folded RTL. The units
+  mended in release 1.6 (skew line, peak detector, monitors, split
+  controller, register file, BIST controller) differ from it by design,
+  and the comparison was not run on release 1.6; the other seven units'
+  source is unchanged since release 1.5, where they were proved (the
+  slots stayed undecided).
+- `make compare-release` at the head refuses to run, since the testbench
+  replaced lines of release 1.5's (the scan_out monitor). The comparison
+  with release 1.5 was made with release 1.5's testbench in a scratch
+  tree: every port equal at `61db760`, and since `f206ca1` the table write
+  responses move by up to one clk_cfg cycle.
 - The hand-written miters of the release 1.0 comparison left the head with
   the general comparison; against release 1.0 the monitor now times out
   and the split controller ends in ERROR (its hold port is new). Commit
   `b766f97` still holds them, with the monitor proved and the split
   controller undecided.
-- Two mutants of the sign-off draw survive, both in the control draw and
-  both argued to change no output: the delay line's write pointer without
-  a reset, and slot 3's table read enable (`doc/verification.rst`,
-  Mutants). No mutant of the draw left a gate open.
-- Coverage fell to 98.1% of lines and 95.0% of branches: the cap table's
-  arms for |k| = 11 to 16, 18 and 19 in the peak detector are reached only
-  with a local peak at those |k|, which no run of the locked testbench has,
-  so the cap there is not checked at a peak.
+- Mutants of the sign-off draw that survive: the delay line's write
+  pointer without a reset and slot 3's table read enable (both argued to
+  change no output), the divider's saturation bit 8 (no input reaches it,
+  by an exhaustive search), and bist_end's reset inverted, which differs
+  only in whether a skew word written in the one cycle between func_off's
+  fall and the fill restart counts as written, which the specification
+  does not say (`doc/verification.rst`, Mutants).
+- Coverage is COVERAGE_SHORT: the cap table's arms for |k| = 11 to 16, 18
+  and 19 in the peak detector are reached only with a local peak at those
+  |k|, which no run has, so the cap there is not checked at a peak.
 - The locked testbench's weaknesses stay listed: a second mutant draw
   (`--seed 2`) of release 1.4 left seven survivors in release 1.3's logic,
   and `split_hold` holds the split only while k climbs, so a hold against a
@@ -257,12 +275,13 @@ targets:
 - The first register cycle after rst_cfg_n is two register cycles wide
   through the reset's synchroniser; the interface now says so, and the
   locked testbench was not changed for it.
-- The clock gates cost 0.30 ns of clk_core insertion delay and raised the
-  flops' skew from 0.118 to 0.187 ns at the slow corner; the ECO added 127
-  hold buffers (29 in release 1.3). The band port group loses 0.25 to 0.37
-  ns of setup against release 1.4 in every mode, keeping 1.55 ns or more,
-  for the causes given in `runs/16_release_1.5.rst`.
-- The flow's extraction reads the deep logic paths about 50 ps pessimistic
+- The clock gates cost about 0.3 ns of clk_core insertion delay against
+  release 1.4 and raised the flops' skew at the slow corner (0.148 ns in
+  run 36, 0.118 ns in release 1.4). The band port group lost 0.25 to 0.37
+  ns of setup in release 1.5, keeping 1.55 ns or more, for the causes given
+  in `runs/16_release_1.5.rst`; the path groups were not compared again.
+- The flow's timing was not correlated with sign-off's on release 1.6's
+  layout. On run 31's, the flow's extraction read the deep logic paths about 50 ps pessimistic
   and the memory reads within 2 ps, so the median of the worst 100 endpoints
   depends on their mix (35.6 ps on run 26, 1.1 ps on run 31). Its short
   nets read heavier than sign-off's; a scale fitted to them would make long
