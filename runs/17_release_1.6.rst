@@ -140,6 +140,27 @@ The hand-off models of both scan modes carry setup and hold arcs of
 scan_en against clk_core and clk_cfg, and ``make check-views`` held them
 to flat timing with the other arcs.
 
+Run 37: the release run
+-----------------------
+
+``babba79`` (run 36's RTL, constraints and flow, with the ``bist_release``
+and ``table_reset`` runs and run 36's recorded figures) with
+``--release``: SIGNOFF PASS under the release bars with 31 checks passed,
+and make signoff exited 0 after 27 minutes. Its netlists and DEF are byte
+for byte run 36's, and its GDS has the same size.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   PASS  mutants      ... 28 of 30 caught ...; ... 18 of 20 caught ...
+   PASS  coverage     ... 98.211 % ..., 1153 of 1174 covered; 95.6 % ..., 478 of 500 covered
+   PASS  drc          3 of 3 items passed; note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS cfr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The surviving mutants are the divider's saturation bit 8, bist_end's reset
+inverted, and the two control mutants of earlier releases (the
+verification plan, Mutants).
+
 Before and after
 ----------------
 

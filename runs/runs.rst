@@ -47,6 +47,7 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 34   c3ff223   sign-off (ECO)      +0.812      0       +0.074   51 (0)    0, ECO 0    47429  726,278   17_release_1.6.rst (FAIL, 4 checks)
 35   efe8389   sign-off (ECO)      +0.812      0       +0.074   51 (0)    0, ECO 0    47429  726,278   17_release_1.6.rst (FAIL, gatesim)
 36   f206ca1   sign-off (ECO)      +0.723      0       +0.084   51 (0)    0, ECO 0    47383  726,773   17_release_1.6.rst (PASS, 102.92 mW)
+37   babba79   release (ECO)       +0.723      0       +0.084   51 (0)    0, ECO 0    47383  726,773   17_release_1.6.rst (PASS, 1.6)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -116,11 +117,12 @@ cells. Run 31 is ``make signoff`` with ``--record``, and run 32 the
 release run, with the same netlist and layout. Overflow counts gcell edges
 after the global route's repair, as the release comparison reads it.
 
-Runs 33 to 36 are release 1.6, the mends of release 1.5's interlocks,
+Runs 33 to 37 are release 1.6, the mends of release 1.5's interlocks,
 status and datapath with scan_en timed. Run 33 stopped at the route
 stage's check on the scan modes' setup (its WNS and TNS are the scan
 modes' at global route, hold the fast corner's); its cell count and area
 are run 34's, from the same RTL. Runs 34 to 36 are ``make signoff`` with
 ``--record``; run 35 rebuilt run 34's layout with the tap mode's new
-constraints.
+constraints. Run 37 is the release run, with the same netlist and layout
+as run 36.
 

@@ -24,19 +24,25 @@ and the review of the mends are in `runs/17_release_1.6.rst` and
 `doc/design_review.rst` (Release 1.6); each defect has a testbench run
 that fails on release 1.5 (`doc/verification.rst`, Testbench).
 
-**Release 1.6 is signed off at commit `RELEASE_COMMIT`** (run 37): `make
+**Release 1.6 is signed off at commit `babba79`** (run 37): `make
 signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release` from a clean
-clone gave RELEASE_VERDICT. This is release 1.6, and its views are in
-`build/handoff/` after `make signoff`. The commits after `RELEASE_COMMIT`
-change only documents, records and this README.
+clone gave SIGNOFF PASS under the release bars with 31 checks passed,
+the record check of run 36's 21 figures among them, and exited with 0
+after 27 minutes. Its netlists and DEF are byte for byte those of run 36
+and its GDS has the same size; its netlist checks, targets, hand-off views
+and their check and the floorplan check passed, and the damaged views were
+refused. The release bars leave out the kit's extra DRC rules for a block
+of over 10,000 cells; run 36 ran them clean. This is release 1.6, and its views are in
+`build/handoff/` after `make signoff`. The commits after `babba79`
+change only documents, records, `tools/README.rst` and this README.
 
 Run 36, `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`
 from a clean clone of `f206ca1`, gave SIGNOFF PASS with 30 checks passed;
 its netlist checks, targets, hand-off views and their check, the refusal
 of 13 damaged views and the floorplan check of the finished layout passed,
 and make signoff exited with 0. Its figures are the ones below unless a
-row says otherwise. The commits between `f206ca1` and `RELEASE_COMMIT` add
-testbench runs, documents and records, and leave the RTL, constraints and
+row says otherwise. The commits between `f206ca1` and `babba79` add
+testbench runs with their make rules, documents, records and run 36's recorded figures, and leave the RTL, constraints and
 flow as they were.
 
 Release 1.5 (commit `9c1c1af`, run 32; `c2f85c3` with its records) was
@@ -96,8 +102,8 @@ the typical corner.
 | standard-cell area as placed (since release 1.5) | not above release 1.4's 926,318 um2 | 908,494 um2 | `make targets`, sign-off placement | met |
 | release 1.5's function with the defects mended | a run for each defect, failing on release 1.5 | 12 of 12 sign-off runs (19 tests, seven of them chained) pass on RTL and netlists; each defect's run fails on release 1.5's RTL; at `61db760` every port equalled release 1.5 at every edge of release 1.5's 12 runs, and since `f206ca1` table write responses come up to one clk_cfg cycle later | sign-off bench and gatesim, `make compare-release COMPARE_RELEASE=9c1c1af` | met |
 | throughput per band | 1,000 samples per 1,000 cycles | 1,000 | sign-off bench, `+test=workload` | met |
-| coverage | 90% of lines and branches | COVERAGE_FIGURES | sign-off coverage | met |
-| mutants caught | 26 of 30, 14 of 20 | MUTANT_FIGURES | sign-off mutants, `doc/verification.rst` | met |
+| coverage | 90% of lines and branches | 98.2% lines (1,153 of 1,174), 95.6% branches (478 of 500), run 37 | sign-off coverage | met |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 37); the survivors are listed under open items | sign-off mutants, `doc/verification.rst` | met |
 | sign-off faults | each caught | 3 of 3: the gain's saturation compare, port B read and taken at skew 0, the hold ignored by the split | sign-off faults | met |
 | setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.723 ns | sign-off slack | met |
 | setup, scan modes | slack >= 0 at 40 ns | +15.70 ns, bounded by scan_en | sign-off slack | met |
@@ -257,7 +263,7 @@ targets:
   only in whether a skew word written in the one cycle between func_off's
   fall and the fill restart counts as written, which the specification
   does not say (`doc/verification.rst`, Mutants).
-- Coverage is COVERAGE_SHORT: the cap table's arms for |k| = 11 to 16, 18
+- Coverage is 98.2% of lines and 95.6% of branches: the cap table's arms for |k| = 11 to 16, 18
   and 19 in the peak detector are reached only with a local peak at those
   |k|, which no run has, so the cap there is not checked at a peak.
 - The locked testbench's weaknesses stay listed: a second mutant draw
