@@ -206,8 +206,8 @@ every mode. The models differ only at these ports:
 
 .. include:: mode_differences.inc
 
-The values are in ns at the slow and fast corners, from the layout of run 21
-(release 1.3) at the operating point of the port timing table, and the worst
+The values are in ns at the slow and fast corners, from the layout of run 37
+(release 1.6) at the operating point of the port timing table, and the worst
 over the bits of a bus. ``scripts/mode_table.py`` writes the table from the
 hand-off models (``python3 scripts/mode_table.py build/handoff``).
 
@@ -224,8 +224,8 @@ of every flop of its domain. They matter only in test mode, where the test
 protocol holds the resets high.
 
 The scan ports are timed at 20 ns of the 40 ns test cycle against clk_core
-and clk_cfg. The earliest ``scan_out`` arc is 2.012 ns at the slow corner and
-0.861 ns at the fast one (from clk_cfg, run 21). ``scan_in`` has the same setup arc in
+and clk_cfg. The earliest ``scan_out`` arc is 2.258 ns at the slow corner and
+0.904 ns at the fast one (from clk_cfg, run 37). ``scan_in`` has the same setup arc in
 every mode, which outside the scan modes comes from the bound that the block
 puts on it as an asynchronous input. ``scan_out`` is zero outside test mode,
 because the test mode register gates it. The tap mode holds the scan-out
@@ -304,38 +304,39 @@ A metal-only fix uses them as follows.
    are those of release 1.3. The fix has its own sign-off with the base
    layers frozen.
 
-Power and clock gates (release 1.5)
------------------------------------
+Power and clock gates
+---------------------
 
-Release 1.5 draws 103.51 mW at full load and 95.99 mW on the workload run,
-at the typical corner in the functional mode (run 31), against 116.95 and
-110.6 mW for release 1.4. The macros' share, 32.41 mW, is unchanged, and the
-chip's supply budget for the block can drop by the difference. The static
-drop at 1.25 times full load is 0.59% on VDD and 0.39% on VSS.
+The block draws 102.92 mW at full load and 95.64 mW on the workload run,
+at the typical corner in the functional mode (run 36), against 116.95 and
+110.6 mW for release 1.4. The macros' share, 32.41 mW, is unchanged. The
+static drop at 1.25 times full load is 0.58% on VDD and 0.39% on VSS.
 
-The RTL clocks 2,760 of the 6,935 registers through 68 clock gates (the
-kit's sg13g2_slgcp_1, a latch-based gate with a test enable): 60 on
+The RTL clocks 2,760 of the 6,939 registers through 67 clock gates (the
+kit's sg13g2_slgcp_1, a latch-based gate with a test enable): 59 on
 clk_core and 8 on clk_cfg. Each gate stands at the centre of its flops
 and drives a tree of its own, and the gate hangs on an inner net of its
-clock's tree, so its clock pin sees the edge 0.34 to 0.82 ns ahead of its
-flops at the slow corner (0.52 ns on average on clk_core). At the slow corner
-clk_core reaches its flops 1.563 ns after the pin on average, with a skew
-of 0.187 ns over 6,753 flops, and clk_cfg 1.589 ns with 0.037 ns (release
-1.4: 1.261 and 0.118, 1.229 and 0.029). The memories' clock pins stay early
-by design (1.254 ns). The hand-off timing models and constraints carry
-these latencies as before, so nothing changes at the chip's level. The
-gates' enables are timing endpoints of their own (setup and hold of GATE
-against CLK), and sign-off of run 31 found them at +1.668 ns setup at the
-slow corner (``u_peak.u_product_gate``, behind the local-peak compare) and
-+0.296 ns hold at the fast corner (``u_slot[3].u_multiply_gate``), over all
-five modes. Every gate takes ``scan_en`` on its test enable
-(:doc:`test_protocol`).
+clock's tree, so its clock pin sees the edge 0.18 to 0.87 ns ahead of its
+flops at the slow corner (0.55 ns on average on clk_core, in the flow's
+timing of the finished layout). In sign-off's parasitics at the slow
+corner clk_core reaches its flops 1.484 ns after the pin on average, with a
+skew of 0.148 ns over 6,758 flops, and clk_cfg 1.515 ns with 0.033 ns
+(release 1.4: 1.261 and 0.118, 1.229 and 0.029). The memories' clock pins
+stay early by design (1.186 ns). The hand-off timing models and
+constraints carry these latencies, so nothing changes at the chip's level.
+The gates' enables are timing endpoints of their own (setup and hold of
+GATE against CLK); the ECO stage of run 36 found them at +2.186 ns setup at
+the slow corner (``u_peak.u_product_gate``, behind the local-peak compare)
+and +0.286 ns hold at the fast corner (``u_slot[3].u_second_gate``), over
+all five modes, and sign-off's slack check covers them. Every gate takes
+``scan_en`` on its test enable (:doc:`test_protocol`), which the scan modes
+time.
 
 Split hold fix (release 1.4)
 ----------------------------
 
-Release 1.5 has the same function with ``u_regs.split_hold`` as an ordinary
-register of the RTL, and all 598 spare gates and flops are unused again.
+Since release 1.5 ``u_regs.split_hold`` is an ordinary register of the
+RTL, and all 598 spare gates and flops are unused again.
 The rest of this section describes release 1.4.
 
 Release 1.4 adds ``CTRL.SPLIT_HOLD`` (CTRL bit 1, described in
