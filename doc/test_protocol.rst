@@ -119,8 +119,8 @@ the scan modes time it so, with setup and hold at every scan flop's scan
 enable and every clock gate's test enable against clk_core and clk_cfg.
 scan_out is valid from 20 ns after a rising edge until the next one. These
 times are counted from the clocks' mean arrival at the flops,
-which at the slow corner of run 31 trails the pins by 1.49 ns (clk_core) and
-1.51 ns (clk_cfg).
+which at the slow corner of run 36 trails the pins by 1.484 ns (clk_core) and
+1.515 ns (clk_cfg) on average (``make clock-report``).
 
 Every clock gate takes scan_en on its test enable, so every gated clock
 runs through the whole shift. In capture each gate follows its functional
@@ -171,7 +171,7 @@ Flops on no chain
 
 The 55 flops on tck stay off the chains. They hold test_mode and the
 instruction that sets it during the test, and tck is not a test clock. In
-the final netlist of run 31 they are exactly the flops without a scan input
+the final netlist of run 36 they are exactly the flops without a scan input
 (sg13g2_dfrbpq_1), and their count agrees with the RTL:
 
 =================================================  =====  ============
@@ -296,8 +296,8 @@ bit  macro instance                  macro                            placed at 
 13   ``u_slot[3].u_ram.u_macro``     RM_IHPSG13_1P_256x16_c2_bm_bist  287.04, 831.60, FS (north-west, second row)
 ===  ==============================  ===============================  ================================================
 
-The positions are those of the ECO's DEF of run 31 (release 1.5), the same
-as in releases 1.2 to 1.4. Releases 1.0 and 1.1 had another outline and other
+The positions are those of the ECO's DEF of run 36 (release 1.6), the same
+as in releases 1.2 to 1.5. Releases 1.0 and 1.1 had another outline and other
 positions.
 
 Refused starts and the state after a run
@@ -327,8 +327,8 @@ Results
 -------
 
 The checks below ran on the hand-off netlist (``eco.v``) of the run named,
-as the run table and the release record give them. Run 32, the release
-run of release 1.5 at commit 9c1c1af, built the same netlist and layout and
+as the run table and the release record give them. Run 37, the release
+run of release 1.6 at commit babba79, built the same netlist and layout and
 passed each of them again.
 :doc:`verification` (Netlist checks) describes each check.
 
@@ -339,28 +339,29 @@ passed each of them again.
      - check
      - run
      - commit
-   * - the chain order above, 8 chains of 860 cells, with one lockup latch
+   * - the chain order above, 4 chains of 860 cells and 4 of 861, with one
+       lockup latch
      - the layout's chain file
-     - 31
-     - 86b4205
-   * - scan shift and capture timed at 25 MHz with setup slack +17.144 ns
-       (slow corner) and hold slack +0.088 ns (fast corner)
+     - 36
+     - f206ca1
+   * - scan shift and capture timed at 25 MHz, scan_en included, with setup
+       slack +15.701 ns (slow corner) and hold slack +0.084 ns (fast corner)
      - sign-off slack
-     - 31
-     - 86b4205
+     - 36
+     - f206ca1
    * - every chain loaded and read back with each cell at its listed
-       position, and the flush pattern out after exactly 860 cycles, with
+       position, and the flush pattern out after exactly its 860 or 861 cycles, with
        all 67 clock gates open through scan_en
      - ``make scan-flush``
-     - 31
-     - 86b4205
+     - 36
+     - f206ca1
    * - March C- passes on all 10 macros with no fail bit, and every
        operation is counted at the pins of every macro
      - ``make gate-bist``
-     - 31
-     - 86b4205
+     - 36
+     - f206ca1
    * - read bit A_DOUT[5] of ``u_slot[2]`` held at 0 gives fail and bit 12
        alone at the end, and running alone over the TAP halfway through
      - ``make gate-bist-fault``
-     - 31
-     - 86b4205
+     - 36
+     - f206ca1
