@@ -34,7 +34,9 @@ and their check and the floorplan check passed, and the damaged views were
 refused. The release bars leave out the kit's extra DRC rules for a block
 of over 10,000 cells; run 36 ran them clean. This is release 1.6, and its views are in
 `build/handoff/` after `make signoff`. The commits after `babba79`
-change only documents, records, `tools/README.rst` and this README.
+change only documents, records, `tools/README.rst` and this README. CI
+(`.ci/run` with an empty HOME, clean clone, THREADS=8) passed 8 of 8 steps
+at `a099a49` in 4.5 minutes.
 
 Run 36, `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`
 from a clean clone of `f206ca1`, gave SIGNOFF PASS with 30 checks passed;
