@@ -403,6 +403,103 @@ def case_weight_cap_b1():
     return weight_cap(1, (131, 132))
 
 
+# Cap index |k| = 0 .. 21 of the peak detector's cap table, and the table as
+# a mutant would have it: each entry set to its neighbour's value
+CAP_ARMS = range(model.SPLIT_LIMIT + 1)
+
+
+def cap_with(changes):
+    table = list(model.CAP)
+    for arm, value in changes.items():
+        table[arm] = value
+    return tuple(table)
+
+
+def neighbour_cap(arm):
+    return cap_with({arm: model.CAP[arm + 1] if arm < model.SPLIT_LIMIT else model.CAP[arm - 1]})
+
+
+def outputs_with_cap(case, table):
+    """Output samples of the case with the model's cap table replaced."""
+    saved = model.CAP
+    model.CAP = table
+    try:
+        result = model.run(case.settings, case.inputs, case.valid, case.result.output_count)
+    finally:
+        model.CAP = saved
+    return result.output
+
+
+def samples_changed_by_cap(case, table):
+    """Output samples, counted once over both bands, that another cap table changes."""
+    output = outputs_with_cap(case, table)
+    changed = np.zeros(case.result.output_count, dtype=bool)
+    for band in range(2):
+        changed |= (output[band] != case.result.output[band]).any(axis=1)
+    return int(changed.sum())
+
+
+def cap_arms(band, seeds):
+    """Capped peaks at every cap index, while k walks from 0 to the clamp toward band.
+
+    Both backgrounds are low (-50 dBFS) and the threshold is low, so that only
+    the directed peaks pass it. The peaks after the first are in the other band
+    alone, whose weight is below one once k has left 0, so that from |k| = 1 on
+    the quotient lies above CAP[|k|] and the cap sets the excess. Their error in
+    the other band and LIMIT[band] at its largest step k toward band at every
+    second block, the fastest the split steps, so that the peaks, 16 ticks
+    apart, meet k at each value on its way to the clamp. The first peak, before
+    the first step, is in both bands, so that its quotient at k = 0 lies above
+    CAP[1].
+    """
+    half_window = 4
+    spacing = 16
+    first_tick = 8
+    count = 28
+    level = 1.38
+    other = 1 - band
+    ticks = first_tick + spacing * count + 40
+    limit = [model.LIMIT_DEFAULT, model.LIMIT_DEFAULT]
+    limit[band] = 0xFFFF
+    settings = settings_for(half_window, threshold=1200, block_len=16, limit=tuple(limit))
+    inputs = [carrier(seed, ticks, -50.0, "16qam") for seed in seeds]
+    valid = [always_valid(ticks)] * 2
+    # I and Q stay within 16 bits: 1.38 cos(pi / 4 - 0.02) = 0.995
+    angles = np.random.RandomState(seeds[0] + 7).uniform(-0.02, 0.02, count)
+    directed = []
+    for number in range(count):
+        tick = first_tick + spacing * number
+        for offset, share in enumerate(PULSE):
+            inputs[other][tick - 1 + offset] = polar(level * share, np.pi / 4 + angles[number])
+            if number == 0:
+                inputs[band][tick - 1 + offset] = polar(level * share, np.pi / 4 - angles[number])
+        directed.append(peak_sample(tick, 0))
+    name = f"case_cap_arms_b{band}"
+    for samples in inputs:
+        assert samples.min() >= model.SAMPLE_MIN and samples.max() <= model.SAMPLE_MAX, f"{name}: input overflows"
+    case = Case(name, settings, inputs, valid, tracks_split=True, directed=directed)
+    result = simulate(case)
+
+    assert [peak.index for peak in result.peaks] == directed, f"{name}: unexpected peaks"
+    direction = 1 - 2 * band
+    assert all(direction * peak.k >= 0 for peak in result.peaks), f"{name}: k on the wrong side"
+    assert {abs(peak.k) for peak in result.peaks} == set(CAP_ARMS), f"{name}: a cap index without a peak"
+    assert all(peak.excess == model.CAP[abs(peak.k)] for peak in result.peaks if peak.k), f"{name}: a peak not capped"
+    assert result.peaks[0].k == 0 and result.peaks[0].quotient > model.CAP[1], f"{name}: first peak below CAP[1]"
+    for arm in CAP_ARMS:
+        changed = samples_changed_by_cap(case, neighbour_cap(arm))
+        assert changed > 0, f"{name}: no output shows CAP[{arm}]"
+    return case
+
+
+def case_cap_arms_b0():
+    return cap_arms(0, (141, 142))
+
+
+def case_cap_arms_b1():
+    return cap_arms(1, (151, 152))
+
+
 def ramp_case(name, skew):
     ticks = 700
     time = np.arange(ticks)
@@ -565,7 +662,7 @@ def skew_zero():
 
 CASES = (workload, full_load, r1_split_b0, r1_split_b1, r2_weak_band, r3_two_peaks,
          case_end_stop, case_cap_step, case_high_excess, case_four_slots, skew, skew_zero,
-         case_weight_cap_b0, case_weight_cap_b1)
+         case_weight_cap_b0, case_weight_cap_b1, case_cap_arms_b0, case_cap_arms_b1)
 
 
 # Split hold (release 1.4)

@@ -220,6 +220,27 @@ def test_large_excess_at_split_zero():
         assert abs(outcome.composite - threshold) <= gen_cases.COMPOSITE_TOLERANCE
 
 
+
+@pytest.mark.parametrize("name,direction", [("case_cap_arms_b0", 1), ("case_cap_arms_b1", -1)])
+def test_cap_arms_case_shows_every_table_entry(name, direction):
+    case = built(name)
+    peaks = case.result.peaks
+    assert sorted({direction * peak.k for peak in peaks}) == list(gen_cases.CAP_ARMS)
+    # from |k| = 1 on the cap sets every excess; at k = 0 the first peak's quotient lies above CAP[1]
+    assert all(peak.quotient > model.CAP[abs(peak.k)] and peak.excess == model.CAP[abs(peak.k)]
+               for peak in peaks if peak.k)
+    assert peaks[0].k == 0 and peaks[0].quotient > model.CAP[1]
+
+    # the count is zero for the table itself, and not zero for each entry set to its neighbour's value
+    assert gen_cases.samples_changed_by_cap(case, model.CAP) == 0
+    for arm in gen_cases.CAP_ARMS:
+        assert gen_cases.samples_changed_by_cap(case, gen_cases.neighbour_cap(arm)) > 0, f"CAP[{arm}]"
+
+    # the entry of 13 labelled 14: 13 takes the default entry (that of 21), 14 takes the entry of 13
+    mislabelled = gen_cases.cap_with({13: model.CAP[model.SPLIT_LIMIT], 14: model.CAP[13]})
+    assert gen_cases.samples_changed_by_cap(case, mislabelled) > 0
+
+
 # Slots
 
 def test_four_slot_clusters():

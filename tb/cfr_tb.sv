@@ -1741,6 +1741,27 @@ module cfr_tb;
       finish_case("case_high_excess", 1'b1, 1'b0, 1'b0);
       start_case("case_four_slots", 0, 1, 1'b1);
       finish_case("case_four_slots", 1'b1, 1'b0, 1'b0);
+      test_cap_arms();
+    endtask
+
+    // Capped peaks that meet k at each value from 0 to the clamp, toward each band in turn.
+    // Each peak after the first saturates the divider, so the cap table's entry for |k| sets
+    // its excess, and every output sample is compared with the case.
+    task automatic test_cap_arms();
+      string name;
+      int reached;
+      for (int band = 0; band < 2; band++) begin
+        name = $sformatf("case_cap_arms_b%0d", band);
+        start_case(name, band, 1 - band, 1'b1);
+        reached = 0;
+        for (int block = 0; block < split_count; block++)
+          if ((1 - 2 * band) * split_k(split_memory[block]) > reached)
+            reached = (1 - 2 * band) * split_k(split_memory[block]);
+        expect_that(has_split && has_peaks && peak_count == 28 && reached == 21,
+                    $sformatf("%s: needs split.hex up to |k| = 21 and 28 peaks, has %0d peaks and |k| up to %0d",
+                              name, peak_count, reached));
+        finish_case(name, 1'b0, 1'b0, 1'b0);
+      end
     endtask
 
     task automatic test_split();
