@@ -135,3 +135,7 @@ fails = "bench:run/test=changes"
 [[fault]]
 patch = "tests/faults/split_hold_ignored.patch"
 fails = "bench:run/test=split,then=split_hold"
+
+[[fault]]
+patch = "tests/faults/cap_limit_arm13.patch"
+fails = "bench:run/test=directed"
