@@ -44,6 +44,25 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	  -e 's|@WALL_S@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/cfr_job.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
+# The final netlist, ECO and spares included, against the RTL. It stands in for
+# sign-off's rtl check, whose register pairing is open (signoff/pending).
+EQUIV_FINAL_DIR ?= build/equiv_final
+.PHONY: equiv-final equiv-final-bad
+equiv-final:
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/eco.v EQUIV_DIR=$(EQUIV_FINAL_DIR)/run
+
+# It must refuse a copy of the final netlist whose buffer on m_axis_b0_tdata[0]
+# is an inverter, and name that cell as the suspect
+equiv-final-bad:
+	rm -rf $(EQUIV_FINAL_DIR)_bad
+	mkdir -p $(EQUIV_FINAL_DIR)_bad
+	python3 scripts/plant_netlist_fault.py $(PNR_RESULTS)/eco.v $(EQUIV_FINAL_DIR)_bad/eco_bad.v
+	! $(MAKE) equiv EQUIV_NETLIST=$(EQUIV_FINAL_DIR)_bad/eco_bad.v EQUIV_DIR=$(EQUIV_FINAL_DIR)_bad/run \
+	  > $(EQUIV_FINAL_DIR)_bad/equiv.log 2>&1
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_FINAL_DIR)_bad/equiv.log
+	grep -q 'suspect: .*(sg13g2_inv_[0-9]*) net m_axis_b0_tdata\[0\]' $(EQUIV_FINAL_DIR)_bad/equiv.log
+	@echo "equiv-final-bad: the planted inverter was refused"
+
 # Area by unit: the same synthesis with every unit kept as a module
 UNITS_DIR ?= build/synth_units
 UNITS_LABEL ?= the working tree
