@@ -190,7 +190,9 @@ $(PRE_ECO_OUT)/report.json: $(PNR_RESULTS)/8_final.odb $(SIGNOFF_CONFIG) $(PNR_M
 $(PNR_RESULTS)/9_eco.odb: $(if $(filter $(PRE_ECO_OUT)/parasitics,$(ECO_PARASITICS)),$(PRE_ECO_OUT)/report.json)
 
 # Every level from a clean checkout to the ECO's GDS, then the sign-off
-# command and the project's own simulations of the final netlist. The second
+# command, the project's own simulations of the final netlist and its
+# equivalence with the RTL (make equiv-final, with its refusal of a planted
+# fault, which stands in for the sign-off rtl check while that is open). The second
 # part always runs, so a failing sign-off still leaves the scan, BIST and
 # reset results. It ends with the hand-off views and their check, and the
 # check refusing damaged views.
@@ -205,6 +207,7 @@ signoff: eco-gds
 	  signoff run $(SIGNOFF_CONFIG) --only power -D power_run=test=workload --out $(POWER_WORKLOAD) -j $(SIGNOFF_JOBS) \
 	    > $(POWER_WORKLOAD).log 2>&1 || status=1; grep '^figures:' $(POWER_WORKLOAD).log; \
 	  $(MAKE) netlist-checks NETLIST=$(PNR_RESULTS)/eco.v || status=1; \
+	  $(MAKE) equiv-final equiv-final-bad || status=1; \
 	  $(MAKE) targets targets-bad || status=1; \
 	  { $(MAKE) handoff && $(MAKE) check-views check-views-bad; } || status=1; \
 	  $(MAKE) check-floorplan PLACED_DEF=$(PNR_RESULTS)/eco.def || status=1; \
