@@ -38,6 +38,10 @@ weak band within one step (R2)         100 blocks of the r2_weak_band case, and
 gain range across a step (S2)          no gain below zero or above one
 s_b r above one on each band (S2)      both case_weight_cap cases: gain zero on
                                        every such sample, k beyond the peak's
+cap table entry at every \|k|          both case_cap_arms cases: each entry set
+                                       to its neighbour's value, and the entry
+                                       of 13 labelled 14, changes the outputs;
+                                       the table itself changes none
 weight timing                          new weights at n + 18, divisor at
                                        j - h - 28, no step before they land
 =====================================  ==========================================
@@ -83,10 +87,12 @@ workload      two carriers at -12 dBFS rms with peaks dropped; every sample     
               (1,000 expected) and the load figures below
 full_load     both bands at full scale and every slot playing; every sample     power, IR drop
               against the model; the load figures, each at 99% or more
-directed      split held at k = +21 and -21 with the composite at every peak    R1, R3, S1, S2
-              checked against T; two overlapping peaks; the end-stop and
+directed      split held at k = +21 and -21 with the composite at every peak    R1, R3, S1, S2,
+              checked against T; two overlapping peaks; the end-stop and        cap table
               capped-step cases; excess above 0.8 at k = 0; four windows
-              overlapping in their tails with every slot setting r
+              overlapping in their tails with every slot setting r; capped
+              peaks at every cap index \|k| = 0 to 21 on each side of 0
+              (below)
 split         weak band at -10 dB, SPLIT read after every block, within one     R2
               step of k = 0 and equal to the model's trace
 changes       on each band a capped window whose weight takes four steps after  S2, R5
@@ -254,6 +260,41 @@ silence since the reset, and the loud words from before it read as zero, so
 every output must stay zero, whichever tick the new skews take effect on.
 The run checks 451 outputs of each band.
 
+Cap table at every \|k|
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak detector caps the excess at CAP[\|k|] = 2\ :sup:`22` / (64 +
+\|k|), a table of 22 entries in ``cfr_peak``, one for each \|k| from 0 to
+21. An entry shows at the ports only through a peak whose divisor reads
+that \|k| and whose quotient lies above the entry. The directed run ends
+with two cases that give every entry such a peak, case_cap_arms_b0 for k
+from 0 to +21 and case_cap_arms_b1 for k from 0 to -21.
+
+Take case_cap_arms_b0. Both bands carry 16-QAM backgrounds at -50 dBFS rms,
+the threshold is 1,200, h = 4 and N = 17. LIMIT0 is 65,535 and LIMIT1 is
+2,621. Band 1 carries 28 peaks 16 ticks apart, each a three-tick pulse of
+1.38 of full scale at 45 degrees (within 0.02 rad), so that I and Q stay
+within 16 bits (at most 32,600). The first peak, before the first step, is
+in band 0 as well. The limits and the error of band 1's peaks step k up at
+every second block, one step every 34 samples, so the peaks meet k at 0,
+0, 1, 2, ..., 12, 13, 13, 14, ..., 21, 21, 21, 20 and 21. Band 1's weight
+is below one once k has left 0, so from \|k| = 1 on each peak's quotient
+lies above CAP[\|k|], and the cap sets its excess. The first peak's
+quotient at k = 0 is 64,666, above CAP[1] = 64,527. case_cap_arms_b1 is the
+mirror image, with k from 0 to -21.
+
+The generator asserts the peaks, their k and the cap, and runs the model
+again with each entry set to its neighbour's value (CAP[21] to CAP[20]).
+Each of the 22 tables changes 7 to 35 output samples of each case. So does
+the entry of 13 labelled 14 (\|k| = 13 then takes the default entry, that
+of 21, and \|k| = 14 the entry of 13): 26 samples in case_cap_arms_b0 and
+24 in case_cap_arms_b1. The model test counts zero changed samples for the
+table itself. The testbench compares every output sample, the counters and
+the SPLIT trace with the case, and checks that the case's files hold 28
+peaks and a split trace that reaches \|k| = 21. The sign-off fault
+``tests/faults/cap_limit_arm13.patch`` plants that one-line change in the
+RTL, and the directed run fails on it (run 38).
+
 Mutants
 ~~~~~~~
 
@@ -351,6 +392,10 @@ so it never pulses          them at zero through the run. The mutant differs
                             as a weakness of the specification and the bench
 ==========================  =================================================
 
+Run 38, with the cap-arm cases, caught 28 of 30 and 18 of 20 again, with
+the same four survivors (mutants 9 and 28 of the draw over all modules, 90
+and 107 of the control draw).
+
 In release 1.0's draw (run 12) the fourth survivor was the load condition
 of the register file's table strobe in place of the gain's compare. The
 strobe is captured a register cycle before the earliest table request.
@@ -358,13 +403,30 @@ strobe is captured a register cycle before the earliest table request.
 Coverage
 ~~~~~~~~
 
-All twelve runs together reached 98.7% of the RTL's lines (1,099 of 1,114)
-and 96.4% of its branches (479 of 497) in the sign-off command's coverage
-check of run 21 (commit 9bb8af9). The eleven runs of run 13 gave the same
-figures on the same RTL (commit ca69168), and release 1.0 reached 98.7% and
-96.3% in run 10. In run 21 all twelve runs pass on the synthesised and on
-the routed netlist with its spare cells, from three random starts and from
-all ones (gatesim, 24 of 24 items).
+All twelve runs together reached 98.9% of the RTL's lines (1,161 of 1,174)
+and 97.2% of its branches (486 of 500) in the sign-off command's coverage
+check of run 38 (commit ``884d314``), against 98.2% and 95.6% in run 37
+before the cap-arm cases. Every arm of the cap table is reached. The 14
+branches that no run takes:
+
+========================================  ===============================================
+branches                                  what no run drives
+========================================  ===============================================
+``cfr_tap`` 62, 65, 67, 68, 69 (9)        the TAP from Exit2-DR back to Shift-DR, and the
+                                          instruction register's path through Capture-IR
+                                          to Exit1-IR, Pause-IR and Exit2-IR
+``cfr_regs`` 308, 560                     a write or a read in its issue state while the
+                                          core is in reset, answered SLVERR
+``cfr_regs`` 565                          a read that waits in its issue state
+``cfr_regs`` 578                          a read response held without rready
+``cfr_mbist`` 140                         the default arm of the BIST controller's state
+                                          decode, for the three codes of its 3-bit state
+                                          that name no state
+========================================  ===============================================
+
+In run 38 all twelve runs pass on the synthesised and on the routed
+netlist with its spare cells, from three random starts and from all ones
+(gatesim, 24 of 24 items).
 
 Comparisons with release 1.0
 ----------------------------
@@ -1351,8 +1413,7 @@ function are these:
 
 Coverage fell from 98.7% to 98.1% of lines and from 96.4% to 95.0% of
 branches. The eight arms of the cap table in ``cfr_peak`` for \|k| = 11 to 16,
-18 and 19 are no longer reached, because the cap index now moves through
-the divider only with a local peak, and no run has a peak while \|k| sits at
-those values. Before, the index followed k down the pipeline in every
-cycle, which reached the arms without a peak. This is a weakness of the
-locked testbench: the cap at those \|k| is not checked at a peak.
+18 and 19 were no longer reached, because the cap index moves through the
+divider only with a local peak, and none of those runs has a peak while
+\|k| sits at those values. The cap-arm cases of the directed run now reach
+every arm with a capped peak (Cap table at every \|k|).

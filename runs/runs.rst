@@ -48,6 +48,8 @@ run  commit    stage reached       WNS ns      TNS ns  hold ns  overflow  router
 35   efe8389   sign-off (ECO)      +0.812      0       +0.074   51 (0)    0, ECO 0    47429  726,278   17_release_1.6.rst (FAIL, gatesim)
 36   f206ca1   sign-off (ECO)      +0.723      0       +0.084   51 (0)    0, ECO 0    47383  726,773   17_release_1.6.rst (PASS, 102.92 mW)
 37   babba79   release (ECO)       +0.723      0       +0.084   51 (0)    0, ECO 0    47383  726,773   17_release_1.6.rst (PASS, 1.6)
+38   884d314   release (ECO)       +0.723      0       +0.084   51 (0)    0, ECO 0    47383  726,773   18_cap_table.rst (FAIL, rtl)
+39   2ca075b   sign-off (ECO)      +0.723      0       +0.084   51 (0)    0, ECO 0    47383  726,773   18_cap_table.rst (OPEN, rtl)
 ===  ========  ==================  ==========  ======  =======  ========  ==========  =====  ========  =================================
 
 Run 1 (9d7d431*) is the RTL of 9d7d431 with SLOT_COUNT set to 6. The split loop study
@@ -126,3 +128,8 @@ are run 34's, from the same RTL. Runs 34 to 36 are ``make signoff`` with
 constraints. Run 37 is the release run, with the same netlist and layout
 as run 36.
 
+Runs 38 and 39 are release 1.6's RTL, constraints and flow with the
+cap-arm cases and the fourth sign-off fault. Run 38 is ``make signoff``
+with ``--release``, which failed on the rtl check alone; run 39 is ``make
+signoff`` with that check on its pending row. Both built the netlist and
+DEF of run 36's figures, byte for byte alike.

@@ -33,10 +33,32 @@ and its GDS has the same size; its netlist checks, targets, hand-off views
 and their check and the floorplan check passed, and the damaged views were
 refused. The release bars leave out the kit's extra DRC rules for a block
 of over 10,000 cells; run 36 ran them clean. This is release 1.6, and its views are in
-`build/handoff/` after `make signoff`. The commits after `babba79`
-change only documents, records, `tools/README.rst` and this README. CI
-(`.ci/run` with an empty HOME, clean clone, THREADS=8) passed 8 of 8 steps
-at `a099a49` in 4.5 minutes.
+`build/handoff/` after `make signoff`.
+
+**The head is release 1.6's design with more tests, and its sign-off is
+open on one check that the sign-off command could not serve.** The
+directed run now ends with two cases that give every entry of the peak
+detector's cap table, |k| = 0 to 21 on each side of 0, a capped peak, and
+the sign-off faults include the cap table's entry of 13 labelled 14,
+which that run catches (`bfc838c`, `884d314`; `doc/verification.rst`,
+Cap table at every |k|). Run 38, `make signoff --release` from a clean
+clone of `884d314`, passed 30 checks (record 21 of 21, faults 4 of 4,
+coverage 98.9% of lines and 97.2% of branches) and failed the rtl check:
+it read each unpacked array of the RTL as one flat vector
+(`u_hbi[1].tap_i[175]`) and the final netlist's registers by element and
+bit (`u_hbi[1].tap_i[10][15]`), so 2,026 registers on each side had no
+partner and 676 behind them were left unproved. The RTL, constraints and
+flow are run 37's, whose rtl check passed. That item is open in
+`signoff/pending` with a `tool:` reason; `make equiv-final`, which proves
+the final netlist equal to the RTL, stands in, and `make equiv-final-bad`
+sees a planted inverter refused; `make signoff` runs both. Run 39, `make
+signoff` at `2ca075b`, gave SIGNOFF OPEN with 30 checks passed and rtl
+open, the kit's extra DRC rules clean, and make signoff, with `make
+equiv-final` equivalent and the planted inverter refused, exited 0
+after 108 minutes. Runs 38 and 39 built
+netlists and DEF byte for byte alike, with every recorded figure equal to
+run 36's (`runs/18_cap_table.rst`). CI (`.ci/run` with an empty HOME,
+clean clone, THREADS=8) passed at `0f223dc` before these commits; its result at the head is given below the targets.
 
 Run 36, `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`
 from a clean clone of `f206ca1`, gave SIGNOFF PASS with 30 checks passed;
@@ -104,9 +126,10 @@ the typical corner.
 | standard-cell area as placed (since release 1.5) | not above release 1.4's 926,318 um2 | 908,494 um2 | `make targets`, sign-off placement | met |
 | release 1.5's function with the defects mended | a run for each defect, failing on release 1.5 | 12 of 12 sign-off runs (19 tests, seven of them chained) pass on RTL and netlists; each defect's run fails on release 1.5's RTL; at `61db760` every port equalled release 1.5 at every edge of release 1.5's 12 runs, and since `f206ca1` table write responses come up to one clk_cfg cycle later | sign-off bench and gatesim, `make compare-release COMPARE_RELEASE=9c1c1af` | met |
 | throughput per band | 1,000 samples per 1,000 cycles | 1,000 | sign-off bench, `+test=workload` | met |
-| coverage | 90% of lines and branches | 98.2% lines (1,153 of 1,174), 95.6% branches (478 of 500), run 37 | sign-off coverage | met |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 37); the survivors are listed under open items | sign-off mutants, `doc/verification.rst` | met |
-| sign-off faults | each caught | 3 of 3: the gain's saturation compare, port B read and taken at skew 0, the hold ignored by the split | sign-off faults | met |
+| coverage | 90% of lines and branches | 98.9% lines (1,161 of 1,174), 97.2% branches (486 of 500), runs 38 and 39; every arm of the cap table reached | sign-off coverage | met |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (runs 37 to 39); the survivors are listed under open items | sign-off mutants, `doc/verification.rst` | met |
+| sign-off faults | each caught | 4 of 4 (runs 38 and 39): the gain's saturation compare, port B read and taken at skew 0, the hold ignored by the split, the cap table's entry of 13 labelled 14 | sign-off faults | met |
+| final netlist against the RTL | equal | sign-off's rtl check: 676 of 4,913 registers unproved, since 2,026 on each side had no partner by its reading of the arrays (runs 38 and 39). `make equiv-final`: equivalent (the final netlists of runs 38 and 39); `make equiv-final-bad` refused the planted inverter | sign-off rtl, `make equiv-final`, `make equiv-final-bad` | open (tool) |
 | setup, func, bist, tap | slack >= 0 at 8.138 ns | +0.723 ns | sign-off slack | met |
 | setup, scan modes | slack >= 0 at 40 ns | +15.70 ns, bounded by scan_en | sign-off slack | met |
 | hold, every mode | slack >= 0, 50 ps uncertainty | +0.084 ns (fast corner) | sign-off slack | met |
@@ -155,6 +178,7 @@ The run table is `runs/runs.rst`. The latest records:
 | `runs/15_release_1.4.rst` | runs 23 to 27: the metal-only fix of release 1.4, its development runs, the recorded and release runs of both releases, before and after against release 1.3 with the masks, the fix's netlist, floorplan and hand-off checks, correlation on the fixed layout |
 | `runs/16_release_1.5.rst` | runs 28 to 32: release 1.4's power by group, unit, register load, clock and memory (run 28), the RTL change by unit with its reasons, the first gated layouts, the cause of the flow's 36 ps, the recorded and release runs, before and after against release 1.4 with power by unit, path groups with the causes of each loss |
 | `runs/17_release_1.6.rst` | runs 33 to 37: the scan-out path that stopped run 33, the checks that failed run 34 and their fixes, the recorded and release runs of release 1.6, scan_en's slack at the scan flops and clock gates, before and after against release 1.5 |
+| `runs/18_cap_table.rst` | runs 38 and 39: release 1.6's design with the cap-arm cases and the fourth sign-off fault, the rtl check that failed and the equivalence that stands in for it, figures against run 36's record |
 
 ## Using it
 
@@ -184,6 +208,7 @@ targets:
 | `make layout-cells` | the cells that the layout added to the synthesised netlist, by kind |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make equiv-placed` | the placed netlist against the RTL |
+| `make equiv-final`, `make equiv-final-bad` | the final netlist, ECO buffers and spares included, against the RTL, in place of sign-off's rtl check while that is open; the bad case must see a copy with one output buffer made an inverter refused |
 | `make early` | sign-off's early checks of the placed layout, every mode |
 | `make check-floorplan` | outline, utilisation with and without the spares, keep-out, pins, macros, layers, chains, the spare groups against their plan, and the power run's supply sources against the grid's taps (`PLACED_DEF=build/pnr/eco.def` holds the finished layout to it); `make check-floorplan-bad` must see eight damaged copies of the placed spares refused |
 | `make signoff-function` | sign-off of lock, design, bench and mutants |
@@ -265,9 +290,18 @@ targets:
   only in whether a skew word written in the one cycle between func_off's
   fall and the fill restart counts as written, which the specification
   does not say (`doc/verification.rst`, Mutants).
-- Coverage is 98.2% of lines and 95.6% of branches: the cap table's arms for |k| = 11 to 16, 18
-  and 19 in the peak detector are reached only with a local peak at those
-  |k|, which no run has, so the cap there is not checked at a peak.
+- Sign-off's rtl check is open (`signoff/pending`, a `tool:` row): in runs
+  38 and 39 it read each unpacked array of the RTL as one flat vector and
+  the final netlist's registers by element and bit, so 2,026 registers on
+  each side had no partner and 676 were unproved. `make equiv-final`
+  stands in. The release bars allow nothing open, so the head is not a
+  release; release 1.6 stays as signed off at `babba79`.
+- Coverage is 98.9% of lines and 97.2% of branches. No run takes the
+  TAP's Exit2-DR to Shift-DR step or the instruction register's
+  Capture-IR to Exit1-IR, Pause-IR and Exit2-IR path, a register access
+  in its issue state while the core is in reset, a read waiting in its
+  issue state or held without rready, or the BIST controller's default
+  state arm (`doc/verification.rst`, Coverage).
 - The locked testbench's weaknesses stay listed: a second mutant draw
   (`--seed 2`) of release 1.4 left seven survivors in release 1.3's logic,
   and `split_hold` holds the split only while k climbs, so a hold against a
