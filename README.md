@@ -58,7 +58,7 @@ equiv-final` equivalent and the planted inverter refused, exited 0
 after 108 minutes. Runs 38 and 39 built
 netlists and DEF byte for byte alike, with every recorded figure equal to
 run 36's (`runs/18_cap_table.rst`). CI (`.ci/run` with an empty HOME,
-clean clone, THREADS=8) passed at `0f223dc` before these commits; its result at the head is given below the targets.
+clean clone, THREADS=8) passed 8 of 8 steps at `53caa2f` in 9.5 minutes.
 
 Run 36, `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`
 from a clean clone of `f206ca1`, gave SIGNOFF PASS with 30 checks passed;
